@@ -1,0 +1,316 @@
+Interface specification
+=======================
+
+The block has four AXI4-Stream interfaces on ``clk``, an APB4 slave on
+``pclk``, two resets and the scan ports. Every output is driven from a flop,
+and every input goes into a flop or a synchronizer before any logic, so no
+combinational path runs from an input port to an output port.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 40 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB and configuration reset, active low
+   * - ``s_pix_tdata``
+     - in
+     - 32
+     - clk
+     - sample ``x`` in [13:0], sample ``x+1`` in [29:16]; [15:14] and [31:30] ignored
+   * - ``s_pix_tvalid``, ``s_pix_tready``
+     - in, out
+     - 1, 1
+     - clk
+     - handshake
+   * - ``s_pix_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of a line
+   * - ``s_pix_tuser``
+     - in
+     - 2
+     - clk
+     - [0] first beat of a frame, [1] last beat of a frame
+   * - ``m_pix_tdata``
+     - out
+     - 32
+     - clk
+     - output samples, same packing, unused bits zero
+   * - ``m_pix_tvalid``, ``m_pix_tready``
+     - out, in
+     - 1, 1
+     - clk
+     - handshake
+   * - ``m_pix_tlast``, ``m_pix_tuser``
+     - out
+     - 1, 2
+     - clk
+     - as on the input
+   * - ``m_band_tdata``
+     - out
+     - 64
+     - clk
+     - band write beat
+   * - ``m_band_tvalid``, ``m_band_tready``
+     - out, in
+     - 1, 1
+     - clk
+     - handshake
+   * - ``m_band_tlast``, ``m_band_tdest``, ``m_band_tuser``
+     - out
+     - 1, 3, 1
+     - clk
+     - last beat of a band line, band number, first beat of the band in a frame
+   * - ``s_band_tdata``
+     - in
+     - 64
+     - clk
+     - band return beat
+   * - ``s_band_tvalid``, ``s_band_tready``
+     - in, out
+     - 1, 1
+     - clk
+     - handshake; ``tready`` is high whenever ``rst_n`` is released
+   * - ``s_band_tlast``, ``s_band_tdest``, ``s_band_tuser``
+     - in
+     - 1, 3, 1
+     - clk
+     - as on the write stream
+   * - ``s_band_credit``
+     - out
+     - 5
+     - clk
+     - one-cycle pulse on bit ``k`` for every band-``k`` beat freed
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``, ``pprot``
+     - in
+     - 12, 1, 1, 1, 32, 4, 3
+     - pclk
+     - APB4 request; ``pprot`` is ignored
+   * - ``pready``, ``prdata``, ``pslverr``
+     - out
+     - 1, 32, 1
+     - pclk
+     - APB4 response
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable, test mode (low in functional operation)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     -
+     - scan chains; chain 7 is on ``pclk``
+
+Pixel streams
+-------------
+
+A frame is a sequence of lines of ``W`` samples, two samples a beat, with
+``tlast`` on the last beat of each line, ``tuser[0]`` on the first beat of the
+frame and ``tuser[1]`` on its last beat. ``W`` is sampled from ``LINE_LENGTH``
+at each start of frame. The output stream carries the enhanced frame with the
+same geometry and flags. Output line ``y`` follows input line ``y + 252``, so
+the last 252 output lines leave during the end-of-frame passes, while
+``s_pix_tready`` is low.
+
+At full rate a line of ``W`` samples is taken in ``W/2`` cycles and the next
+line can start 16 cycles later, so a 1024-sample line takes 528 cycles.
+
+Malformed input is handled as follows, and sets a sticky flag in ``STATUS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - flag
+   * - beats before the first start of frame, after a reset or after a frame
+     - accepted and dropped
+     - none
+   * - a line with ``tlast`` before ``W`` samples
+     - the line is completed by repeating its last sample
+     - ``LINE_ERROR``
+   * - a line with more than ``W`` samples
+     - beats beyond ``W`` are accepted and dropped up to ``tlast``
+     - ``LINE_ERROR``
+   * - ``tuser[1]`` on a beat without ``tlast``
+     - the beat ends the line and the frame
+     - ``LINE_ERROR``
+   * - ``tuser[0]`` inside a frame
+     - a line in progress is completed by repeating its last sample, the
+       running frame ends after it, and the beat waits (``tready`` low) until
+       that frame's end-of-frame passes are done, then starts the next frame
+     - ``FRAME_ERROR``
+   * - 1024 lines without ``tuser[1]``
+     - the frame ends after line 1024, later beats are dropped up to the next
+       start of frame
+     - ``FRAME_ERROR``
+
+Frames of fewer than 64 lines are processed by the same rules, but lie outside
+the specified range.
+
+Band streams
+------------
+
+Bands 0 to 4 leave on ``m_band`` and come back on ``s_band``. A band line of
+``W_k`` 12-bit samples is packed five samples a beat, sample ``i`` in bits
+``[12(i mod 5) + 11 : 12(i mod 5)]`` of beat ``floor(i / 5)``. The last beat
+of a line is padded with zeros. Bits [61:60] are zero and bits [63:62] carry
+the frame epoch, a two-bit count that ``rst_n`` clears and that steps at every
+start of frame (the first frame after reset has epoch 1). ``tdest`` is the
+band, ``tlast`` marks the last beat of a band line, and ``tuser`` marks the
+first beat of row 0 of each band in a frame. The order between bands is free,
+and each band's rows leave in order.
+
+The frame memory keeps one FIFO ring per band, returns each band's beats in the
+order written, and restarts a band's ring when it sees that band's ``tuser``.
+It may send a band-``k`` beat only while it holds a band-``k`` credit. Its
+counters start at the return buffer depths, and the block pulses
+``s_band_credit[k]`` once for every band-``k`` beat that leaves its return
+buffer, used or discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - return buffer depth (beats)
+     - peak use (beats per cycle)
+   * - 0
+     - 8
+     - 0.4
+   * - 1
+     - 4
+     - 0.2
+   * - 2 to 4
+     - 4
+     - 0.1
+
+These depths cover a round trip of 20 cycles, from a credit pulse leaving the
+block to the beat it releases arriving at ``s_band_tdata``, at full rate. A
+longer round trip only slows the block down. ``s_band_tready`` stays high
+outside reset, so the shared return stream never waits on one band. A returned
+beat whose epoch is not the running frame's is discarded and credited. After
+``rst_n`` a band's returned beats are discarded until one with ``tuser``
+arrives. A beat that arrives while its band's buffer is full is discarded and
+sets ``BAND_ERROR``.
+
+APB registers
+-------------
+
+Accesses take two ``pclk`` cycles plus the bridge: ``pready`` rises once the
+request has crossed to ``clk``, been carried out and been acknowledged, which
+takes about four ``clk`` and four ``pclk`` cycles. Writes honour ``pstrb``.
+Addresses are byte addresses of 32-bit registers. An access to an address
+outside the map returns ``pslverr`` and changes nothing. Reserved addresses
+inside the map read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - ro
+     - 0x4D43_0100 + ``SEGMENTS``
+     - constant
+   * - 0x004
+     - ``LINE_LENGTH``
+     - rw
+     - 1024
+     - [10:0] ``W``; bit 0 is taken as 0 and the value is limited to 64..1024
+       when sampled
+   * - 0x008
+     - ``STATUS``
+     - ro, w1c
+     - 0
+     - [0] ``BUSY`` (a frame or its end-of-frame passes run), [1] ``LINE_ERROR``,
+       [2] ``FRAME_ERROR``, [3] ``BAND_ERROR``, [4] ``EPOCH_DISCARD``; [31:16]
+       frames completed, modulo 65536. Writing 1 clears a flag bit
+   * - 0x00C
+     - ``NOISE_SHIFT``
+     - rw
+     - 0
+     - [3b+2:3b] shift of band ``b``, ``b = 0..5``
+   * - 0x010
+     - reserved
+     - rw0
+     -
+     - kept free for the coring threshold of a later revision
+   * - 0x080 + 4i
+     - ``NOISE_TABLE[i]``
+     - rw
+     - 0
+     - [15:0] noise level for local means ``E`` with ``E >> 9 = i``, ``i = 0..31``
+   * - 0x400 + 0x100b + 8i
+     - ``CURVE_POINT[b][i]``
+     - rw
+     - see below
+     - [13:0] breakpoint ``P``, [26:16] value ``Y``
+   * - 0x404 + 0x100b + 8i
+     - ``CURVE_SLOPE[b][i]``
+     - rw
+     - see below
+     - [11:0] slope ``K`` (eight fraction bits)
+
+Curves exist for bands ``b = 0..5`` and segments ``i < SEGMENTS``. Curve
+addresses with ``i >= SEGMENTS`` are reserved. The reset curve is unity gain
+clipped to 2047: ``P[b][i] = 1024 i``, ``Y[b][i] = min(1024 i, 2047)`` and
+``K[b][i] = 256`` for ``i < 2``, 0 above.
+
+Conflicts
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - APB write to a curve or noise register during a frame
+     - takes effect at the next ``clk`` edge after the bridge carries it out;
+       samples mapped before that edge use the old value, later ones the new.
+       Software changes curves between frames for a clean result
+   * - APB write to ``LINE_LENGTH`` during a frame
+     - the running frame keeps the length sampled at its start
+   * - ``STATUS`` flag set and cleared by software in one cycle
+     - the flag stays set
+   * - read and write of one SRAM word in a cycle
+     - never happens: a row is written a few words behind the read of the row it replaces
+   * - ``rst_n`` during an APB transfer
+     - the transfer completes normally
+   * - ``presetn`` during an APB transfer
+     - the transfer is abandoned, ``pready`` is low until the next access, and
+       an access in the first ``pclk`` cycle after the reset completes normally
+       once the core side leaves reset
+   * - ``rst_n`` during a frame
+     - the frame is lost. Output and band streams stop at once (``tvalid``
+       low), the frame memory rings restart with the next frame's ``tuser``

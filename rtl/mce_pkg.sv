@@ -1,0 +1,40 @@
+// Shared widths, buffer depths and stream offsets of the contrast-enhancement block.
+package mce_pkg;
+
+  // SAMPLE FORMATS
+  localparam int SAMPLE_BITS = 14;   // G_k, E_k
+  localparam int BAND_BITS = 15;     // L_k, two's complement
+  localparam int MAPPED_BITS = 12;   // L'_k, two's complement
+  localparam int RECON_BITS = 16;    // R_k, two fraction bits
+  localparam int LEVELS = 7;
+  localparam int MAPPED_BANDS = 6;
+  localparam int NOISE_ENTRIES = 32;
+  localparam int NOISE_BITS = 16;
+  localparam int POINT_BITS = 14;
+  localparam int VALUE_BITS = 11;
+  localparam int SLOPE_BITS = 12;
+  localparam int WIDTH_BITS = 11;    // W up to 1024
+  localparam int PASS_BITS = 11;     // pass index up to 1023 + 252
+
+  // FRAME GEOMETRY
+  localparam int MAX_WIDTH = 1024;
+  localparam int MIN_WIDTH = 64;
+  localparam int MAX_HEIGHT = 1024;
+  localparam int FLUSH_PASSES = 252;
+  localparam int PASS_GAP = 16;      // cycles between lines at full rate
+
+  // BAND MAP
+  localparam int BAND_MAP_LATENCY = 4;
+
+  // BAND RETURN BUFFERS (beats)
+  localparam int RETURN_DEPTH_BAND0 = 8;
+  localparam int RETURN_DEPTH_COARSE = 4;
+
+  // STREAM OFFSETS
+  // Advancing cycles from the first cycle of a pass. Sample n of a stream is
+  // valid at its offset plus n for level-1 streams.
+  localparam int OFFSET_G1 = 8;       // G_1 samples, level 0 to level 1
+  localparam int OFFSET_EXPAND_G1 = 14;   // vertical EXPAND sums of G_1 for L_0, level 1 to level 0
+  localparam int OFFSET_EXPAND_R1 = 320;  // vertical EXPAND sums of R_1 for R_0, level 1 to the collapse
+
+endpackage
