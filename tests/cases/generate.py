@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+
+CASES = Path(__file__).resolve().parent
+sys.path.insert(0, str(CASES.parents[1] / "model"))
+import mce_model as model
+
+# INPUT PATTERN
+
+def pattern(seed, width, height):
+    y, x = np.mgrid[0:height, 0:width].astype(np.int64)
+    return (3 * x * x + 5 * y * y + 7 * x * y + 1237 * seed) % 16384
+
+
+def pattern_beats(seed, width, height):
+    return model.pack_pixels(pattern(seed, width, height))
+
+
+# REGISTER SETS
+
+def sampled_curve(shape, ceiling, gain, points):
+    points = np.minimum(np.round(points), 16383).astype(np.int64)
+    curve = [shape(ceiling, gain, float(point)) for point in points]
+    values = np.round(curve).astype(np.int64)
+    slopes = np.zeros(model.SEGMENTS, dtype=np.int64)
+    for i in range(model.SEGMENTS - 1):
+        rise = curve[i + 1] - curve[i]
+        slopes[i] = min(round(256 * rise / (points[i + 1] - points[i])), 4095)
+    return points, values, slopes
+
+
+def tanh_shape(ceiling, gain, a):
+    return ceiling * math.tanh(gain * a / ceiling)
+
+
+def exponential_shape(ceiling, gain, a):
+    return ceiling * (1 - math.exp(-gain * a / ceiling))
+
+
+def curve_writes(curves):
+    writes = []
+    for band, (points, values, slopes) in enumerate(curves):
+        for i in range(model.SEGMENTS):
+            address = model.CURVE + model.CURVE_BAND_STRIDE * band + model.CURVE_SEGMENT_STRIDE * i
+            writes.append((address, int(values[i]) << 16 | int(points[i])))
+            writes.append((address + 4, int(slopes[i])))
+    return writes
+
+
+def noise_writes(table, shifts):
+    writes = [(model.NOISE_SHIFT, sum(shift << (3 * band) for band, shift in enumerate(shifts)))]
+    writes += [(model.NOISE_TABLE + 4 * i, level) for i, level in enumerate(table)]
+    return writes
+
+
+def register_set_a(width):
+    # Tanh curves with breakpoints spaced quadratically up to three knee widths.
+    gains = (1.5, 2.0, 2.5, 2.5, 2.0, 1.5)
+    ceilings = (1024, 1536, 2047, 2047, 1792, 1536)
+    segment = np.arange(model.SEGMENTS) / (model.SEGMENTS - 1)
+    curves = [sampled_curve(tanh_shape, ceiling, gain, 3 * ceiling / gain * segment ** 2)
+              for gain, ceiling in zip(gains, ceilings)]
+
+    table = [64 + 16 * i for i in range(model.NOISE_ENTRIES)]
+    shifts = (0, 0, 1, 2, 3, 4)
+    return [(model.LINE_LENGTH, width)] + noise_writes(table, shifts) + curve_writes(curves)
+
+
+def register_set_b(width):
+    # Exponential curves with breakpoints spaced evenly up to four knee widths.
+    gains = (1.25, 3.0, 2.0, 1.75, 12.0, 1.0)
+    ceilings = (2047, 1280, 1792, 2047, 2047, 1024)
+    segment = np.arange(model.SEGMENTS) / (model.SEGMENTS - 1)
+    curves = [sampled_curve(exponential_shape, ceiling, gain, 4 * ceiling / gain * segment)
+              for gain, ceiling in zip(gains, ceilings)]
+
+    # Band 0 gets a dead zone below its first breakpoint, band 2 a reversed
+    # run of segments 5 to 10, band 4 the steepest slope in segment 0.
+    curves[0][0][0] = 24
+    for array in curves[2]:
+        array[5:11] = array[5:11][::-1].copy()
+    curves[4][2][0] = 4095
+
+    table = [1500 + 250 * i for i in range(model.NOISE_ENTRIES)]
+    shifts = (0, 1, 3, 5, 7, 6)
+    return [(model.LINE_LENGTH, width)] + noise_writes(table, shifts) + curve_writes(curves)
+
+
+def register_writes(writes, registers):
+    for address, data in writes:
+        registers.write(address, data)
+
+
+# MALFORMED STREAM
+
+def concatenate(parts):
+    return model.Beats(*(np.concatenate([getattr(part, name) for part in parts]) for name in ("data", "last", "user")))
+
+
+def beats_of_lines(lines):
+    data, last, user = [], [], []
+    for line in lines:
+        for b, word in enumerate(line):
+            data.append(word)
+            last.append(1 if b == len(line) - 1 else 0)
+            user.append(0)
+    user[0] = 1
+    return model.Beats(np.array(data, dtype=np.uint64), np.array(last, dtype=np.uint8), np.array(user, dtype=np.uint8))
+
+
+def pattern_lines(seed, width, height):
+    beats = pattern_beats(seed, width, height)
+    return [list(map(int, row)) for row in beats.data.reshape(height, width // 2)]
+
+
+def stray_beats(count, seed):
+    words = pattern_beats(seed, 64, 1).data[:count]
+    last = np.zeros(count, dtype=np.uint8)
+    user = np.zeros(count, dtype=np.uint8)
+    last[-1] = 1
+    user[-1] = 2
+    return model.Beats(words, last, user)
+
+
+def saturating_beats(bright):
+    # Full-contrast dots and disks on a background at one end of the range, so
+    # that the boosted detail overshoots and reaches every clamp of the collapse.
+    y, x = np.mgrid[0:64, 0:64]
+    dots = ((7 * x + 3 * y) % 19 < 3) & ((5 * x + 11 * y) % 23 < 4)
+    disks = ((x - 20) ** 2 + (y - 24) ** 2 <= 36) | ((x - 44) ** 2 + (y - 40) ** 2 <= 81)
+    detail = 3000 * dots + 3000 * disks
+    return model.pack_pixels(16383 - detail if bright else detail)
+
+
+def malformed_stream():
+    parts = [stray_beats(3, 30)]
+
+    # short lines
+    lines = pattern_lines(10, 64, 64)
+    lines[5] = lines[5][:1]
+    lines[30] = lines[30][:20]
+    frame = beats_of_lines(lines)
+    frame.user[-1] = 2
+    parts += [frame, pattern_beats(11, 64, 64), stray_beats(2, 31)]
+
+    # long lines
+    lines = pattern_lines(12, 64, 64)
+    lines[7] = lines[7] + lines[8][:8]
+    lines[50] = lines[50] + lines[51][:1]
+    frame = beats_of_lines(lines)
+    frame.user[-1] = 2
+    parts += [frame, pattern_beats(13, 64, 64)]
+
+    # frame end without tlast
+    lines = pattern_lines(14, 64, 64)
+    lines[63] = lines[63][:20]
+    frame = beats_of_lines(lines)
+    frame.last[-1] = 0
+    frame.user[-1] = 2
+    parts += [frame, saturating_beats(True)]
+
+    # frame start inside a frame
+    lines = pattern_lines(16, 64, 71)
+    lines[70] = lines[70][:12]  # the next frame's start ends this line
+    frame = beats_of_lines(lines)
+    frame.last[-1] = 0
+    parts += [frame, saturating_beats(False)]
+
+    # 1024 lines without a frame end
+    # Four-beat lines keep this frame small on the input side.
+    lines = [line[:4] for line in pattern_lines(18, 64, 1027)]
+    frame = beats_of_lines(lines)
+    frame.user[-1] = 2
+    parts += [frame, pattern_beats(19, 64, 64)]
+    return concatenate(parts)
+
+
+# LINE HASHES
+
+def line_hashes(data, last, fold=lambda word: word):
+    hashes = []
+    value = 0
+    for word, end in zip(data.tolist(), last.tolist()):
+        value = (value * 31 + fold(word)) & 0xFFFFFFFF
+        if end:
+            hashes.append(value)
+            value = 0
+    return hashes
+
+
+def band_fold(word):
+    return (word >> 32) ^ (word & 0xFFFFFFFF)
+
+
+# FILES
+
+def write_words(path, words, digits):
+    path.write_text("".join(f"{word:0{digits}x}\n" for word in words))
+
+
+def pixel_words(beats):
+    return [user << 33 | last << 32 | data
+            for data, last, user in zip(beats.data.tolist(), beats.last.tolist(), beats.user.tolist())]
+
+
+def band_words(beats, band):
+    return [band << 66 | user << 65 | last << 64 | data
+            for data, last, user in zip(beats.data.tolist(), beats.last.tolist(), beats.user.tolist())]
+
+
+# CASES
+
+def run(segments):
+    registers = model.Registers()
+    stream = model.PixelInput(registers)
+    for writes, beats in segments:
+        register_writes(writes, registers)
+        stream.feed((beats.data, beats.last, beats.user))
+
+    outputs = []
+    bands = [[] for _ in range(model.STORED_BANDS)]
+    quarters = np.zeros(5, dtype=np.int64)
+    for index, frame in enumerate(stream.frames):
+        result = model.process_frame(frame.samples, frame.registers)
+        outputs.append(model.pack_pixels(result.output))
+        for k in range(model.STORED_BANDS):
+            bands[k].append(model.pack_band(result.mapped[k], model.frame_epoch(index)))
+        for band_quarters in result.quarters:
+            quarters += np.bincount(band_quarters.ravel(), minlength=5)
+    return stream.frames, concatenate(outputs), [concatenate(band) for band in bands], quarters
+
+
+def write_case(name, segments, hashed=False, every_quarter=False):
+    directory = CASES / name
+    directory.mkdir(exist_ok=True)
+    frames, output, bands, quarters = run(segments)
+
+    if every_quarter and not quarters.all():
+        raise SystemExit(f"{name}: coring quarters {quarters.tolist()} miss a value")
+
+    for number, (writes, beats) in enumerate(segments):
+        suffix = "" if number == 0 else str(number + 1)
+        write_words(directory / f"registers{suffix}.hex", [address << 32 | data for address, data in writes], 11)
+
+    if hashed:
+        write_words(directory / "output_hash.hex", line_hashes(output.data, output.last), 8)
+        hashes = []
+        for band in bands:
+            hashes += line_hashes(band.data, band.last, band_fold)
+        write_words(directory / "band_hash.hex", hashes, 8)
+    else:
+        write_words(directory / "input.hex", pixel_words(concatenate([beats for _, beats in segments])), 9)
+        write_words(directory / "output.hex", pixel_words(output), 9)
+        words = []
+        for k, band in enumerate(bands):
+            words += band_words(band, k)
+        write_words(directory / "band.hex", words, 18)
+
+    size = sum(path.stat().st_size for path in directory.glob("*.hex"))
+    shapes = ", ".join(f"{frame.samples.shape[1]}x{frame.samples.shape[0]}" for frame in frames)
+    print(f"{name:10s} {shapes}  {size // 1024} KiB")
+
+
+def formula_case(name, width, height, seed, writes, every_quarter=False):
+    write_case(name, [(writes, pattern_beats(seed, width, height))], hashed=True, every_quarter=every_quarter)
+
+
+def main():
+    write_case("small64", [(register_set_a(64), pattern_beats(2, 64, 64))])
+    write_case("small66", [(register_set_b(66), pattern_beats(3, 66, 66))], every_quarter=True)
+    write_case("defaults", [([(model.LINE_LENGTH, 64)], pattern_beats(7, 64, 64))])
+    write_case("pair", [(register_set_a(64), pattern_beats(8, 64, 64)),
+                        ([(model.LINE_LENGTH, 66)], pattern_beats(9, 66, 66))])
+
+    formula_case("workload", 1024, 260, 1, register_set_a(1024))
+    formula_case("wide512", 512, 64, 4, register_set_a(512))
+    formula_case("wide766", 766, 66, 5, register_set_b(766), every_quarter=True)
+    formula_case("tall", 64, 1024, 6, register_set_b(64), every_quarter=True)
+
+    write_case("malformed", [(register_set_a(64), malformed_stream())])
+
+    (CASES / "GENERATED").write_text("Written by tests/cases/generate.py from model/mce_model.py; do not edit.\n")
+
+
+if __name__ == "__main__":
+    main()
