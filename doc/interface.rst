@@ -223,12 +223,16 @@ sets ``BAND_ERROR``.
 APB registers
 -------------
 
-Accesses take two ``pclk`` cycles plus the bridge: ``pready`` rises once the
-request has crossed to ``clk``, been carried out and been acknowledged, which
-takes about four ``clk`` and four ``pclk`` cycles. Writes honour ``pstrb``.
-Addresses are byte addresses of 32-bit registers. An access to an address
-outside the map returns ``pslverr`` and changes nothing. Reserved addresses
-inside the map read as zero and ignore writes.
+An access holds ``pready`` low while the request crosses to ``clk``, is
+carried out and is acknowledged. At 40 MHz against 80 MHz an isolated access
+takes 7 ``pclk`` cycles (8 when the edges line up), back-to-back accesses 8,
+and the first access after ``presetn`` 9. A write takes effect on ``clk``
+before ``pready`` rises. Writes honour ``pstrb``, ``paddr[1:0]`` is ignored
+and so are ``pprot`` and the timing of ``penable`` beyond the access phase.
+Addresses are byte addresses of 32-bit registers. An access outside the map
+(0x014 to 0x07C, 0x100 to 0x3FC, and 0xA00 upwards) returns ``pslverr`` and
+changes nothing. Reserved addresses inside the map (0x010 and curve words
+with ``i >= SEGMENTS``) read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +288,7 @@ inside the map read as zero and ignore writes.
 
 Curves exist for bands ``b = 0..5`` and segments ``i < SEGMENTS``. Curve
 addresses with ``i >= SEGMENTS`` are reserved. The reset curve is unity gain
-clipped to 2047: ``P[b][i] = 1024 i``, ``Y[b][i] = min(1024 i, 2047)`` and
+clipped to 2047: ``P[b][i] = min(1024 i, 16383)``, ``Y[b][i] = min(1024 i, 2047)`` and
 ``K[b][i] = 256`` for ``i < 2``, 0 above.
 
 Conflicts

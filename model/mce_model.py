@@ -42,7 +42,7 @@ class Registers:
         self.line_length = 1024
         self.noise_shift = np.zeros(MAPPED_BANDS, dtype=np.int64)
         self.noise_table = np.zeros(NOISE_ENTRIES, dtype=np.int64)
-        self.curve_point = np.tile(1024 * segment, (MAPPED_BANDS, 1))
+        self.curve_point = np.tile(np.minimum(1024 * segment, 16383), (MAPPED_BANDS, 1))
         self.curve_value = np.tile(np.minimum(1024 * segment, MAPPED_MAX), (MAPPED_BANDS, 1))
         self.curve_slope = np.tile(np.where(segment < 2, 256, 0), (MAPPED_BANDS, 1))
 
