@@ -35,6 +35,6 @@ package mce_pkg;
   // valid at its offset plus n for level-1 streams.
   localparam int OFFSET_G1 = 8;       // G_1 samples, level 0 to level 1
   localparam int OFFSET_EXPAND_G1 = 14;   // vertical EXPAND sums of G_1 for L_0, level 1 to level 0
-  localparam int OFFSET_EXPAND_R1 = 320;  // vertical EXPAND sums of R_1 for R_0, level 1 to the collapse
+  localparam int OFFSET_EXPAND_R1 = 302;  // vertical EXPAND sums of R_1 for R_0, level 1 to the collapse
 
 endpackage

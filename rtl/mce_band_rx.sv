@@ -1,0 +1,277 @@
+// Return buffers, credits and unpacking of bands 0 to 4 from the band return stream.
+module mce_band_rx
+  import mce_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     advance_next,
+  input  logic [1:0]               epoch,
+  input  logic [WIDTH_BITS-1:0]    frame_width,
+
+  // Bits [61:60] and tlast carry nothing the unpacking needs, because line
+  // ends follow from the frame width.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]              s_band_tdata,
+  input  logic                     s_band_tvalid,
+  output logic                     s_band_tready,
+  input  logic                     s_band_tlast,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [2:0]               s_band_tdest,
+  input  logic                     s_band_tuser,
+  output logic [4:0]               s_band_credit,
+
+  input  logic                     band0_take,
+  output logic [2*MAPPED_BITS-1:0] band0_return,
+  input  logic [4:1]               band_take,
+  output logic [4*MAPPED_BITS-1:0] band_return,
+  output logic [4:0]               rx_ok,
+  output logic                     band_error,
+  output logic                     epoch_discard
+);
+
+  localparam int BANDS = 5;
+  localparam int SLOTS = 5;
+  localparam int BEAT_BITS = SLOTS * MAPPED_BITS;
+  localparam int POSITION_BITS = WIDTH_BITS - 1;
+
+  logic advance;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= advance_next;
+    end
+  end
+
+  // INPUT SLICE
+  // Returned beats are flow-controlled by credits, so tready only drops in reset.
+
+  logic                 arrived;
+  logic [1:0]           arrived_epoch;
+  logic [BEAT_BITS-1:0] arrived_data;
+  logic [2:0]           arrived_dest;
+  logic                 arrived_user;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_band_tready <= 1'b0;
+      arrived <= 1'b0;
+    end else begin
+      s_band_tready <= 1'b1;
+      arrived <= s_band_tvalid && s_band_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_epoch <= s_band_tdata[63:62];
+    arrived_data <= s_band_tdata[BEAT_BITS-1:0];
+    arrived_dest <= s_band_tdest;
+    arrived_user <= s_band_tuser;
+  end
+
+  // ADMISSION
+  // A beat of another epoch, or of a band not yet aligned by tuser since
+  // reset, is dropped and credited. A beat for a full buffer is dropped,
+  // credited and reported. A band number above 4 has no credit to return.
+
+  logic                 known_band;
+  logic                 epoch_match;
+  logic [BANDS-1:0]     aligned;
+  logic [BANDS-1:0]     buffer_full;
+  logic [BANDS-1:0]     write;
+  logic [BANDS-1:0]     dropped;
+  logic [BANDS-1:0]     refused;
+
+  assign known_band = arrived_dest <= 3'd4;
+  assign epoch_match = arrived_epoch == epoch;
+
+  for (genvar k = 0; k < BANDS; k++) begin : g_admit
+    logic for_band;
+
+    assign for_band = arrived && arrived_dest == 3'(k);
+    assign refused[k] = for_band && epoch_match && (aligned[k] || arrived_user) && buffer_full[k];
+    assign write[k] = for_band && epoch_match && (aligned[k] || arrived_user) && !buffer_full[k];
+    assign dropped[k] = for_band && !write[k];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        aligned[k] <= 1'b0;
+      end else if (write[k] && arrived_user) begin
+        aligned[k] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_error <= 1'b0;
+      epoch_discard <= 1'b0;
+    end else begin
+      band_error <= (arrived && !known_band) || |refused;
+      epoch_discard <= arrived && known_band && !epoch_match;
+    end
+  end
+
+  // LAST POSITION OF A LINE
+  // Band 0 is read in pairs and the others in samples. W is even, so the last
+  // pair of band 0 and the last sample of band k are both at (W - 1) >> k.
+
+  logic [WIDTH_BITS-1:0]    width_less_one;
+  logic [POSITION_BITS-1:0] last_position [BANDS];
+
+  assign width_less_one = frame_width - WIDTH_BITS'(1);
+  assign last_position[0] = POSITION_BITS'(width_less_one >> 1);
+
+  for (genvar k = 1; k < BANDS; k++) begin : g_last
+    assign last_position[k] = POSITION_BITS'(width_less_one >> k);
+  end
+
+  // RETURN BUFFERS
+
+  logic [MAPPED_BITS-1:0] head_sample [BANDS];
+  logic [MAPPED_BITS-1:0] pair_second;          // band 0, sample after the head
+  logic [BANDS-1:0]       band_ok;
+
+  for (genvar k = 0; k < BANDS; k++) begin : g_buffer
+    localparam int DEPTH = (k == 0) ? RETURN_DEPTH_BAND0 : RETURN_DEPTH_COARSE;
+    localparam int POINTER_BITS = $clog2(DEPTH);
+    localparam int COUNT_BITS = $clog2(DEPTH + 1);
+    localparam int CREDIT_BITS = $clog2(DEPTH + 3);
+
+    logic [BEAT_BITS-1:0]     beat [DEPTH];
+    logic [POINTER_BITS-1:0]  write_pointer;
+    logic [POINTER_BITS-1:0]  read_pointer;
+    logic [COUNT_BITS-1:0]    count;
+    logic [2:0]               offset;         // head sample within the head beat
+    logic [POSITION_BITS-1:0] position;       // head sample (band 0: pair) within the line
+    logic [CREDIT_BITS-1:0]   credits_owed;
+
+    logic                     take;
+    logic                     line_end;
+    logic [1:0]               released;
+    logic [2:0]               offset_next;
+    logic [POSITION_BITS-1:0] position_next;
+    logic [COUNT_BITS-1:0]    count_next;
+    logic [CREDIT_BITS-1:0]   credits_due;
+    logic [BEAT_BITS-1:0]     head_beat;
+
+    assign buffer_full[k] = count == COUNT_BITS'(DEPTH);
+    assign take = advance && ((k == 0) ? band0_take : band_take[k]);
+    assign line_end = position == last_position[k];
+
+    // head advance
+    if (k == 0) begin : g_pairs
+      always_comb begin
+        released = '0;
+        offset_next = offset;
+        if (take) begin
+          if (offset == 3'd4) begin
+            released = line_end ? 2'd2 : 2'd1;
+            offset_next = line_end ? 3'd0 : 3'd1;
+          end else if (offset == 3'd3 || line_end) begin
+            released = 2'd1;
+            offset_next = 3'd0;
+          end else begin
+            offset_next = offset + 3'd2;
+          end
+        end
+      end
+    end else begin : g_samples
+      always_comb begin
+        released = '0;
+        offset_next = offset;
+        if (take) begin
+          if (offset == 3'd4 || line_end) begin
+            released = 2'd1;
+            offset_next = 3'd0;
+          end else begin
+            offset_next = offset + 3'd1;
+          end
+        end
+      end
+    end
+
+    assign position_next = !take ? position
+                         : line_end ? '0
+                         : position + POSITION_BITS'(1);
+    assign count_next = count + COUNT_BITS'(write[k]) - COUNT_BITS'(released);
+    assign credits_due = credits_owed + CREDIT_BITS'(released) + CREDIT_BITS'(dropped[k]);
+
+    always_ff @(posedge clk) begin
+      if (write[k]) begin
+        beat[write_pointer] <= arrived_data;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        count <= '0;
+        offset <= '0;
+        position <= '0;
+        credits_owed <= '0;
+        s_band_credit[k] <= 1'b0;
+      end else begin
+        write_pointer <= write_pointer + POINTER_BITS'(write[k]);
+        read_pointer <= read_pointer + POINTER_BITS'(released);
+        count <= count_next;
+        offset <= offset_next;
+        position <= position_next;
+        s_band_credit[k] <= credits_due != '0;
+        credits_owed <= (credits_due != '0) ? credits_due - CREDIT_BITS'(1) : credits_due;
+      end
+    end
+
+    // head view
+    // Buffer words have no reset, so an empty buffer shows zeros.
+    assign head_beat = beat[read_pointer];
+    assign head_sample[k] = (count != '0) ? head_beat[offset*MAPPED_BITS +: MAPPED_BITS] : '0;
+
+    if (k == 0) begin : g_second
+      logic [POINTER_BITS-1:0] following;
+      logic [2:0]              offset_after;
+
+      assign following = read_pointer + POINTER_BITS'(1);
+      assign offset_after = offset + 3'd1;
+      assign pair_second = (offset != 3'd4) ? ((count != '0) ? head_beat[offset_after*MAPPED_BITS +: MAPPED_BITS] : '0)
+                         : (count > COUNT_BITS'(1)) ? beat[following][MAPPED_BITS-1:0]
+                         : '0;
+    end
+
+    // Two more cycles of peak takes, or the rest of the line, after this
+    // cycle's writes and takes. Band 0 needs four samples, the others two.
+    logic [POSITION_BITS+2:0] line_left;          // samples from the head to the line end
+    logic [3:0]               beat_left;          // samples from the head to the beat end
+    logic                     line_in_head;
+
+    if (k == 0) begin : g_left_pairs
+      assign line_left = (POSITION_BITS+3)'({last_position[k] - position_next, 1'b0}) + (POSITION_BITS+3)'(2);
+    end else begin : g_left_samples
+      assign line_left = (POSITION_BITS+3)'(last_position[k] - position_next) + (POSITION_BITS+3)'(1);
+    end
+
+    assign beat_left = 4'(SLOTS) - 4'(offset_next);
+    assign line_in_head = line_left <= (POSITION_BITS+3)'(beat_left);
+    assign band_ok[k] = count_next >= COUNT_BITS'(2)
+                     || (count_next == COUNT_BITS'(1) && (line_in_head || beat_left >= ((k == 0) ? 4'd4 : 4'd2)));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_ok <= '0;
+    end else begin
+      rx_ok <= band_ok;
+    end
+  end
+
+  // HEAD SAMPLES
+
+  assign band0_return = {pair_second, head_sample[0]};
+
+  for (genvar k = 1; k < BANDS; k++) begin : g_return
+    assign band_return[(k-1)*MAPPED_BITS +: MAPPED_BITS] = head_sample[k];
+  end
+
+endmodule

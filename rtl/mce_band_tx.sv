@@ -1,0 +1,311 @@
+// Packs mapped bands 0 to 4 into 64-bit beats for the band write stream.
+module mce_band_tx
+  import mce_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     advance_next,
+  input  logic [1:0]               epoch,
+  input  logic [WIDTH_BITS-1:0]    frame_width,
+
+  input  logic                     band0_valid,
+  input  logic [2*MAPPED_BITS-1:0] band0_samples,
+  input  logic                     band0_first,
+  input  logic                     band0_last,
+  input  logic [4:1]               band_valid,
+  input  logic [4*MAPPED_BITS-1:0] band_samples,
+  input  logic [4:1]               band_first,
+  input  logic [4:1]               band_last,
+  output logic                     tx_ok,
+
+  output logic [63:0]              m_band_tdata,
+  output logic                     m_band_tvalid,
+  input  logic                     m_band_tready,
+  output logic                     m_band_tlast,
+  output logic [2:0]               m_band_tdest,
+  output logic                     m_band_tuser
+);
+
+  localparam int BANDS = 5;
+  localparam int SLOTS = 5;
+  localparam int BEAT_BITS = SLOTS * MAPPED_BITS;
+  localparam int POSITION_BITS = WIDTH_BITS - 1;
+
+  logic advance;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= advance_next;
+    end
+  end
+
+  // PUSH VIEW PER BAND
+
+  logic [BANDS-1:0]       push;
+  logic [BANDS-1:0]       push_first;
+  logic [BANDS-1:0]       push_last;
+  logic [MAPPED_BITS-1:0] push_sample [BANDS];
+  logic [MAPPED_BITS-1:0] push_second;        // band 0 only
+
+  assign push[0] = advance && band0_valid;
+  assign push_first[0] = band0_first;
+  assign push_last[0] = band0_last;
+  assign push_sample[0] = band0_samples[MAPPED_BITS-1:0];
+  assign push_second = band0_samples[2*MAPPED_BITS-1:MAPPED_BITS];
+
+  for (genvar k = 1; k < BANDS; k++) begin : g_push
+    assign push[k] = advance && band_valid[k];
+    assign push_first[k] = band_first[k];
+    assign push_last[k] = band_last[k];
+    assign push_sample[k] = band_samples[(k-1)*MAPPED_BITS +: MAPPED_BITS];
+  end
+
+  // LAST POSITION OF A LINE
+  // Band 0 counts pairs, the others samples. W is even, so the last pair of
+  // band 0 and the last sample of band k are both at (W - 1) >> k.
+  logic [WIDTH_BITS-1:0]    width_less_one;
+  logic [POSITION_BITS-1:0] last_position [BANDS];
+
+  assign width_less_one = frame_width - WIDTH_BITS'(1);
+  assign last_position[0] = POSITION_BITS'(width_less_one >> 1);
+
+  for (genvar k = 1; k < BANDS; k++) begin : g_last
+    assign last_position[k] = POSITION_BITS'(width_less_one >> k);
+  end
+
+  // PACKERS
+  // Each band fills two five-slot halves in turn. A full half, or one that
+  // ends a line, closes and waits for arbitration while the other fills.
+  // Slots are never cleared, so the arbiter masks the padding of short beats.
+
+  logic                   accept;              // write buffer can take a beat
+  logic [BANDS-1:0]       grant;
+  logic [BANDS-1:0]       waiting;
+  logic [BEAT_BITS-1:0]   oldest_data [BANDS];
+  logic [2:0]             oldest_count [BANDS];
+  logic [BANDS-1:0]       oldest_last;
+  logic [BANDS-1:0]       oldest_user;
+  logic [1:0]             oldest_epoch [BANDS];
+  logic [BANDS-1:0]       band_safe;
+
+  for (genvar k = 0; k < BANDS; k++) begin : g_band
+    localparam int PER_PUSH = (k == 0) ? 2 : 1;
+
+    logic [MAPPED_BITS-1:0]   slot [2][SLOTS];
+    logic [2:0]               half_count [2];
+    logic [1:0]               half_last;
+    logic [1:0]               half_user;
+    logic [1:0]               half_epoch [2];
+    logic                     oldest;            // half granted next
+    logic [1:0]               closed;            // halves waiting, 0 to 2
+    logic [2:0]               count;             // samples in the filling half
+    logic [POSITION_BITS-1:0] position;
+
+    logic                     filling;
+    logic [3:0]               fill;
+    logic                     finish;
+    logic                     straddle;
+    logic [1:0]               closing;
+    logic [1:0]               closed_next;
+    logic [2:0]               count_next;
+    logic [POSITION_BITS-1:0] position_next;
+    logic                     line_end_next;
+
+    assign filling = oldest ^ closed[0];
+    assign fill = 4'(count) + 4'(PER_PUSH);
+    assign finish = push[k] && (fill >= 4'(SLOTS) || push_last[k]);
+    assign straddle = push[k] && fill > 4'(SLOTS);
+
+    // A pair that starts in slot 4 closes the half and leaves its second
+    // sample in slot 0 of the other, which also closes when it ends the line.
+    assign closing = !finish ? 2'd0
+                   : (straddle && push_last[k]) ? 2'd2
+                   : 2'd1;
+    assign closed_next = closed + closing - 2'(grant[k]);
+    assign count_next = (straddle && !push_last[k]) ? 3'd1
+                      : finish ? 3'd0
+                      : push[k] ? fill[2:0]
+                      : count;
+    assign position_next = !push[k] ? position
+                         : push_last[k] ? '0
+                         : position + POSITION_BITS'(1);
+
+    // slot writes
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        if (push[k] && count == 3'(j)) begin
+          slot[filling][j] <= push_sample[k];
+        end
+        if (PER_PUSH == 2 && push[k] && count + 3'd1 == 3'(j)) begin
+          slot[filling][j] <= push_second;
+        end
+      end
+      if (straddle) begin
+        slot[!filling][0] <= push_second;
+      end
+    end
+
+    // half tags
+    always_ff @(posedge clk) begin
+      if (push[k] && count == 3'd0) begin
+        half_user[filling] <= push_first[k];
+        half_epoch[filling] <= epoch;
+      end
+      if (finish) begin
+        half_count[filling] <= straddle ? 3'(SLOTS) : fill[2:0];
+        half_last[filling] <= push_last[k] && !straddle;
+      end
+      if (straddle) begin
+        half_count[!filling] <= 3'd1;
+        half_last[!filling] <= push_last[k];
+        half_user[!filling] <= 1'b0;
+        half_epoch[!filling] <= epoch;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        oldest <= 1'b0;
+        closed <= '0;
+        count <= '0;
+        position <= '0;
+      end else begin
+        oldest <= oldest ^ grant[k];
+        closed <= closed_next;
+        count <= count_next;
+        position <= position_next;
+      end
+    end
+
+    assign waiting[k] = closed != 2'd0;
+    assign oldest_count[k] = half_count[oldest];
+    assign oldest_last[k] = half_last[oldest];
+    assign oldest_user[k] = half_user[oldest];
+    assign oldest_epoch[k] = half_epoch[oldest];
+
+    for (genvar j = 0; j < SLOTS; j++) begin : g_oldest
+      assign oldest_data[k][j*MAPPED_BITS +: MAPPED_BITS] = slot[oldest][j];
+    end
+
+    // Room for two more pushes, taking no grant into account. With both
+    // halves closed no push fits. With one closed, the next push must not
+    // close a half, and band 0 must not reach slot 4 before the second.
+    assign line_end_next = position_next == last_position[k];
+
+    if (k == 0) begin : g_room_pairs
+      assign band_safe[k] = closed_next == 2'd0 ? !(count_next == 3'd4 && line_end_next)
+                          : closed_next == 2'd1 ? (count_next <= 3'd1 && !line_end_next)
+                          : 1'b0;
+    end else begin : g_room_samples
+      assign band_safe[k] = closed_next == 2'd0
+                         || (closed_next == 2'd1 && count_next <= 3'd3 && !line_end_next);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_ok <= 1'b0;
+    end else begin
+      tx_ok <= &band_safe;
+    end
+  end
+
+  // ARBITRATION
+  // Fixed priority, band 0 first. Band 0 closes a half every 2.5 cycles at
+  // full rate and has the least slack, while lower bands wait a few cycles.
+
+  logic [2:0]           chosen;
+  logic [BEAT_BITS-1:0] chosen_data;
+  logic [2:0]           chosen_count;
+  logic                 chosen_last;
+  logic                 chosen_user;
+  logic [1:0]           chosen_epoch;
+
+  always_comb begin
+    grant = '0;
+    chosen = '0;
+    for (int k = BANDS - 1; k >= 0; k--) begin
+      if (waiting[k]) begin
+        chosen = 3'(k);
+      end
+    end
+    if (accept && |waiting) begin
+      grant[chosen] = 1'b1;
+    end
+  end
+
+  assign chosen_count = oldest_count[chosen];
+  assign chosen_last = oldest_last[chosen];
+  assign chosen_user = oldest_user[chosen];
+  assign chosen_epoch = oldest_epoch[chosen];
+
+  // padding
+  always_comb begin
+    chosen_data = oldest_data[chosen];
+    for (int j = 1; j < SLOTS; j++) begin
+      if (chosen_count <= 3'(j)) begin
+        chosen_data[j*MAPPED_BITS +: MAPPED_BITS] = '0;
+      end
+    end
+  end
+
+  // WRITE BUFFER AND OUTPUT REGISTER
+  // The buffer entry sits behind the output register, so the arbiter looks
+  // only at flops and m_band_tready reaches no further than the two loads.
+
+  logic [63:0] spare_data;
+  logic        spare_valid;
+  logic        spare_last;
+  logic [2:0]  spare_dest;
+  logic        spare_user;
+  logic [63:0] write_data;
+  logic        write;
+  logic        output_free;
+
+  assign accept = !spare_valid;
+  assign write = |grant;
+  assign write_data = {chosen_epoch, 2'b00, chosen_data};
+  assign output_free = !m_band_tvalid || m_band_tready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_band_tvalid <= 1'b0;
+      m_band_tdata <= '0;
+      m_band_tlast <= 1'b0;
+      m_band_tdest <= '0;
+      m_band_tuser <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (output_free) begin
+      if (spare_valid) begin
+        m_band_tvalid <= 1'b1;
+        m_band_tdata <= spare_data;
+        m_band_tlast <= spare_last;
+        m_band_tdest <= spare_dest;
+        m_band_tuser <= spare_user;
+        spare_valid <= 1'b0;
+      end else begin
+        m_band_tvalid <= write;
+        if (write) begin
+          m_band_tdata <= write_data;
+          m_band_tlast <= chosen_last;
+          m_band_tdest <= chosen;
+          m_band_tuser <= chosen_user;
+        end
+      end
+    end else if (write) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!output_free && write) begin
+      spare_data <= write_data;
+      spare_last <= chosen_last;
+      spare_dest <= chosen;
+      spare_user <= chosen_user;
+    end
+  end
+
+endmodule
