@@ -4,7 +4,7 @@ from dataclasses import dataclass
 import numpy as np
 
 # FORMATS
-SEGMENTS = 16
+SEGMENTS = 8
 LEVELS = 7
 MAPPED_BANDS = 6
 STORED_BANDS = 5

@@ -2,7 +2,7 @@
 module mce
   import mce_pkg::*;
 #(
-  parameter int SEGMENTS = 16
+  parameter int SEGMENTS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -193,6 +193,8 @@ module mce
   logic                         out_ok;
   logic [4:0]                   rx_ok;
   logic [4:0]                   take_soon;
+  logic                         band0_take;
+  logic [4:1]                   band_take;
 
   mce_frame_ctrl u_frame_ctrl (
     .clk              (clk),
@@ -207,6 +209,7 @@ module mce
     .out_ok           (out_ok),
     .rx_ok            (rx_ok),
     .take_soon        (take_soon),
+    .take_now         ({band_take, band0_take}),
     .advance_next     (advance_next),
     .pass_start       (pass_start),
     .pass_index       (pass_index),
@@ -268,9 +271,7 @@ module mce
   logic [4*MAPPED_BITS-1:0]  band_samples;
   logic [4:1]                band_first;
   logic [4:1]                band_last;
-  logic [4:1]                band_take;
   logic [4*MAPPED_BITS-1:0]  band_return;
-  logic                      band0_take;
   logic [2*MAPPED_BITS-1:0]  band0_return;
   logic                      g2_valid;
   logic [SAMPLE_BITS-1:0]    g2_sample;

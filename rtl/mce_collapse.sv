@@ -270,6 +270,7 @@ module mce_collapse
 
   beat_t      buffer [BUFFER_DEPTH];
   beat_t      entry;
+  beat_t      head;
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [2:0] buffer_count;
@@ -281,6 +282,7 @@ module mce_collapse
   assign entry.odd = out_odd;
   assign entry.even = out_even;
 
+  assign head = buffer[read_pointer];
   assign buffer_pop = (buffer_count != '0) & (~m_pix_tvalid | m_pix_tready);
   assign buffer_count_next = buffer_count + {2'b00, pair_write} - {2'b00, buffer_pop};
 
@@ -307,18 +309,35 @@ module mce_collapse
 
   // OUTPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       m_pix_tvalid <= 1'b0;
-    else if (~m_pix_tvalid | m_pix_tready)
-      m_pix_tvalid <= buffer_count != '0;
+      m_pix_tlast <= 1'b0;
+      m_pix_tuser <= '0;
+    end else begin
+      if (~m_pix_tvalid | m_pix_tready)
+        m_pix_tvalid <= buffer_count != '0;
+      if (buffer_pop) begin
+        m_pix_tlast <= head.last;
+        m_pix_tuser <= head.user;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_pop) begin
-      m_pix_tdata <= {2'b00, buffer[read_pointer].odd, 2'b00, buffer[read_pointer].even};
-      m_pix_tlast <= buffer[read_pointer].last;
-      m_pix_tuser <= buffer[read_pointer].user;
-    end
+    if (buffer_pop)
+      m_pix_tdata <= {2'b00, head.odd, 2'b00, head.even};
+  end
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (advance && (expand_r1_valid || valid_a || valid_b || partial_valid || expand_valid))
+      gate_open: assert (gate_enable);
+    if (row_opens && !row_done)
+      count_room: assert (open_passes != '1);
+    if (row_done && !row_opens)
+      count_open: assert (open_passes != '0);
+    if (pair_write && !buffer_pop)
+      buffer_room: assert (buffer_count != 3'(BUFFER_DEPTH));
   end
 
 endmodule

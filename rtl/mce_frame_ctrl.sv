@@ -23,6 +23,7 @@ module mce_frame_ctrl
   input  logic                  out_ok,
   input  logic [4:0]            rx_ok,
   input  logic [4:0]            take_soon,
+  input  logic [4:0]            take_now,
   output logic                  advance_next,
 
   // PASS DESCRIPTOR
@@ -123,14 +124,34 @@ module mce_frame_ctrl
 
   assign input_hold = frame_open & input_done;
 
-  // A beat may still be accepted in the cycle that tready falls, so the
-  // room check counts the beat register and one more beat in flight.
+  // Once a beat with tuser[1] is taken, tready stays low until that frame has
+  // closed, so no beat of the next frame waits in the slice through the
+  // end-of-frame passes. A stray end beat outside a frame is held only until
+  // it has been dropped.
+  logic end_taken;
+  logic end_accept;
+  logic input_idle;
+
+  assign end_accept = s_pix_tvalid & s_pix_tready & s_pix_tuser[1];
+  assign input_idle = ~frame_open & ~beat_valid & (slice_count == 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      end_taken <= 1'b0;
+    else if (end_accept)
+      end_taken <= 1'b1;
+    else if (input_idle)
+      end_taken <= 1'b0;
+  end
+
+  // The beat taken in this cycle reaches the slice two cycles later, so the
+  // room check counts it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       s_pix_tready <= 1'b0;
     else
       s_pix_tready <= ({1'b0, slice_count_next} + {3'b000, s_pix_tready} < 4'(SLICE_DEPTH))
-                      & ~input_hold;
+                      & ~input_hold & ~end_accept & ~end_taken;
   end
 
   // FRAME GEOMETRY AT START
@@ -273,7 +294,9 @@ module mce_frame_ctrl
   assign starve_next = line_active_next & ~line_ended_next & (slice_count_next == 3'd0);
 
   // ADVANCE
-  assign advance_next = ~starve_next & tx_ok & out_ok & ~|(take_soon & ~rx_ok);
+  // A take held through a stall counts as a coming take, because a level may
+  // drop take_soon before its last take has been served.
+  assign advance_next = ~starve_next & tx_ok & out_ok & ~|((take_soon | take_now) & ~rx_ok);
 
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -375,5 +398,13 @@ module mce_frame_ctrl
   end
 
   assign stat_busy = frame_open;
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (beat_valid && !pop)
+      slice_room: assert (slice_count != 3'(SLICE_DEPTH));
+    if (pop)
+      slice_beat: assert (head_valid);
+  end
 
 endmodule

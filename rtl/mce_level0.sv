@@ -83,6 +83,8 @@ module mce_level0
   logic [1:0]            pass_slot;
   logic                  pass_top;
   logic                  height_odd;
+  logic                  height_one;          // every tap reads row 0
+  logic                  height_two;          // row -2 folds onto row 0
   logic [TAPS-1:0]       tap_beyond;          // tap row lies past the last line
   logic [WIDTH_BITS:0]   rows_past;
   logic [WIDTH_BITS-1:0] reduce_limit;
@@ -110,6 +112,8 @@ module mce_level0
       pass_slot <= '0;
       pass_top <= 1'b0;
       height_odd <= 1'b0;
+      height_one <= 1'b0;
+      height_two <= 1'b0;
       tap_beyond <= '0;
     end else if (pass_begins) begin
       mode_write <= input_row;
@@ -118,6 +122,8 @@ module mce_level0
       pass_slot <= pass_index[1:0];
       pass_top <= pass_index == PASS_BITS'(2);
       height_odd <= frame_height[0];
+      height_one <= height_known & (frame_height == WIDTH_BITS'(1));
+      height_two <= height_known & (frame_height == WIDTH_BITS'(2));
       for (int i = 0; i < TAPS; i++)
         tap_beyond[i] <= height_known & ~rows_past[WIDTH_BITS]
                          & (rows_past >= (WIDTH_BITS+1)'(TAPS - 1 - i));
@@ -127,27 +133,33 @@ module mce_level0
   // TAP SOURCES
   // Tap i reads row t-4+i. Rows above the frame and past its last line are
   // mirrored onto rows that the ring or the incoming line already holds.
+  // Frames of one or two lines need a second fold, which the two height
+  // flags supply.
+  localparam logic [SLOTS:0] FROM_SLOT_0 = (SLOTS+1)'(1);
+  localparam logic [SLOTS:0] FROM_SLOT_1 = (SLOTS+1)'(2);
+  localparam logic [SLOTS:0] FROM_INPUT = (SLOTS+1)'(1) << INPUT_TAP;
+
   logic [TAPS-1:0][SLOTS:0] tap_source;       // one-hot: slot 0..3 or the input
   logic [TAPS-1:0][SLOTS:0] tap_source_next;
-  logic [TAPS-1:0][1:0]     tap_slot;
 
-  always_comb begin
-    for (int i = 0; i < TAPS; i++) begin
-      tap_source_next[i] = '0;
-      if (tap_beyond[i])
-        tap_slot[i] = {height_odd, 1'b0} + 2'd2 - pass_slot - 2'(i);
-      else
-        tap_slot[i] = pass_slot + 2'(i);
+  for (genvar i = 0; i < TAPS; i++) begin : g_tap
+    logic [1:0]     slot;
+    logic [SLOTS:0] from_slot;
+    logic           top_row_0;
+    logic           top_row_1;
+    logic           from_input;
 
-      if (pass_top && i == 0)
-        tap_source_next[i][INPUT_TAP] = 1'b1;
-      else if (pass_top && i == 1)
-        tap_source_next[i][1] = 1'b1;
-      else if (!tap_beyond[i] && i == TAPS - 1)
-        tap_source_next[i][INPUT_TAP] = 1'b1;
-      else
-        tap_source_next[i][{1'b0, tap_slot[i]}] = 1'b1;
-    end
+    assign slot = tap_beyond[i] ? {height_odd, 1'b0} + 2'd2 - pass_slot - 2'(i)
+                                : pass_slot + 2'(i);
+    assign from_slot = FROM_SLOT_0 << slot;
+    assign top_row_0 = pass_top && i == 0;
+    assign top_row_1 = pass_top && i == 1;
+    assign from_input = (top_row_0 && !height_two) || (!tap_beyond[i] && i == TAPS - 1);
+
+    assign tap_source_next[i] = (height_one || (top_row_0 && height_two)) ? FROM_SLOT_0
+                              : from_input                                 ? FROM_INPUT
+                              : top_row_1                                  ? FROM_SLOT_1
+                              : from_slot;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -275,12 +287,10 @@ module mce_level0
 
   assign write_data = {2'b00, input_2.odd, 2'b00, input_2.even};
 
-  always_comb begin
-    for (int m = 0; m < SLOTS; m++) begin
-      write_enable[m] = read_valid_2 & mode_write & (pass_slot == 2'(m));
-      ring_data[m].even = read_data[m][0 +: SAMPLE_BITS];
-      ring_data[m].odd = read_data[m][16 +: SAMPLE_BITS];
-    end
+  for (genvar m = 0; m < SLOTS; m++) begin : g_slot
+    assign write_enable[m] = read_valid_2 & mode_write & (pass_slot == 2'(m));
+    assign ring_data[m].even = read_data[m][0 +: SAMPLE_BITS];
+    assign ring_data[m].odd = read_data[m][16 +: SAMPLE_BITS];
   end
 
   mce_line_ram u_ram_0 (
@@ -334,13 +344,16 @@ module mce_level0
   // VERTICAL REDUCE
   pair_t [TAPS-1:0] tap;
 
-  always_comb begin
-    for (int i = 0; i < TAPS; i++) begin
-      tap[i] = '0;
+  for (genvar i = 0; i < TAPS; i++) begin : g_tap_mux
+    pair_t picked;
+
+    always_comb begin
+      picked = tap_source[i][INPUT_TAP] ? input_2 : '0;
       for (int m = 0; m < SLOTS; m++)
-        tap[i] = tap[i] | (tap_source[i][m] ? ring_data[m] : '0);
-      tap[i] = tap[i] | (tap_source[i][INPUT_TAP] ? input_2 : '0);
+        picked = picked | (tap_source[i][m] ? ring_data[m] : '0);
     end
+
+    assign tap[i] = picked;
   end
 
   logic                     column_valid_1;
@@ -678,5 +691,23 @@ module mce_level0
   end
 
   assign band_closes = advance & band0_valid & band0_last;
+
+  // ASSERTIONS
+  // A stage clock must run in every cycle that moves data through the stage.
+  always_ff @(posedge clk) begin
+    if (advance && (column_valid_1 || window_valid_0 || window_valid_1 || row_valid_1 || row_valid_2))
+      ring_gate_open: assert (ring_enable);
+    if (advance && (expand_g1_valid || expand_valid_0 || mean_valid || mean_valid_1 || mean_valid_2
+                    || band_valid_0 || band_valid_1 || mapped_valid))
+      band_gate_open: assert (band_enable);
+    if (ring_opens && !ring_closes)
+      ring_count_room: assert (ring_open != '1);
+    if (ring_closes && !ring_opens)
+      ring_count_open: assert (ring_open != '0);
+    if (band_opens && !band_closes)
+      band_count_room: assert (band_open != '1);
+    if (band_closes && !band_opens)
+      band_count_open: assert (band_open != '0);
+  end
 
 endmodule

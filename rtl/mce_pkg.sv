@@ -27,8 +27,8 @@ package mce_pkg;
   localparam int BAND_MAP_LATENCY = 4;
 
   // BAND RETURN BUFFERS (beats)
-  localparam int RETURN_DEPTH_BAND0 = 8;
-  localparam int RETURN_DEPTH_COARSE = 4;
+  localparam int RETURN_DEPTH_BAND0 = 12;
+  localparam int RETURN_DEPTH_COARSE = 6;
 
   // STREAM OFFSETS
   // Advancing cycles from the first cycle of a pass. Sample n of a stream is
