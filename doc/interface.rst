@@ -96,7 +96,7 @@ Ports
      - in, out
      - 1, 1
      - clk
-     - handshake; ``tready`` is high whenever ``rst_n`` is released
+     - handshake; ``tready`` is high from the third ``clk`` edge after ``rst_n`` rises
    * - ``s_band_tlast``, ``s_band_tdest``, ``s_band_tuser``
      - in
      - 1, 3, 1
@@ -202,23 +202,55 @@ buffer, used or discarded.
      - return buffer depth (beats)
      - peak use (beats per cycle)
    * - 0
-     - 8
+     - 12
      - 0.4
    * - 1
-     - 4
+     - 6
      - 0.2
    * - 2 to 4
-     - 4
+     - 6
      - 0.1
 
-These depths cover a round trip of 20 cycles, from a credit pulse leaving the
-block to the beat it releases arriving at ``s_band_tdata``, at full rate. A
-longer round trip only slows the block down. ``s_band_tready`` stays high
-outside reset, so the shared return stream never waits on one band. A returned
-beat whose epoch is not the running frame's is discarded and credited. After
-``rst_n`` a band's returned beats are discarded until one with ``tuser``
-arrives. A beat that arrives while its band's buffer is full is discarded and
-sets ``BAND_ERROR``.
+These depths cover a round trip of 20 cycles at full rate, counted from the
+cycle a credit pulse is on ``s_band_credit`` to the cycle the beat it releases
+is on ``s_band_tdata``. A longer round trip only slows the block down and never
+overflows a buffer. In a simulation of the return unit alone, with every band
+taken at its full rate, a 20-cycle round trip held the block only at the start
+of rows, 24 cycles held it in 5 to 6% of the cycles, and depths of 8 and 4
+held it in about a quarter of the cycles at 20.
+
+The pulse for a beat comes in the cycle after the beat leaves its buffer. A
+band can free two beats in one cycle (a band-0 pair that ends a line, or a take
+and a discard together), and then its second pulse follows in a later cycle,
+so pulses are delayed but never merged or lost.
+
+``s_band_tready`` is low while the core reset is asserted and rises at the
+third ``clk`` edge after ``rst_n`` rises (two edges in the reset synchronizer
+and one in the port register). It stays high until the next reset, so the
+shared return stream never waits on one band. Returned beats are discarded as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - returned beat
+     - credit
+     - flag
+   * - epoch in bits [63:62] is not the running frame's
+     - yes
+     - ``EPOCH_DISCARD``
+   * - band not yet aligned since ``rst_n``, and ``tuser`` low
+     - yes
+     - none
+   * - its band's return buffer is full
+     - yes
+     - ``BAND_ERROR``
+   * - ``tdest`` above 4
+     - none
+     - ``BAND_ERROR``
+
+A band is aligned by its first beat with ``tuser`` and the running epoch after
+``rst_n``, and that beat is kept.
 
 APB registers
 -------------

@@ -284,9 +284,13 @@ Level ``k`` so gets one slot in ``2^(k-1)`` cycles, its sample rate.
 Band mapping unit
 ~~~~~~~~~~~~~~~~~
 
-``mce_band_map`` is a pipeline of ``LATENCY = 4`` advancing cycles. Its caller
-forms the energy window (five samples, reflected at the line ends) and passes
-the centre sample, its local mean and the window. Inputs and outputs:
+``mce_band_map`` maps one band sample in every advancing cycle through a
+pipeline of ``BAND_MAP_LATENCY = 4`` advancing cycles. Its caller forms the
+energy window (five samples, reflected at the line ends) and passes the centre
+sample, its local mean and the window. Element 2 of the window is the sample
+itself. Level 0 has two instances and level 1 one, each with ``BANDS = 1``, and
+the coarse engine has one with ``BANDS = 4`` (bands 2 to 5). Inputs and
+outputs:
 
 .. list-table::
    :header-rows: 1
@@ -314,13 +318,74 @@ the centre sample, its local mean and the window. Inputs and outputs:
      - ``L`` at ``x-2 .. x+2`` after reflection, element 0 at ``x-2``
    * - ``curve_point``, ``curve_value``, ``curve_slope``
      - ``BANDS x SEGMENTS`` x 14, 11, 12
-     - curves of the bands this instance serves
+     - curves of the bands this instance serves, segment ``i`` of band ``b``
+       in element ``b * SEGMENTS + i``
    * - ``noise_table``, ``noise_shift``
      - 32 x 16, ``BANDS`` x 3
      - noise levels and per-band shifts
    * - ``out_valid``, ``mapped``
      - 1, 12
-     - ``L'`` after ``LATENCY`` advancing cycles
+     - ``L'`` after ``BAND_MAP_LATENCY`` advancing cycles
+
+A sample that enters in an advancing cycle with ``in_valid`` high appears on
+``mapped`` with ``out_valid`` high after the fourth advancing edge. While
+``advance`` is low every stage holds, so ``out_valid`` and ``mapped`` keep
+their values. Only the valid flags are reset. The stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - configuration read
+   * - 1
+     - ``|L|``, compares with breakpoints 1 to ``SEGMENTS - 1`` of the selected
+       band and their count ``i``, the five clipped squares
+     - ``curve_point``
+   * - 2
+     - ``d`` from breakpoint ``i``, the energy sum ``q``, the noise level ``Nz``
+     - ``curve_point``, ``curve_value``, ``curve_slope``, ``noise_table``,
+       ``noise_shift``
+   * - 3
+     - ``Y + ((K d) >> 8)`` and the coring gain ``c``
+     -
+   * - 4
+     - clip to 2047, ``(M c) >> 2``, sign
+     -
+
+The configuration is read without a copy, so a curve write that lands while a
+sample is between stages 1 and 2 can give that sample the old breakpoint count
+and the new segment values. Software changes curves between frames.
+
+We synthesized the unit alone with the flow's Yosys settings (Kogge-Stone
+carry map, ABC area script with a 12.5 ns target) and timed it at
+ss_100C_1v60 after fanout repair, with 0.6 ns input delay, 0.375 ns
+uncertainty and no wires. Every stage arrives by 7.7 ns, so the worst slack is
+3.9 ns at ``SEGMENTS = 32`` with four bands, on the path from ``sample``
+through ``|L|``, the compares and the count. The interpolation multiplier and
+the squares arrive within 0.2 ns of it. These figures have no placement and no
+wire from the register block, which is far from the coarse engine. Cells per
+instance from the same synthesis, mapped with the typical library as the flow
+does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SEGMENTS``
+     - ``BANDS = 1``
+     - ``BANDS = 4``
+   * - 8
+     - 9,144
+     - 11,211
+   * - 16
+     - 10,382
+     - 15,066
+   * - 32
+     - 12,188
+     - 21,633
+
+The block's four instances (three with one band, one with four) come to
+38,643, 46,212 and 58,197 cells at ``SEGMENTS`` of 8, 16 and 32.
 
 Line memories
 ~~~~~~~~~~~~~
@@ -351,6 +416,100 @@ falling edge and leaves half a period.
 
 The cycle-level port schedule of each macro is given with the RTL in the
 schedule table below.
+
+Schedule table
+~~~~~~~~~~~~~~
+
+Cycles below are advancing cycles of pass ``t``, counted from its first cycle
+(cycle 0, in which the units see ``pass_start``). The figures were measured
+in RTL simulation at ``W`` = 64, 66 and 1024 with every stream at full rate,
+and they do not depend on the width. Samples of level 0 move as pairs
+(columns ``2b`` and ``2b + 1``), those of level 1 one a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - from, to
+     - row served in pass ``t``
+     - first item in cycle
+     - constant
+   * - input pair ``b``
+     - ``mce_frame_ctrl``, ``mce_level0``
+     - ``G_0`` row ``t``
+     - ``b``
+     -
+   * - ``G_1`` sample ``n``
+     - ``mce_level0``, ``mce_level1``
+     - ``G_1`` row ``(t - 2) / 2`` for even ``t``
+     - ``8 + n``
+     - ``OFFSET_G1``
+   * - vertical ``EXPAND`` sum of ``G_1``, column ``n``
+     - ``mce_level1``, ``mce_level0``
+     - ``L_0`` row ``t - 4``
+     - ``14 + n``
+     - ``OFFSET_EXPAND_G1``
+   * - ``L'_0`` pair ``b``
+     - ``mce_level0``, ``mce_band_tx``
+     - ``L_0`` row ``t - 4``
+     - ``25 + b``
+     -
+   * - vertical ``EXPAND`` sum of ``R_1``, column ``n``
+     - ``mce_level1``, ``mce_collapse``
+     - output row ``t - 252``
+     - ``302 + n``
+     - ``OFFSET_EXPAND_R1``
+   * - returned ``L'_0`` pair ``b``
+     - ``mce_band_rx``, ``mce_collapse``
+     - output row ``t - 252``
+     - ``305 + b``
+     -
+   * - output pair ``b``
+     - ``mce_collapse`` output buffer
+     - output row ``t - 252``
+     - ``307 + b``
+     -
+
+A stream runs for ``W/2`` cycles and may end in a later pass. At full rate the
+input beat of pair ``b`` is taken at the port 2 to 4 cycles before cycle ``b``,
+and the output beat of pair ``b`` leaves the port in cycle ``309 + b`` to
+``311 + b``. The measured right-edge delay ``P_end`` is therefore 311 to 315
+cycles, inside the budget of 400. After the last end-of-frame pass
+``mce_frame_ctrl`` waits until cycle ``W/2 + 430`` of that pass before it
+closes the frame and takes the next start of frame.
+
+The ``G_0`` ring (M0 to M3) holds row ``r`` in macro ``r mod 4``, with pair
+``b`` in word ``b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - pass ``t``
+     - cycle ``c``
+     - access
+   * - read (port 1)
+     - every pass
+     - 0
+     - word 0 of all four macros, issued before the kind of pass is decoded
+   * - read (port 1)
+     - ``t`` even, ``2 <= t <= H + (H mod 2)`` (a ``G_1`` row is made)
+     - 1 to ``W/2 - 1``
+     - word ``c`` of all four macros
+   * - read (port 1)
+     - otherwise ``4 <= t < H + 4`` (an ``L_0`` row only)
+     - 1 to ``W/2 - 1``
+     - word ``c`` of macro ``t mod 4`` (row ``t - 4``)
+   * - write (port 0)
+     - ``t < H``
+     - 2 to ``W/2 + 1``
+     - word ``c - 2`` of input row ``t`` into macro ``t mod 4``
+
+The word read in cycle ``c`` is in the capture flops in cycle ``c + 2``. Where
+macro ``t mod 4`` is read in the same pass, the read is at word ``c`` and the
+write at word ``c - 2``, so row ``t`` overwrites row ``t - 4`` two words behind
+the read of the same word. Rows past the last line are never written, and
+their taps are mirrored onto rows that the ring already holds.
 
 Clocks, resets and test
 -----------------------
@@ -394,3 +553,246 @@ Clock gates: the configuration registers by write enable, each stage of each
 level by a count of passes that still have work in that stage (so a gate
 closes only once the last open pass has made its last write), and the band 5
 buffer by its write enable.
+
+Floorplan
+---------
+
+The block is one flat level with its long edges north and south, between two
+neighbours. Signals route on met1 to met4, and met5 carries the chip's
+straps.
+
+Outline
+~~~~~~~
+
+We size the outline for 45% utilization, counted as standard cells (taps,
+scan flops, repair and tree buffers included) plus macros, over the core.
+The figures come from the first synthesis at ``SEGMENTS`` = 8 and are fixed
+again at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - ten SRAM macros, 683.1 x 416.54 um each
+     - 2,845,385
+   * - synthesized standard cells (75,137 cells)
+     - 936,019
+   * - scan flops in place of 16,513 flops (6.26 um2 each)
+     - 103,300
+   * - allowance for repair and tree buffers, 10% of the cells
+     - 104,000
+   * - taps (82,426 of 1.25 um2 at this outline)
+     - 103,100
+   * - total
+     - 4,091,804
+
+This asks for a core of at least 9.09 mm2. At 4.5:1 the die is
+6463.00 x 1436.16 um (14,050 sites of 0.46 um by 528 rows of 2.72 um), with
+the core 11.04 um inside the east and west edges and 10.88 um inside the
+north and south edges (9.11 mm2). The outline of the plan (5777.14 x
+1283.84 um) would have held about 57% before any repair.
+
+Macros
+~~~~~~
+
+The ten macros stand in two rows of five at the east end, found by their
+instance names. Port 1 (read) of every macro faces the strip between the
+rows, so the north row is mirrored about x (MX) and the south row is not
+rotated (R0). A quarter turn would leave the met4 supply bars parallel to the
+met5 straps, so no macro is rotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west to east
+     - orientation
+     - y of lower edge (um)
+   * - north
+     - M0 to M3 (``u_level0/u_ram_0..3/u_sram``), M7 (``u_coarse/u_ram_0/u_sram``)
+     - MX
+     - 978.06
+   * - south
+     - M4 to M6 (``u_level1/u_ram_0..2/u_sram``), M8, M9 (``u_coarse/u_ram_1..2/u_sram``)
+     - R0
+     - 39.66
+
+- Columns are 743.36 um apart on the 0.92 um met4 grid, which leaves
+  channels of 60.26 um. The east column ends 40.0 um from the east die edge.
+- Each row's top edge lies 0.8 um above a line of the 6.9 um global-routing
+  tiles, nearest to 40 um from its die edge. The gaps to the die edges are
+  39.66 um (south) and 41.56 um (north), and the strip between the rows is
+  521.86 um high.
+- The macro-free west region is 2766.4 um wide. It holds the port logic, the
+  APB slave and bridge, the reset synchronizers, the frame controller, the
+  band write and return logic and the collapse.
+- Soft blockages cover both mouths of each channel, from the core edge to
+  10 um into the strip, so that global placement leaves the channels to the
+  wires that feed the write ports.
+- Taps keep a 5 um halo around each macro. Every driven address, mask and
+  select pin of an SRAM gets a ``buf_4`` placed beside it after global
+  placement, because the macro's 0.04 ns slew limit on those pins is met by
+  no cell. Pins tied to a constant keep their own tie cell.
+
+Pins
+~~~~
+
+The pin script places every port and writes the pin order
+(``flow/pin_order.txt``), which is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer, pitch
+   * - north, centred over the west region
+     - ``s_pix_*``
+     - met2, 4.6 um
+   * - south, centred over the west region
+     - ``m_pix_*``, ``m_band_*``, ``s_band_*``
+     - met2, 4.6 um
+   * - west, ``clk`` at mid-height
+     - APB, ``pclk``, ``clk``, ``presetn``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - met3, 4.76 um
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width, pitch (um)
+   * - met1
+     - rails along the rows
+     - 0.48, 2.72
+   * - met4
+     - straps across the core, cut at the macros
+     - 1.60, 27.14
+   * - met5
+     - straps across the whole block at the chip's pitch, the block's supply pins
+     - 1.60, 27.20
+
+Each SRAM's met4 bars (``vccd1``, ``vssd1``) run north-south along its short
+edges and join every met5 strap that crosses the macro through a macro grid.
+The flow runs ``check_power_grid`` on both nets after the grid is built.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is replaced by its scan twin of the same drive at the floorplan.
+After global placement the flops are stitched by location into seven chains
+on ``clk`` and one on ``pclk``. The ``clk`` flops are split by height into
+seven bands of equal count. Each chain runs east through the upper half of
+its band and back west through the lower half, so it starts and ends in the
+west region beside the test ports. Chain lengths differ by one flop at most.
+A chain never ends on a synchronizer's first stage.
+
+Clocking
+--------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - period (ns)
+     - setup, hold uncertainty (ns)
+   * - ``func``
+     - ``clk``
+     - 12.5
+     - 0.375, 0.05
+   * - ``func``
+     - ``pclk``
+     - 25.0
+     - 0.75, 0.05
+   * - ``shift``
+     - ``clk``, ``pclk``
+     - 40.0
+     - 1.2, 0.05
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold one mode each.
+Both are timed at ss_100C_1v60 and ff_n40C_1v95 with 5% derates on cells and
+nets, early and late, and 10% on the SRAMs, whose only view is typical. In
+``shift`` the SDC holds ``scan_en`` and ``test_mode`` high. In ``func``
+sign-off holds them low, while the flow leaves them free and times them as
+inputs on ``clk``, so that the shift paths get their hold repair with the
+functional ones.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every input is driven by ``sky130_fd_sc_hd__buf_2``, every output carries
+10 fF, and each delay counts from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - clock
+     - input, output delay (ns)
+   * - ``func``
+     - ``s_pix_*``, ``m_pix_*``
+     - ``clk``
+     - 5.0, 5.6
+   * - ``func``
+     - ``s_band_*``, ``m_band_*``
+     - ``clk``
+     - 6.2, 6.2
+   * - ``func``
+     - APB
+     - ``pclk``
+     - 10.0, 10.0
+   * - ``func``
+     - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 5.0, 5.0
+   * - ``func``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 5.0, 5.0
+   * - ``shift``
+     - every port but the clocks, resets and held test inputs
+     - ``clk``, or ``pclk`` for APB and chain 7
+     - 10.0, 10.0
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - exception
+     - reason
+   * - from ``rst_n`` and ``presetn``
+     - ``set_max_delay`` of one period (12.5 ns, 40 ns in ``shift``) with
+       ``-ignore_clock_latency``, and no hold check
+     - both resets assert asynchronously and release through synchronizers
+       (in ``shift`` through the test-mode bypass, held inactive)
+   * - between ``clk`` and ``pclk``, both ways
+     - ``set_max_delay`` of 12.5 ns (40 ns in ``shift``) with
+       ``-ignore_clock_latency``, and no hold check
+     - every such path belongs to the APB bridge: request and acknowledge
+       levels through two-flop synchronizers, with address and data held
+       stable beside them
+
+No clock groups are declared and no path is false for setup.
+
+Clock gates and tree
+~~~~~~~~~~~~~~~~~~~~
+
+The 33 clock gates are ``sky130_fd_sc_hd__sdlclkp_2`` with ``SCE`` on
+``scan_en``, and each line memory runs on its own gate, which follows
+``advance``. ``clk`` enters at the middle of the west edge. Its tree is to
+be a buffered trunk to the middle of the sinks with branches of equal delay,
+and the SRAM clock pins hang on the register tree. Port registers must
+arrive within 300 ps of their mean at both corners. The flow has not built
+the tree yet.

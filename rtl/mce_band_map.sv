@@ -76,7 +76,9 @@ module mce_band_map
   // Only the breakpoints are switched by band ahead of the compares. Value,
   // slope and the selected breakpoint are read later by band and segment
   // together, which costs no more than a per-band select of the whole curve.
-  assign band_point = point[band];
+  for (genvar i = 0; i < SEGMENTS; i++) begin : g_band_point
+    assign band_point[i] = point[band][i];
+  end
 
   // breakpoint count
   always_comb begin
@@ -114,8 +116,10 @@ module mce_band_map
       for (int i = 0; i < 12; i++) begin
         row = '0;
         row[2*i] = complement[i];
-        for (int j = i + 1; j < 12; j++) begin
-          row[i+j+1] = complement[i] & complement[j];
+        for (int j = 0; j < 12; j++) begin
+          if (j > i) begin
+            row[i+j+1] = complement[i] & complement[j];
+          end
         end
         folded = folded + row;
       end

@@ -155,6 +155,9 @@ module mce_band_rx
     logic [COUNT_BITS-1:0]    count_next;
     logic [CREDIT_BITS-1:0]   credits_due;
     logic [BEAT_BITS-1:0]     head_beat;
+    logic [POINTER_BITS:0]    read_sum;
+    logic [POINTER_BITS-1:0]  read_next;
+    logic [POINTER_BITS-1:0]  write_next;
 
     assign buffer_full[k] = count == COUNT_BITS'(DEPTH);
     assign take = advance && ((k == 0) ? band0_take : band_take[k]);
@@ -198,6 +201,14 @@ module mce_band_rx
     assign count_next = count + COUNT_BITS'(write[k]) - COUNT_BITS'(released);
     assign credits_due = credits_owed + CREDIT_BITS'(released) + CREDIT_BITS'(dropped[k]);
 
+    // Pointers wrap at the depth, which need not be a power of two.
+    assign read_sum = {1'b0, read_pointer} + (POINTER_BITS+1)'(released);
+    assign read_next = (read_sum >= (POINTER_BITS+1)'(DEPTH)) ? POINTER_BITS'(read_sum - (POINTER_BITS+1)'(DEPTH))
+                     : read_sum[POINTER_BITS-1:0];
+    assign write_next = !write[k] ? write_pointer
+                      : (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0
+                      : write_pointer + POINTER_BITS'(1);
+
     always_ff @(posedge clk) begin
       if (write[k]) begin
         beat[write_pointer] <= arrived_data;
@@ -214,8 +225,8 @@ module mce_band_rx
         credits_owed <= '0;
         s_band_credit[k] <= 1'b0;
       end else begin
-        write_pointer <= write_pointer + POINTER_BITS'(write[k]);
-        read_pointer <= read_pointer + POINTER_BITS'(released);
+        write_pointer <= write_next;
+        read_pointer <= read_next;
         count <= count_next;
         offset <= offset_next;
         position <= position_next;
@@ -233,7 +244,7 @@ module mce_band_rx
       logic [POINTER_BITS-1:0] following;
       logic [2:0]              offset_after;
 
-      assign following = read_pointer + POINTER_BITS'(1);
+      assign following = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + POINTER_BITS'(1);
       assign offset_after = offset + 3'd1;
       assign pair_second = (offset != 3'd4) ? ((count != '0) ? head_beat[offset_after*MAPPED_BITS +: MAPPED_BITS] : '0)
                          : (count > COUNT_BITS'(1)) ? beat[following][MAPPED_BITS-1:0]
@@ -242,6 +253,9 @@ module mce_band_rx
 
     // Two more cycles of peak takes, or the rest of the line, after this
     // cycle's writes and takes. Band 0 needs four samples, the others two.
+    // The next line is not counted, so the first take of a line must come at
+    // least two advancing cycles after the last take of the one before. The
+    // pass gap of 16 cycles covers this.
     logic [POSITION_BITS+2:0] line_left;          // samples from the head to the line end
     logic [3:0]               beat_left;          // samples from the head to the beat end
     logic                     line_in_head;

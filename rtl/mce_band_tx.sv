@@ -76,13 +76,14 @@ module mce_band_tx
   end
 
   // PACKERS
-  // Each band fills two five-slot halves in turn. A full half, or one that
-  // ends a line, closes and waits for arbitration while the other fills.
+  // Each band fills a small ring of five-slot beats. A full beat, or one that
+  // ends a line, closes and waits for arbitration while the next one fills.
   // Slots are never cleared, so the arbiter masks the padding of short beats.
 
   logic                   accept;              // write buffer can take a beat
   logic [BANDS-1:0]       grant;
   logic [BANDS-1:0]       waiting;
+  logic [BANDS-1:0]       urgent;              // one free beat left
   logic [BEAT_BITS-1:0]   oldest_data [BANDS];
   logic [2:0]             oldest_count [BANDS];
   logic [BANDS-1:0]       oldest_last;
@@ -92,38 +93,46 @@ module mce_band_tx
 
   for (genvar k = 0; k < BANDS; k++) begin : g_band
     localparam int PER_PUSH = (k == 0) ? 2 : 1;
+    // Bands 0 and 1 push in back-to-back cycles, so each gets a spare beat
+    // beside a waiting and a filling one, and a beat that waits for its grant
+    // does not hold advance at full rate. Band 0 has one more, because its
+    // pair that ends a line can close two beats at once. Levels 2 to 4 push
+    // at most once in two cycles and need two beats.
+    localparam int ENTRIES = (k == 0) ? 4 : (k == 1) ? 3 : 2;
+    localparam int ENTRY_BITS = $clog2(ENTRIES);
 
-    logic [MAPPED_BITS-1:0]   slot [2][SLOTS];
-    logic [2:0]               half_count [2];
-    logic [1:0]               half_last;
-    logic [1:0]               half_user;
-    logic [1:0]               half_epoch [2];
-    logic                     oldest;            // half granted next
-    logic [1:0]               closed;            // halves waiting, 0 to 2
-    logic [2:0]               count;             // samples in the filling half
+    logic [MAPPED_BITS-1:0]   slot [ENTRIES][SLOTS];
+    logic [2:0]               entry_count [ENTRIES];
+    logic [ENTRIES-1:0]       entry_last;
+    logic [ENTRIES-1:0]       entry_user;
+    logic [1:0]               entry_epoch [ENTRIES];
+    logic [ENTRY_BITS-1:0]    oldest;            // beat granted next
+    logic [ENTRY_BITS-1:0]    filling;           // beat taking samples
+    logic [2:0]               closed;            // beats waiting
+    logic [2:0]               count;             // samples in the filling beat
     logic [POSITION_BITS-1:0] position;
 
-    logic                     filling;
+    logic [ENTRY_BITS-1:0]    spill;             // beat after the filling one
     logic [3:0]               fill;
     logic                     finish;
     logic                     straddle;
     logic [1:0]               closing;
-    logic [1:0]               closed_next;
+    logic [2:0]               closed_next;
     logic [2:0]               count_next;
     logic [POSITION_BITS-1:0] position_next;
-    logic                     line_end_next;
 
-    assign filling = oldest ^ closed[0];
+    assign spill = (filling == ENTRY_BITS'(ENTRIES - 1)) ? '0 : filling + ENTRY_BITS'(1);
     assign fill = 4'(count) + 4'(PER_PUSH);
     assign finish = push[k] && (fill >= 4'(SLOTS) || push_last[k]);
     assign straddle = push[k] && fill > 4'(SLOTS);
 
-    // A pair that starts in slot 4 closes the half and leaves its second
-    // sample in slot 0 of the other, which also closes when it ends the line.
+    // A pair that starts in slot 4 closes the filling beat and leaves its
+    // second sample in slot 0 of the next, which also closes when it ends
+    // the line.
     assign closing = !finish ? 2'd0
                    : (straddle && push_last[k]) ? 2'd2
                    : 2'd1;
-    assign closed_next = closed + closing - 2'(grant[k]);
+    assign closed_next = closed + 3'(closing) - 3'(grant[k]);
     assign count_next = (straddle && !push_last[k]) ? 3'd1
                       : finish ? 3'd0
                       : push[k] ? fill[2:0]
@@ -143,64 +152,84 @@ module mce_band_tx
         end
       end
       if (straddle) begin
-        slot[!filling][0] <= push_second;
+        slot[spill][0] <= push_second;
       end
     end
 
-    // half tags
+    // beat tags
     always_ff @(posedge clk) begin
       if (push[k] && count == 3'd0) begin
-        half_user[filling] <= push_first[k];
-        half_epoch[filling] <= epoch;
+        entry_user[filling] <= push_first[k];
+        entry_epoch[filling] <= epoch;
       end
       if (finish) begin
-        half_count[filling] <= straddle ? 3'(SLOTS) : fill[2:0];
-        half_last[filling] <= push_last[k] && !straddle;
+        entry_count[filling] <= straddle ? 3'(SLOTS) : fill[2:0];
+        entry_last[filling] <= push_last[k] && !straddle;
       end
       if (straddle) begin
-        half_count[!filling] <= 3'd1;
-        half_last[!filling] <= push_last[k];
-        half_user[!filling] <= 1'b0;
-        half_epoch[!filling] <= epoch;
+        entry_count[spill] <= 3'd1;
+        entry_last[spill] <= push_last[k];
+        entry_user[spill] <= 1'b0;
+        entry_epoch[spill] <= epoch;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        oldest <= 1'b0;
+        oldest <= '0;
+        filling <= '0;
         closed <= '0;
         count <= '0;
         position <= '0;
       end else begin
-        oldest <= oldest ^ grant[k];
+        if (grant[k]) begin
+          oldest <= (oldest == ENTRY_BITS'(ENTRIES - 1)) ? '0 : oldest + ENTRY_BITS'(1);
+        end
+        if (closing == 2'd2) begin
+          filling <= (spill == ENTRY_BITS'(ENTRIES - 1)) ? '0 : spill + ENTRY_BITS'(1);
+        end else if (closing == 2'd1) begin
+          filling <= spill;
+        end
         closed <= closed_next;
         count <= count_next;
         position <= position_next;
       end
     end
 
-    assign waiting[k] = closed != 2'd0;
-    assign oldest_count[k] = half_count[oldest];
-    assign oldest_last[k] = half_last[oldest];
-    assign oldest_user[k] = half_user[oldest];
-    assign oldest_epoch[k] = half_epoch[oldest];
+    assign waiting[k] = closed != 3'd0;
+    assign urgent[k] = closed >= 3'(ENTRIES - 1);
+    assign oldest_count[k] = entry_count[oldest];
+    assign oldest_last[k] = entry_last[oldest];
+    assign oldest_user[k] = entry_user[oldest];
+    assign oldest_epoch[k] = entry_epoch[oldest];
 
     for (genvar j = 0; j < SLOTS; j++) begin : g_oldest
       assign oldest_data[k][j*MAPPED_BITS +: MAPPED_BITS] = slot[oldest][j];
     end
 
-    // Room for two more pushes, taking no grant into account. With both
-    // halves closed no push fits. With one closed, the next push must not
-    // close a half, and band 0 must not reach slot 4 before the second.
-    assign line_end_next = position_next == last_position[k];
-
+    // Room for the pushes of the next two cycles, taking no grant into
+    // account. Beats in use (closed, and the filling one) must never exceed
+    // the ring. Two pushes close at most one beat, or two when the pair that
+    // ends a line starts in slot 4, and the second push may open a fresh beat.
     if (k == 0) begin : g_room_pairs
-      assign band_safe[k] = closed_next == 2'd0 ? !(count_next == 3'd4 && line_end_next)
-                          : closed_next == 2'd1 ? (count_next <= 3'd1 && !line_end_next)
-                          : 1'b0;
-    end else begin : g_room_samples
-      assign band_safe[k] = closed_next == 2'd0
-                         || (closed_next == 2'd1 && count_next <= 3'd3 && !line_end_next);
+      logic line_end_next;
+
+      assign line_end_next = position_next == last_position[k];
+      assign band_safe[k] = closed_next <= 3'd1
+                         || (closed_next == 3'd2 && !(count_next == 3'd4 && line_end_next));
+    end else if (k == 1) begin : g_room_samples
+      logic line_end_next;
+
+      assign line_end_next = position_next == last_position[k];
+      assign band_safe[k] = closed_next <= 3'd1
+                         || (closed_next == 3'd2 && count_next <= 3'd3 && !line_end_next);
+    end else begin : g_room_single
+      assign band_safe[k] = closed_next <= 3'd1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (push[k])
+        ring_room: assert (closed < 3'(ENTRIES));
     end
   end
 
@@ -213,8 +242,9 @@ module mce_band_tx
   end
 
   // ARBITRATION
-  // Fixed priority, band 0 first. Band 0 closes a half every 2.5 cycles at
-  // full rate and has the least slack, while lower bands wait a few cycles.
+  // A band with one free beat left goes first, then the lowest band. With
+  // plain band order a level-2 beat can wait behind bands 0 and 1 until its
+  // ring is full and hold advance at full rate.
 
   logic [2:0]           chosen;
   logic [BEAT_BITS-1:0] chosen_data;
@@ -228,6 +258,11 @@ module mce_band_tx
     chosen = '0;
     for (int k = BANDS - 1; k >= 0; k--) begin
       if (waiting[k]) begin
+        chosen = 3'(k);
+      end
+    end
+    for (int k = BANDS - 1; k >= 0; k--) begin
+      if (urgent[k]) begin
         chosen = 3'(k);
       end
     end
@@ -305,6 +340,24 @@ module mce_band_tx
       spare_last <= chosen_last;
       spare_dest <= chosen;
       spare_user <= chosen_user;
+    end
+  end
+
+  // ASSERTIONS
+  logic [BANDS-1:2] pushed;    // push in the cycle before
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pushed <= '0;
+    end else begin
+      pushed <= push[BANDS-1:2];
+    end
+  end
+
+  for (genvar k = 2; k < BANDS; k++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (pushed[k])
+        push_spacing: assert (!push[k]);
     end
   end
 
