@@ -28,11 +28,23 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "mce_tb",
-    "files": ["tb/mce_tb.sv"],
+    "files": ["tb/mce_frame_memory_model.sv", "tb/mce_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=widths",
+      "+test=tall",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=malformed",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=band_return +seed=1",
+      "+test=registers +seed=1",
+      "+test=defaults",
+      "+test=pair"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mce_model.py",

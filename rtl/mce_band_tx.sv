@@ -228,7 +228,7 @@ module mce_band_tx
     end
 
     always_ff @(posedge clk) begin
-      if (push[k])
+      if (rst_n && push[k])
         ring_room: assert (closed < 3'(ENTRIES));
     end
   end
@@ -356,7 +356,7 @@ module mce_band_tx
 
   for (genvar k = 2; k < BANDS; k++) begin : g_check
     always_ff @(posedge clk) begin
-      if (pushed[k])
+      if (rst_n && pushed[k])
         push_spacing: assert (!push[k]);
     end
   end

@@ -330,13 +330,13 @@ module mce_collapse
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (advance && (expand_r1_valid || valid_a || valid_b || partial_valid || expand_valid))
+    if (rst_n && advance && (expand_r1_valid || valid_a || valid_b || partial_valid || expand_valid))
       gate_open: assert (gate_enable);
-    if (row_opens && !row_done)
+    if (rst_n && row_opens && !row_done)
       count_room: assert (open_passes != '1);
-    if (row_done && !row_opens)
+    if (rst_n && row_done && !row_opens)
       count_open: assert (open_passes != '0);
-    if (pair_write && !buffer_pop)
+    if (rst_n && pair_write && !buffer_pop)
       buffer_room: assert (buffer_count != 3'(BUFFER_DEPTH));
   end
 

@@ -401,9 +401,9 @@ module mce_frame_ctrl
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (beat_valid && !pop)
+    if (rst_n && beat_valid && !pop)
       slice_room: assert (slice_count != 3'(SLICE_DEPTH));
-    if (pop)
+    if (rst_n && pop)
       slice_beat: assert (head_valid);
   end
 

@@ -695,18 +695,18 @@ module mce_level0
   // ASSERTIONS
   // A stage clock must run in every cycle that moves data through the stage.
   always_ff @(posedge clk) begin
-    if (advance && (column_valid_1 || window_valid_0 || window_valid_1 || row_valid_1 || row_valid_2))
+    if (rst_n && advance && (column_valid_1 || window_valid_0 || window_valid_1 || row_valid_1 || row_valid_2))
       ring_gate_open: assert (ring_enable);
-    if (advance && (expand_g1_valid || expand_valid_0 || mean_valid || mean_valid_1 || mean_valid_2
+    if (rst_n && advance && (expand_g1_valid || expand_valid_0 || mean_valid || mean_valid_1 || mean_valid_2
                     || band_valid_0 || band_valid_1 || mapped_valid))
       band_gate_open: assert (band_enable);
-    if (ring_opens && !ring_closes)
+    if (rst_n && ring_opens && !ring_closes)
       ring_count_room: assert (ring_open != '1);
-    if (ring_closes && !ring_opens)
+    if (rst_n && ring_closes && !ring_opens)
       ring_count_open: assert (ring_open != '0);
-    if (band_opens && !band_closes)
+    if (rst_n && band_opens && !band_closes)
       band_count_room: assert (band_open != '1);
-    if (band_closes && !band_opens)
+    if (rst_n && band_closes && !band_opens)
       band_count_open: assert (band_open != '0);
   end
 

@@ -179,23 +179,6 @@ def malformed_stream():
     return concatenate(parts)
 
 
-# LINE HASHES
-
-def line_hashes(data, last, fold=lambda word: word):
-    hashes = []
-    value = 0
-    for word, end in zip(data.tolist(), last.tolist()):
-        value = (value * 31 + fold(word)) & 0xFFFFFFFF
-        if end:
-            hashes.append(value)
-            value = 0
-    return hashes
-
-
-def band_fold(word):
-    return (word >> 32) ^ (word & 0xFFFFFFFF)
-
-
 # FILES
 
 def write_words(path, words, digits):
@@ -234,9 +217,11 @@ def run(segments):
     return stream.frames, concatenate(outputs), [concatenate(band) for band in bands], quarters
 
 
-def write_case(name, segments, hashed=False, every_quarter=False):
+def write_case(name, segments, formula=False, every_quarter=False):
     directory = CASES / name
     directory.mkdir(exist_ok=True)
+    for stale in directory.glob("*.hex"):
+        stale.unlink()
     frames, output, bands, quarters = run(segments)
 
     if every_quarter and not quarters.all():
@@ -246,19 +231,14 @@ def write_case(name, segments, hashed=False, every_quarter=False):
         suffix = "" if number == 0 else str(number + 1)
         write_words(directory / f"registers{suffix}.hex", [address << 32 | data for address, data in writes], 11)
 
-    if hashed:
-        write_words(directory / "output_hash.hex", line_hashes(output.data, output.last), 8)
-        hashes = []
-        for band in bands:
-            hashes += line_hashes(band.data, band.last, band_fold)
-        write_words(directory / "band_hash.hex", hashes, 8)
-    else:
+    # The testbench forms the input of a formula case itself.
+    if not formula:
         write_words(directory / "input.hex", pixel_words(concatenate([beats for _, beats in segments])), 9)
-        write_words(directory / "output.hex", pixel_words(output), 9)
-        words = []
-        for k, band in enumerate(bands):
-            words += band_words(band, k)
-        write_words(directory / "band.hex", words, 18)
+    write_words(directory / "output.hex", pixel_words(output), 9)
+    words = []
+    for k, band in enumerate(bands):
+        words += band_words(band, k)
+    write_words(directory / "band.hex", words, 18)
 
     size = sum(path.stat().st_size for path in directory.glob("*.hex"))
     shapes = ", ".join(f"{frame.samples.shape[1]}x{frame.samples.shape[0]}" for frame in frames)
@@ -266,13 +246,13 @@ def write_case(name, segments, hashed=False, every_quarter=False):
 
 
 def formula_case(name, width, height, seed, writes, every_quarter=False):
-    write_case(name, [(writes, pattern_beats(seed, width, height))], hashed=True, every_quarter=every_quarter)
+    write_case(name, [(writes, pattern_beats(seed, width, height))], formula=True, every_quarter=every_quarter)
 
 
 def main():
     write_case("small64", [(register_set_a(64), pattern_beats(2, 64, 64))])
     write_case("small66", [(register_set_b(66), pattern_beats(3, 66, 66))], every_quarter=True)
-    write_case("defaults", [([(model.LINE_LENGTH, 64)], pattern_beats(7, 64, 64))])
+    write_case("defaults", [([(model.LINE_LENGTH, 66)], pattern_beats(7, 66, 64))])
     write_case("pair", [(register_set_a(64), pattern_beats(8, 64, 64)),
                         ([(model.LINE_LENGTH, 66)], pattern_beats(9, 66, 66))])
 
