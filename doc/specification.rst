@@ -279,7 +279,142 @@ Coarse slot schedule
 A 5-bit slot counter ``s`` steps with ``advance``. Slot ``s`` belongs to level
 ``2 + ctz(s)`` for ``s != 0`` (level 2 in odd slots, level 3 where
 ``s = 2 mod 4``, and so on to level 6 where ``s = 16``), and slot 0 is idle.
-Level ``k`` so gets one slot in ``2^(k-1)`` cycles, its sample rate.
+Level ``k`` so gets one slot in ``2^(k-1)`` cycles, its sample rate. The
+counter runs free, so the phase of the slots against the pass start changes
+from pass to pass, and every figure below holds for any phase.
+
+Each level has a G, an L and an R stage (level 6 only a G stage). A stage
+handles one column of its level in each slot of that level, and all stages of
+all levels share one G pipeline, one L pipeline and one R pipeline, because no
+two slots fall in one cycle. A pipeline register carries a token with the
+level, the column and the column flags, so every stage of the pipeline knows
+which level's storage it reads and writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work in pass ``t`` (``u = t + 2``)
+     - columns
+   * - G, level ``k``
+     - makes ``G_k`` row ``u/2^k - 2`` where ``2^k`` divides ``u``; REDUCE to
+       ``G_k+1`` on even rows; vertical EXPAND sums of ``G_k`` for ``L_k-1``
+       row ``u/2^(k-1) - 6`` where ``2^(k-1)`` divides ``u``; ``G_k`` row
+       ``u/2^k - 6`` to the L stage
+     - ``-1`` to ``W_k + 5`` (``W_6 + 4`` at level 6)
+   * - L, levels 2 to 5
+     - ``L_k`` row ``u/2^k - 6`` from that row and the EXPAND sums of
+       ``G_k+1``, band map, band push
+     - ``-2`` to ``W_k + 6``
+   * - R, levels 2 to 5
+     - ``R_k`` row ``u/2^k - 2^(8-k) + 2`` from the returned band and the
+       EXPAND sums of ``R_k+1``; vertical EXPAND sums of ``R_k`` for
+       ``R_k-1`` row ``u/2^(k-1) - 2^(9-k) + 2``
+     - ``-3`` to ``W_k + 3``
+
+Rows past a level's last line are extended rows: they are never written, and
+their taps fold onto stored rows. A stage starts its first column in the first
+slot of its level at or after its offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - G offset
+     - L offset
+     - R offset
+   * - 2
+     - 14
+     - 32
+     - 276
+   * - 3
+     - 21
+     - 49
+     - 257
+   * - 4
+     - 31
+     - 87
+     - 223
+   * - 5
+     - 51
+     - 131
+     - 163
+   * - 6
+     - 75
+     -
+     -
+
+The offsets are advancing cycles from cycle 0 of the pass. A stage fires four
+cycles ahead of its offset from a shift register of pass starts (bit ``i`` is
+set in cycle ``i`` of every pass, 272 bits for the R stage of level 2), works
+out the rows of its pass in the next two cycles, and is armed from the cycle
+before its offset. Each stage counts its own passes from the first pass of the
+frame, so no pass index travels with the history. This relies on a frame
+starting only when the previous one has drained, which ``mce_frame_ctrl``
+guarantees by closing a frame ``W/2 + 430`` cycles after its last pass start,
+and which an assertion checks. A stage must end its run before it sets up
+its next pass. A stage of level ``k`` has work in at most every
+``2^(k-1)``-th pass and runs at most ``W_k + 9`` of its slots, which is fewer
+cycles than ``2^(k-1)`` of the shortest passes (``W/2 + 16`` cycles each) at
+every width.
+
+The stages hand samples to each other through small queues, sized for the
+worst slot phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - entries
+   * - new row of level ``k`` (``G_2`` from level 1, ``G_k`` from the REDUCE
+       of level ``k - 1``)
+     - 2
+   * - ``G_k`` row for the L stage
+     - 11, 9, 9, 7 for levels 2 to 5
+   * - EXPAND sums of ``G_k+1`` for the L stage
+     - 2
+   * - EXPAND sums of ``R_k+1`` for the R stage (of ``G_6`` at level 5)
+     - 2, 2, 2, 4 for levels 2 to 5
+   * - returned ``L'_k``, levels 2 to 4
+     - 4
+   * - ``L'_5`` in ``mce_band5_buffer``
+     - 2
+
+The streams between level 1 and the coarse engine and the band streams of
+levels 2 to 5 have these timings, where ``T`` is the cycle of the token of the
+column named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - cycle
+   * - ``G_2`` sample ``n`` from level 1 (``g2_valid``)
+     - ``16 + 2n``
+   * - vertical EXPAND sum of ``G_2``, column ``n``, to level 1
+     - ``T + 5``, which is ``21 + 2n`` or ``22 + 2n``; level 1 takes it in
+       ``25 + 2n``
+   * - vertical EXPAND sum of ``R_2``, column ``n``, to level 1
+     - ``T + 7``, which is ``289 + 2n`` or ``290 + 2n``; level 1 takes it in
+       ``293 + 2n``
+   * - ``L'_k`` sample ``c - 2`` to ``mce_band_tx`` (levels 2 to 4)
+     - ``T + 11`` of L column ``c``
+   * - take of returned ``L'_k`` sample ``c + 3`` (levels 2 to 4)
+     - ``T + 1`` of R column ``c``
+   * - ``L'_5`` into and out of ``mce_band5_buffer``
+     - written in ``T + 10`` of L column ``c``, read in ``T + 2`` of R column
+       ``c - 2``
+
+The clocks of the coarse engine are gated per level and per shared pipeline.
+Each stage of each level keeps a count of the passes that have work in it,
+raised in cycle 2 of the pass and lowered in the slot of the stage's last
+column. A level's clock runs while any of its counts is nonzero, and the
+G, L and R pipeline clocks while any level's count of that stage is. A count
+is needed, not a flag, because at ``W`` = 64 a pass starts every 48 cycles
+while the R stages run up to 300 cycles behind their pass start, so several
+passes are open at once. Assertions check that no count wraps, that a stage
+never fires while it runs, and that every token that moves storage finds its
+clocks open.
 
 Band mapping unit
 ~~~~~~~~~~~~~~~~~
@@ -511,6 +646,138 @@ write at word ``c - 2``, so row ``t`` overwrites row ``t - 4`` two words behind
 the read of the same word. Rows past the last line are never written, and
 their taps are mirrored onto rows that the ring already holds.
 
+Level 1 keeps ``G_1`` row ``j`` in slot ``j mod 4`` and ``R_1`` row ``y`` in
+slot ``y mod 2``. A slot is half a macro (256 words, two samples a word), and
+column ``c`` sits in word ``c >> 1`` of its slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - words 0 to 255
+     - words 256 to 511
+   * - M4 (``u_level1/u_ram_0``)
+     - ``G_1`` slot 0
+     - ``G_1`` slot 2
+   * - M5 (``u_level1/u_ram_1``)
+     - ``G_1`` slot 1
+     - ``G_1`` slot 3
+   * - M6 (``u_level1/u_ram_2``)
+     - ``R_1`` slot 0
+     - ``R_1`` slot 1
+
+The G stage of level 1 runs column ``c`` of its pass from ``-1`` to
+``W_1 + 7`` in cycle ``7 + c``, and the R stage from ``-5`` to ``W_1 + 7`` in
+cycle ``295 + c``. The ports are used as follows, with ``w`` the word of the
+column pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - pass ``t``
+     - cycle
+     - access
+   * - M4, M5 read
+     - G stage runs (``4 <= t < H + 4``, or a ``G_1`` row is made)
+     - ``7 + c`` for ``-1 <= c``, ``w < ceil(W_1 / 2)``
+     - both macros at the same address: odd ``c`` word ``(c + 1) / 2`` of
+       slots 0 and 1, even ``c`` word ``c / 2`` of slots 2 and 3
+   * - M4 or M5 write
+     - ``t`` even, ``G_1`` row ``j = t/2 - 1 < H_1`` made
+     - ``10 + c`` for odd ``c < W_1`` and for ``c = W_1 - 1``
+     - word ``c >> 1`` of slot ``j mod 4``, in M4 for even ``j``
+   * - M6 read
+     - output row ``t - 252`` exists (``252 <= t < H + 252``)
+     - ``297 + c`` for ``-1 <= c``, ``w < ceil(W_1 / 2)``
+     - odd ``c`` word ``(c + 1) / 2`` of slot 0, even ``c`` word ``c / 2``
+       of slot 1
+   * - M6 write
+     - ``t`` even, ``R_1`` row ``y = t/2 - 125 < H_1`` made
+     - ``299 + c`` for odd ``c < W_1`` and for ``c = W_1 - 1``
+     - word ``c >> 1`` of slot ``y mod 2``
+
+Word ``w`` of a slot is read in cycle ``6 + 2w`` or ``7 + 2w`` and rewritten
+in ``11 + 2w`` (``296 + 2w`` or ``297 + 2w`` and ``300 + 2w`` for ``R_1``), so
+the new row replaces the retired one a few cycles behind the read of the same
+word, and the write address never equals the read address of the same cycle.
+Each port makes at most one access a cycle.
+
+The coarse engine keeps every level in its own region of M7 to M9. Level
+``k`` has four ``G_k`` slots (two for ``G_6``) spread over M7 and M8 and two
+``R_k`` slots in M9, with column ``c`` in word ``c >> 1`` of its slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - words per slot
+     - M7 (``u_coarse/u_ram_0``)
+     - M8 (``u_coarse/u_ram_1``)
+     - M9 (``u_coarse/u_ram_2``)
+   * - 2
+     - 128
+     - slot 0 at 0, slot 2 at 128
+     - slot 1 at 0, slot 3 at 128
+     - ``R`` slot 0 at 0, slot 1 at 128
+   * - 3
+     - 64
+     - slot 0 at 256, slot 2 at 320
+     - slot 1 at 256, slot 3 at 320
+     - ``R`` slot 0 at 256, slot 1 at 320
+   * - 4
+     - 32
+     - slot 0 at 384, slot 2 at 416
+     - slot 1 at 384, slot 3 at 416
+     - ``R`` slot 0 at 384, slot 1 at 416
+   * - 5
+     - 16
+     - slot 0 at 448, slot 2 at 464
+     - slot 1 at 448, slot 3 at 464
+     - ``R`` slot 0 at 448, slot 1 at 464
+   * - 6
+     - 8
+     - slot 0 at 480
+     - slot 1 at 480
+     -
+
+At ``W`` = 1024 this fills 488 words of M7 and M8 and 480 of M9. ``G_k`` row
+``j`` is in slot ``j mod 4`` (``j mod 2`` at level 6), and ``R_k`` row ``y``
+in slot ``y mod 2``. With ``T`` the cycle of the token of column ``c``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - cycle
+     - access
+   * - M7, M8 read
+     - ``T``, for every G token with ``c >= -1`` and ``w < ceil(W_k / 2)``
+     - both macros at the same address: odd ``c`` word ``(c + 1) / 2`` of
+       slots 0 and 1, even ``c`` word ``c / 2`` of slots 2 and 3 (none at
+       level 6)
+   * - M7 or M8 write
+     - ``T + 3``, odd ``c < W_k`` and ``c = W_k - 1``, where the pass makes a
+       row of ``G_k``
+     - word ``c >> 1`` of the row's slot, in M7 for even slots
+   * - M9 read
+     - ``T + 2``, for every R token with ``c >= -1`` and ``w < ceil(W_k / 2)``
+       where the pass serves a row of ``R_k-1``
+     - odd ``c`` word ``(c + 1) / 2`` of slot 0, even ``c`` word ``c / 2`` of
+       slot 1
+   * - M9 write
+     - ``T + 4``, odd ``c < W_k`` and ``c = W_k - 1``, where the pass makes a
+       row of ``R_k``
+     - word ``c >> 1`` of the row's slot
+
+One token enters each pipeline a cycle, so each port makes at most one access
+a cycle. The read data of a G token is captured in ``T + 2`` and that of an R
+token in ``T + 4``. A G write falls between the slots of its level, so it never
+meets a read of the same region. An R write of level 2 meets the read of the
+token one column later, which is always a word ahead of the write, and R
+writes of the other levels fall between their reads. Within a level a write
+trails the read of the same word by at least ``2^(k-1) + 2`` cycles.
+
 Clocks, resets and test
 -----------------------
 
@@ -593,6 +860,10 @@ the core 11.04 um inside the east and west edges and 10.88 um inside the
 north and south edges (9.11 mm2). The outline of the plan (5777.14 x
 1283.84 um) would have held about 57% before any repair.
 
+Until RTL freeze the floorplan check allows the placed design two points
+above 45% (at most 47%), the accuracy of the estimate above. The first
+placed design reached 46.0% before its clock tree.
+
 Macros
 ~~~~~~
 
@@ -631,9 +902,10 @@ met5 straps, so no macro is rotated.
   10 um into the strip, so that global placement leaves the channels to the
   wires that feed the write ports.
 - Taps keep a 5 um halo around each macro. Every driven address, mask and
-  select pin of an SRAM gets a ``buf_4`` placed beside it after global
+  select pin of an SRAM gets its own buffer placed beside it after global
   placement, because the macro's 0.04 ns slew limit on those pins is met by
-  no cell. Pins tied to a constant keep their own tie cell.
+  no cell. The repair may resize these buffers. Pins tied to a constant
+  keep their own tie cell.
 
 Pins
 ~~~~

@@ -55,9 +55,33 @@ module mce_coarse
   // First cycle in which a level may begin a stage, counted from the pass
   // start. A stage begins in the first slot of its level at or after it.
   // These offsets set the arrival of the R_2 sums at level 1.
-  localparam int G_OFFSET [2:6] = '{14, 21, 31, 51, 75};
-  localparam int L_OFFSET [2:5] = '{32, 49, 87, 131};
-  localparam int R_OFFSET [2:5] = '{276, 257, 223, 163};
+  function automatic int g_offset(input int k);
+    case (k)
+      2:       return 14;
+      3:       return 21;
+      4:       return 31;
+      5:       return 51;
+      default: return 75;
+    endcase
+  endfunction
+
+  function automatic int l_offset(input int k);
+    case (k)
+      2:       return 32;
+      3:       return 49;
+      4:       return 87;
+      default: return 131;
+    endcase
+  endfunction
+
+  function automatic int r_offset(input int k);
+    case (k)
+      2:       return 276;
+      3:       return 257;
+      4:       return 223;
+      default: return 163;
+    endcase
+  endfunction
 
   localparam int G_FIRST = -1;
   localparam int L_FIRST = -2;
@@ -67,9 +91,19 @@ module mce_coarse
   localparam int R_TAIL = 4;     // columns after W_k - 1 that drain the R pipeline
 
   // Queue depths, from the worst slot phase of the schedule
-  localparam int GY_DEPTH [2:5] = '{11, 9, 9, 7};    // G_k row y, G stage to L stage
+  function automatic int gy_depth(input int k);     // G_k row y, G stage to L stage
+    case (k)
+      2:       return 11;
+      5:       return 7;
+      default: return 9;
+    endcase
+  endfunction
+
   localparam int LU_DEPTH = 2;                       // EXPAND sums of G_k+1
-  localparam int RU_DEPTH [2:5] = '{2, 2, 2, 4};     // EXPAND sums of R_k+1
+  function automatic int ru_depth(input int k);     // EXPAND sums of R_k+1
+    return (k == 5) ? 4 : 2;
+  endfunction
+
   localparam int TAKE_DEPTH = 4;                     // returned band samples
 
   // ROW EXTENSION
@@ -149,18 +183,21 @@ module mce_coarse
   logic [4:0] slot;
   logic [2:0] level_next;    // level of the next cycle
 
+  // level_next is kept as a flop a slot ahead, since it selects every
+  // token and stage step.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       advance <= 1'b0;
       slot <= '0;
+      level_next <= 3'd2;
     end else begin
       advance <= advance_next;
-      if (advance)
+      if (advance) begin
         slot <= slot + 1'b1;
+        level_next <= slot_level(slot + 5'd2);
+      end
     end
   end
-
-  assign level_next = slot_level(slot + 5'd1);
 
   // FRAME GEOMETRY
   size_t width [1:6];
@@ -190,23 +227,29 @@ module mce_coarse
   // Bit i is set in cycle i of every open pass. Passes start at least 48
   // cycles apart, so a stage fires for one pass at a time and counts the
   // passes itself from the start of the frame.
-  localparam int HISTORY = R_OFFSET[2] - SETUP + 1;
+  localparam int HISTORY = r_offset(2) - SETUP + 1;
 
   logic [HISTORY-1:1]   history;
   logic                 start_pending;
   logic [PASS_BITS-1:0] start_pass;
   logic [12:0]          start_work;
+  logic                 start_counted;
+  logic [12:0]          start_work_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
       start_pending <= 1'b0;
       start_pass <= '0;
+      start_counted <= 1'b0;
+      start_work_held <= '0;
     end else if (advance) begin
       history <= {history[HISTORY-2:1], pass_start};
       start_pending <= pass_start;
       if (pass_start)
         start_pass <= pass_index;
+      start_counted <= start_pending;
+      start_work_held <= start_work;
     end
   end
 
@@ -393,7 +436,7 @@ module mce_coarse
     logic [2:0]           g_expand_beyond;
     logic [3:0]           g_size_low;
 
-    assign g_fire = history[G_OFFSET[k] - SETUP];
+    assign g_fire = history[g_offset(k) - SETUP];
     assign g_upcoming_all = stage_work(g_upcoming, k, height[k], height[k < 6 ? k + 1 : 6], height[k-1]);
     assign g_last = column_t'({1'b0, width[k]}) + column_t'(k < 6 ? 1 + G_TAIL : G_TAIL);
     assign g_go[k] = g_running || g_armed;
@@ -506,7 +549,7 @@ module mce_coarse
       column_t              l_last;
       logic [PASS_BITS-1:0] l_pass;
 
-      assign l_fire = history[L_OFFSET[k] - SETUP];
+      assign l_fire = history[l_offset(k) - SETUP];
       assign l_upcoming_all = stage_work(l_upcoming, k, height[k], height[k + 1], height[k-1]);
       assign l_last = column_t'({1'b0, width[k]}) + column_t'(1 + L_TAIL);
       assign l_go[k] = l_running || l_armed;
@@ -573,7 +616,7 @@ module mce_coarse
       logic [2:0]           r_expand_beyond;
       logic [3:0]           r_size_low;
 
-      assign r_fire = history[R_OFFSET[k] - SETUP];
+      assign r_fire = history[r_offset(k) - SETUP];
       assign r_upcoming_all = stage_work(r_upcoming, k, height[k], height[k + 1], height[k-1]);
       assign r_last = column_t'({1'b0, width[k]}) + column_t'(R_TAIL - 1);
       assign r_go[k] = r_running || r_armed;
@@ -695,10 +738,10 @@ module mce_coarse
       end
     end else if (advance) begin
       for (int k = 2; k <= 6; k++)
-        g_count[k] <= g_count[k] + {3'b000, start_pending && start_work[k-2]} - {3'b000, g_done[k]};
+        g_count[k] <= g_count[k] + {3'b000, start_counted && start_work_held[k-2]} - {3'b000, g_done[k]};
       for (int k = 2; k <= 5; k++) begin
-        l_count[k] <= l_count[k] + {3'b000, start_pending && start_work[k+3]} - {3'b000, l_done[k]};
-        r_count[k] <= r_count[k] + {3'b000, start_pending && start_work[k+7]} - {3'b000, r_done[k]};
+        l_count[k] <= l_count[k] + {3'b000, start_counted && start_work_held[k+3]} - {3'b000, l_done[k]};
+        r_count[k] <= r_count[k] + {3'b000, start_counted && start_work_held[k+7]} - {3'b000, r_done[k]};
       end
     end
   end
@@ -858,20 +901,24 @@ module mce_coarse
   logic [SAMPLE_BITS-1:0] g_band_tap;
 
   function automatic logic [SAMPLE_BITS-1:0] pick(input logic [2:0] source,
-                                                  input logic [SAMPLE_BITS-1:0] stored [4],
+                                                  input logic [4*SAMPLE_BITS-1:0] stored,
                                                   input logic [SAMPLE_BITS-1:0] made);
     if (source[2])
       return made;
     else
-      return stored[source[1:0]];
+      return stored[source[1:0]*SAMPLE_BITS +: SAMPLE_BITS];
   endfunction
+
+  logic [4*SAMPLE_BITS-1:0] g_stored_packed;
+
+  assign g_stored_packed = {g_stored[3], g_stored[2], g_stored[1], g_stored[0]};
 
   always_ff @(posedge g_clk) begin
     if (advance && g_p1.valid) begin
       for (int i = 0; i < 5; i++)
-        g_reduce_tap[i] <= pick(g_reduce_source[g_p1.level][i], g_stored, g_new);
+        g_reduce_tap[i] <= pick(g_reduce_source[g_p1.level][i], g_stored_packed, g_new);
       for (int i = 0; i < 3; i++)
-        g_expand_tap[i] <= pick(g_expand_source[g_p1.level][i], g_stored, g_new);
+        g_expand_tap[i] <= pick(g_expand_source[g_p1.level][i], g_stored_packed, g_new);
       g_band_tap <= g_stored[g_made_slot[g_p1.level]];
     end
   end
@@ -1229,8 +1276,9 @@ module mce_coarse
   logic [RECON_BITS-1:0]  r_value_even_view [2:5];
   logic [MAPPED_BITS-1:0] take_view [2:4];         // head of the returned band
 
-  // P1: EXPAND taps
-  logic [18:0] r_tap [3];
+  // P1: EXPAND taps, the outer pair added here to shorten P2
+  logic [20:0] r_outer;
+  logic [18:0] r_centre;
   logic [3*19-1:0] r_window;
   logic [2:0]  r_level_p1;
 
@@ -1240,12 +1288,11 @@ module mce_coarse
   always_ff @(posedge r_clk) begin
     if (advance && r_p1.valid) begin
       if (r_p1.column[0]) begin
-        r_tap[0] <= r_window[19 +: 19];
-        r_tap[1] <= r_window[0 +: 19];
+        r_outer <= {r_window[19 +: 19], 2'b00};
+        r_centre <= r_window[0 +: 19];
       end else begin
-        r_tap[0] <= (r_p1.column == 0) ? r_window[0 +: 19] : r_window[2*19 +: 19];
-        r_tap[1] <= r_window[19 +: 19];
-        r_tap[2] <= r_window[0 +: 19];
+        r_outer <= 21'((r_p1.column == 0) ? r_window[0 +: 19] : r_window[2*19 +: 19]) + 21'(r_window[0 +: 19]);
+        r_centre <= r_window[19 +: 19];
       end
     end
   end
@@ -1263,9 +1310,7 @@ module mce_coarse
   assign r_level_p2 = (r_p2.level == 3'd6) ? 3'd5 : r_p2.level;
   assign r_take = advance && r_p2.valid && r_p2.real_column && r_made[r_level_p2];
   assign band5_take = r_take && (r_p2.level == 3'd5);
-  assign r_total = r_p2.column[0]
-                   ? (22'(r_tap[0]) << 2) + (22'(r_tap[1]) << 2) + 22'd32
-                   : 22'(r_tap[0]) + 22'(r_tap[2]) + (22'(r_tap[1]) << 2) + (22'(r_tap[1]) << 1) + 22'd32;
+  assign r_total = 22'(r_outer) + (22'(r_centre) << 2) + (r_p2.column[0] ? 22'd0 : 22'(r_centre) << 1) + 22'd32;
 
   always_ff @(posedge r_clk) begin
     if (advance && r_p2.valid) begin
@@ -1287,9 +1332,9 @@ module mce_coarse
 
   always_ff @(posedge r_clk) begin
     if (advance && r_p3.valid) begin
-      if (r_sum < 0)
+      if (r_sum[17])
         r_value <= '0;
-      else if (r_sum > 18'sd65535)
+      else if (r_sum[16])
         r_value <= '1;
       else
         r_value <= r_sum[RECON_BITS-1:0];
@@ -1463,8 +1508,8 @@ module mce_coarse
       assign g_window_view[k] = {window[4], window[3], window[2], window[1], window[0]};
 
       // G_k row y for the L stage
-      logic [SAMPLE_BITS-1:0] band_entry [GY_DEPTH[k]];
-      localparam int BAND_POINTER = $clog2(GY_DEPTH[k]);
+      logic [SAMPLE_BITS-1:0] band_entry [gy_depth(k)];
+      localparam int BAND_POINTER = $clog2(gy_depth(k));
 
       logic [BAND_POINTER-1:0] band_write;
       logic [BAND_POINTER-1:0] band_read;
@@ -1486,9 +1531,9 @@ module mce_coarse
           band_read <= '0;
         end else begin
           if (band_push)
-            band_write <= (band_write == BAND_POINTER'(GY_DEPTH[k] - 1)) ? '0 : band_write + 1'b1;
+            band_write <= (band_write == BAND_POINTER'(gy_depth(k) - 1)) ? '0 : band_write + 1'b1;
           if (band_pop)
-            band_read <= (band_read == BAND_POINTER'(GY_DEPTH[k] - 1)) ? '0 : band_read + 1'b1;
+            band_read <= (band_read == BAND_POINTER'(gy_depth(k) - 1)) ? '0 : band_read + 1'b1;
         end
       end
 
@@ -1562,8 +1607,8 @@ module mce_coarse
 
       // EXPAND sums of R_k+1 and their window; level 5 takes those of G_6
       // with two fraction bits, since R_6 is G_6
-      logic [18:0] recon_entry [RU_DEPTH[k]];
-      localparam int RECON_POINTER = $clog2(RU_DEPTH[k]);
+      logic [18:0] recon_entry [ru_depth(k)];
+      localparam int RECON_POINTER = $clog2(ru_depth(k));
 
       logic [RECON_POINTER-1:0] recon_write;
       logic [RECON_POINTER-1:0] recon_read;
@@ -1605,9 +1650,9 @@ module mce_coarse
           recon_read <= '0;
         end else begin
           if (recon_push)
-            recon_write <= (recon_write == RECON_POINTER'(RU_DEPTH[k] - 1)) ? '0 : recon_write + 1'b1;
+            recon_write <= (recon_write == RECON_POINTER'(ru_depth(k) - 1)) ? '0 : recon_write + 1'b1;
           if (recon_pop)
-            recon_read <= (recon_read == RECON_POINTER'(RU_DEPTH[k] - 1)) ? '0 : recon_read + 1'b1;
+            recon_read <= (recon_read == RECON_POINTER'(ru_depth(k) - 1)) ? '0 : recon_read + 1'b1;
         end
       end
 
@@ -1658,6 +1703,59 @@ module mce_coarse
         end
 
         assign take_view[k] = take_entry[take_read];
+      end
+    end
+  end
+
+  // ASSERTIONS
+  // A frame starts only after the last one has drained, which the per-stage
+  // pass counters rely on.
+  always_ff @(posedge clk) begin
+    if (rst_n && advance && pass_start && frame_first_pass)
+      frame_idle: assert (history == '0);
+  end
+
+  for (genvar k = 2; k <= 6; k++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (rst_n && advance) begin
+        if (g_done[k] && !(start_counted && start_work_held[k-2]))
+          g_count_open: assert (g_count[k] != '0);
+        if (start_counted && start_work_held[k-2] && !g_done[k])
+          g_count_room: assert (g_count[k] != '1);
+        if (g_level[k].g_setup_1)
+          g_one_pass: assert (!g_level[k].g_running && !g_level[k].g_armed);
+        if (g_level[k].g_running || g_level[k].g_armed)
+          g_work_open: assert (g_count[k] != '0);
+        // Tokens past the last output column only drain the pipeline.
+        if ((g_p0.valid && g_p0.level == 3'(k) && g_p0.real_column)
+            || (g_p2.valid && g_p2.level == 3'(k) && (g_p2.real_column || g_p2.output_column))
+            || (g_p3.valid && g_p3.level == 3'(k) && g_p3.output_column))
+          g_gate_open: assert (level_open[k] && g_open);
+      end
+    end
+  end
+
+  for (genvar k = 2; k <= 5; k++) begin : g_check_upper
+    always_ff @(posedge clk) begin
+      if (rst_n && advance) begin
+        if (l_done[k] && !(start_counted && start_work_held[k+3]))
+          l_count_open: assert (l_count[k] != '0);
+        if (start_counted && start_work_held[k+3] && !l_done[k])
+          l_count_room: assert (l_count[k] != '1);
+        if (r_done[k] && !(start_counted && start_work_held[k+7]))
+          r_count_open: assert (r_count[k] != '0);
+        if (start_counted && start_work_held[k+7] && !r_done[k])
+          r_count_room: assert (r_count[k] != '1);
+        if (g_level[k].g_upper.l_setup_1)
+          l_one_pass: assert (!g_level[k].g_upper.l_running && !g_level[k].g_upper.l_armed);
+        if (g_level[k].g_upper.r_setup_1)
+          r_one_pass: assert (!g_level[k].g_upper.r_running && !g_level[k].g_upper.r_armed);
+        if ((l_p0.valid && l_p0.level == 3'(k) && l_p0.shift && l_p0.sum_real)
+            || (l_p4.valid && l_p4.level == 3'(k) && l_p4.output_column))
+          l_gate_open: assert (level_open[k] && l_open);
+        if ((r_p0.valid && r_p0.level == 3'(k) && r_p0.shift && r_p0.sum_real)
+            || (r_p6.valid && r_p6.level == 3'(k) && r_p6.real_column))
+          r_gate_open: assert (level_open[k] && r_open);
       end
     end
   end

@@ -76,44 +76,48 @@ module mce_level1
   typedef logic signed [ROW_BITS-1:0] row_t;
 
   // INDEX EXTENSION
-  // Whole-sample mirror for indices from -2 to size + 1, which covers every
-  // read of the pyramid, including the double fold of levels one to three
-  // samples wide.
-  function automatic logic [ROW_BITS-2:0] reflect(input row_t index, input logic [ROW_BITS-2:0] size);
-    row_t folded;
+  // The reflection of a tap row is split over three setup cycles, one
+  // full-width subtraction in each, to keep the setup paths short.
+  function automatic row_t fold_top(input row_t index);
+    return (index < 0) ? -index : index;
+  endfunction
+
+  function automatic row_t fold_bottom(input row_t folded, input logic [ROW_BITS-2:0] size);
     row_t limit;
     limit = row_t'({1'b0, size}) - row_t'(1);
-    folded = (index < 0) ? -index : index;
-    if (folded > limit)
-      folded = (limit <<< 1) - folded;
-    if (folded < 0)
-      folded = -folded;
-    if (size <= 1)
-      folded = '0;
-    return folded[ROW_BITS-2:0];
+    return (folded > limit) ? (limit <<< 1) - folded : folded;
   endfunction
 
   // Source of one vertical tap: a stored row slot or the row made in this pass.
-  function automatic logic [2:0] tap_source(input row_t row, input logic [ROW_BITS-2:0] rows,
+  function automatic logic [2:0] tap_source(input row_t folded, input logic [ROW_BITS-2:0] rows,
                                             input logic made, input row_t made_row, input int slots);
-    logic [ROW_BITS-2:0] folded;
-    folded = reflect(row, rows);
-    if (made && (row_t'({1'b0, folded}) == made_row))
+    row_t row;
+    row = (folded < 0) ? -folded : folded;
+    if (rows <= 1)
+      row = '0;
+    if (made && (row == made_row))
       return SOURCE_NEW;
     else if (slots == 4)
-      return {1'b0, folded[1:0]};
+      return {1'b0, row[1:0]};
     else
-      return {2'b00, folded[0]};
+      return {2'b00, row[0]};
   endfunction
 
   // Window position of a reflected tap, counted back from the newest entry.
+  // Level-1 rows hold at least 32 samples and level-2 rows 16, so one fold
+  // at each end covers every tap, and only the low three bits are formed.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [2:0] window_position(input column_t newest, input column_t index,
                                                  input logic [ROW_BITS-2:0] size);
-    /* verilator lint_off UNUSEDSIGNAL */
-    column_t offset;
-    /* verilator lint_on UNUSEDSIGNAL */
-    offset = newest - column_t'({1'b0, reflect(row_t'(index), size)});
-    return offset[2:0];
+  /* verilator lint_on UNUSEDSIGNAL */
+    logic [2:0] folded;
+    if (index < 0)
+      folded = 3'd0 - index[2:0];
+    else if (index >= column_t'({1'b0, size}))
+      folded = {size[1:0], 1'b0} - 3'd2 - index[2:0];
+    else
+      folded = index[2:0];
+    return newest[2:0] - folded;
   endfunction
 
   // ADVANCE
@@ -331,6 +335,10 @@ module mce_level1
   row_t                 g_expand_row;
   logic [2:0]           g_reduce_source [5];
   logic [2:0]           g_expand_source [3];
+  logic                 g_setup_3;
+  logic                 g_setup_4;
+  logic                 g_setup_5;
+  row_t                 g_tap_row [8];   // REDUCE taps 0 to 4, EXPAND taps 5 to 7
   row_t                 g_pass_wide;
   row_t                 g_pass_row;
   logic                 g_pass_made;
@@ -350,13 +358,21 @@ module mce_level1
       g_expand <= 1'b0;
       g_expand_even <= 1'b0;
       g_expand_row <= '0;
+      g_setup_3 <= 1'b0;
+      g_setup_4 <= 1'b0;
+      g_setup_5 <= 1'b0;
       for (int i = 0; i < 5; i++)
         g_reduce_source[i] <= '0;
       for (int i = 0; i < 3; i++)
         g_expand_source[i] <= '0;
+      for (int i = 0; i < 8; i++)
+        g_tap_row[i] <= '0;
     end else if (advance) begin
       g_setup_1 <= g_fire & ring_work[g_pointer][0];
       g_setup_2 <= g_setup_1;
+      g_setup_3 <= g_setup_2;
+      g_setup_4 <= g_setup_3;
+      g_setup_5 <= g_setup_4;
       if (g_fire)
         g_pass <= ring_pass[g_pointer];
 
@@ -370,18 +386,33 @@ module mce_level1
         g_expand_row <= (g_pass_wide - row_t'(4)) >>> 1;
       end
 
+      // Tap rows, folded at the top, then at the bottom, then to sources
       if (g_setup_2) begin
         for (int i = 0; i < 5; i++)
-          g_reduce_source[i] <= tap_source(g_made_row - row_t'(4 - i), height_1, g_made, g_made_row, 4);
+          g_tap_row[i] <= g_made_row - row_t'(4 - i);
         if (g_expand_even) begin
-          g_expand_source[0] <= tap_source(g_expand_row - row_t'(1), height_1, g_made, g_made_row, 4);
-          g_expand_source[1] <= tap_source(g_expand_row, height_1, g_made, g_made_row, 4);
-          g_expand_source[2] <= tap_source(g_expand_row + row_t'(1), height_1, g_made, g_made_row, 4);
+          g_tap_row[5] <= g_expand_row - row_t'(1);
+          g_tap_row[6] <= g_expand_row;
+          g_tap_row[7] <= g_expand_row + row_t'(1);
         end else begin
-          g_expand_source[0] <= tap_source(g_expand_row, height_1, g_made, g_made_row, 4);
-          g_expand_source[1] <= tap_source(g_expand_row + row_t'(1), height_1, g_made, g_made_row, 4);
-          g_expand_source[2] <= '0;
+          g_tap_row[5] <= g_expand_row;
+          g_tap_row[6] <= g_expand_row + row_t'(1);
+          g_tap_row[7] <= g_expand_row + row_t'(1);
         end
+      end
+      if (g_setup_3) begin
+        for (int i = 0; i < 8; i++)
+          g_tap_row[i] <= fold_top(g_tap_row[i]);
+      end
+      if (g_setup_4) begin
+        for (int i = 0; i < 8; i++)
+          g_tap_row[i] <= fold_bottom(g_tap_row[i], height_1);
+      end
+      if (g_setup_5) begin
+        for (int i = 0; i < 5; i++)
+          g_reduce_source[i] <= tap_source(g_tap_row[i], height_1, g_made, g_made_row, 4);
+        for (int i = 0; i < 3; i++)
+          g_expand_source[i] <= tap_source(g_tap_row[5 + i], height_1, g_made, g_made_row, 4);
       end
     end
   end
@@ -514,20 +545,24 @@ module mce_level1
   logic [SAMPLE_BITS-1:0] g_band_tap;
 
   function automatic logic [SAMPLE_BITS-1:0] pick(input logic [2:0] source,
-                                                  input logic [SAMPLE_BITS-1:0] stored [4],
+                                                  input logic [4*SAMPLE_BITS-1:0] stored,
                                                   input logic [SAMPLE_BITS-1:0] made);
     if (source[2])
       return made;
     else
-      return stored[source[1:0]];
+      return stored[source[1:0]*SAMPLE_BITS +: SAMPLE_BITS];
   endfunction
+
+  logic [4*SAMPLE_BITS-1:0] g_stored_packed;
+
+  assign g_stored_packed = {g_stored[3], g_stored[2], g_stored[1], g_stored[0]};
 
   always_ff @(posedge g_clk) begin
     if (advance && g_run_p1) begin
       for (int i = 0; i < 5; i++)
-        g_reduce_tap[i] <= pick(g_reduce_source[i], g_stored, g_new);
+        g_reduce_tap[i] <= pick(g_reduce_source[i], g_stored_packed, g_new);
       for (int i = 0; i < 3; i++)
-        g_expand_tap[i] <= pick(g_expand_source[i], g_stored, g_new);
+        g_expand_tap[i] <= pick(g_expand_source[i], g_stored_packed, g_new);
       g_band_tap <= g_stored[g_made_row[1:0]];
       if (!g_column_p1[0])
         g_new_even <= g_new;
@@ -780,13 +815,13 @@ module mce_level1
         l_window[2] <= l_window[1];
       end
       if (l_column[0]) begin
-        l_position[0] <= window_position(l_newest, l_column >>> 1, width_2)[1:0];
-        l_position[1] <= window_position(l_newest, (l_column >>> 1) + column_t'(1), width_2)[1:0];
+        l_position[0] <= 2'(window_position(l_newest, l_column >>> 1, width_2));
+        l_position[1] <= 2'(window_position(l_newest, (l_column >>> 1) + column_t'(1), width_2));
         l_position[2] <= '0;
       end else begin
-        l_position[0] <= window_position(l_newest, (l_column >>> 1) - column_t'(1), width_2)[1:0];
-        l_position[1] <= window_position(l_newest, l_column >>> 1, width_2)[1:0];
-        l_position[2] <= window_position(l_newest, (l_column >>> 1) + column_t'(1), width_2)[1:0];
+        l_position[0] <= 2'(window_position(l_newest, (l_column >>> 1) - column_t'(1), width_2));
+        l_position[1] <= 2'(window_position(l_newest, l_column >>> 1, width_2));
+        l_position[2] <= 2'(window_position(l_newest, (l_column >>> 1) + column_t'(1), width_2));
       end
     end
   end
@@ -922,6 +957,10 @@ module mce_level1
   logic    r_expand_even;
   row_t    r_expand_row;
   logic [2:0] r_expand_source [3];
+  logic    r_setup_3;
+  logic    r_setup_4;
+  logic    r_setup_5;
+  row_t    r_tap_row [3];
   row_t    r_pass_wide;
   row_t    r_pass_row;
 
@@ -938,11 +977,19 @@ module mce_level1
       r_expand <= 1'b0;
       r_expand_even <= 1'b0;
       r_expand_row <= '0;
-      for (int i = 0; i < 3; i++)
+      r_setup_3 <= 1'b0;
+      r_setup_4 <= 1'b0;
+      r_setup_5 <= 1'b0;
+      for (int i = 0; i < 3; i++) begin
         r_expand_source[i] <= '0;
+        r_tap_row[i] <= '0;
+      end
     end else if (advance) begin
       r_setup_1 <= r_fire & ring_work[r_pointer][2];
       r_setup_2 <= r_setup_1;
+      r_setup_3 <= r_setup_2;
+      r_setup_4 <= r_setup_3;
+      r_setup_5 <= r_setup_4;
       if (r_fire)
         r_pass <= ring_pass[r_pointer];
 
@@ -956,14 +1003,26 @@ module mce_level1
 
       if (r_setup_2) begin
         if (r_expand_even) begin
-          r_expand_source[0] <= tap_source(r_expand_row - row_t'(1), height_1, r_made, r_made_row, 2);
-          r_expand_source[1] <= tap_source(r_expand_row, height_1, r_made, r_made_row, 2);
-          r_expand_source[2] <= tap_source(r_expand_row + row_t'(1), height_1, r_made, r_made_row, 2);
+          r_tap_row[0] <= r_expand_row - row_t'(1);
+          r_tap_row[1] <= r_expand_row;
+          r_tap_row[2] <= r_expand_row + row_t'(1);
         end else begin
-          r_expand_source[0] <= tap_source(r_expand_row, height_1, r_made, r_made_row, 2);
-          r_expand_source[1] <= tap_source(r_expand_row + row_t'(1), height_1, r_made, r_made_row, 2);
-          r_expand_source[2] <= '0;
+          r_tap_row[0] <= r_expand_row;
+          r_tap_row[1] <= r_expand_row + row_t'(1);
+          r_tap_row[2] <= r_expand_row + row_t'(1);
         end
+      end
+      if (r_setup_3) begin
+        for (int i = 0; i < 3; i++)
+          r_tap_row[i] <= fold_top(r_tap_row[i]);
+      end
+      if (r_setup_4) begin
+        for (int i = 0; i < 3; i++)
+          r_tap_row[i] <= fold_bottom(r_tap_row[i], height_1);
+      end
+      if (r_setup_5) begin
+        for (int i = 0; i < 3; i++)
+          r_expand_source[i] <= tap_source(r_tap_row[i], height_1, r_made, r_made_row, 2);
       end
     end
   end
@@ -1111,24 +1170,28 @@ module mce_level1
         r_window[2] <= r_window[1];
       end
       if (r_column[0]) begin
-        r_position[0] <= window_position(r_newest, r_column >>> 1, width_2)[1:0];
-        r_position[1] <= window_position(r_newest, (r_column >>> 1) + column_t'(1), width_2)[1:0];
+        r_position[0] <= 2'(window_position(r_newest, r_column >>> 1, width_2));
+        r_position[1] <= 2'(window_position(r_newest, (r_column >>> 1) + column_t'(1), width_2));
         r_position[2] <= '0;
       end else begin
-        r_position[0] <= window_position(r_newest, (r_column >>> 1) - column_t'(1), width_2)[1:0];
-        r_position[1] <= window_position(r_newest, r_column >>> 1, width_2)[1:0];
-        r_position[2] <= window_position(r_newest, (r_column >>> 1) + column_t'(1), width_2)[1:0];
+        r_position[0] <= 2'(window_position(r_newest, (r_column >>> 1) - column_t'(1), width_2));
+        r_position[1] <= 2'(window_position(r_newest, r_column >>> 1, width_2));
+        r_position[2] <= 2'(window_position(r_newest, (r_column >>> 1) + column_t'(1), width_2));
       end
     end
   end
 
-  // P1: EXPAND taps
-  logic [18:0] r_tap [3];
+  // P1: EXPAND taps, the outer pair added here to shorten P2
+  logic [20:0] r_outer;
+  logic [18:0] r_centre;
 
   always_ff @(posedge r_clk) begin
     if (advance && r_run_p1) begin
-      for (int i = 0; i < 3; i++)
-        r_tap[i] <= r_window[r_position[i]];
+      if (r_column_p1[0])
+        r_outer <= {r_window[r_position[0]], 2'b00};
+      else
+        r_outer <= 21'(r_window[r_position[0]]) + 21'(r_window[r_position[2]]);
+      r_centre <= r_window[r_position[1]];
     end
   end
 
@@ -1139,9 +1202,7 @@ module mce_level1
   /* verilator lint_on UNUSEDSIGNAL */
   logic [RECON_BITS-1:0] r_expanded;
 
-  assign r_total = r_column_p2[0]
-                   ? (22'(r_tap[0]) << 2) + (22'(r_tap[1]) << 2) + 22'd32
-                   : 22'(r_tap[0]) + 22'(r_tap[2]) + (22'(r_tap[1]) << 2) + (22'(r_tap[1]) << 1) + 22'd32;
+  assign r_total = 22'(r_outer) + (22'(r_centre) << 2) + (r_column_p2[0] ? 22'd0 : 22'(r_centre) << 1) + 22'd32;
 
   always_ff @(posedge r_clk) begin
     if (advance && r_run_p2)
@@ -1157,9 +1218,9 @@ module mce_level1
 
   always_ff @(posedge r_clk) begin
     if (advance && r_run_p3) begin
-      if (r_sum < 0)
+      if (r_sum[17])
         r_value <= '0;
-      else if (r_sum > 18'sd65535)
+      else if (r_sum[16])
         r_value <= '1;
       else
         r_value <= r_sum[RECON_BITS-1:0];
@@ -1273,5 +1334,41 @@ module mce_level1
   assign ram_wr_en[2] = r_write;
   assign ram_wr_addr[2] = r_write_address;
   assign ram_wr_data[2] = r_column_p4[0] ? {r_value, r_value_even} : {16'd0, r_value};
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n && advance) begin
+      if (start_pending && !(pass_start && frame_first_pass)) begin
+        ring_room_g: assert (3'(ring_head + 1'b1) != g_pointer);
+        ring_room_l: assert (3'(ring_head + 1'b1) != l_pointer);
+        ring_room_r: assert (3'(ring_head + 1'b1) != r_pointer);
+      end
+      if (g_done && !(start_pending && start_work[0]))
+        g_count_open: assert (g_count != '0);
+      if (l_done && !(start_pending && start_work[1]))
+        l_count_open: assert (l_count != '0);
+      if (r_done && !(start_pending && start_work[2]))
+        r_count_open: assert (r_count != '0);
+      if (start_pending && start_work[0] && !g_done)
+        g_count_room: assert (g_count != '1);
+      if (start_pending && start_work[1] && !l_done)
+        l_count_room: assert (l_count != '1);
+      if (start_pending && start_work[2] && !r_done)
+        r_count_room: assert (r_count != '1);
+      if (g_setup_1)
+        g_one_pass: assert (!g_run);
+      if (l_setup_1)
+        l_one_pass: assert (!l_run);
+      if (r_setup_1)
+        r_one_pass: assert (!r_run);
+      // The runs outlast their last useful column, so only those are checked.
+      if (g_run || (g_run_p3 && (g_column_p3 <= column_t'({1'b0, width_1}) + column_t'(1))))
+        g_gate_open: assert (g_open);
+      if (l_run || map_out_valid || (l_run_p4 && (l_column_p4 <= column_t'({1'b0, width_1}) + column_t'(1))))
+        l_gate_open: assert (l_open);
+      if (r_run || (r_run_p6 && (r_column_p6 < column_t'({1'b0, width_1}))))
+        r_gate_open: assert (r_open);
+    end
+  end
 
 endmodule

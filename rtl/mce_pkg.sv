@@ -6,7 +6,6 @@ package mce_pkg;
   localparam int BAND_BITS = 15;     // L_k, two's complement
   localparam int MAPPED_BITS = 12;   // L'_k, two's complement
   localparam int RECON_BITS = 16;    // R_k, two fraction bits
-  localparam int LEVELS = 7;
   localparam int MAPPED_BANDS = 6;
   localparam int NOISE_ENTRIES = 32;
   localparam int NOISE_BITS = 16;
