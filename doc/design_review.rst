@@ -27,7 +27,7 @@ it. The status column says whether that test has run on the design.
        outside reset
      - bench run ``stalls`` (credit and data stages 1 to 3, random return
        latency, assertions on overflow and ``tready``)
-     - see tb/pending
+     - passes (bench at 0f5c418)
    * - R2
      - A macro rotated by 90 degrees has its met4 supply bars parallel to the
        met5 straps and connects to neither net at any strap offset
@@ -60,7 +60,7 @@ it. The status column says whether that test has run on the design.
        two-bit frame epoch in bits [63:62] lets the block discard and credit
        stale beats
      - bench run ``band_return``
-     - see tb/pending
+     - passes (bench at 0f5c418)
    * - R6
      - Pacing short lines by the right-edge delay drops throughput to 0.16
        samples per clock at W = 64, and pacing by width breaks 253 line times
@@ -69,14 +69,14 @@ it. The status column says whether that test has run on the design.
        holds for line periods of at least 528 cycles, and the specification
        states the reading for faster short lines
      - bench runs ``workload`` and ``widths``
-     - see tb/pending
+     - passes: 528 cycles a line, 252.59 line times (bench at 0f5c418)
    * - R7
      - A clock gate enabled only in the pass where a level's window completes
        freezes the right edge of that level's work in the next pass
      - medium
      - Gates follow the open work of each stage, not the pass (see S3)
      - bench runs ``widths`` with gating always on
-     - see tb/pending
+     - passes (bench at 0f5c418), with RTL assertions on the stage counts
    * - R8
      - At W = 64 the levels are one and two samples wide, and single
        reflection reads outside the slot
@@ -85,7 +85,7 @@ it. The status column says whether that test has run on the design.
        the model and the specification
      - cases ``small64``, ``small66``, ``tall`` against the model; four-state
        simulation of the netlist
-     - see tb/pending; four-state simulation not written yet
+     - passes (bench at 0f5c418); four-state simulation passes on the placed netlist
    * - R9
      - ECO 2 built on ECO 1 carries the threshold compare whatever the
        clinical review decides
@@ -100,7 +100,7 @@ it. The status column says whether that test has run on the design.
      - ``cells`` is the planned-size setting, twice the estimate. The design
        is held to about 37,000 cells by ``SEGMENTS``
      - first synthesis count in the README
-     - see README
+     - see README: 109,656 cells at ``SEGMENTS`` = 8
    * - S1
      - Back-pressure on ``m_pix`` for 300 cycles mid-line while the coarse
        engine runs on a fixed schedule loses the ``R_1`` words read during
@@ -113,7 +113,7 @@ it. The status column says whether that test has run on the design.
        reads in flight, and every buffer that can stop the block raises its
        flag with room for the decision delay
      - bench run ``stalls``
-     - see tb/pending
+     - passes (bench at 0f5c418)
    * - S2
      - An asynchronous clear of the configuration flops by ``presetn`` inside
        the setup window of the line-length sample at a start of frame gives
@@ -124,7 +124,7 @@ it. The status column says whether that test has run on the design.
        synchronously, so they change only at ``clk`` edges
      - sign-off ``crossings`` (``presetn`` reaches only synchronizers), bench
        run ``resets``
-     - see signoff/pending and tb/pending
+     - bench run passes (0f5c418); ``crossings`` not run yet
    * - S3
      - At W = 64 passes start every 48 cycles and level 1's right edge runs
        hundreds of cycles later, so a single busy flag is cleared by an old
@@ -134,4 +134,4 @@ it. The status column says whether that test has run on the design.
        incremented at the stage's pass start and decremented after its last
        write. The gate closes only at zero
      - bench runs ``widths`` and ``tall`` at W = 64 against the model
-     - see tb/pending
+     - passes (bench at 0f5c418), with RTL assertions on the stage counts
