@@ -1,0 +1,89 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = mce
+export PLATFORM = sky130hd
+export WORK_HOME ?= $(PROJECT_DIR)/build/mce
+export NUM_CORES ?= 8
+
+# RUN-TIME VIEWS
+# The SRAM copies differ from the kit's in two lines of intent: the LEF gives
+# every input an antenna gate area, and the Liberty drops the 0.04 ns slew
+# limit on address and mask pins (the SDC sets a reachable one instead).
+export SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+export VIEWS_DIR ?= $(WORK_HOME)/views
+export KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# The platform's adder map builds ripple chains of fa_1 cells, about 1 ns a
+# bit at the slow corner, so the gain-curve multipliers missed by 9.7 ns
+# after placement. Without it Yosys maps adders as parallel-prefix trees,
+# and ABC's area script, which maps for delay, kept the band maps 2.4 ns
+# inside the period before placement. It gives 1.5 times the cells of the
+# stock mapping for the same area.
+export ADDER_MAP_FILE :=
+export ABC_AREA = 1
+
+# FLOORPLAN
+# The outline holds 45% utilization (cells, taps and macros over the core,
+# with an allowance for repair and tree buffers) at 4.5:1. The macro rows
+# sit 40 um from the north and south die edges, so the strip between them
+# takes the rest of the height. The specification's Floorplan section
+# derives the size: 528 rows of 2.72 um by 14050 sites of 0.46 um.
+export DIE_AREA = 0 0 6463.00 1436.16
+export CORE_AREA = 11.04 10.88 6451.96 1425.28
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PIN_ORDER_FILE = $(FLOW_SCRIPTS)/pin_order.txt
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/checks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+
+# Setup repair at the floorplan meets unbuffered nets of thousands of loads
+# and stalls, so it is skipped. The placement stage repairs them.
+export REMOVE_ABC_BUFFERS = 1
+
+# PLACEMENT
+# Timing-driven global placement spent over 30 minutes in its first repair,
+# at an overflow of 0.63, without reporting progress. The same repair after
+# plain global placement went through 12,000 nets in half a minute.
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# The port buffers must be plain buffers. Left to choose, the flow took a
+# delay cell (clkdlybuf4s15_1), which would spend the port budgets.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/checks.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/legalize.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl

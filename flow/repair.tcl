@@ -1,0 +1,5 @@
+# SETUP REPAIR
+# The flow repairs setup only after the clock tree. Sizing and a few buffers
+# here take most of what the design repair left, so the placed slack reads
+# close to the logic's own. Hold waits for the tree.
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp -repair_tns 0

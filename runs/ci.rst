@@ -1,0 +1,45 @@
+CI from a clean copy
+====================
+
+Run: ``.ci/run`` at 20:13 UTC on 2026-12-23, in a clone of the repository
+with the uncommitted files of the working tree copied over, a fresh
+``build/``, an empty ``HOME`` and four cores (``nproc`` gave 4 under the
+affinity of the run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``signoff lock``
+     - ``LOCK PASS``
+     - 1 s
+   * - ``make test``: model check
+     - ``PASS model check, 0 failures``
+     - about 1.5 min with the bench
+   * - ``make test``: bench through sign-off
+     - ``SIGNOFF FAIL``, six of ten bench runs failed
+     -
+   * - ``make place`` (synthesis, floorplan, placement)
+     - passed its own checks
+     - 1519 s
+   * - ``make signoff-early``
+     - ``SIGNOFF PARTIAL``, lock, sdc, constrained, exceptions and placement passed
+     - 333 s
+   * - ``make check-floorplan``
+     - ``check_floorplan: all checks passed``
+     - 14 s
+
+``.ci/run`` stopped at the bench, as it should, so the flow steps were run
+by hand in the same copy, in the order of the script. The whole run took
+about 33 minutes. It had no setup repair at placement yet
+(``flow/repair.tcl``), which took 33 s in the run that followed. Global
+placement took 280 s, the repair step 492 s and detailed placement 352 s.
+
+The bench failures belong to the RTL of that time, for example::
+
+    fail run/test=workload: BENCH FAIL, after: ERROR 3662660761 cycle 293013: workload: line 253 took 610 cycles at full rate, above W/2 + 16 = 528
+    fail run/test=resets,seed=1,...: %Error: mce_band_tx.sv:232: Assertion failed in mce_tb.dut.u_band_tx.g_band[0].ring_room: 'assert' failed.
+
+Not run: mutants, which the script adds once the bench passes.

@@ -1,0 +1,99 @@
+include = "signoff/mce.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mce/results/sky130hd/mce/base/1_2_yosys.v"
+odb = "build/mce/results/sky130hd/mce/base/6_final.odb"
+gds = "build/mce/results/sky130hd/mce/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORT BUDGETS OF THE PROJECT
+# The test ports in the functional mode, and every port while the chains
+# shift, as the specification's Clocking section gives them.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# MACROS
+# The flow reads a copy of the LEF with an antenna gate area on every input.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/mce/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+lib = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["*/u_sram/addr0*", "*/u_sram/addr1*", "*/u_sram/wmask0*"]
+reason = "The SRAM's Liberty asks for a 0.04 ns slew on its address and mask pins, which no cell of the library meets at the slow corner. Each driven pin has its own buffer beside it, and the SDC's limit holds."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb/req"]
+to = ["u_regs/u_req_sync/meta"]
+reason = "APB request level into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs/ack"]
+to = ["u_apb/u_ack_sync/meta"]
+reason = "acknowledge level back into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb/req_addr", "u_apb/req_write", "u_apb/req_wdata", "u_apb/req_strb"]
+reason = "held stable by the APB slave from the request until the acknowledge, and taken on clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs/rsp_rdata", "u_regs/rsp_error"]
+reason = "held stable by the register file from the acknowledge until the next request, and taken on pclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted at once and released through its synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset, asserted at once and released through its synchronizer on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_cfg_reset/meta"]
+modes = ["func"]
+reason = "both edges of the APB reset reach the configuration registers through a synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the tester drives the reset ports straight to the flops, past their synchronizers, and holds them inactive while it shifts"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops at the floorplan, and the chains are stitched after global placement"
