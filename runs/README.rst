@@ -1,8 +1,8 @@
 Runs
 ====
 
-Every run below is of an uncommitted tree on 2026-12-23, named by the time
-(UTC) at which its RTL was read. Slack is from ``estimate_parasitics
+Every run below is of 2026-12-23, named by the time (UTC) at which its RTL
+was read, or by its commit. Slack is from ``estimate_parasitics
 -placement`` with ideal clocks, before any setup repair: setup at
 ss_100C_1v60, hold at ff_n40C_1v95. Area is the placed design area (cells,
 taps and macros) and its utilization of the core. Overflow is from a
@@ -94,6 +94,15 @@ in detail, so the DRC count is open.
      - 48
      -
      - 4.19 mm2, 46.0%
+   * - b80593c
+     - committed tree in a CI clone (``.ci/run``, 15 cores), slack from the flow's report after the placement repair
+     - placed, floorplan check and early sign-off passed
+     - -0.54
+     - -10.57
+     -
+     -
+     -
+     - 4.19 mm2, 46%
 
 Records
 -------
@@ -105,4 +114,5 @@ Records
 - ``pins-moved.rst``: pins moved by the stock pin placer, caught by the
   floorplan check
 - ``placement.rst``: the placed design, its worst paths and congestion
+- ``own-checks.rst``: the four-state and scan-shift simulations and their bad inputs
 - ``ci.rst``: CI from a clean copy, with the time of each step

@@ -43,3 +43,24 @@ The bench failures belong to the RTL of that time, for example::
     fail run/test=resets,seed=1,...: %Error: mce_band_tx.sv:232: Assertion failed in mce_tb.dut.u_band_tx.g_band[0].ring_room: 'assert' failed.
 
 Not run: mutants, which the script adds once the bench passes.
+
+Committed tree
+--------------
+
+Run: ``.ci/run`` at 21:45 UTC on commit ``b80593c``, in a fresh clone with
+an empty ``HOME``, 15 cores and no ``../shared`` (so ``signoff lock`` reads
+N/A). It passed in 36 minutes::
+
+    PASS  bench        15 of 15 items passed, 28 s
+    PASS  coverage     3 of 3 items passed, 34 s
+    OPEN  mutants      1 of 2 items passed, 316 s
+    ci: make ... took 1497 s                      (make place)
+    SIGNOFF PARTIAL mce (not signed off): 4 passed; not applicable: lock; ...
+    check_floorplan: all checks passed
+    ci: passed in 36 minutes
+
+The mutants check is open on its pending row (23 of 30 caught over all
+modules). The placement of this run gave a setup WNS of -0.54 ns and TNS of
+-10.57 ns in the flow's report after detailed placement, and 46%
+utilization. ``signoff run --only size`` on its synthesized netlist counted
+110,070 cells, buffers and ties aside, against at most 111,000.

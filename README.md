@@ -25,13 +25,16 @@ have not run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | WNS -0.404 ns, TNS -5.9 ns after placement, ideal clocks (estimate: SRAM typical view) | tree of 20:05 UTC, `runs/placement.rst` |
+| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | WNS -0.54 ns, TNS -10.57 ns after placement, ideal clocks (estimate: SRAM typical view) | `b80593c`, CI clone at 21:45 UTC, `runs/ci.rst` |
+| | | -0.404 ns after placement; -7.414 ns with global-route parasitics (estimates) | tree of 20:05 UTC, `runs/placement.rst` |
+| global route | no overflow | 48 overflows, all in one patch of the west region | as above |
 | hold at ff_n40C_1v95 | WNS >= 0 | +0.363 ns after placement, ideal clocks | as above |
 | throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | `0f5c418`, `signoff --only lock,design,bench` at 21:27 UTC |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.59 | as above |
 | bench | every run ends in BENCH PASS | 15 of 15 items | as above |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | 23 of 30, 16 of 20 | `0f5c418`, `signoff --only mutants` at 21:26 UTC |
-| synthesized cells | about 37,000 (size check: at most 111,000) | 109,656 logic cells at `SEGMENTS` = 8 | tree of 19:55 UTC, `runs/synthesis-mapping.rst` |
+| coverage | 90% of lines and branches over all runs | 99.8% of lines, 98.8% of branches | `0f5c418`, `signoff --only coverage` at 21:29 UTC |
+| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 110,070 at `SEGMENTS` = 8 (size check passes) | `b80593c`, `signoff --only size` on the CI clone's synthesis at 21:55 UTC |
 | utilization | 45% of the core at RTL freeze | 46.0% after placement (cells, taps, macros) | tree of 20:05 UTC, `runs/placement.rst` |
 | outline | 4.5:1, fixed at RTL freeze | 6463.00 x 1436.16 um (4.50:1), not frozen | `runs/outline.rst` |
 | signal layers | met1 to met4 | met1 to met4 in the flow settings | `scripts/check_floorplan.tcl` |
@@ -40,7 +43,8 @@ have not run.
 `SEGMENTS` is 8, the smallest setting that the specification allows,
 because every setting gives far more than the planned 37,000 cells. At
 `SEGMENTS` = 8 a stock mapping gave 70,532 cells (yosys with ABC, run of
-18:27 UTC) and the flow's mapping 109,656. The four band-map instances alone
+18:27 UTC) and the flow's mapping 110,070, which the flow needs for timing
+(`runs/synthesis-mapping.rst`). The four band-map instances alone
 take about 38,600 cells; each computes five 12-bit squares per sample.
 
 ## Open items
@@ -48,13 +52,21 @@ take about 38,600 cells; each computes five 12-bit squares per sample.
 - Clock tree, routing, antenna repair, fill, GDS and the whole sign-off run
   have not been done. `make signoff` runs the stock later steps and has not
   been run.
-- The design passes the size check by 1.2% only. Sharing the squares of the
+- The design passes the size check by 0.8% only. Sharing the squares of the
   energy window between neighbouring samples is the next RTL change that
   reduces the count.
-- Placed timing misses by 0.404 ns at ss. The worst paths are the coarse
+- Placed timing misses by 0.54 ns at ss (CI run of `b80593c`). The worst paths are the coarse
   engine's write address to M9 and the band maps' adders. `advance_next`
   and the band-take signals cross about 3 mm of the block in one cycle
   without a register.
+- A global route of the same placement, outside the flow, kept 48
+  overflows on the curve buses from the register file to the band maps, and
+  its parasitics gave -7.414 ns at ss. Those paths have not been read yet, so
+  detailed routing has not started.
+- About 13,000 of the coarse engine's cells were placed in the west region
+  beside the register file, 3 to 5 mm from M7 to M9. Registering the curve
+  buses near each band map, or a region for the coarse engine, is the next
+  floorplan change.
 - Mutants: 7 of 30 survive in the draw over all modules (the check asks
   for 4 at most). They are listed in `tb/pending`.
 - The flat-timing script of the requirements does not apply: the block has
@@ -95,6 +107,7 @@ The project needs these programs, all installed on the build machine:
 | command | does |
 |---|---|
 | `make test` | model self-check, then `signoff run signoff/mce.toml --only lock,design,bench` |
+| `make mutants` | `signoff run signoff/mce.toml --only mutants,coverage` (about 7 minutes) |
 | `make place` | synthesis, floorplan and placement in `build/mce` |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
 | `make signoff-early` | `signoff run --early` on the placed database |
