@@ -168,3 +168,9 @@ Not checked
   flops. The kit's model warned once in the shift run of the earlier
   database about a read and a write of one address. It does not affect the
   shift.
+
+On the placed database of the CI run of ``b80593c``, after the two scripts
+took their common setup from ``scripts/sim_inputs.sh``::
+
+    four-state: PASS, no unknown control output in 17865 clk cycles after reset, 2048 of 2048 output beats known and equal to the model, 1140 band beats known
+    scan shift: PASS, 8 chains shifted 1024 bits through in 3553 shifts, lengths 2464 2465 2464 2465 2464 2465 2465 82, clk balance 1
