@@ -1242,6 +1242,17 @@ module mce_tb;
         for (int slope = 0; slope < 2; slope++)
           apb_expect(curve_address(b, i, slope[0]), 32'h0, "reserved curve segment");
 
+    // every field bit high, then low
+    shadow.delete();
+    foreach (register_address[i]) begin
+      apb_write(register_address[i], 32'hffff_ffff);
+      shadow.push_back(32'h0);
+    end
+    check_all_registers(register_mask, "write of ones");
+    foreach (register_address[i])
+      apb_write(register_address[i], 32'h0);
+    check_all_registers(shadow, "write of zeros");
+
     // whole words
     shadow.delete();
     foreach (register_address[i]) begin
@@ -1379,75 +1390,111 @@ module mce_tb;
   // presetn around a start of frame while LINE_LENGTH changes from 66 to its
   // reset value of 1024. The frame must take one of the two whole values.
   // Each try is stopped by rst_n once its first band 0 row shows the length.
+  localparam int OLD_ROW_BEATS = 14;
+  localparam int RESET_ROW_BEATS = 205;
+
+  task automatic frame_start_try(input int lead, input real presetn_delay_ns, output bit took_reset);
+    int waited;
+    took_reset = 1'b0;
+    apb_write(ADDRESS_LINE_LENGTH, 32'd66);
+    load_case("defaults", frames_since_rst_n);
+    check_output = 1'b0;
+    check_band = 1'b0;
+    row_seen.delete();
+    row_watch = 1'b1;
+    @(negedge clk);
+    fork
+      begin
+        if (lead < 0)
+          repeat (-lead) @(negedge clk);
+        #(presetn_delay_ns);
+        assert_presetn();
+        #(PRESETN_MIN_NS);
+        presetn = 1'b1;
+      end
+      begin
+        if (lead > 0)
+          repeat (lead) @(negedge clk);
+        #1;
+        foreach (case_input[i])
+          input_beats.push_back(case_input[i][34:0]);
+      end
+    join
+    waited = 0;
+    while (row_watch && waited < 8000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (row_watch) begin
+      fail($sformatf("presetn %0d cycles before a start of frame: no band 0 row in %0d cycles", lead, waited));
+    end else if (row_seen.size() == RESET_ROW_BEATS) begin
+      took_reset = 1'b1;
+    end else if (row_seen.size() == OLD_ROW_BEATS) begin
+      foreach (row_seen[i]) begin
+        hex_word_t expected;
+        expected = expected_band[i];
+        expected[63:62] = expected[63:62] + 2'(band_epoch_offset);
+        if (row_seen[i][68:0] != expected[68:0])
+          fail($sformatf("presetn %0d cycles before a start of frame: band 0 row 0 beat %0d %h, expected %h", lead, i,
+                         row_seen[i][68:0], expected[68:0]));
+      end
+    end else begin
+      fail($sformatf("presetn %0d cycles before a start of frame: band 0 row 0 has %0d beats, expected %0d (W 66) or %0d (W 1024)",
+                     lead, row_seen.size(), OLD_ROW_BEATS, RESET_ROW_BEATS));
+    end
+    row_watch = 1'b0;
+    @(negedge clk);
+    source_restart = 1'b1;
+    input_beats.delete();
+    clear_expectations();
+    pulse_rst_n(RST_N_MIN_CYCLES * clk_period_ns);
+    frames_since_rst_n = 0;
+    wait_cycles(8);
+    stop_if_failed();
+  endtask
+
   task automatic presetn_at_frame_start();
-    localparam int OLD_ROW_BEATS = 14;
-    localparam int RESET_ROW_BEATS = 205;
     int outcome_old;
     int outcome_reset;
-    int waited;
+    bit took_reset;
     outcome_old = 0;
     outcome_reset = 0;
     for (int lead = -3; lead <= 10; lead++) begin
-      apb_write(ADDRESS_LINE_LENGTH, 32'd66);
-      load_case("defaults", frames_since_rst_n);
-      check_output = 1'b0;
-      check_band = 1'b0;
-      row_seen.delete();
-      row_watch = 1'b1;
-      @(negedge clk);
-      fork
-        begin
-          if (lead < 0)
-            repeat (-lead) @(negedge clk);
-          #(real'(draw(DRAW_MAIN, 10000)) / 1000.0);
-          assert_presetn();
-          #(PRESETN_MIN_NS);
-          presetn = 1'b1;
-        end
-        begin
-          if (lead > 0)
-            repeat (lead) @(negedge clk);
-          #1;
-          foreach (case_input[i])
-            input_beats.push_back(case_input[i][34:0]);
-        end
-      join
-      waited = 0;
-      while (row_watch && waited < 8000) begin
-        @(negedge clk);
-        waited++;
-      end
-      if (row_watch) begin
-        fail($sformatf("presetn %0d cycles before a start of frame: no band 0 row in %0d cycles", lead, waited));
-      end else if (row_seen.size() == RESET_ROW_BEATS) begin
+      frame_start_try(lead, real'(draw(DRAW_MAIN, 10000)) / 1000.0, took_reset);
+      if (took_reset)
         outcome_reset++;
-      end else if (row_seen.size() == OLD_ROW_BEATS) begin
+      else
         outcome_old++;
-        foreach (row_seen[i]) begin
-          hex_word_t expected;
-          expected = expected_band[i];
-          expected[63:62] = expected[63:62] + 2'(band_epoch_offset);
-          if (row_seen[i][68:0] != expected[68:0])
-            fail($sformatf("presetn %0d cycles before a start of frame: band 0 row 0 beat %0d %h, expected %h", lead, i,
-                           row_seen[i][68:0], expected[68:0]));
-        end
-      end else begin
-        fail($sformatf("presetn %0d cycles before a start of frame: band 0 row 0 has %0d beats, expected %0d (W 66) or %0d (W 1024)",
-                       lead, row_seen.size(), OLD_ROW_BEATS, RESET_ROW_BEATS));
-      end
-      row_watch = 1'b0;
-      @(negedge clk);
-      source_restart = 1'b1;
-      input_beats.delete();
-      clear_expectations();
-      pulse_rst_n(RST_N_MIN_CYCLES * clk_period_ns);
-      frames_since_rst_n = 0;
-      wait_cycles(8);
-      stop_if_failed();
     end
     $display("presetn before a start of frame: %0d frames took the old LINE_LENGTH, %0d the reset value", outcome_old, outcome_reset);
     if (outcome_old == 0 || outcome_reset == 0)
       fail("presetn before a start of frame: the sweep did not reach both outcomes");
+  endtask
+
+  // In test mode presetn reaches the configuration flops directly, two clk
+  // edges ahead of its synchronizer, so the first lead at which a frame
+  // takes the reset length must be two cycles shorter than in functional
+  // mode. presetn falls 1 ns after a falling edge of clk, clear of both edges.
+  task automatic presetn_bypass_in_test_mode();
+    int first_reset [2];
+    bit took_reset;
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = mode[0];
+      first_reset[mode] = 99;
+      for (int lead = -6; lead <= 10 && first_reset[mode] == 99; lead++) begin
+        frame_start_try(lead, 1.0, took_reset);
+        if (took_reset)
+          first_reset[mode] = lead;
+      end
+    end
+    test_mode = 1'b0;
+    $display("presetn before a start of frame: the reset length is taken from a lead of %0d cycles, %0d in test mode",
+             first_reset[0], first_reset[1]);
+    if (first_reset[0] == 99 || first_reset[1] == -6)
+      fail("presetn before a start of frame: the test-mode sweep did not reach both outcomes");
+    else if (first_reset[1] != first_reset[0] - 2)
+      fail($sformatf("presetn in test mode: the reset length is taken from a lead of %0d cycles, expected %0d",
+                     first_reset[1], first_reset[0] - 2));
   endtask
 
   task automatic test_resets();
@@ -1641,6 +1688,7 @@ module mce_tb;
     finish_reset_case("presetn in mid-frame", status, 1'b0);
 
     presetn_at_frame_start();
+    presetn_bypass_in_test_mode();
 
     // both resets in mid-frame, from a random point of the traffic
     load_case("small66", frames_since_rst_n);
@@ -1784,7 +1832,7 @@ module mce_tb;
     case (test_name)
       "workload":    plain_cases = '{"workload"};
       "widths":      plain_cases = '{"small64", "small66", "wide512", "wide766"};
-      "tall":        plain_cases = '{"tall"};
+      "tall":        plain_cases = '{"tall", "short"};
       "stalls":      plain_cases = '{"small66", "small64", "pair"};
       "defaults":    plain_cases = '{"defaults"};
       "pair":        plain_cases = '{"pair"};

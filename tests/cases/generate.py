@@ -90,6 +90,32 @@ def register_set_b(width):
     return [(model.LINE_LENGTH, width)] + noise_writes(table, shifts) + curve_writes(curves)
 
 
+def register_set_edge(seed, width, height):
+    # Register set A with each noise level one count above the band 0 energy
+    # of its mean bucket whose sum of squares lies closest below a multiple of
+    # 2048. A sum that comes out a few counts high then lifts that sample's
+    # coring gain from zero to one quarter.
+    writes = register_set_a(width)
+    registers = model.Registers()
+    register_writes(writes, registers)
+    _, means, bands = model.decompose(pattern(seed, width, height))
+    band = bands[0]
+    columns = band.shape[1]
+    clipped = np.minimum(np.abs(band), model.ENERGY_CLIP)
+    total = sum(clipped[:, model.reflect_indices(np.arange(columns) + offset, columns)] ** 2 for offset in range(-2, 3))
+    gain = model.gain_curve(np.abs(band), registers.curve_point[0], registers.curve_value[0], registers.curve_slope[0])
+    bucket = means[0] >> 9
+
+    levels = {}
+    for entry in np.unique(bucket):
+        visible = (bucket == entry) & (gain >= 4)
+        if visible.any():
+            residue = np.where(visible, total % 2048, -1)
+            index = np.unravel_index(np.argmax(residue), residue.shape)
+            levels[model.NOISE_TABLE + 4 * int(entry)] = int(total[index] >> 11) + 1
+    return [(address, levels.get(address, data)) for address, data in writes]
+
+
 def register_writes(writes, registers):
     for address, data in writes:
         registers.write(address, data)
@@ -262,6 +288,9 @@ def main():
     formula_case("tall", 64, 1024, 6, register_set_b(64), every_quarter=True)
 
     write_case("malformed", [(register_set_a(64), malformed_stream())])
+
+    # Eight lines leave one row at levels 3 to 6, where every row is mirrored.
+    write_case("short", [(register_set_edge(3, 64, 8), pattern_beats(3, 64, 8))])
 
     (CASES / "GENERATED").write_text("Written by tests/cases/generate.py from model/mce_model.py; do not edit.\n")
 
