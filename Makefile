@@ -5,6 +5,8 @@ LOGS = $(WORK_HOME)/logs/sky130hd/mce/base
 REPORTS = $(WORK_HOME)/reports/sky130hd/mce/base
 STAMPS = $(WORK_HOME)/stamps
 PLACED = $(RESULTS)/3_place.odb
+FINAL = $(RESULTS)/6_final.odb
+FINAL_GDS = $(RESULTS)/6_final.gds
 EARLY_OUT ?= build/signoff/mce.early
 BENCH_OUT ?= build/signoff/mce.bench
 export TMPDIR = /tmp
@@ -14,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model-check mutants four-state scan-shift views synth floorplan place pin-order check-floorplan picture \
+.PHONY: all test model-check mutants four-state scan-shift clock-report check-final views synth floorplan place cts grt route final pin-order check-floorplan picture \
 	ci-flow signoff-early bench signoff clean-flow FORCE
 
 all: place
@@ -55,10 +57,14 @@ $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksums of its inputs change, so a
 # stage reruns on a changed input and not on a touched one. Synthesis reads
-# the part of config.mk above its floorplan section.
-FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl \
+# the part of config.mk above its floorplan section, and each later stage the
+# part above the section of the stage after it.
+FLOORPLAN_INPUTS = flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/checks.tcl flow/fastroute.tcl
-PLACE_INPUTS = flow/config.mk flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl flow/checks.tcl
+PLACE_INPUTS = flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl flow/checks.tcl
+CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl
+GRT_INPUTS = flow/config.mk flow/route.tcl flow/fastroute.tcl flow/antennas.tcl
+DRT_INPUTS = flow/config.mk
 
 $(STAMPS)/synth.md5: FORCE
 	@mkdir -p $(@D)
@@ -72,12 +78,27 @@ $(STAMPS)/sdc.md5: FORCE
 
 $(STAMPS)/floorplan.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(FLOORPLAN_INPUTS) > $@.new
+	@{ md5sum $(FLOORPLAN_INPUTS); sed '/^# PLACEMENT/,$$d' flow/config.mk | md5sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/place.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(PLACE_INPUTS) > $@.new
+	@{ md5sum $(PLACE_INPUTS); sed '/^# CLOCK TREE/,$$d' flow/config.mk | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/cts.md5: FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(CTS_INPUTS); sed '/^# ROUTING/,$$d' flow/config.mk | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/grt.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(GRT_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/drt.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(DRT_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # FLOW STAGES
@@ -101,6 +122,27 @@ place: $(PLACED)
 
 $(PLACED): $(RESULTS)/2_floorplan.odb $(STAMPS)/place.md5
 	$(ORFS) do-place
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(PLACED) $(STAMPS)/cts.md5
+	$(ORFS) do-cts
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.md5
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(FINAL_GDS)
+
+$(FINAL_GDS): $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
 
 pin-order: $(RESULTS)/2_floorplan.odb
 	cp $(RESULTS)/pin_order.txt flow/pin_order.txt
@@ -126,7 +168,6 @@ signoff-early: $(PLACED)
 ci-flow: place check-floorplan signoff-early
 
 # OWN NETLIST CHECKS
-FINAL = $(RESULTS)/6_final.odb
 
 four-state:
 	scripts/four_state_sim.sh $(FINAL)
@@ -134,12 +175,24 @@ four-state:
 scan-shift:
 	scripts/scan_shift_sim.sh $(FINAL)
 
-# Runs the flow through GDS and the whole sign-off. Clock tree, routing and
-# finishing still run with the flow's stock steps after the project's hooks.
-# The netlist simulations run even when sign-off fails.
-signoff: $(PLACED)
-	$(ORFS) finish
+# One corner per session, so that the fast corner sees its own delays.
+clock-report:
+	for corner in slow fast; do \
+		SIGNOFF_MODE=func ODB=$(FINAL) SPEF=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS_DIR) CORNER=$$corner \
+			openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl || exit 1; \
+	done
+
+check-final:
+	mkdir -p $(LOGS)
+	ODB=$(FINAL) openroad -no_init -exit -threads $(NUM_CORES) \
+		-log $(LOGS)/check_final.log scripts/check_floorplan.tcl
+
+# Runs the flow through GDS and the whole sign-off. The netlist simulations
+# run even when sign-off fails.
+signoff: $(FINAL_GDS)
 	signoff run signoff/mce.toml; status=$$?; \
 	scripts/four_state_sim.sh $(FINAL) || status=1; \
 	scripts/scan_shift_sim.sh $(FINAL) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
 	exit $$status

@@ -1056,15 +1056,42 @@ Exceptions
        levels through two-flop synchronizers, with address and data held
        stable beside them
 
-No clock groups are declared and no path is false for setup.
+No clock groups are declared. The sign-off SDCs have no path that is false
+for setup. The flow alone, after the clock tree, makes paths that start at
+``scan_en`` and ``test_mode`` false for setup (``flow/cts.tcl``). It leaves
+both ports free so that the shift paths get hold repair, and no mode times
+those ports for setup at 12.5 ns: ``func`` holds them low, and ``shift``
+times them at 40 ns.
 
 Clock gates and tree
 ~~~~~~~~~~~~~~~~~~~~
 
 The 33 clock gates are ``sky130_fd_sc_hd__sdlclkp_2`` with ``SCE`` on
 ``scan_en``, and each line memory runs on its own gate, which follows
-``advance``. ``clk`` enters at the middle of the west edge. Its tree is to
-be a buffered trunk to the middle of the sinks with branches of equal delay,
-and the SRAM clock pins hang on the register tree. Port registers must
-arrive within 300 ps of their mean at both corners. The flow has not built
-the tree yet.
+``advance``. ``clk`` enters at the middle of the west edge.
+
+``flow/clock_trunk.tcl`` builds the top of the ``clk`` tree before the tree
+builder runs:
+
+- The direct sinks of ``clk`` are split into regions: west of the macro
+  array, the strip up to the coarse macros, and the strip east of them.
+  Each region gets one tap for registers and one for clock gates, at the
+  centroid of its sinks.
+- A trunk of ``clkbuf_16`` stages, at most 900 um apart, runs east along
+  the pin's row to midway between the outermost taps. From there every
+  branch has the same number of stages and the same wire length.
+- Trunk and branch nets carry a non-default rule of double width and double
+  spacing on met3 and met4.
+- The tree builder then works below the taps and the gated nets only
+  (``-clk_nets``).
+- The SRAM clock pins are taken off before the tree is built, because the
+  tree builder would give the macros a tree of their own. Afterwards each
+  hangs on the nearest leaf of its own gated tree, or on a ``clkbuf_8`` of
+  its own fed one level up where that leaf is over 200 um away, so that it
+  passes as many buffers as the flops beside it.
+- Register taps and gated nets are then balanced at ss with chains of
+  ``clkbuf_4``.
+
+Port registers must arrive within 300 ps of their mean at both corners.
+``scripts/clock_report.tcl`` reports insertion delay, skew and the spread of
+the port registers for one corner per run (``runs/clock-tree.rst``).

@@ -68,7 +68,13 @@ export REMOVE_ABC_BUFFERS = 1
 # plain global placement went through 12,000 nets in half a minute.
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 0
+
+# Without routability-driven placement, the register file, the level-0 band
+# maps and part of the coarse engine packed into one patch of the west
+# region, and global routing kept overflows there on the curve buses. With
+# it, the cells in that patch are inflated, the coarse engine moves into the
+# strip, and global routing ends without overflow.
+export GPL_ROUTABILITY_DRIVEN = 1
 
 # The port buffers must be plain buffers. Left to choose, the flow took a
 # delay cell (clkdlybuf4s15_1), which would spend the port budgets.
@@ -81,9 +87,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/checks.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/legalize.tcl
+# The trunk script places the planned trunk and taps, hangs the SRAM clock
+# pins off the tree, and sets CTS_ARGS so that the tree builder works below
+# the taps only.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl

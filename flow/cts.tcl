@@ -1,9 +1,22 @@
+# CLOCK TRUNK
+finish_clock_trunk
+
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival at the registers, which
 # is known only once the tree is built, so the SDC is read again here.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
+
+# TEST INPUTS
+# The flow leaves scan_en and test_mode free only so that the shift paths
+# (Q to SCD) get hold repair. Paths that start at these ports are timed for
+# setup in the shift mode, at 40 ns, where sign-off reads shift.sdc, and the
+# functional mode holds both ports low. Their setup here, against clk at
+# 12.5 ns and across to pclk, is no path of either mode and is left out.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 
 # REPAIR
 repair_timing_helper
@@ -11,3 +24,4 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end

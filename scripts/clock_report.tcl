@@ -1,0 +1,188 @@
+set project [file dirname [file dirname [file normalize [info script]]]]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$project/constraints/func.sdc"}]
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$project/build/mce/views"}]
+set failures 0
+
+proc fail {message} {
+    puts "FAIL  $message"
+    incr ::failures
+}
+
+proc figure {value} {
+    if {![string is double -strict $value]} {
+        fail "no figure where a time was expected ('$value')"
+        return 0.0
+    }
+    return $value
+}
+
+# ONE CORNER
+set cell_libraries {
+    slow sky130_fd_sc_hd__ss_100C_1v60.lib
+    fast sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+if {![dict exists $cell_libraries $corner]} {
+    puts "FAIL  unknown corner '$corner', expected slow or fast"
+    exit 1
+}
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[dict get $cell_libraries $corner]
+read_liberty $views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
+set block [ord::get_db_block]
+
+# CLOCK NETWORK
+# Walks from the clock port through buffers, inverters and clock gates. Every
+# other load is a sink: a register or a macro clock pin.
+set buffer_masters [dict create]
+proc is_buffer {master} {
+    if {![dict exists $::buffer_masters $master]} {
+        set cell [get_lib_cells -quiet */$master]
+        dict set ::buffer_masters $master [expr {[llength $cell] && ([$cell is_buffer] || [$cell is_inverter])}]
+    }
+    return [dict get $::buffer_masters $master]
+}
+
+proc clock_network {port} {
+    set buffers 0
+    set dummies 0
+    set sinks {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_buffer $master]} {
+                incr buffers
+                if {[llength [lmap output [$inst getITerms] {
+                    expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? $output : [continue]}
+                }]] == 0} {
+                    incr dummies
+                }
+            } elseif {![string match *dlclkp* $master]} {
+                lappend sinks $iterm
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return [list $buffers $dummies $sinks]
+}
+
+# ARRIVALS
+# The latency of a sink is taken midway between its early and late arrival
+# of the rising edge.
+set timing_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set timing_pins [sta::sta_to_db_pin $pin] $pin
+}
+foreach pin [get_pins -of_objects [get_cells -filter is_memory]] {
+    dict set timing_pins [sta::sta_to_db_pin $pin] $pin
+}
+
+proc latency {iterm} {
+    if {![dict exists $::timing_pins $iterm]} {
+        fail "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        return 0.0
+    }
+    set pin [dict get $::timing_pins $iterm]
+    set early [figure [get_property $pin arrival_min_rise]]
+    set late [figure [get_property $pin arrival_max_rise]]
+    return [expr {($early + $late) / 2}]
+}
+
+proc statistics {values} {
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+
+# PORT REGISTERS
+# Registers whose D pin an input port reaches, or whose output reaches an
+# output port, through combinational logic only. Arcs that case analysis
+# disables are not followed, so with SIGNOFF_MODE set the held test inputs
+# open no paths from the reset ports.
+set port_registers [dict create]
+foreach port [all_inputs -no_clocks] {
+    foreach pin [get_fanout -from $port -flat -endpoints_only -trace_arcs enabled] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+        }
+    }
+}
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled] {
+    if {[get_property $pin is_register_clock]} {
+        dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+    }
+}
+
+puts "corner $corner, [file tail $::env(ODB)], [file tail $sdc]"
+foreach clock [get_clocks *] {
+    set clock_name [get_name $clock]
+    set port [get_name [lindex [get_property $clock sources] 0]]
+    lassign [clock_network $port] buffers dummies sinks
+    set latencies {}
+    set register_latencies {}
+    set port_latencies {}
+    foreach iterm $sinks {
+        set value [latency $iterm]
+        lappend latencies $value
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            lappend register_latencies $value
+        }
+        if {[dict exists $port_registers [$iterm getInst]]} {
+            lappend port_latencies $value
+        }
+    }
+
+    # TREE
+    if {!$buffers} {
+        fail "$clock_name: no clock buffer between $port and its sinks, so there is no tree"
+    }
+    if {![llength $latencies]} {
+        fail "$clock_name: no registers or macro clock pins"
+        continue
+    }
+    lassign [statistics $latencies] first mean last
+    puts [format "%-5s tree   %6d sinks, %4d buffers (%d of them dummy loads), insertion %.3f / %.3f / %.3f ns (min / mean / max), skew %.3f ns" \
+        $clock_name [llength $latencies] $buffers $dummies $first $mean $last [expr {$last - $first}]]
+
+    # PORTS
+    if {![llength $port_latencies]} {
+        fail "$clock_name: no port registers"
+        continue
+    }
+    # The port delays count from the mean over registers, macros aside.
+    lassign [statistics $port_latencies] port_first port_mean port_last
+    set register_mean [lindex [statistics $register_latencies] 1]
+    set own [expr {max($port_last - $port_mean, $port_mean - $port_first)}]
+    set all [expr {max($port_last - $register_mean, $register_mean - $port_first)}]
+    puts [format "%-5s ports  %6d registers, arrival %.3f / %.3f / %.3f ns, spread %.3f ns about their mean, %.3f ns about the register mean" \
+        $clock_name [llength $port_latencies] $port_first $port_mean $port_last $own $all]
+}
+
+# SLACK
+set setup [figure [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+set hold [figure [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "slack  setup %.3f ns, hold %.3f ns (placement parasitics)" $setup $hold]
+
+if {$failures} {
+    puts "clock report: $failures failures"
+    exit 1
+}
