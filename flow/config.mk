@@ -97,3 +97,14 @@ export HOLD_SLACK_MARGIN = 0.15
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+
+# After the clock tree and hold repair, 30 iterations left 239 overflows,
+# most of them in the tile row along the top edge of M4 to M9, and 50
+# cleared them. The stage still writes its database when some remain, so
+# that they can be read, and the count is recorded as a miss.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+
+# Setup repair with global-route parasitics spent ten minutes on its first
+# ten moves of 734 failing endpoints, so the setup misses that remain are
+# left to a repair on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1

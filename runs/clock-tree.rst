@@ -84,3 +84,25 @@ Open
 - The tree builder added 1,672 dummy loads.
 - The branch detour code (for taps at unequal distance) has not run on
   this design, since the two branches came out 1,049 um each.
+
+Clock-gate enables of the coarse macros
+---------------------------------------
+
+In the flow run of c4cd7be (routability-driven placement, trunk), the
+repair after the tree ended at -0.867 ns, 26 endpoints, after 3,530 hold
+buffers (``4_cts.odb``, placement parasitics). The worst are the enables of
+the clock gates of M7 to M9::
+
+    u_coarse/advance$_DFF_PN0_/CLK (sdfrtp_4)                  9.651
+    ... 18 repeaters from the west region into the strip ...
+    u_coarse/u_ram_0/u_gate/u_cell/GATE (sdlclkp_2)           17.563  arrival
+    u_coarse/u_ram_0/u_gate/u_cell/CLK  (tap strip_east_gates) 17.121
+                                                              16.664  required
+
+Two causes add up. The coarse engine's one ``advance`` register was placed
+in the west region, where ``advance_next`` comes from, and reaches the
+strip through 7 ns of repeaters. The clock gates sit on the gate tap, which
+arrives 4.5 ns before the register taps, because the balancing chains of
+the gated groups stand below the gates. The next changes are a copy of the
+``advance`` register in each line-memory wrapper, beside its clock gate,
+and balancing chains above the gates rather than below them.

@@ -1,6 +1,10 @@
 include = "signoff/mce.limits.toml"
 design = "design.json"
 
+# About 110,000 cells and 82,000 taps on 9.3 mm2 flat, so every tool's
+# time-out is stretched.
+patience = 4
+
 [files]
 synth = "build/mce/results/sky130hd/mce/base/1_2_yosys.v"
 odb = "build/mce/results/sky130hd/mce/base/6_final.odb"

@@ -1,0 +1,43 @@
+Global route after the clock tree
+=================================
+
+Run: the flow's global-route step on the clock-tree database of commit
+``c4cd7be`` (routability-driven placement, trunk, 3,530 hold buffers),
+10 threads, first with the flow's 30 congestion iterations and then with 50.
+
+The first route failed::
+
+    met3           1130306        448576           39.69%             2 /  1 / 199
+    met4            715029        146270           20.46%             1 /  1 / 39
+    Total          3862315       1435456           37.17%             3 /  3 / 239
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The placed database alone had routed without overflow in 2 min 23 s
+(``runs/placement-routability.rst``). The tree and the repair added about
+7,500 cells, and the reports of iterations 10 to 30 put nearly every
+congested tile in the row of tiles along the top edge of M4 to M9
+(y = 455.4 to 462.3 um), on the read data ``read_word`` and on nets of the
+new buffers beside the SRAM clock pins, with a vertical capacity of zero::
+
+    violation type: Vertical congestion
+        srcs: net:u_level1/u_ram_0/read_word\[17\]
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (3111.9000, 455.4000) - (3118.8000, 462.3000) on Layer -
+
+That tile row holds the top 0.8 um of the south macros, the offset that the
+floorplan chose from an earlier block, and their port-1 pins. The north
+row, whose strip edge lies 5.16 um above a tile line, shows no overflow.
+
+With 50 iterations (``GLOBAL_ROUTE_ARGS`` in ``flow/config.mk``) the route
+ended without overflow in 651 s::
+
+    met1            962558        412308           42.83%             0 /  0 /  0
+    met2           1054422        429178           40.70%             0 /  0 /  0
+    met3           1130306        446255           39.48%             0 /  0 /  0
+    met4            715029        139682           19.54%             0 /  0 /  0
+    Total          3862315       1427423           36.96%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 12639758 um
+
+Open: the south row's offset to the tile grid. Moving its strip edge to
+the north row's offset is the next floorplan change, to be judged at global
+route.
