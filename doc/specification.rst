@@ -864,6 +864,17 @@ Until RTL freeze the floorplan check allows the placed design two points
 above 45% (at most 47%), the accuracy of the estimate above. The first
 placed design reached 46.0% before its clock tree.
 
+The clock-tree database of the 00:08 UTC run of 2026-12-24 (settings of
+``c4cd7be``, after hold repair) measures 1,482,207 um2 of cells and taps
+and 2,845,385 um2 of macros, 47.5% of the present core. At 45% and 4.5:1
+that area asks for a die of 6646.54 x 1476.96 um (9,816,674 um2), with a
+core of 14,401 sites by 535 rows (9,639,914 um2, 44.9%). This is the
+outline that we propose for RTL freeze. RTL freeze is not declared yet,
+because the clock-gate enables of the coarse macros call for one more RTL
+change, so the outline is not fixed and the flow still uses the one above.
+Taps grow with the core, and routing adds diodes and repair buffers, so the
+figure will be measured again on the routed database at freeze.
+
 Macros
 ~~~~~~
 

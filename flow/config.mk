@@ -96,6 +96,8 @@ export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
+# One antenna pass with a margin replaces the stock pass (flow/antennas.tcl).
+export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
 
 # After the clock tree and hold repair, 30 iterations left 239 overflows,

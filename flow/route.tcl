@@ -9,3 +9,21 @@ set_global_routing_layer_adjustment met4 0.1
 
 # CONB PADDING
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# CLOCK ROUTING RULES
+# The tree builder gives its root nets a non-default rule of its own, and
+# global routing stopped on one of them with a heap underflow (GRT-0183)
+# while it rerouted nets for antenna diodes. Only the trunk and its
+# branches keep their rule.
+set kept_rules 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    if {[regexp {^clock_(trunk|branch)_} [$net getName]]} {
+        incr kept_rules
+    } else {
+        $net setNonDefaultRule NULL
+    }
+}
+utl::info FLW 960 "$kept_rules trunk and branch nets keep their routing rule"

@@ -1,13 +1,14 @@
 Runs
 ====
 
-Every run below is of 2026-12-23, named by the time (UTC) at which its RTL
-was read, or by its commit. Slack is from ``estimate_parasitics
--placement`` with ideal clocks, before any setup repair: setup at
-ss_100C_1v60, hold at ff_n40C_1v95. Area is the placed design area (cells,
-taps and macros) and its utilization of the core. Overflow is from a
-global route of the placed design outside the flow. No run has been routed
-in detail, so the DRC count is open.
+Every run below is of 2026-12-23 or, from ``c4cd7be`` on, of 2026-12-24,
+named by the time (UTC) at which its RTL was read, or by its commit. Up to
+``b80593c``, slack is from ``estimate_parasitics -placement`` with ideal
+clocks, before any setup repair; later rows name their stage and
+parasitics. Setup is at ss_100C_1v60, hold at ff_n40C_1v95. Area is the
+design area (cells, taps and macros) and its utilization of the core.
+Overflow is from a global route, outside the flow up to ``b80593c``. No run
+has been routed in detail, so the DRC count is open.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +105,61 @@ in detail, so the DRC count is open.
      -
      - 4.19 mm2, 46%
 
+   * - 23:17 (``e98ba16`` RTL)
+     - as ``b80593c``, 8 threads
+     - placed; global route of the placement failed
+     - -0.545
+     - -10.57
+     - +0.055
+     - 1,140
+     -
+     - 4.19 mm2, 46.0%
+   * - 23:17, stock tree
+     - as above, stock clock tree, test inputs timed for setup
+     - clock tree, repair stopped by hand at -7.27 ns
+     - -9.511 (before repair)
+     - -1440.6
+     -
+     -
+     -
+     - 4.26 mm2, 47%
+   * - 00:08 (``c4cd7be`` settings)
+     - routability-driven placement, 4 threads
+     - placed
+     - -0.355
+     - -11.87
+     - +0.055
+     - 0 (placement alone)
+     -
+     - 4.21 mm2, 46.2%
+   * - 00:08, trunk
+     - as above, ``flow/clock_trunk.tcl``, setup from test inputs left out
+     - clock tree and repair
+     - -0.867 (placement parasitics)
+     - -16.3
+     - +0.104 (report script)
+     -
+     -
+     - 4.29 mm2, 47.1%
+   * - 00:08, 30 iterations
+     - as above, stock global route
+     - global route failed (GRT-0116)
+     -
+     -
+     -
+     - 239
+     -
+     -
+   * - 00:08, 50 iterations
+     - as above, ``33b7fba``
+     - global route passed, repair with its parasitics stopped by hand; antenna repair stopped (GRT-0183)
+     - -1.961 (global route, before repair)
+     - -594.4
+     -
+     - 0
+     -
+     -
+
 Records
 -------
 
@@ -116,3 +172,6 @@ Records
 - ``placement.rst``: the placed design, its worst paths and congestion
 - ``own-checks.rst``: the four-state and scan-shift simulations and their bad inputs
 - ``ci.rst``: CI from a clean copy, with the time of each step
+- ``placement-routability.rst``: the west-region hot spot and routability-driven placement
+- ``clock-tree.rst``: stock tree against the planned trunk, the stalled repair, the clock-gate enables
+- ``global-route.rst``: overflow along the south macros after the tree, and 50 iterations

@@ -64,3 +64,23 @@ modules). The placement of this run gave a setup WNS of -0.54 ns and TNS of
 -10.57 ns in the flow's report after detailed placement, and 46%
 utilization. ``signoff run --only size`` on its synthesized netlist counted
 110,070 cells, buffers and ties aside, against at most 111,000.
+
+Routability-driven placement
+----------------------------
+
+Run: ``.ci/run`` at 01:50 UTC on 2026-12-24 on commit ``c4cd7be``, in a
+fresh clone with an empty ``HOME`` and no ``../shared``, pinned to 4 cores
+(``taskset``), so every step that takes ``nproc`` ran on 4 threads. It
+passed in 76 minutes::
+
+    PASS  bench        15 of 15 items passed, 61 s
+    PASS  coverage     3 of 3 items passed, 136 s
+    PASS  mutants      2 of 2 items passed, 896 s
+    ci: make ... took 3085 s                      (make place)
+    PASS  placement    2 of 2 items passed, 502 s
+    ci: passed in 76 minutes
+
+Mutants caught 28 of 30 over all modules and 16 of 20 in control logic;
+coverage was 99.8% of lines and 99.1% of branches. Routability-driven
+global placement makes ``make place`` the longest step. On the 15 cores of
+a CI machine it takes less, but this was not measured.

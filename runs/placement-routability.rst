@@ -68,9 +68,9 @@ Results
 
 The plain placement's 1,140 overflows differ from the 48 of the earlier
 route of ``runs/placement.rst``, which ran 50 extra iterations on another
-placement. With routability, the coarse engine moves into the strip
-between the macro rows, and the west region holds the register file, the
-level-0 and level-1 logic and the stream logic.
+placement. With routability, most of the coarse engine moves into the
+strip between the macro rows (``doc/placed.png``), while the register file,
+the stream logic and much of level 0 and level 1 stay in the west region.
 
 ``GPL_ROUTABILITY_DRIVEN = 1`` is now in ``flow/config.mk``. Global
 placement takes about four times as long.

@@ -12,30 +12,36 @@ It is one flat block in sky130hd (`sky130_fd_sc_hd`) at 80 MHz with ten
 
 ![placed block](doc/placed.png)
 
-The picture is the placed database of the flow run of 20:05 UTC on
-2026-12-23 (uncommitted tree of that time), one colour per unit: level 0
-red, level 1 blue, coarse engine green, register file orange, macros grey.
+The picture is the placed database of the flow run of 00:08 UTC on
+2026-12-24 (settings of `c4cd7be`, routability-driven placement), one colour
+per unit: level 0 red, level 1 blue, coarse engine green, register file
+orange, macros grey.
 
 ## Status
 
 The design is not signed off. The RTL matches the Python model on every test
-case and the bench passes, and the block has been placed on its floorplan.
-No clock tree, routing or GDS has been built yet, so most sign-off checks
-have not run.
+case and the bench passes. The flow builds the block through the clock tree
+and global routing on its floorplan. Detailed routing, GDS and the whole
+sign-off run have not been completed, so most sign-off checks have not run.
+
+Figures of the flow rest on the SRAM's typical-only view and are estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | WNS -0.54 ns, TNS -10.57 ns after placement, ideal clocks (estimate: SRAM typical view) | `b80593c`, CI clone at 21:45 UTC, `runs/ci.rst` |
-| | | -0.404 ns after placement; -7.414 ns with global-route parasitics (estimates) | tree of 20:05 UTC, `runs/placement.rst` |
-| global route | no overflow | 48 overflows, all in one patch of the west region | as above |
-| hold at ff_n40C_1v95 | WNS >= 0 | +0.363 ns after placement, ideal clocks | as above |
-| throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | `0f5c418`, `signoff --only lock,design,bench` at 21:27 UTC |
+| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -0.355 ns after placement, ideal clocks | `c4cd7be` settings, run of 00:08 UTC on 2026-12-24, `runs/placement-routability.rst` |
+| | | -0.867 ns after the clock tree and its repair, 26 endpoints (placement parasitics) | as above, `runs/clock-tree.rst` |
+| | | -1.961 ns with global-route parasitics, 734 endpoints, before any repair | as above, `runs/global-route.rst` |
+| hold at ff_n40C_1v95 | WNS >= 0 | +0.104 ns after the clock tree (placement parasitics), 3,530 hold buffers | as above, `scripts/clock_report.tcl` |
+| port registers | within 300 ps of their mean at ss and ff | 0.438 ns at ss, 0.180 ns at ff | as above |
+| clock skew, `clk` | none given | 0.830 ns at ss, 0.326 ns at ff; insertion 9.04 ns mean at ss | as above |
+| global route | no overflow | 0 overflows after 50 iterations | as above |
+| throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | `c4cd7be`, CI clone of 01:50 UTC, `runs/ci.rst` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.59 | as above |
 | bench | every run ends in BENCH PASS | 15 of 15 items | as above |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 23 of 30, 16 of 20 | `0f5c418`, `signoff --only mutants` at 21:26 UTC |
-| coverage | 90% of lines and branches over all runs | 99.8% of lines, 98.8% of branches | `0f5c418`, `signoff --only coverage` at 21:29 UTC |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 16 of 20 | as above |
+| coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches | as above |
 | synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 110,070 at `SEGMENTS` = 8 (size check passes) | `b80593c`, `signoff --only size` on the CI clone's synthesis at 21:55 UTC |
-| utilization | 45% of the core at RTL freeze | 46.0% after placement (cells, taps, macros) | tree of 20:05 UTC, `runs/placement.rst` |
+| utilization | 45% of the core at RTL freeze | 46.2% after placement, 47.1% after the clock tree (cells, taps, macros) | `c4cd7be` settings, run of 00:08 UTC |
 | outline | 4.5:1, fixed at RTL freeze | 6463.00 x 1436.16 um (4.50:1), not frozen | `runs/outline.rst` |
 | signal layers | met1 to met4 | met1 to met4 in the flow settings | `scripts/check_floorplan.tcl` |
 | static IR drop | <= 3% per rail | not measured | |
@@ -47,33 +53,39 @@ because every setting gives far more than the planned 37,000 cells. At
 (`runs/synthesis-mapping.rst`). The four band-map instances alone
 take about 38,600 cells; each computes five 12-bit squares per sample.
 
+The build in `build/mce` of the runs above was made in stages: the
+placement with routability-driven global placement in a second work folder
+and then copied, each later stage by `make` from the committed settings of
+its time. No single `make signoff` from a clean checkout has run yet.
+
 ## Open items
 
-- Clock tree, routing, antenna repair, fill, GDS and the whole sign-off run
-  have not been done. `make signoff` runs the stock later steps and has not
-  been run.
+- Detailed routing, antenna repair after it, GDS and the whole sign-off run
+  (`make signoff`) have not been done.
+- Setup misses by 0.87 ns after the clock tree and by 1.96 ns with
+  global-route parasitics. The worst paths are the enables of the clock
+  gates of M7 to M9: the coarse engine's one `advance` register sits in the
+  west region, 7 ns of repeaters away, and the gates' clock arrives 4.5 ns
+  before the register taps because the balancing chains stand below the
+  gates (`runs/clock-tree.rst`). A copy of `advance` in each line-memory
+  wrapper and balancing chains above the gates are the next changes, so RTL
+  freeze is not declared.
+- Port registers spread 0.438 ns about their mean at ss, against 300 ps.
+- The tile row along the top edge of the south macros needed 50 global-route
+  iterations. Moving that row's strip edge off the 0.8 um offset is the next
+  floorplan change (`runs/global-route.rst`).
 - The design passes the size check by 0.8% only. Sharing the squares of the
   energy window between neighbouring samples is the next RTL change that
   reduces the count.
-- Placed timing misses by 0.54 ns at ss (CI run of `b80593c`). The worst paths are the coarse
-  engine's write address to M9 and the band maps' adders. `advance_next`
-  and the band-take signals cross about 3 mm of the block in one cycle
-  without a register.
-- A global route of the same placement, outside the flow, kept 48
-  overflows on the curve buses from the register file to the band maps, and
-  its parasitics gave -7.414 ns at ss. Those paths have not been read yet, so
-  detailed routing has not started.
-- About 13,000 of the coarse engine's cells were placed in the west region
-  beside the register file, 3 to 5 mm from M7 to M9. Registering the curve
-  buses near each band map, or a region for the coarse engine, is the next
-  floorplan change.
-- Mutants: 7 of 30 survive in the draw over all modules (the check asks
-  for 4 at most). They are listed in `tb/pending`.
+- Mutants: 2 of 30 survive in the draw over all modules. Both look
+  unreachable by legal inputs (the APB slave re-latching a request that
+  APB4 holds stable, and a held tap of the level-5 window that no column
+  reads), which was argued from the specification and not proved.
+- The bench runs take 49 s together, over the 40 s that sign-off advises.
 - The flat-timing script of the requirements does not apply: the block has
   no hardened partition.
 
-Every miss of a sign-off check stands in `signoff/pending` or `tb/pending`
-with its figure.
+Every miss of a sign-off check stands in `signoff/pending` with its figure.
 
 ## Tools
 
@@ -109,10 +121,13 @@ The project needs these programs, all installed on the build machine:
 | `make test` | model self-check, then `signoff run signoff/mce.toml --only lock,design,bench` |
 | `make mutants` | `signoff run signoff/mce.toml --only mutants,coverage` (about 7 minutes) |
 | `make place` | synthesis, floorplan and placement in `build/mce` |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route, final report and GDS in `build/mce`, each from the stage before |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make picture` | `doc/placed.png` from the placed database |
 | `make four-state`, `make scan-shift` | the netlist simulations on the final database |
+| `make clock-report`, `make check-final` | clock insertion, skew and port-register spread at ss and ff, and the floorplan check, on the final database |
+| `make signoff` | the flow through GDS, the whole `signoff run signoff/mce.toml`, then the four checks above |
 | `.ci/run` | what CI runs: lock, tests, mutants, flow through placement, early sign-off, floorplan check |
 
 `build/` holds every generated file and is not committed.
