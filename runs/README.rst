@@ -160,6 +160,16 @@ has been routed in detail, so the DRC count is open.
      -
      -
 
+   * - 00:08, ``29c5db9``
+     - as above, no repair at global route, clock rules off but the trunk's, one antenna pass with margin
+     - global route and antenna repair passed (16 nets over the rule)
+     - -2.462 (global route)
+     - -413.5
+     - -0.445 (global route)
+     - 0
+     -
+     - 4.33 mm2, 47.5%
+
 Records
 -------
 

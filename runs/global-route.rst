@@ -41,3 +41,46 @@ ended without overflow in 651 s::
 Open: the south row's offset to the tile grid. Moving its strip edge to
 the north row's offset is the next floorplan change, to be judged at global
 route.
+
+Antennas and the clock rules
+----------------------------
+
+The next run, with setup repair skipped (``SKIP_INCREMENTAL_REPAIR``),
+reached the stock antenna repair and stopped::
+
+    [INFO GRT-0015] Inserted 234 diodes.
+    [ERROR GRT-0183] Net clknet_0_u_regs\/g_curve\[2\].curve_clk: heap underflow during 3D maze routing.
+
+The net is a root net of the tree builder, which carries the builder's own
+non-default rule. ``flow/route.tcl`` now takes every such rule off before
+routing and keeps only the trunk's (14 nets). The stock antenna pass is
+skipped and ``flow/antennas.tcl`` runs one pass with a 30% margin. The run
+of ``29c5db9`` then ended in 33 min 36 s (14 threads)::
+
+    Total          3862315       1418794           36.73%             0 /  0 /  0
+    [INFO GRT-0012] Found 3244 antenna violations.
+    ...
+    [INFO GRT-0012] Found 57 antenna violations.
+    [INFO GRT-0015] Inserted 268 diodes.
+    [INFO ANT-0002] Found 16 net violations.
+    [INFO ANT-0001] Found 22 pin violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global-route parasitics
+     - value
+   * - setup WNS / TNS at ss (ns)
+     - -2.462 / -413.5
+   * - hold WNS / TNS (ns)
+     - -0.445 / -44.8
+   * - wire length (um)
+     - 12,613,255
+   * - design area, utilization
+     - 4.33 mm2, 47.5%
+   * - antenna diodes
+     - 11,854
+
+The slack figures come from the flow's report before the antenna pass,
+with every corner loaded in one session. They have not been read path by
+path.

@@ -30,18 +30,18 @@ Figures of the flow rest on the SRAM's typical-only view and are estimates.
 |---|---|---|---|
 | clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -0.355 ns after placement, ideal clocks | `c4cd7be` settings, run of 00:08 UTC on 2026-12-24, `runs/placement-routability.rst` |
 | | | -0.867 ns after the clock tree and its repair, 26 endpoints (placement parasitics) | as above, `runs/clock-tree.rst` |
-| | | -1.961 ns with global-route parasitics, 734 endpoints, before any repair | as above, `runs/global-route.rst` |
-| hold at ff_n40C_1v95 | WNS >= 0 | +0.104 ns after the clock tree (placement parasitics), 3,530 hold buffers | as above, `scripts/clock_report.tcl` |
+| | | -2.462 ns, TNS -413.5 ns with global-route parasitics, no repair at that stage | `29c5db9`, global route of the same run, `runs/global-route.rst` |
+| hold at ff_n40C_1v95 | WNS >= 0 | +0.104 ns after the clock tree (placement parasitics), 3,530 hold buffers; -0.445 ns, TNS -44.8 ns with global-route parasitics | `c4cd7be` and `29c5db9`, as above |
 | port registers | within 300 ps of their mean at ss and ff | 0.438 ns at ss, 0.180 ns at ff | as above |
 | clock skew, `clk` | none given | 0.830 ns at ss, 0.326 ns at ff; insertion 9.04 ns mean at ss | as above |
-| global route | no overflow | 0 overflows after 50 iterations | as above |
+| global route | no overflow | 0 overflows after 50 iterations; 16 nets over the antenna rule after the repair, 11,854 diodes | `29c5db9`, as above |
 | throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | `c4cd7be`, CI clone of 01:50 UTC, `runs/ci.rst` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.59 | as above |
 | bench | every run ends in BENCH PASS | 15 of 15 items | as above |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 16 of 20 | as above |
 | coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches | as above |
 | synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 110,070 at `SEGMENTS` = 8 (size check passes) | `b80593c`, `signoff --only size` on the CI clone's synthesis at 21:55 UTC |
-| utilization | 45% of the core at RTL freeze | 46.2% after placement, 47.1% after the clock tree (cells, taps, macros) | `c4cd7be` settings, run of 00:08 UTC |
+| utilization | 45% of the core at RTL freeze | 46.2% after placement, 47.5% after the clock tree and global route (cells, taps, diodes, macros) | `c4cd7be` settings, run of 00:08 UTC |
 | outline | 4.5:1, fixed at RTL freeze | 6463.00 x 1436.16 um (4.50:1), not frozen | `runs/outline.rst` |
 | signal layers | met1 to met4 | met1 to met4 in the flow settings | `scripts/check_floorplan.tcl` |
 | static IR drop | <= 3% per rail | not measured | |
@@ -62,8 +62,9 @@ its time. No single `make signoff` from a clean checkout has run yet.
 
 - Detailed routing, antenna repair after it, GDS and the whole sign-off run
   (`make signoff`) have not been done.
-- Setup misses by 0.87 ns after the clock tree and by 1.96 ns with
-  global-route parasitics. The worst paths are the enables of the clock
+- Setup misses by 0.87 ns after the clock tree and by 2.46 ns with
+  global-route parasitics, where hold also misses by 0.45 ns, because the
+  repair at global route was too slow to run (`flow/config.mk`). The worst paths are the enables of the clock
   gates of M7 to M9: the coarse engine's one `advance` register sits in the
   west region, 7 ns of repeaters away, and the gates' clock arrives 4.5 ns
   before the register taps because the balancing chains stand below the
