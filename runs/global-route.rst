@@ -81,6 +81,24 @@ of ``29c5db9`` then ended in 33 min 36 s (14 threads)::
    * - antenna diodes
      - 11,854
 
-The slack figures come from the flow's report before the antenna pass,
-with every corner loaded in one session. They have not been read path by
-path.
+The slack figures in the table come from the flow's report before the
+antenna pass, with every corner loaded in one session. A session of our own
+on ``5_1_grt.odb`` with one corner loaded and global-route parasitics read
+the worst paths. At ss (WNS -2.63 ns, TNS -410.0 ns) they lie in the
+datapath itself, which placement estimates had shown 2 ns better: the
+level-1 sample pipeline, the band maps' curve and offset stages, and the
+write address of M9::
+
+    u_level1/g2_sample[13]$_DFFE_PN0P_/D (sky130_fd_sc_hd__sdfrtp_1)   20.95   23.58   -2.63 (VIOLATED)
+    u_level1/u_band_map/curve_3[17]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)   20.72   22.67   -1.96 (VIOLATED)
+    u_level0/u_map_odd/offset_2[7]$_SDFFCE_PP0P_/D (sky130_fd_sc_hd__sedfxtp_1)   21.20   23.07   -1.87 (VIOLATED)
+    u_coarse/u_ram_2/u_sram/addr0[5] (sky130_sram_2kbyte_1rw1r_32x512_8)   21.10   22.84   -1.74 (VIOLATED)
+
+At ff the hold misses (-0.31 ns) are on shift paths into the scan input of
+curve registers behind their clock gates, which sign-off times in the
+``shift`` mode::
+
+    u_regs/g_curve[1].slope[1][33]$_DFFE_PP_/SCD (sky130_fd_sc_hd__sedfxtp_1)    3.99    3.67   -0.31 (VIOLATED)
+
+Both are left to a repair on the routed database, which has not been
+written yet.

@@ -174,3 +174,38 @@ took their common setup from ``scripts/sim_inputs.sh``::
 
     four-state: PASS, no unknown control output in 17865 clk cycles after reset, 2048 of 2048 output beats known and equal to the model, 1140 band beats known
     scan shift: PASS, 8 chains shifted 1024 bits through in 3553 shifts, lengths 2464 2465 2464 2465 2464 2465 2465 82, clk balance 1
+
+Clock-tree database of the trunk
+--------------------------------
+
+Both simulations ran on ``4_cts.odb`` of the 00:08 UTC run of 2026-12-24
+(trunk, SRAM clock buffers, 3,530 hold buffers), not on a routed netlist::
+
+    four-state: PASS, no unknown control output in 17865 clk cycles after reset, 2048 of 2048 output beats known and equal to the model, 1140 band beats known
+    scan shift: PASS, 8 chains shifted 1024 bits through in 3553 shifts, lengths 2464 2465 2464 2465 2464 2465 2465 82, clk balance 1
+
+``scripts/clock_report.tcl`` was seen to fail on the placed database, which
+has no tree::
+
+    FAIL clk: no clock buffer between clk and its sinks, so there is no tree
+
+and exits 1 there. On ``4_cts.odb`` it reported, one corner per run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - ss
+     - ff
+   * - insertion min / mean / max (ns)
+     - 8.560 / 9.040 / 9.390
+     - 3.421 / 3.601 / 3.747
+   * - skew (ns)
+     - 0.830
+     - 0.326
+   * - port registers (222), spread about their mean (ns)
+     - 0.438
+     - 0.180
+
+``scripts/check_floorplan.tcl`` on the same database failed only on
+utilization (47.5% against the 47% that it allows a placed design).
