@@ -8,7 +8,8 @@ clocks, before any setup repair; later rows name their stage and
 parasitics. Setup is at ss_100C_1v60, hold at ff_n40C_1v95. Area is the
 design area (cells, taps and macros) and its utilization of the core.
 Overflow is from a global route, outside the flow up to ``b80593c``. No run
-has been routed in detail, so the DRC count is open.
+has finished detailed routing, so the DRC column gives the router's own
+count where a run got that far.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +170,16 @@ has been routed in detail, so the DRC count is open.
      - 0
      -
      - 4.33 mm2, 47.5%
+
+   * - 00:08, ``29c5db9``, detailed route
+     - as above, stock detailed routing, 14 threads
+     - detailed route stopped unfinished
+     -
+     -
+     -
+     -
+     - 54,165 after pass 2
+     -
 
 Records
 -------

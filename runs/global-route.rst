@@ -1,5 +1,5 @@
-Global route after the clock tree
-=================================
+Global and detailed route after the clock tree
+==============================================
 
 Run: the flow's global-route step on the clock-tree database of commit
 ``c4cd7be`` (routability-driven placement, trunk, 3,530 hold buffers),
@@ -102,3 +102,20 @@ curve registers behind their clock gates, which sign-off times in the
 
 Both are left to a repair on the routed database, which has not been
 written yet.
+
+Detailed route
+--------------
+
+Detailed routing of that global route started at 04:22 UTC with 14
+threads (``make route``, the flow's stock settings, up to 64 iterations).
+It had not finished when the session ended, and its database was not
+written. The router's own counts::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 97201 violations.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 100% with 54165 violations.
+
+Iteration 0 took about 18 minutes and iteration 1 about 15. The count falls
+too slowly to end in the time of one session, and the violations have not
+been read by rule or place yet.

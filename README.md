@@ -34,7 +34,7 @@ Figures of the flow rest on the SRAM's typical-only view and are estimates.
 | hold at ff_n40C_1v95 | WNS >= 0 | +0.104 ns after the clock tree (placement parasitics), 3,530 hold buffers; -0.445 ns, TNS -44.8 ns with global-route parasitics | `c4cd7be` and `29c5db9`, as above |
 | port registers | within 300 ps of their mean at ss and ff | 0.438 ns at ss, 0.180 ns at ff | as above |
 | clock skew, `clk` | none given | 0.830 ns at ss, 0.326 ns at ff; insertion 9.04 ns mean at ss | as above |
-| global route | no overflow | 0 overflows after 50 iterations; 16 nets over the antenna rule after the repair, 11,854 diodes | `29c5db9`, as above |
+| routing | no overflow, no router violation | global route: 0 overflows after 50 iterations; detailed route stopped at 54,165 violations after its second pass; 16 nets over the antenna rule after the repair, 11,854 diodes | `29c5db9`, as above |
 | throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | `c4cd7be`, CI clone of 01:50 UTC, `runs/ci.rst` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.59 | as above |
 | bench | every run ends in BENCH PASS | 15 of 15 items | as above |
@@ -60,18 +60,32 @@ its time. No single `make signoff` from a clean checkout has run yet.
 
 ## Open items
 
-- Detailed routing, antenna repair after it, GDS and the whole sign-off run
-  (`make signoff`) have not been done.
+- Detailed routing was started on the global route of `29c5db9` and
+  stopped unfinished: 97,201 violations after the first pass and 54,165
+  after the second, about 15 minutes a pass on 14 threads
+  (`runs/global-route.rst`). Antenna repair after it, GDS, the whole
+  sign-off run (`make signoff`) and the netlist simulations on a routed
+  netlist have not been done. The repair of the routed database that
+  `flow/config.mk` leaves the setup misses to is not written yet.
 - Setup misses by 0.87 ns after the clock tree and by 2.46 ns with
   global-route parasitics, where hold also misses by 0.45 ns, because the
-  repair at global route was too slow to run (`flow/config.mk`). The worst paths are the enables of the clock
-  gates of M7 to M9: the coarse engine's one `advance` register sits in the
-  west region, 7 ns of repeaters away, and the gates' clock arrives 4.5 ns
-  before the register taps because the balancing chains stand below the
-  gates (`runs/clock-tree.rst`). A copy of `advance` in each line-memory
-  wrapper and balancing chains above the gates are the next changes, so RTL
-  freeze is not declared.
+  repair at global route was too slow to run (`flow/config.mk`). After the
+  tree the worst paths are the enables of the clock gates of M7 to M9: the
+  coarse engine's one `advance` register sits in the west region, 7 ns of
+  repeaters away, and the gates' clock arrives 4.5 ns before the register
+  taps because the balancing chains stand below the gates
+  (`runs/clock-tree.rst`). With global-route parasitics the level-1 sample
+  pipeline and the band maps' curve and offset stages lead, 2 ns worse
+  than placement estimated them, and the hold misses are shift paths into
+  the curve registers (`runs/global-route.rst`). A copy of `advance` in
+  each line-memory wrapper and balancing chains above the gates are the
+  next changes, so RTL freeze is not declared.
 - Port registers spread 0.438 ns about their mean at ss, against 300 ps.
+- After global route and its antenna pass, 16 nets (22 pins) still break
+  the antenna rule.
+- The outline for RTL freeze is proposed in the specification's Outline
+  section (6646.54 x 1476.96 um, from the clock-tree area at 45% and 4.5:1)
+  and is not yet the flow's.
 - The tile row along the top edge of the south macros needed 50 global-route
   iterations. Moving that row's strip edge off the 0.8 um offset is the next
   floorplan change (`runs/global-route.rst`).
