@@ -178,7 +178,7 @@ count where a run got that far.
      -
      -
      -
-     - 54,165 after pass 2
+     - 48,738 after pass 3
      -
 
 Records

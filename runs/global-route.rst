@@ -115,7 +115,10 @@ written. The router's own counts::
         Completing 100% with 97201 violations.
     [INFO DRT-0195] Start 1st optimization iteration.
         Completing 100% with 54165 violations.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 100% with 48738 violations.
 
-Iteration 0 took about 18 minutes and iteration 1 about 15. The count falls
-too slowly to end in the time of one session, and the violations have not
-been read by rule or place yet.
+Iteration 0 took about 18 minutes and each later one about 15. The third
+pass removed only 10% of the violations, so the route is not converging at
+this rate. The violations have not been read by rule or place yet, and that
+is the first work before another detailed route.

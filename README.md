@@ -34,7 +34,7 @@ Figures of the flow rest on the SRAM's typical-only view and are estimates.
 | hold at ff_n40C_1v95 | WNS >= 0 | +0.104 ns after the clock tree (placement parasitics), 3,530 hold buffers; -0.445 ns, TNS -44.8 ns with global-route parasitics | `c4cd7be` and `29c5db9`, as above |
 | port registers | within 300 ps of their mean at ss and ff | 0.438 ns at ss, 0.180 ns at ff | as above |
 | clock skew, `clk` | none given | 0.830 ns at ss, 0.326 ns at ff; insertion 9.04 ns mean at ss | as above |
-| routing | no overflow, no router violation | global route: 0 overflows after 50 iterations; detailed route stopped at 54,165 violations after its second pass; 16 nets over the antenna rule after the repair, 11,854 diodes | `29c5db9`, as above |
+| routing | no overflow, no router violation | global route: 0 overflows after 50 iterations; detailed route stopped at 48,738 violations after its third pass; 16 nets over the antenna rule after the repair, 11,854 diodes | `29c5db9`, as above |
 | throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | `c4cd7be`, CI clone of 01:50 UTC, `runs/ci.rst` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.59 | as above |
 | bench | every run ends in BENCH PASS | 15 of 15 items | as above |
@@ -61,8 +61,9 @@ its time. No single `make signoff` from a clean checkout has run yet.
 ## Open items
 
 - Detailed routing was started on the global route of `29c5db9` and
-  stopped unfinished: 97,201 violations after the first pass and 54,165
-  after the second, about 15 minutes a pass on 14 threads
+  stopped unfinished: 97,201 violations after the first pass, 54,165 after
+  the second and 48,738 after the third, about 15 minutes a pass on 14
+  threads, so it was not converging
   (`runs/global-route.rst`). Antenna repair after it, GDS, the whole
   sign-off run (`make signoff`) and the netlist simulations on a routed
   netlist have not been done. The repair of the routed database that
