@@ -59,6 +59,8 @@ $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 # stage reruns on a changed input and not on a touched one. Synthesis reads
 # the part of config.mk above its floorplan section, and each later stage the
 # part above the section of the stage after it.
+UPDATE_STAMP = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 FLOORPLAN_INPUTS = flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/checks.tcl flow/fastroute.tcl
 PLACE_INPUTS = flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl flow/checks.tcl
@@ -69,37 +71,37 @@ DRT_INPUTS = flow/config.mk
 $(STAMPS)/synth.md5: FORCE
 	@mkdir -p $(@D)
 	@{ md5sum design.json $(RTL); sed '/^# FLOORPLAN/,$$d' flow/config.mk | md5sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(UPDATE_STAMP)
 
 $(STAMPS)/sdc.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum constraints/func.sdc > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(UPDATE_STAMP)
 
 $(STAMPS)/floorplan.md5: FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(FLOORPLAN_INPUTS); sed '/^# PLACEMENT/,$$d' flow/config.mk | md5sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(UPDATE_STAMP)
 
 $(STAMPS)/place.md5: FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(PLACE_INPUTS); sed '/^# CLOCK TREE/,$$d' flow/config.mk | md5sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(UPDATE_STAMP)
 
 $(STAMPS)/cts.md5: FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(CTS_INPUTS); sed '/^# ROUTING/,$$d' flow/config.mk | md5sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(UPDATE_STAMP)
 
 $(STAMPS)/grt.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(GRT_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(UPDATE_STAMP)
 
 $(STAMPS)/drt.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(DRT_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(UPDATE_STAMP)
 
 # FLOW STAGES
 synth: $(RESULTS)/1_synth.odb

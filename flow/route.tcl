@@ -13,14 +13,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # CLOCK ROUTING RULES
 # The tree builder gives its root nets a non-default rule of its own, and
 # global routing stopped on one of them with a heap underflow (GRT-0183)
-# while it rerouted nets for antenna diodes. Only the trunk and its
-# branches keep their rule.
+# while it rerouted nets for antenna diodes. Only the nets of the trunk's
+# own rule (flow/clock_trunk.tcl) keep it.
 set kept_rules 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
         continue
     }
-    if {[regexp {^clock_(trunk|branch)_} [$net getName]]} {
+    if {[$rule getName] eq "clock_trunk"} {
         incr kept_rules
     } else {
         $net setNonDefaultRule NULL
