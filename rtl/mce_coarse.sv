@@ -783,19 +783,19 @@ module mce_coarse
   logic [31:0] ram_rd_data [3];
 
   mce_line_ram u_ram_0 (
-    .clk(clk), .scan_en(scan_en), .advance(advance),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .advance_next(advance_next),
     .wr_en(ram_wr_en[0]), .wr_addr(ram_wr_addr[0]), .wr_data(ram_wr_data[0]),
     .rd_en(ram_rd_en[0]), .rd_addr(ram_rd_addr[0]), .rd_data(ram_rd_data[0])
   );
 
   mce_line_ram u_ram_1 (
-    .clk(clk), .scan_en(scan_en), .advance(advance),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .advance_next(advance_next),
     .wr_en(ram_wr_en[1]), .wr_addr(ram_wr_addr[1]), .wr_data(ram_wr_data[1]),
     .rd_en(ram_rd_en[1]), .rd_addr(ram_rd_addr[1]), .rd_data(ram_rd_data[1])
   );
 
   mce_line_ram u_ram_2 (
-    .clk(clk), .scan_en(scan_en), .advance(advance),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .advance_next(advance_next),
     .wr_en(ram_wr_en[2]), .wr_addr(ram_wr_addr[2]), .wr_data(ram_wr_data[2]),
     .rd_en(ram_rd_en[2]), .rd_addr(ram_rd_addr[2]), .rd_data(ram_rd_data[2])
   );

@@ -294,51 +294,55 @@ module mce_level0
   end
 
   mce_line_ram u_ram_0 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .advance (advance),
-    .wr_en   (write_enable[0]),
-    .wr_addr (read_word_2),
-    .wr_data (write_data),
-    .rd_en   (read_enable[0]),
-    .rd_addr (read_word),
-    .rd_data (read_data[0])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .advance_next (advance_next),
+    .wr_en        (write_enable[0]),
+    .wr_addr      (read_word_2),
+    .wr_data      (write_data),
+    .rd_en        (read_enable[0]),
+    .rd_addr      (read_word),
+    .rd_data      (read_data[0])
   );
 
   mce_line_ram u_ram_1 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .advance (advance),
-    .wr_en   (write_enable[1]),
-    .wr_addr (read_word_2),
-    .wr_data (write_data),
-    .rd_en   (read_enable[1]),
-    .rd_addr (read_word),
-    .rd_data (read_data[1])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .advance_next (advance_next),
+    .wr_en        (write_enable[1]),
+    .wr_addr      (read_word_2),
+    .wr_data      (write_data),
+    .rd_en        (read_enable[1]),
+    .rd_addr      (read_word),
+    .rd_data      (read_data[1])
   );
 
   mce_line_ram u_ram_2 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .advance (advance),
-    .wr_en   (write_enable[2]),
-    .wr_addr (read_word_2),
-    .wr_data (write_data),
-    .rd_en   (read_enable[2]),
-    .rd_addr (read_word),
-    .rd_data (read_data[2])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .advance_next (advance_next),
+    .wr_en        (write_enable[2]),
+    .wr_addr      (read_word_2),
+    .wr_data      (write_data),
+    .rd_en        (read_enable[2]),
+    .rd_addr      (read_word),
+    .rd_data      (read_data[2])
   );
 
   mce_line_ram u_ram_3 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .advance (advance),
-    .wr_en   (write_enable[3]),
-    .wr_addr (read_word_2),
-    .wr_data (write_data),
-    .rd_en   (read_enable[3]),
-    .rd_addr (read_word),
-    .rd_data (read_data[3])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .advance_next (advance_next),
+    .wr_en        (write_enable[3]),
+    .wr_addr      (read_word_2),
+    .wr_data      (write_data),
+    .rd_en        (read_enable[3]),
+    .rd_addr      (read_word),
+    .rd_data      (read_data[3])
   );
 
   // VERTICAL REDUCE

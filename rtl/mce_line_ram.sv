@@ -1,8 +1,9 @@
 // One 512x32 line memory that freezes with advance.
 module mce_line_ram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        advance,
+  input  logic        advance_next,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -14,6 +15,23 @@ module mce_line_ram (
   logic        ram_clk;   // clk in advancing cycles only
   logic [31:0] read_word;
   logic [31:0] unused_dout0;
+
+  // LOCAL ADVANCE
+  // Each memory keeps its own copy of advance, so that the flop can sit by
+  // its clock gate. The gate's clock pin lies well up the tree from the
+  // flops that launch its enable, so the enable has less than a period. With
+  // one copy for the whole unit, the enables of M7 to M9 came from the west
+  // region through a long repeater chain and missed setup after the clock
+  // tree. keep stops synthesis from merging the copies, which all have the
+  // same input.
+  logic advance;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      advance <= 1'b0;
+    else
+      advance <= advance_next;
+  end
 
   // GATED CLOCK
   mce_clock_gate u_gate (
