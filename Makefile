@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model-check mutants four-state scan-shift clock-report check-final views synth floorplan place cts grt route final pin-order check-floorplan picture \
+.PHONY: all test model-check mutants four-state scan-shift clock-report check-final views synth floorplan place cts grt route eco final pin-order check-floorplan picture \
 	ci-flow signoff-early bench signoff clean-flow FORCE
 
 all: place
@@ -67,6 +67,7 @@ PLACE_INPUTS = flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl 
 CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl
 GRT_INPUTS = flow/config.mk flow/route.tcl flow/fastroute.tcl flow/antennas.tcl
 DRT_INPUTS = flow/config.mk
+ECO_INPUTS = flow/config.mk flow/eco.tcl
 
 $(STAMPS)/synth.md5: FORCE
 	@mkdir -p $(@D)
@@ -103,6 +104,11 @@ $(STAMPS)/drt.md5: FORCE
 	@md5sum $(DRT_INPUTS) > $@.new
 	@$(UPDATE_STAMP)
 
+$(STAMPS)/eco.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(ECO_INPUTS) > $@.new
+	@$(UPDATE_STAMP)
+
 # FLOW STAGES
 synth: $(RESULTS)/1_synth.odb
 
@@ -135,10 +141,17 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.md5
 	$(ORFS) do-5_1_grt
 
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# The post-route repair (flow/eco.tcl) writes 5_route.odb and its SDC in
+# place of the flow's copy of the filled database.
+eco: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.md5
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 final: $(FINAL_GDS)
 

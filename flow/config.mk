@@ -39,13 +39,14 @@ export ADDER_MAP_FILE :=
 export ABC_AREA = 1
 
 # FLOORPLAN
-# The outline holds 45% utilization (cells, taps and macros over the core,
-# with an allowance for repair and tree buffers) at 4.5:1. The macro rows
-# sit 40 um from the north and south die edges, so the strip between them
-# takes the rest of the height. The specification's Floorplan section
-# derives the size: 528 rows of 2.72 um by 14050 sites of 0.46 um.
-export DIE_AREA = 0 0 6463.00 1436.16
-export CORE_AREA = 11.04 10.88 6451.96 1425.28
+# The outline of RTL freeze holds 45% utilization (cells, taps, tree and
+# repair buffers and macros over the core) at 4.5:1, sized from the area
+# that the clock-tree database measured. The macro rows sit 40 um from the
+# north and south die edges, so the strip between them takes the rest of
+# the height. The specification's Outline section derives the size: 535
+# rows of 2.72 um by 14401 sites of 0.46 um.
+export DIE_AREA = 0 0 6646.54 1476.96
+export CORE_AREA = 11.04 10.88 6635.50 1466.08
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PIN_ORDER_FILE = $(FLOW_SCRIPTS)/pin_order.txt
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan.tcl
@@ -110,3 +111,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # ten moves of 734 failing endpoints, so the setup misses that remain are
 # left to a repair on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# POST-ROUTE REPAIR
+# flow/eco.tcl repairs setup and hold on the routed database against the
+# extracted parasitics. The hold margin covers the difference between the
+# flow's session, which holds both corners, and sign-off's, one corner at a
+# time.
+export ECO_HOLD_MARGIN = 0.05
