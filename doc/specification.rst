@@ -200,8 +200,8 @@ budgeted at 400 cycles and stated by the RTL in the schedule table below.
 Every pipeline register, slot counter, ring pointer and SRAM port of the
 datapath moves only in cycles where the single registered signal ``advance`` is
 high. ``advance`` is computed one cycle ahead by ``mce_frame_ctrl`` and
-registered once in every unit, so all units freeze and resume in the same
-cycle. It is low when one of these holds for the next cycle:
+registered once in every unit, and once more in each line-memory wrapper
+beside its clock gate, so all units freeze and resume in the same cycle. It is low when one of these holds for the next cycle:
 
 - the input slice has no beat for a pass that needs one (mid-line starvation),
 - the output buffer, or the band write buffer, cannot take what the frozen
@@ -869,11 +869,17 @@ The clock-tree database of the 00:08 UTC run of 2026-12-24 (settings of
 and 2,845,385 um2 of macros, 47.5% of the present core. At 45% and 4.5:1
 that area asks for a die of 6646.54 x 1476.96 um (9,816,674 um2), with a
 core of 14,401 sites by 535 rows (9,639,914 um2, 44.9%). This is the
-outline that we propose for RTL freeze. RTL freeze is not declared yet,
-because the clock-gate enables of the coarse macros call for one more RTL
-change, so the outline is not fixed and the flow still uses the one above.
-Taps grow with the core, and routing adds diodes and repair buffers, so the
-figure will be measured again on the routed database at freeze.
+outline of RTL freeze.
+
+RTL freeze is declared at commit ``6dd91b8``: its RTL, in which each
+line-memory wrapper registers its own ``advance``, is the last change
+before sign-off, and later RTL changes are ECOs. The flow takes the outline
+above from commit ``4f47ef9``: die 6646.54 x 1476.96 um, 9,816,674 um2,
+core 6624.46 x 1455.20 um. Sign-off holds the die area to it as a goal on
+``die_area_um2``. Taps grow with the core, and routing adds diodes and
+repair buffers, so the utilization is measured again on the routed
+database. The floorplan check keeps its limit of 47%, two points over the
+target, for them.
 
 Macros
 ~~~~~~
