@@ -94,6 +94,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+# With global-route parasitics the datapath read up to 2 ns worse than the
+# placement estimates that this repair uses (run of 00:08 UTC on
+# 2026-12-24), and the repair after routing is slow on the whole block. The
+# repair after the tree therefore aims 0.5 ns above zero, so that fewer
+# paths are left to the post-route repair.
+export SETUP_SLACK_MARGIN = 0.5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl

@@ -1,9 +1,13 @@
 # ROUTING RESOURCES
 # Lower layers lose more of their tracks to pins and the met1 rails. These
 # are read here and not at the floorplan, because the placer would inflate
-# cells by them.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# cells by them. With 0.45 on met1 and 0.35 on met2, global route used met4
+# for a fifth of its capacity, and after two passes of detailed routing
+# three quarters of the violations were met1 shorts and spacing between
+# signal nets, in the dense west region around the register file. Met1 and
+# met2 now give more of their demand to met3 and met4.
+set_global_routing_layer_adjustment met1 0.6
+set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
