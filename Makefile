@@ -57,16 +57,16 @@ $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksums of its inputs change, so a
 # stage reruns on a changed input and not on a touched one. Synthesis reads
-# the part of config.mk above its floorplan section, and each later stage the
-# part above the section of the stage after it.
+# the part of config.mk above its floorplan section, each later stage the
+# part above the section of the stage after it, and the post-route repair
+# all of it.
 UPDATE_STAMP = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FLOORPLAN_INPUTS = flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/checks.tcl flow/fastroute.tcl
 PLACE_INPUTS = flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl flow/checks.tcl
 CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl
-GRT_INPUTS = flow/config.mk flow/route.tcl flow/fastroute.tcl flow/antennas.tcl
-DRT_INPUTS = flow/config.mk
+GRT_INPUTS = flow/route.tcl flow/fastroute.tcl flow/antennas.tcl
 ECO_INPUTS = flow/config.mk flow/eco.tcl
 
 $(STAMPS)/synth.md5: FORCE
@@ -96,12 +96,12 @@ $(STAMPS)/cts.md5: FORCE
 
 $(STAMPS)/grt.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(GRT_INPUTS) > $@.new
+	@{ md5sum $(GRT_INPUTS); sed '/^# DETAILED ROUTE/,$$d' flow/config.mk | md5sum; } > $@.new
 	@$(UPDATE_STAMP)
 
 $(STAMPS)/drt.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(DRT_INPUTS) > $@.new
+	@sed '/^# POST-ROUTE REPAIR/,$$d' flow/config.mk | md5sum > $@.new
 	@$(UPDATE_STAMP)
 
 $(STAMPS)/eco.md5: FORCE

@@ -118,6 +118,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # left to a repair on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# DETAILED ROUTE
+# The stock antenna rounds after detailed routing each route the block
+# again (248 violations and 473 diodes took one more route of all nets on
+# the global route of 29c5db9). The post-route repair routes once more
+# anyway, so its antenna rounds take these on as well.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # POST-ROUTE REPAIR
 # flow/eco.tcl repairs setup and hold on the routed database against the
 # extracted parasitics. The hold margin covers the difference between the
