@@ -1,13 +1,13 @@
 # ROUTING RESOURCES
 # Lower layers lose more of their tracks to pins and the met1 rails. These
 # are read here and not at the floorplan, because the placer would inflate
-# cells by them. With 0.45 on met1 and 0.35 on met2, global route used met4
-# for a fifth of its capacity, and after two passes of detailed routing
-# three quarters of the violations were met1 shorts and spacing between
-# signal nets, in the dense west region around the register file. Met1 and
-# met2 now give more of their demand to met3 and met4.
-set_global_routing_layer_adjustment met1 0.6
-set_global_routing_layer_adjustment met2 0.45
+# cells by them. With these figures detailed routing reached 0 violations
+# on the global route of 29c5db9, although most of the violations of its
+# first three passes were met1 shorts. Derating met1 by 0.6 and met2 by
+# 0.45 instead left 2,930 congested tiles after ten global-route
+# iterations, in the west region and the strip, and was dropped.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
