@@ -119,6 +119,7 @@ written. The router's own counts::
         Completing 100% with 48738 violations.
 
 Iteration 0 took about 18 minutes and each later one about 15. The third
-pass removed only 10% of the violations, so the route is not converging at
-this rate. The violations have not been read by rule or place yet, and that
-is the first work before another detailed route.
+pass removed only 10% of the violations, and the route was judged not to
+converge. That was wrong: the same route, run again to the end, fell to
+7,380 violations in its fourth pass and to 0 in its tenth (the
+detailed-route record).
