@@ -48,6 +48,11 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+# With incremental global routing on, the repair estimates the nets that it
+# changes from their stored global routes. Those routes must reach every
+# pin: on a database whose diodes were added after detailed routing, the
+# repair stopped on a net whose routes missed its diode (RSZ-0074). The
+# route stage therefore adds no diodes after routing.
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
