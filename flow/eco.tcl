@@ -15,12 +15,15 @@ set eco_rpt $::env(REPORTS_DIR)
 
 # EXTRACTION
 # One rule file serves both corners, so each session reads one SPEF for all
-# of them.
+# of them. Placement estimates are made first and the SPEF then replaces
+# them, so that the repair estimates the nets that it changes from their
+# Steiner trees.
 define_process_corner -ext_model_index 0 X
 
 proc eco_extract { name } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
+  estimate_parasitics -placement
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
@@ -37,8 +40,9 @@ eco_extract 5_4_eco_before
 eco_report "routed, before repair"
 
 # PLACEMENT BEFORE REPAIR
-# Master, location and orientation of every cell, to find what the repair
-# changed.
+# Master, location and orientation of every cell but the fillers, to find
+# what the repair changed.
+remove_fillers
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] \
@@ -46,14 +50,14 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-remove_fillers
-global_route -start_incremental
-# With incremental global routing on, the repair estimates the nets that it
-# changes from their stored global routes. Those routes must reach every
-# pin: on a database whose diodes were added after detailed routing, the
-# repair stopped on a net whose routes missed its diode (RSZ-0074). The
-# route stage therefore adds no diodes after routing.
-repair_timing -setup -setup_margin 0 -verbose
+# Incremental global routing is not used here. On a routed database the
+# global router takes each net's routes from its wires, and the repair,
+# which then estimates changed nets from those routes, stopped on a net
+# whose wires did not convert to a route to both pins (RSZ-0074). Without
+# it, buffer removal and rebuffering still build their trees from those
+# routes and crashed (in GlobalRouter::getPinGridPositions), so setup is
+# repaired by sizing and pin swaps only.
+repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # LEGALIZATION
@@ -116,7 +120,13 @@ dict for {name net} $nets {
 }
 utl::info FLW 971 "repair: $changed cells new, resized or moved, $removed removed;\
   $unwired nets to route again"
-global_route -end_incremental
+
+# GLOBAL ROUTE OF THE CHANGED NETS
+# The router keeps the wired nets as they are and routes the nets without
+# wires, with the settings of the global-route stage.
+source $::env(FLOW_SCRIPTS)/fastroute.tcl
+source $::env(FLOW_SCRIPTS)/route.tcl
+global_route -congestion_iterations 50 -allow_congestion -verbose
 
 # DETAILED ROUTE
 set drt_args [list -output_drc $eco_rpt/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
