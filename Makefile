@@ -67,7 +67,7 @@ FLOORPLAN_INPUTS = flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl 
 PLACE_INPUTS = flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl flow/checks.tcl
 CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl
 GRT_INPUTS = flow/route.tcl flow/fastroute.tcl flow/antennas.tcl
-ECO_INPUTS = flow/config.mk flow/eco.tcl flow/fastroute.tcl flow/route.tcl
+ECO_INPUTS = flow/config.mk flow/eco.tcl
 
 $(STAMPS)/synth.md5: FORCE
 	@mkdir -p $(@D)

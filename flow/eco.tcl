@@ -15,15 +15,12 @@ set eco_rpt $::env(REPORTS_DIR)
 
 # EXTRACTION
 # One rule file serves both corners, so each session reads one SPEF for all
-# of them. Placement estimates are made first and the SPEF then replaces
-# them, so that the repair estimates the nets that it changes from their
-# Steiner trees.
+# of them.
 define_process_corner -ext_model_index 0 X
 
 proc eco_extract { name } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  estimate_parasitics -placement
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
@@ -50,13 +47,14 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Incremental global routing is not used here. On a routed database the
-# global router takes each net's routes from its wires, and the repair,
-# which then estimates changed nets from those routes, stopped on a net
-# whose wires did not convert to a route to both pins (RSZ-0074). Without
-# it, buffer removal and rebuffering still build their trees from those
-# routes and crashed (in GlobalRouter::getPinGridPositions), so setup is
-# repaired by sizing and pin swaps only.
+# Buffer removal and rebuffering build their trees from global routes,
+# which on a routed database the router takes from each net's wires. On the
+# routed 29c5db9 database that stopped on a net whose wires did not convert
+# to a route to both pins (RSZ-0074); without incremental global routing
+# the router's callbacks crashed on the first resized cell. Setup is
+# therefore repaired by sizing and pin swaps only, with incremental global
+# routing on.
+global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -121,12 +119,7 @@ dict for {name net} $nets {
 utl::info FLW 971 "repair: $changed cells new, resized or moved, $removed removed;\
   $unwired nets to route again"
 
-# GLOBAL ROUTE OF THE CHANGED NETS
-# The router keeps the wired nets as they are and routes the nets without
-# wires, with the settings of the global-route stage.
-source $::env(FLOW_SCRIPTS)/fastroute.tcl
-source $::env(FLOW_SCRIPTS)/route.tcl
-global_route -congestion_iterations 50 -allow_congestion -verbose
+global_route -end_incremental
 
 # DETAILED ROUTE
 set drt_args [list -output_drc $eco_rpt/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
