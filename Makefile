@@ -146,8 +146,9 @@ route: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# The post-route repair (flow/eco.tcl) writes 5_route.odb and its SDC in
-# place of the flow's copy of the filled database.
+# The post-route stage (flow/eco.tcl: antenna rounds and fill) writes
+# 5_route.odb and its SDC in place of the flow's copy of the filled
+# database.
 eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.md5

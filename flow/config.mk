@@ -126,8 +126,5 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # POST-ROUTE REPAIR
-# flow/eco.tcl repairs setup and hold on the routed database against the
-# extracted parasitics. The hold margin covers the difference between the
-# flow's session, which holds both corners, and sign-off's, one corner at a
-# time.
-export ECO_HOLD_MARGIN = 0.05
+# flow/eco.tcl runs the antenna rounds and fill on the routed database. Its
+# timing repair is left out; the reasons are written there.
