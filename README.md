@@ -12,92 +12,84 @@ It is one flat block in sky130hd (`sky130_fd_sc_hd`) at 80 MHz with ten
 
 ![placed block](doc/placed.png)
 
-The picture is the placed database of the flow run of 00:08 UTC on
-2026-12-24 (settings of `c4cd7be`, routability-driven placement), one colour
-per unit: level 0 red, level 1 blue, coarse engine green, register file
-orange, macros grey.
+The picture is the placed database of the run of `6dd91b8` on the freeze
+outline (`runs/freeze-run.rst`), one colour per unit: level 0 red, level 1
+blue, coarse engine green, register file orange, macros grey.
 
 ## Status
 
-The design is not signed off. The RTL matches the Python model on every test
-case and the bench passes. The flow builds the block through the clock tree
-and global routing on its floorplan. Detailed routing, GDS and the whole
-sign-off run have not been completed, so most sign-off checks have not run.
+The design is not signed off. RTL freeze is declared at `6dd91b8`, with
+the outline of the specification's Outline section (die 6646.54 x
+1476.96 um). The RTL matches the Python model on every test case and the
+bench passes. A clean clone of `6dd91b8`, built stage by stage with `make`
+and the committed settings of each stage's time (`runs/freeze-run.rst`),
+reached a routed database with 0 router violations, and `make signoff`
+was started on it at `a8c1a23`. Setup and hold miss on the routed
+database, because the flow's timing repair stopped on it each way it was
+run; the run record gives the tool's messages.
 
 Figures of the flow rest on the SRAM's typical-only view and are estimates.
+The table gives the run of `6dd91b8` (clean clone of 08:13 UTC on
+2026-12-24) unless it names another.
 
-| target | specification | measured | commit, run |
+| target | specification | measured | stage, source |
 |---|---|---|---|
-| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -0.355 ns after placement, ideal clocks | `c4cd7be` settings, run of 00:08 UTC on 2026-12-24, `runs/placement-routability.rst` |
-| | | -0.867 ns after the clock tree and its repair, 26 endpoints (placement parasitics) | as above, `runs/clock-tree.rst` |
-| | | -2.462 ns, TNS -413.5 ns with global-route parasitics, no repair at that stage | `29c5db9`, global route of the same run, `runs/global-route.rst` |
-| hold at ff_n40C_1v95 | WNS >= 0 | +0.104 ns after the clock tree (placement parasitics), 3,530 hold buffers; -0.445 ns, TNS -44.8 ns with global-route parasitics | `c4cd7be` and `29c5db9`, as above |
-| port registers | within 300 ps of their mean at ss and ff | 0.438 ns at ss, 0.180 ns at ff | as above |
-| clock skew, `clk` | none given | 0.830 ns at ss, 0.326 ns at ff; insertion 9.04 ns mean at ss | as above |
-| routing | no overflow, no router violation | global route: 0 overflows after 50 iterations; detailed route stopped at 48,738 violations after its third pass; 16 nets over the antenna rule after the repair, 11,854 diodes | `29c5db9`, as above |
-| throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | `c4cd7be`, CI clone of 01:50 UTC, `runs/ci.rst` |
+| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -0.29 ns, TNS -6.14 ns | placed, ideal clocks |
+| | | +0.004 ns | after the tree and its repair (0.5 ns margin), placement parasitics, `scripts/clock_report.tcl` |
+| | | -1.29 ns, TNS -183.85 ns | global route, its parasitics |
+| | | -2.824 ns, TNS -138.93 ns | routed and extracted, no post-route repair |
+| hold at ff_n40C_1v95 | WNS >= 0 | +0.117 ns after the tree (3,522 hold buffers); -0.261 ns, TNS -32.80 ns routed and extracted | as above |
+| port registers | within 300 ps of their mean at ss and ff | 0.396 ns at ss, 0.167 ns at ff | clock-tree database, `scripts/clock_report.tcl` |
+| clock skew, `clk` | none given | 0.993 ns at ss, 0.439 ns at ff; insertion 8.552 ns mean at ss | as above |
+| routing | no overflow, no router violation | global route: 0 overflows after 37 iterations; detailed route: 0 violations | `runs/freeze-run.rst` |
+| antennas | none over the rule | 1 net after three antenna rounds on the routed database | as above |
+| throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | `signoff --only lock,design,bench` at `6dd91b8` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.59 | as above |
 | bench | every run ends in BENCH PASS | 15 of 15 items | as above |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 16 of 20 | as above |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 16 of 20 | `c4cd7be`, CI clone of 01:50 UTC, `runs/ci.rst` |
 | coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches | as above |
-| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 110,070 at `SEGMENTS` = 8 (size check passes) | `b80593c`, `signoff --only size` on the CI clone's synthesis at 21:55 UTC |
-| utilization | 45% of the core at RTL freeze | 46.2% after placement, 47.5% after the clock tree and global route (cells, taps, diodes, macros) | `c4cd7be` settings, run of 00:08 UTC |
-| outline | 4.5:1, fixed at RTL freeze | 6463.00 x 1436.16 um (4.50:1), not frozen | `runs/outline.rst` |
-| signal layers | met1 to met4 | met1 to met4 in the flow settings | `scripts/check_floorplan.tcl` |
-| static IR drop | <= 3% per rail | not measured | |
+| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 110,070 at `SEGMENTS` = 8 (size check passes) at `b80593c`; 114,758 in the flow's count at `6dd91b8` | `signoff --only size` at 21:55 UTC on 2026-12-23; the flow's synthesis report |
+| utilization | 45% of the core at RTL freeze | 44% placed, 44.5% after the tree, 45% after global route (cells, taps, diodes, macros) | flow reports |
+| outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; a goal on `die_area_um2` in `signoff/mce.toml` | `flow/config.mk` |
+| signal layers | met1 to met4 | met1 to met4 | `scripts/check_floorplan.tcl` |
+| static IR drop | <= 3% per rail | not measured by the flow; sign-off's IR check | |
 
 `SEGMENTS` is 8, the smallest setting that the specification allows,
 because every setting gives far more than the planned 37,000 cells. At
 `SEGMENTS` = 8 a stock mapping gave 70,532 cells (yosys with ABC, run of
-18:27 UTC) and the flow's mapping 110,070, which the flow needs for timing
-(`runs/synthesis-mapping.rst`). The four band-map instances alone
-take about 38,600 cells; each computes five 12-bit squares per sample.
-
-The build in `build/mce` of the runs above was made in stages: the
-placement with routability-driven global placement in a second work folder
-and then copied, each later stage by `make` from the committed settings of
-its time. No single `make signoff` from a clean checkout has run yet.
+18:27 UTC on 2026-12-23) and the flow's mapping 110,070, which the flow
+needs for timing (`runs/synthesis-mapping.rst`). The four band-map
+instances alone take about 38,600 cells; each computes five 12-bit
+squares per sample.
 
 ## Open items
 
-- Detailed routing was started on the global route of `29c5db9` and
-  stopped unfinished: 97,201 violations after the first pass, 54,165 after
-  the second and 48,738 after the third, about 15 minutes a pass on 14
-  threads, so it was not converging
-  (`runs/global-route.rst`). Antenna repair after it, GDS, the whole
-  sign-off run (`make signoff`) and the netlist simulations on a routed
-  netlist have not been done. The repair of the routed database that
-  `flow/config.mk` leaves the setup misses to is not written yet.
-- Setup misses by 0.87 ns after the clock tree and by 2.46 ns with
-  global-route parasitics, where hold also misses by 0.45 ns, because the
-  repair at global route was too slow to run (`flow/config.mk`). After the
-  tree the worst paths are the enables of the clock gates of M7 to M9: the
-  coarse engine's one `advance` register sits in the west region, 7 ns of
-  repeaters away, and the gates' clock arrives 4.5 ns before the register
-  taps because the balancing chains stand below the gates
-  (`runs/clock-tree.rst`). With global-route parasitics the level-1 sample
-  pipeline and the band maps' curve and offset stages lead, 2 ns worse
-  than placement estimated them, and the hold misses are shift paths into
-  the curve registers (`runs/global-route.rst`). A copy of `advance` in
-  each line-memory wrapper and balancing chains above the gates are the
-  next changes, so RTL freeze is not declared.
-- Port registers spread 0.438 ns about their mean at ss, against 300 ps.
-- After global route and its antenna pass, 16 nets (22 pins) still break
-  the antenna rule.
-- The outline for RTL freeze is proposed in the specification's Outline
-  section (6646.54 x 1476.96 um, from the clock-tree area at 45% and 4.5:1)
-  and is not yet the flow's.
-- The tile row along the top edge of the south macros needed 50 global-route
-  iterations. Moving that row's strip edge off the 0.8 um offset is the next
-  floorplan change (`runs/global-route.rst`).
-- The design passes the size check by 0.8% only. Sharing the squares of the
-  energy window between neighbouring samples is the next RTL change that
-  reduces the count.
+- The whole sign-off run of `make signoff` on the run of `6dd91b8`: its
+  outcome is recorded in `runs/freeze-run.rst` where it finished before
+  the records were last written; where it is not recorded there, it had not
+  finished.
+- Setup misses by 2.82 ns and hold by 0.26 ns on the routed, extracted
+  database. The flow's `repair_timing` stopped on the routed database with
+  RSZ-0074 and GRT-0029 with incremental global routing on, and crashed in
+  the global router's callbacks without it (`runs/freeze-run.rst`), so
+  `flow/eco.tcl` runs only the antenna rounds and fill. A repair that does
+  not go through the global router (sizing from a session of its own, then
+  a detailed route of the touched nets) is the next step. The worst setup
+  paths end in the level-1 R stage, the hold misses are shift paths into
+  scan inputs.
+- Port registers spread 0.396 ns about their mean at ss, against 300 ps.
+- One net breaks the antenna rule after the post-route antenna rounds.
+- The four-state and scan-shift simulations run in `make signoff` on the
+  final netlist; they last passed on a clock-tree database
+  (`runs/own-checks.rst`).
+- The design passes the size check by 0.8% only at `b80593c`, and the
+  ten `advance` copies add ten flops.
 - Mutants: 2 of 30 survive in the draw over all modules. Both look
   unreachable by legal inputs (the APB slave re-latching a request that
   APB4 holds stable, and a held tap of the level-5 window that no column
   reads), which was argued from the specification and not proved.
-- The bench runs take 49 s together, over the 40 s that sign-off advises.
+- The bench runs take about 47 s together, over the 40 s that sign-off
+  advises.
 - The flat-timing script of the requirements does not apply: the block has
   no hardened partition.
 
@@ -137,7 +129,7 @@ The project needs these programs, all installed on the build machine:
 | `make test` | model self-check, then `signoff run signoff/mce.toml --only lock,design,bench` |
 | `make mutants` | `signoff run signoff/mce.toml --only mutants,coverage` (about 7 minutes) |
 | `make place` | synthesis, floorplan and placement in `build/mce` |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route, final report and GDS in `build/mce`, each from the stage before |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route, post-route stage (antenna rounds and fill), final report and GDS in `build/mce`, each from the stage before |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make picture` | `doc/placed.png` from the placed database |
