@@ -181,6 +181,26 @@ count where a run got that far.
      - 48,738 after pass 3
      -
 
+   * - 00:08, ``29c5db9``, detailed route again
+     - as above, 10 threads, to the end
+     - detailed route passed, then the stock antenna rounds
+     -
+     -
+     -
+     -
+     - 0 after pass 10
+     -
+
+   * - 08:13, ``6dd91b8`` (RTL freeze)
+     - freeze outline, setup margin 0.5 ns after the tree, antenna rounds after routing in the post-route stage
+     - routed; post-route timing repair stopped by the tool
+     - -2.824 (routed, extracted)
+     - -138.93
+     - -0.261 (routed, extracted)
+     - 0 (37 iterations)
+     - 0
+     - 4.33 mm2, 45%
+
 Records
 -------
 
@@ -196,3 +216,5 @@ Records
 - ``placement-routability.rst``: the west-region hot spot and routability-driven placement
 - ``clock-tree.rst``: stock tree against the planned trunk, the stalled repair, the clock-gate enables
 - ``global-route.rst``: overflow along the south macros after the tree, and 50 iterations
+- ``detailed-route.rst``: the 29c5db9 route read by rule and place, and run to 0 violations
+- ``freeze-run.rst``: the run of the RTL freeze on its outline, and where the post-route repair stopped
