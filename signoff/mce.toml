@@ -12,6 +12,29 @@ patience = 4
 figure = "die_area_um2"
 max = 9816674
 
+# UNUSED PORT BITS
+# The interface specification fixes these bits; the block reads or drives
+# nothing on them.
+[[allow]]
+what = "unread_input"
+names = ["s_pix_tdata[14]", "s_pix_tdata[15]", "s_pix_tdata[30]", "s_pix_tdata[31]"]
+reason = "the pixel input packs two 14-bit samples in [13:0] and [29:16]; [15:14] and [31:30] are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_band_tdata[60]", "s_band_tdata[61]", "s_band_tlast"]
+reason = "returned band beats carry zero in [61:60], and the return side counts samples from the frame width instead of reading tlast"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable", "pprot", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-aligned (paddr[1:0] ignored), a transfer starts on psel and answers after the setup phase, so penable adds nothing, protection is not used, and no register field lies above bit 26"
+
+[[allow]]
+what = "constant_output"
+names = ["m_pix_tdata[14]", "m_pix_tdata[15]", "m_pix_tdata[30]", "m_pix_tdata[31]", "m_band_tdata[60]", "m_band_tdata[61]"]
+reason = "zero padding of the output samples and of the band beats, as the interface specification gives them"
+
 [files]
 synth = "build/mce/results/sky130hd/mce/base/1_2_yosys.v"
 odb = "build/mce/results/sky130hd/mce/base/6_final.odb"
