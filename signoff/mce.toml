@@ -101,6 +101,13 @@ from = ["u_regs/rsp_rdata", "u_regs/rsp_error"]
 reason = "held stable by the register file from the acknowledge until the next request, and taken on pclk only after the synchronized acknowledge"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_cfg_reset/meta"]
+modes = ["func"]
+reason = "listed ahead of the reset entries, which would take it otherwise: both edges of the APB reset reach the configuration registers through a synchronizer on clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -111,13 +118,6 @@ scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
 reason = "APB reset, asserted at once and released through its synchronizer on pclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["presetn"]
-to = ["u_cfg_reset/meta"]
-modes = ["func"]
-reason = "both edges of the APB reset reach the configuration registers through a synchronizer on clk"
 
 [[crossing]]
 scheme = "other"
