@@ -89,3 +89,44 @@ The first final report stopped with ``[ERROR PSM-0028] Cannot find net VDD
 in the design``: the platform's IR-drop step names VDD, which is VPWR in
 this block. The Makefile leaves that step out (``a8c1a23``); sign-off
 measures IR drop itself.
+
+Sign-off run
+------------
+
+``make signoff`` at ``a8c1a23`` (12 threads) built the final database and
+GDS and started ``signoff run signoff/mce.toml`` at about 14:52 UTC. The
+items that had reported by 15:28 UTC::
+
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    FAIL  structure    4 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
+    FAIL  crossings    9 of 10 items passed
+    PASS  placement    4 of 4 items passed
+
+The lock reads N/A in the clone, which has no sibling lock folder. The
+later checks (macros, grid, routing, antenna, power, ir, drc, lvs,
+corners, parasitics, slack, clocks, electrical and the rest), and the
+four-state, scan-shift, clock and floorplan scripts that ``make signoff``
+runs after them, had not reported when the session ended, so they are not
+recorded here. The slack figures above come from the post-route stage's
+own extraction, not from sign-off.
+
+The two failures were mended in the sign-off configuration and each item
+was run again alone on the same final database:
+
+- structure: 18 unread inputs and 6 constant outputs, all port bits that
+  the interface specification fixes (stream padding, ``s_band_tlast``,
+  ``paddr[1:0]``, ``penable``, ``pprot``, ``pwdata[31:27]``), now under
+  ``[[allow]]`` with their reasons (``dd2f5b6``): ``PASS structure 7 of 7``.
+- crossings: the reset entry for ``presetn`` took the crossing into
+  ``u_cfg_reset/meta`` before its synchronizer entry; the synchronizer entry
+  now comes first: ``PASS crossings 10 of 10``.
+
+``signoff run --early`` on the placed database: exceptions, constrained,
+sdc and placement pass. ``make check-floorplan`` passes after the pin
+order was recorded for the new outline (``488b38c``).

@@ -23,8 +23,9 @@ the outline of the specification's Outline section (die 6646.54 x
 1476.96 um). The RTL matches the Python model on every test case and the
 bench passes. A clean clone of `6dd91b8`, built stage by stage with `make`
 and the committed settings of each stage's time (`runs/freeze-run.rst`),
-reached a routed database with 0 router violations, and `make signoff`
-was started on it at `a8c1a23`. Setup and hold miss on the routed
+reached a routed database with 0 router violations and a GDS, and
+`make signoff` was started on it at `a8c1a23`; it had not finished when
+the session ended. Setup and hold miss on the routed
 database, because the flow's timing repair stopped on it each way it was
 run; the run record gives the tool's messages.
 
@@ -64,10 +65,13 @@ squares per sample.
 
 ## Open items
 
-- The whole sign-off run of `make signoff` on the run of `6dd91b8`: its
-  outcome is recorded in `runs/freeze-run.rst` where it finished before
-  the records were last written; where it is not recorded there, it had not
-  finished.
+- The whole sign-off run of `make signoff` on the run of `6dd91b8` had
+  reported design, size, bench, coverage, equiv, mutants, gatesim and
+  placement as passing when the session ended; structure and crossings
+  failed and pass alone after two fixes to `signoff/mce.toml`. The
+  physical checks (routing, antenna, drc, lvs, ir and the rest), the slack
+  and clock checks and the netlist simulations of `make signoff` had not
+  reported, so they are not recorded (`runs/freeze-run.rst`).
 - Setup misses by 2.82 ns and hold by 0.26 ns on the routed, extracted
   database. The flow's `repair_timing` stopped on the routed database with
   RSZ-0074 and GRT-0029 with incremental global routing on, and crashed in
