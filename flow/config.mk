@@ -121,8 +121,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # DETAILED ROUTE
 # The stock antenna rounds after detailed routing each route the block
 # again (248 violations and 473 diodes took one more route of all nets on
-# the global route of 29c5db9). The post-route repair routes once more
-# anyway, so its antenna rounds take these on as well.
+# the global route of 29c5db9). The post-route stage (flow/eco.tcl) runs
+# the antenna rounds instead, with the global route's 30% margin.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # POST-ROUTE REPAIR
