@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model-check mutants four-state scan-shift clock-report check-final views synth floorplan place cts grt route eco final pin-order check-floorplan picture \
+.PHONY: all test model-check mutants four-state scan-shift clock-report check-final views synth floorplan place cts grt route eco eco-sizing final pin-order check-floorplan picture \
 	ci-flow signoff-early bench signoff clean-flow FORCE
 
 all: place
@@ -153,6 +153,15 @@ eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.md5
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Post-route sizing trial: extraction, sizing and a route of the resized
+# cells' nets, on the routed database, into 5_4_sized.odb. It is not yet
+# part of the chain to GDS; runs/post-route-sizing.rst says why.
+eco-sizing: $(RESULTS)/5_3_fillcell.odb
+	rm -f $(RESULTS)/5_4_eco_before.spef $(RESULTS)/5_4_eco_sizes.tcl $(RESULTS)/5_4_sized.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_sizing.tcl RUN_LOG_NAME_STEM=5_4_eco_sizing
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_sized_route.tcl RUN_LOG_NAME_STEM=5_4_sized
 
 final: $(FINAL_GDS)
 
