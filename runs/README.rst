@@ -201,6 +201,16 @@ count where a run got that far.
      - 0
      - 4.33 mm2, 45%
 
+   * - 17:30, ``6dd91b8``, post-route sizing trial
+     - routed database of the row above, ``make eco-sizing`` sessions by hand (``90c3312``), 2 to 3 threads
+     - sized; route of the 4,322 nets on resized cells unfinished
+     - -1.102 (old routes' parasitics)
+     - -36.93
+     - -0.261 (old routes' parasitics)
+     - congestion left (GRT-0115)
+     -
+     - 1,489 cells resized
+
 Records
 -------
 
@@ -218,3 +228,4 @@ Records
 - ``global-route.rst``: overflow along the south macros after the tree, and 50 iterations
 - ``detailed-route.rst``: the 29c5db9 route read by rule and place, and run to 0 violations
 - ``freeze-run.rst``: the run of the RTL freeze on its outline, and where the post-route repair stopped
+- ``post-route-sizing.rst``: sizing against the routed extraction, and the slow incremental route after it

@@ -1,0 +1,46 @@
+Run C: ``make signoff`` from a clean clone
+==========================================
+
+Run: a clean clone of ``3fd890f`` with its ``build`` folder linked to an
+empty cache folder, ``make NUM_CORES=12 signoff`` started at 17:08 UTC on
+2026-12-24 and left alone to the end. ``3fd890f`` carries the RTL of the
+freeze (``6dd91b8``) and the flow of the freeze run's last stage
+(``freeze-run.rst``). All figures rest on the SRAM's typical view and are
+estimates.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (ends, UTC)
+     - time
+     - figures
+   * - synthesis (17:16)
+     - 6 min 37 s
+     - as the freeze run
+   * - floorplan (17:22)
+     - 4 min 28 s
+     - macro rows at y = 39.66 um (R0) and 1019.46 um (MX)
+   * - placement (18:16)
+     - 53 min (global placement 21, repair 21, detailed 11)
+     - 17,344 scan flops; chains of 2,466 (seven on ``clk``) and 82 (``pclk``)
+   * - clock tree and repair (18:42)
+     - 24 min 42 s
+     - trunk of 13 buffers to the split at x = 2923 um, 240 balancing
+       buffers, group means 0.107 ns apart; 4,288,618 um2, 44%
+   * - global route (19:25)
+     - 43 min 11 s
+     - 12,416,556 um, 0 overflows; 4,333,741 um2, 45%
+   * - detailed route (21:01)
+     - 1 h 36 min
+     - 0 violations after the last pass; 9,869,073 um, 1,172,266 vias
+   * - post-route stage
+     - about 1 h 45 min
+     - antenna rounds on 510, 50 and 12 violations (the router's count)
+
+Global and detailed route ended on the same wire length and via count as
+the freeze run, which built the same stages from the same files stage by
+stage with 4, 5 and 10 threads; the routed databases of the two runs give
+the same figures wherever both were read.

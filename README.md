@@ -21,13 +21,15 @@ blue, coarse engine green, register file orange, macros grey.
 The design is not signed off. RTL freeze is declared at `6dd91b8`, with
 the outline of the specification's Outline section (die 6646.54 x
 1476.96 um). The RTL matches the Python model on every test case and the
-bench passes. A clean clone of `6dd91b8`, built stage by stage with `make`
-and the committed settings of each stage's time (`runs/freeze-run.rst`),
-reached a routed database with 0 router violations and a GDS, and
-`make signoff` was started on it at `a8c1a23`; it had not finished when
-the session ended. Setup and hold miss on the routed
-database, because the flow's timing repair stopped on it each way it was
-run; the run record gives the tool's messages.
+bench passes. `make signoff` was run from a clean clone of `3fd890f`
+(run C, from 17:08 UTC on 2026-12-24, 12 threads; `runs/signoff-run.rst`).
+It repeated the stage-by-stage freeze run of `6dd91b8`
+(`runs/freeze-run.rst`) to the same figures: a routed database with 0
+router violations and 9,869,073 um of wire. Setup and hold miss on the
+routed database, because the flow's timing repair stopped on it each way
+it was run. A post-route sizing trial outside the chain to GDS (`make
+eco-sizing`, `runs/post-route-sizing.rst`) took setup from -2.82 to
+-1.10 ns on the old routes' parasitics; its route had not finished.
 
 Figures of the flow rest on the SRAM's typical-only view and are estimates.
 The table gives the run of `6dd91b8` (clean clone of 08:13 UTC on
@@ -134,6 +136,7 @@ The project needs these programs, all installed on the build machine:
 | `make mutants` | `signoff run signoff/mce.toml --only mutants,coverage` (about 7 minutes) |
 | `make place` | synthesis, floorplan and placement in `build/mce` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route, post-route stage (antenna rounds and fill), final report and GDS in `build/mce`, each from the stage before |
+| `make eco-sizing` | post-route sizing trial on the routed database into `5_4_sized.odb`, outside the chain to GDS |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make picture` | `doc/placed.png` from the placed database |
