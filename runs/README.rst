@@ -203,7 +203,7 @@ count where a run got that far.
 
    * - 17:30, ``6dd91b8``, post-route sizing trial
      - routed database of the row above, ``make eco-sizing`` sessions by hand (``90c3312``), 2 to 3 threads
-     - sized; route of the 4,322 nets on resized cells unfinished
+     - sized; detailed route of the 4,322 nets on resized cells stopped by hand in pass 3 (13,200 violations after pass 2)
      - -1.102 (old routes' parasitics)
      - -36.93
      - -0.261 (old routes' parasitics)

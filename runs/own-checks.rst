@@ -209,3 +209,63 @@ and exits 1 there. On ``4_cts.odb`` it reported, one corner per run:
 
 ``scripts/check_floorplan.tcl`` on the same database failed only on
 utilization (47.5% against the 47% that it allows a placed design).
+
+On the final database of run C
+------------------------------
+
+Run by hand on ``6_final.odb`` of run C (``signoff-run.rst``) while its
+sign-off run was going, from 23:17 UTC on 2026-12-24.
+
+- ``scripts/four_state_sim.sh`` (about 16 minutes)::
+
+      four-state: PASS, no unknown control output in 17865 clk cycles after reset, 2048 of 2048 output beats known and equal to the model, 1140 band beats known
+
+- ``scripts/scan_shift_sim.sh`` (about 16 minutes)::
+
+      scan shift: PASS, 8 chains shifted 1024 bits through in 3554 shifts, lengths 2466 2466 2466 2466 2466 2466 2466 82, clk balance 0
+
+- ``scripts/clock_report.tcl`` first failed with 194 lines ``FAIL no
+  timing pin for ANTENNA_.../DIODE``: after routing, antenna diodes hang on
+  clock nets, and the script took them for sinks. It now counts them apart
+  (193 on ``clk``). With the fix, on the run's own SPEF:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ``clk``
+       - ss
+       - ff
+     * - insertion min / mean / max (ns)
+       - 7.011 / 7.638 / 8.618
+       - 2.755 / 2.974 / 3.414
+     * - skew (ns)
+       - 1.607
+       - 0.659
+     * - port registers (221), spread about their mean (ns)
+       - 0.601
+       - 0.188
+     * - setup / hold WNS (ns)
+       - -2.889 / -0.161
+       - +3.971 / -0.254
+
+  ``pclk``: 82 sinks, skew 0.021 ns at ss. The last line of the report
+  said "placement parasitics" although it had read the SPEF; it now names
+  the SPEF.
+
+- ``scripts/check_floorplan.tcl`` (``make check-final``) first stopped in
+  its routing-layer section (``Invalid method`` on ``dbWire``): on a
+  placed database no net has wires, so that section had never read one.
+  It now walks each wire's paths. Two more faults showed on the routed
+  database and were mended: utilization counted the 706,516 filler cells
+  (98.6%), which it now leaves out, and the chain tracer took the
+  resizer's ``bufinv`` (an inverting buffer that drives Y) for a buffer
+  with X and stopped on it. With the fixes: ``check_floorplan: all checks
+  passed``, utilization 45.3%. On the placed database of the same run it
+  passes as before (utilization 43.7%).
+- Bad input for the routing-layer section: a copy of the final database
+  with one net's wire replaced by a met5 path::
+
+      FAIL  1 signal wire shapes above met4
+
+These runs used the scripts as now committed; ``make signoff`` runs the
+same four after its sign-off run.

@@ -105,4 +105,26 @@ on them and routes those nets again:
   the non-default rule off ``clock_trunk_1_net`` (GRT-0273); it was
   stopped by hand.
 - With ``-congestion_iterations 5 -allow_congestion`` it ended after about
-  42 minutes with congestion left (GRT-0115); the detailed route follows.
+  42 minutes with congestion left (GRT-0115).
+- The detailed route that followed (two threads) did not stay local: pass
+  0 ended with 59,736 violations, pass 1 with 15,420 and pass 2 with
+  13,200, about 55 minutes a pass. The run was stopped by hand at 23:17
+  UTC in pass 3, to leave the cores to the sign-off run, so the trial has
+  no routed result, no antenna rounds and no extraction after sizing.
+
+For comparison, the detailed route from scratch on 12 threads took 1 h 36
+min (``signoff-run.rst``), and each antenna round of the post-route stage
+started at 22,002 and 7,902 violations in its pass 0.
+
+Next steps, not taken here
+--------------------------
+
+- Route the trial to the end on 10 threads and extract it; if it closes,
+  wire ``make eco-sizing`` into the chain to GDS in place of ``make eco``.
+- The 500 drivers with no larger size need buffering, which this stage
+  cannot do without the resizer.
+- The cause lies before routing: the flow sizes against layer values that
+  read wire capacitance about 16% below the extraction. Scaling the flow's
+  layer capacitances to the extraction (by ``LAYER_PARASITICS_FILE``)
+  would let the repairs of the clock-tree and global-route stages see the
+  loads that routing gives. That needs a new run from placement.

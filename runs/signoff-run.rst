@@ -36,9 +36,14 @@ Stages
    * - detailed route (21:01)
      - 1 h 36 min
      - 0 violations after the last pass; 9,869,073 um, 1,172,266 vias
-   * - post-route stage
-     - about 1 h 45 min
-     - antenna rounds on 510, 50 and 12 violations (the router's count)
+   * - post-route stage (23:01)
+     - 2 h
+     - three antenna rounds on 510, 50 and 12 violations (the global
+       router's count); 1 net, 1 pin over the rule after them
+   * - final report and GDS (23:16)
+     - 15 min
+     - setup WNS -2.89 ns, TNS -131.38 ns (the flow's final report,
+       its own extraction)
 
 Global and detailed route ended on the same wire length and via count as
 the freeze run, which built the same stages from the same files stage by

@@ -41,12 +41,17 @@ set ratio [expr {$die_width / $die_height}]
 verdict [expr {abs($ratio - 4.5) <= 0.045}] [format "outline %.2f x %.2f um, %.3f:1 with long edges north and south (4.5:1 within 1%%)" $die_width $die_height $ratio]
 
 # UTILIZATION
-# Standard cells (taps, fill and buffers included) and macros, over the core.
+# Standard cells (taps, diodes, tree and repair buffers included) and
+# macros, over the core. Filler cells (CORE SPACER), which a routed database
+# carries, are not counted.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -210,13 +215,19 @@ set max_layer [dict get $settings MAX_ROUTING_LAYER]
 verdict [expr {$max_layer eq $top_layer}] "MAX_ROUTING_LAYER is $max_layer, the limits' top layer is $top_layer"
 set high_wires 0
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            incr high_wires
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $wire_path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            if {[[$path_shape cget -layer] getRoutingLevel] > $top_level} {
+                incr high_wires
+            }
         }
     }
 }
@@ -235,7 +246,9 @@ proc loads_through_buffers {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+            # Non-inverting buffers only: bufinv, which the resizer adds,
+            # inverts and drives Y.
+            if {[regexp {__(buf|bufbuf|clkbuf|dlygate[0-9a-z]*|dlymetal[0-9a-z]*)_[0-9]+$} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} {
                     lappend nets $output

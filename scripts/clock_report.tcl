@@ -52,6 +52,7 @@ proc is_buffer {master} {
     return [dict get $::buffer_masters $master]
 }
 
+set clock_diodes 0
 proc clock_network {port} {
     set buffers 0
     set dummies 0
@@ -65,6 +66,12 @@ proc clock_network {port} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
+            if {[string match sky130_fd_sc_hd__diode_* $master]} {
+                # Antenna diodes join clock nets once routed; they have no
+                # clock pin and are counted apart from the sinks.
+                incr ::clock_diodes
+                continue
+            }
             if {[is_buffer $master]} {
                 incr buffers
                 if {[llength [lmap output [$inst getITerms] {
@@ -160,6 +167,9 @@ foreach clock [get_clocks *] {
         continue
     }
     lassign [statistics $latencies] first mean last
+    if {$::clock_diodes} {
+        puts [format "%-5s tree   %6d antenna diodes on the clock nets so far, not sinks" $clock_name $::clock_diodes]
+    }
     puts [format "%-5s tree   %6d sinks, %4d buffers (%d of them dummy loads), insertion %.3f / %.3f / %.3f ns (min / mean / max), skew %.3f ns" \
         $clock_name [llength $latencies] $buffers $dummies $first $mean $last [expr {$last - $first}]]
 
@@ -180,7 +190,8 @@ foreach clock [get_clocks *] {
 # SLACK
 set setup [figure [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 set hold [figure [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts [format "slack  setup %.3f ns, hold %.3f ns (placement parasitics)" $setup $hold]
+set parasitics [expr {[info exists ::env(SPEF)] ? "SPEF [file tail $::env(SPEF)]" : "placement parasitics"}]
+puts [format "slack  setup %.3f ns, hold %.3f ns (%s)" $setup $hold $parasitics]
 
 if {$failures} {
     puts "clock report: $failures failures"
