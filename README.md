@@ -32,29 +32,33 @@ eco-sizing`, `runs/post-route-sizing.rst`) took setup from -2.82 to
 -1.10 ns on the old routes' parasitics; its route had not finished.
 
 Figures of the flow rest on the SRAM's typical-only view and are estimates.
-The table gives the run of `6dd91b8` (clean clone of 08:13 UTC on
-2026-12-24) unless it names another.
+The table gives run C (`make signoff` from a clean clone of `3fd890f`,
+from 17:08 UTC on 2026-12-24, `runs/signoff-run.rst`) unless it names
+another run.
 
 | target | specification | measured | stage, source |
 |---|---|---|---|
 | clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -0.29 ns, TNS -6.14 ns | placed, ideal clocks |
-| | | +0.004 ns | after the tree and its repair (0.5 ns margin), placement parasitics, `scripts/clock_report.tcl` |
-| | | -1.29 ns, TNS -183.85 ns | global route, its parasitics |
-| | | -2.824 ns, TNS -138.93 ns | routed and extracted, no post-route repair |
-| hold at ff_n40C_1v95 | WNS >= 0 | +0.117 ns after the tree (3,522 hold buffers); -0.261 ns, TNS -32.80 ns routed and extracted | as above |
-| port registers | within 300 ps of their mean at ss and ff | 0.396 ns at ss, 0.167 ns at ff | clock-tree database, `scripts/clock_report.tcl` |
-| clock skew, `clk` | none given | 0.993 ns at ss, 0.439 ns at ff; insertion 8.552 ns mean at ss | as above |
-| routing | no overflow, no router violation | global route: 0 overflows after 37 iterations; detailed route: 0 violations | `runs/freeze-run.rst` |
-| antennas | none over the rule | 1 net after three antenna rounds on the routed database | as above |
+| | | +0.004 ns | freeze run: after the tree and its repair (0.5 ns margin), placement parasitics |
+| | | -1.29 ns, TNS -183.85 ns | freeze run: global route, its parasitics |
+| | | -2.89 ns, TNS -131.38 ns | final database, the flow's final report |
+| | | -1.10 ns, TNS -36.93 ns | post-route sizing trial on the freeze run's database, old routes' parasitics, not routed (`runs/post-route-sizing.rst`) |
+| hold | WNS >= 0 | -0.161 ns at ss, -0.254 ns at ff | final database and SPEF, `scripts/clock_report.tcl` |
+| port registers | within 300 ps of their mean at ss and ff | 0.601 ns at ss, 0.188 ns at ff | as above |
+| clock skew, `clk` | none given | 1.607 ns at ss, 0.659 ns at ff; insertion 7.638 ns mean at ss | as above |
+| maximum transition | 0.75 ns (constraints) | 15,773 pins over it on the freeze run's routed database | `runs/post-route-sizing.rst` |
+| routing | no overflow, no router violation | global route: 0 overflows; detailed route: 0 violations, 9,869,073 um | flow logs |
+| antennas | none over the rule | 1 net after three antenna rounds | post-route stage |
 | throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | `signoff --only lock,design,bench` at `6dd91b8` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.59 | as above |
-| bench | every run ends in BENCH PASS | 15 of 15 items | as above |
+| bench | every run ends in BENCH PASS | 15 of 15 items | sign-off run of run C |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 16 of 20 | `c4cd7be`, CI clone of 01:50 UTC, `runs/ci.rst` |
 | coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches | as above |
+| netlist simulations | scan shift and four-state on the final netlist | both pass | `runs/own-checks.rst` |
 | synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 110,070 at `SEGMENTS` = 8 (size check passes) at `b80593c`; 114,758 in the flow's count at `6dd91b8` | `signoff --only size` at 21:55 UTC on 2026-12-23; the flow's synthesis report |
-| utilization | 45% of the core at RTL freeze | 44% placed, 44.5% after the tree, 45% after global route (cells, taps, diodes, macros) | flow reports |
+| utilization | 45% of the core at RTL freeze | 43.7% placed, 45.3% final (cells, taps, diodes, macros; fillers left out) | `scripts/check_floorplan.tcl` |
 | outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; a goal on `die_area_um2` in `signoff/mce.toml` | `flow/config.mk` |
-| signal layers | met1 to met4 | met1 to met4 | `scripts/check_floorplan.tcl` |
+| signal layers | met1 to met4 | met1 to met4; 0 wire shapes above met4 | `scripts/check_floorplan.tcl` on the final database |
 | static IR drop | <= 3% per rail | not measured by the flow; sign-off's IR check | |
 
 `SEGMENTS` is 8, the smallest setting that the specification allows,
@@ -67,27 +71,21 @@ squares per sample.
 
 ## Open items
 
-- The whole sign-off run of `make signoff` on the run of `6dd91b8` had
-  reported design, size, bench, coverage, equiv, mutants, gatesim and
-  placement as passing when the session ended; structure and crossings
-  failed and pass alone after two fixes to `signoff/mce.toml`. The
-  physical checks (routing, antenna, drc, lvs, ir and the rest), the slack
-  and clock checks and the netlist simulations of `make signoff` had not
-  reported, so they are not recorded (`runs/freeze-run.rst`).
-- Setup misses by 2.82 ns and hold by 0.26 ns on the routed, extracted
-  database. The flow's `repair_timing` stopped on the routed database with
-  RSZ-0074 and GRT-0029 with incremental global routing on, and crashed in
-  the global router's callbacks without it (`runs/freeze-run.rst`), so
-  `flow/eco.tcl` runs only the antenna rounds and fill. A repair that does
-  not go through the global router (sizing from a session of its own, then
-  a detailed route of the touched nets) is the next step. The worst setup
-  paths end in the level-1 R stage, the hold misses are shift paths into
-  scan inputs.
-- Port registers spread 0.396 ns about their mean at ss, against 300 ps.
+- The sign-off run of run C: see `runs/signoff-run.rst` for every item
+  that reported, with its figure; the misses stand in `signoff/pending`.
+- Setup misses by 2.89 ns and hold by 0.25 ns on the final database, and
+  pins miss the 0.75 ns transition limit, because the flow's repairs sized
+  against layer values that read wire capacitance about 16% below the
+  extraction, and the flow's `repair_timing` stops on the routed database
+  (RSZ-0074, GRT-0029, a crash in the global router's callbacks;
+  `runs/freeze-run.rst`). The sizing trial (`make eco-sizing`) sizes
+  through the timer alone; its incremental route was slow (42 minutes of
+  global route, then a detailed route that did not stay local) and had
+  not finished. Scaling the layer values to the extraction needs a new run
+  from placement (`runs/post-route-sizing.rst`).
+- Port registers spread 0.601 ns about their mean at ss on the final
+  database, against 300 ps (0.396 ns after the tree).
 - One net breaks the antenna rule after the post-route antenna rounds.
-- The four-state and scan-shift simulations run in `make signoff` on the
-  final netlist; they last passed on a clock-tree database
-  (`runs/own-checks.rst`).
 - The design passes the size check by 0.8% only at `b80593c`, and the
   ten `advance` copies add ten flops.
 - Mutants: 2 of 30 survive in the draw over all modules. Both look
