@@ -49,3 +49,29 @@ Global and detailed route ended on the same wire length and via count as
 the freeze run, which built the same stages from the same files stage by
 stage with 4, 5 and 10 threads; the routed databases of the two runs give
 the same figures wherever both were read.
+
+Sign-off run
+------------
+
+``make signoff`` started ``signoff run signoff/mce.toml`` on the final
+database at 23:16 UTC. The clone sits beside the lock folder, so the lock
+was compared this time. Items reported, in the order and with the times
+that the run printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  bench        15 of 15 items passed, 78 s
+    PASS  coverage     3 of 3 items passed, 83 s
+    PASS  structure    7 of 7 items passed, 134 s
+    PASS  equiv        6 of 6 items passed, 353 s
+    PASS  crossings    10 of 10 items passed, 406 s
+    PASS  mutants      2 of 2 items passed, 574 s
+    PASS  gatesim      22 of 22 items passed, 751 s
+    PASS  grid         7 of 7 items passed, 1289 s
+    PASS  placement    4 of 4 items passed, 1551 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+
+Structure and crossings, which failed in the freeze run's sign-off, pass
+with the two fixes of ``dd2f5b6`` and ``d04e7ff``.
