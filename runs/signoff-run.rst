@@ -70,8 +70,34 @@ that the run printed::
     PASS  gatesim      22 of 22 items passed, 751 s
     PASS  grid         7 of 7 items passed, 1289 s
     PASS  placement    4 of 4 items passed, 1551 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   frozen       the configuration freezes nothing
+    PASS  macros       7 of 7 items passed, 2511 s
+    FAIL  rtl          5 of 6 items passed, 3426 s
+    OPEN  antenna      0 of 1 items passed, 921 s
+
+``rebuilt`` and ``frozen`` read N/A (no ``[[rebuilt]]`` view is listed,
+the configuration freezes nothing). ``antenna`` is OPEN because its miss
+stands in ``signoff/pending``: 1 net, ``u_coarse/u_ram_1/net9289`` on met4
+at ``u_coarse/u_ram_1/u_sram/din0[25]``, ratio 12039.87 against 11676.32.
+
+``rtl`` failed on one item::
+
+    fail registers: 609 of 17525 registers' next states differ from the RTL
+    note: compared only with scan_en = 0
+    note: 238 registers of the RTL have no partner: u_level0.g0_delay[15][26], ...
+    note: 454 registers of the final netlist have no partner: u_level0.g0_delay[0][100], ...
+
+The unmatched names (``g0_delay[15][26]`` in the RTL against
+``g0_delay[0][100]`` in the netlist) suggest a register array that
+synthesis renamed, so the differing registers may follow from the name
+map rather than from a change of logic; ``equiv`` (RTL against the
+synthesized netlist) passes. This was not read further.
+
+Not reported when the session ended at about 00:45 UTC, and so not
+recorded: routing (its tile runs were still going), drc, lvs, power, ir,
+corners, parasitics, slack, clocks, electrical and the rest. The run
+ended with the session, before ``make signoff`` reached its own four
+scripts; those were run by hand on the same final database
+(``own-checks.rst``).
 
 Structure and crossings, which failed in the freeze run's sign-off, pass
 with the two fixes of ``dd2f5b6`` and ``d04e7ff``.

@@ -71,8 +71,13 @@ squares per sample.
 
 ## Open items
 
-- The sign-off run of run C: see `runs/signoff-run.rst` for every item
-  that reported, with its figure; the misses stand in `signoff/pending`.
+- The sign-off run of run C had not finished when the session ended:
+  lock, design, size, bench, coverage, structure, equiv, crossings,
+  mutants, gatesim, grid, placement and macros passed; antenna is open (1
+  net); rtl failed (609 of 17,525 registers differ from the RTL with 692
+  registers unmatched by name, not yet read further). Routing, drc, lvs,
+  power, ir, slack, clocks, electrical and the rest had not reported
+  (`runs/signoff-run.rst`).
 - Setup misses by 2.89 ns and hold by 0.25 ns on the final database, and
   pins miss the 0.75 ns transition limit, because the flow's repairs sized
   against layer values that read wire capacitance about 16% below the
