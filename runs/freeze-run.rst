@@ -108,7 +108,7 @@ items that had reported by 15:28 UTC::
     FAIL  crossings    9 of 10 items passed
     PASS  placement    4 of 4 items passed
 
-The lock reads N/A in the clone, which has no sibling lock folder. The
+The lock read N/A in that clone. The
 later checks (macros, grid, routing, antenna, power, ir, drc, lvs,
 corners, parasitics, slack, clocks, electrical and the rest), and the
 four-state, scan-shift, clock and floorplan scripts that ``make signoff``

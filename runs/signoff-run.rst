@@ -54,8 +54,7 @@ Sign-off run
 ------------
 
 ``make signoff`` started ``signoff run signoff/mce.toml`` on the final
-database at 23:16 UTC. The clone sits beside the lock folder, so the lock
-was compared this time. Items reported, in the order and with the times
+database at 23:16 UTC. Items reported, in the order and with the times
 that the run printed::
 
     PASS  lock         2 of 2 items passed, 0 s
