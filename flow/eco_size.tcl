@@ -1,5 +1,5 @@
 # POST-ROUTE SIZING
-# Procedures that flow/eco.tcl sources. They resize cells on the routed
+# Procedures that flow/eco_sizing.tcl sources. They resize cells on the routed
 # database against the extracted parasitics, one drive strength at a time
 # within a cell's family (nand2_1 to nand2_2, sedfxtp_1 to sedfxtp_2),
 # through the timer's replace_cell. No cell is added or removed, and the

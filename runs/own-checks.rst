@@ -227,7 +227,7 @@ sign-off run was going, from 23:17 UTC on 2026-12-24.
 - ``scripts/clock_report.tcl`` first failed with 194 lines ``FAIL no
   timing pin for ANTENNA_.../DIODE``: after routing, antenna diodes hang on
   clock nets, and the script took them for sinks. It now counts them apart
-  (193 on ``clk``). With the fix, on the run's own SPEF:
+  for each clock (193 on ``clk``, 1 on ``pclk``). With the fix, on the run's own SPEF:
 
   .. list-table::
      :header-rows: 1

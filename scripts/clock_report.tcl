@@ -52,10 +52,10 @@ proc is_buffer {master} {
     return [dict get $::buffer_masters $master]
 }
 
-set clock_diodes 0
 proc clock_network {port} {
     set buffers 0
     set dummies 0
+    set diodes 0
     set sinks {}
     set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
     while {[llength $nets]} {
@@ -69,7 +69,7 @@ proc clock_network {port} {
             if {[string match sky130_fd_sc_hd__diode_* $master]} {
                 # Antenna diodes join clock nets once routed; they have no
                 # clock pin and are counted apart from the sinks.
-                incr ::clock_diodes
+                incr diodes
                 continue
             }
             if {[is_buffer $master]} {
@@ -90,7 +90,7 @@ proc clock_network {port} {
             }
         }
     }
-    return [list $buffers $dummies $sinks]
+    return [list $buffers $dummies $diodes $sinks]
 }
 
 # ARRIVALS
@@ -143,7 +143,7 @@ puts "corner $corner, [file tail $::env(ODB)], [file tail $sdc]"
 foreach clock [get_clocks *] {
     set clock_name [get_name $clock]
     set port [get_name [lindex [get_property $clock sources] 0]]
-    lassign [clock_network $port] buffers dummies sinks
+    lassign [clock_network $port] buffers dummies diodes sinks
     set latencies {}
     set register_latencies {}
     set port_latencies {}
@@ -167,8 +167,8 @@ foreach clock [get_clocks *] {
         continue
     }
     lassign [statistics $latencies] first mean last
-    if {$::clock_diodes} {
-        puts [format "%-5s tree   %6d antenna diodes on the clock nets so far, not sinks" $clock_name $::clock_diodes]
+    if {$diodes} {
+        puts [format "%-5s tree   %6d antenna diodes on the clock nets, not sinks" $clock_name $diodes]
     }
     puts [format "%-5s tree   %6d sinks, %4d buffers (%d of them dummy loads), insertion %.3f / %.3f / %.3f ns (min / mean / max), skew %.3f ns" \
         $clock_name [llength $latencies] $buffers $dummies $first $mean $last [expr {$last - $first}]]
