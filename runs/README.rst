@@ -201,6 +201,16 @@ count where a run got that far.
      - 0
      - 4.33 mm2, 45%
 
+   * - 17:08, ``3fd890f``, run C
+     - clean clone, ``make NUM_CORES=12 signoff`` (``signoff-run.rst``)
+     - GDS; sign-off run unfinished at the end of the session (rtl failed, antenna open)
+     - -2.89 (final report)
+     - -131.38
+     - -0.254 (ff, final SPEF)
+     - 0
+     - 0
+     - 4.36 mm2, 45.3%
+
    * - 17:30, ``6dd91b8``, post-route sizing trial
      - routed database of the row above, ``make eco-sizing`` sessions by hand (``90c3312``), 2 to 3 threads
      - sized; detailed route of the 4,322 nets on resized cells stopped by hand in pass 3 (13,200 violations after pass 2)
@@ -228,4 +238,5 @@ Records
 - ``global-route.rst``: overflow along the south macros after the tree, and 50 iterations
 - ``detailed-route.rst``: the 29c5db9 route read by rule and place, and run to 0 violations
 - ``freeze-run.rst``: the run of the RTL freeze on its outline, and where the post-route repair stopped
+- ``signoff-run.rst``: run C, ``make signoff`` from a clean clone, and its sign-off items
 - ``post-route-sizing.rst``: sizing against the routed extraction, and the slow incremental route after it
