@@ -71,7 +71,7 @@ ECO_INPUTS = flow/config.mk flow/eco.tcl
 
 $(STAMPS)/synth.md5: FORCE
 	@mkdir -p $(@D)
-	@{ md5sum design.json $(RTL); sed '/^# FLOORPLAN/,$$d' flow/config.mk | md5sum; } > $@.new
+	@{ md5sum design.json $(RTL) flow/canonicalize.tcl; sed '/^# FLOORPLAN/,$$d' flow/config.mk | md5sum; } > $@.new
 	@$(UPDATE_STAMP)
 
 $(STAMPS)/sdc.md5: FORCE

@@ -27,6 +27,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
+# Register arrays become flip-flops named by element (flow/canonicalize.tcl).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/canonicalize.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
 # The platform's adder map builds ripple chains of fa_1 cells, about 1 ns a
