@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model-check mutants four-state scan-shift clock-report check-final views synth floorplan place cts grt route eco eco-sizing final pin-order check-floorplan picture \
+.PHONY: all test model-check mutants four-state scan-shift clock-report check-final views synth floorplan place cts grt route eco eco-sizing final pin-order check-floorplan picture rc-rules \
 	ci-flow signoff-early bench signoff clean-flow FORCE
 
 all: place
@@ -64,9 +64,10 @@ UPDATE_STAMP = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FLOORPLAN_INPUTS = flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/checks.tcl flow/fastroute.tcl
-PLACE_INPUTS = flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl flow/checks.tcl
+PLACE_INPUTS = flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl flow/checks.tcl \
+	flow/setRC.tcl
 CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl
-GRT_INPUTS = flow/route.tcl flow/fastroute.tcl flow/antennas.tcl
+GRT_INPUTS = flow/route.tcl flow/fastroute.tcl flow/route_repair.tcl
 ECO_INPUTS = flow/config.mk flow/eco.tcl
 
 $(STAMPS)/synth.md5: FORCE
@@ -171,6 +172,20 @@ final: $(FINAL_GDS)
 $(FINAL_GDS): $(RESULTS)/5_route.odb
 	$(ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
+
+# Extraction rules compared on a routed test block: the flow's gcd design,
+# extracted with the platform's rules and with the kit's minimum, nominal
+# and maximum rules, which sign-off uses. flow/setRC.tcl takes its scale
+# factors from these ratios.
+RC_WORK = build/rc-rules
+RC_KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+rc-rules:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/rc_rules.mk \
+		WORK_HOME=$(CURDIR)/$(RC_WORK) NUM_CORES=$(NUM_CORES) route
+	ODB=$(RC_WORK)/results/sky130hd/gcd/base/5_route.odb OUT=$(RC_WORK) \
+		RULES="platform $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules min $(RC_KIT_RULES).min.calibre nom $(RC_KIT_RULES).nom.calibre max $(RC_KIT_RULES).max.calibre" \
+		openroad -no_init -exit scripts/rc_rules.tcl
+	python3 scripts/spef_ratio.py $(RC_WORK)/platform.spef $(RC_WORK)/min.spef $(RC_WORK)/nom.spef $(RC_WORK)/max.spef
 
 pin-order: $(RESULTS)/2_floorplan.odb
 	cp $(RESULTS)/pin_order.txt flow/pin_order.txt

@@ -72,6 +72,21 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 
+# Wire estimates of the platform's layer values read low against the
+# routed extraction, so every stage from here on takes the values of
+# flow/setRC.tcl, scaled per corner to sign-off's extraction rules. The
+# floorplan stage repairs nothing and does not need them.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/setRC.tcl
+
+# Drivers that the repairs left at their slew limit were over it once
+# routed: 15,773 pins over 0.75 ns on the routed database of the freeze run
+# (runs/post-route-sizing.rst). Every design repair keeps 20% below the
+# capacitance limits. A slew margin is not set: with 20% the design repair
+# strung repeaters of clkbuf_1 about 20 um apart on long nets (626 of them
+# on the SRAM inputs of one coarse line memory, setup -12.2 ns at
+# placement; runs/layer-parasitics.rst).
+export CAP_MARGIN = 20
+
 # Without routability-driven placement, the register file, the level-0 band
 # maps and part of the coarse engine packed into one patch of the west
 # region, and global routing kept overflows there on the curve buses. With
@@ -96,18 +111,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
-# With global-route parasitics the datapath read up to 2 ns worse than the
-# placement estimates that this repair uses (run of 00:08 UTC on
-# 2026-12-24), and the repair after routing is slow on the whole block. The
-# repair after the tree therefore aims 0.5 ns above zero, so that fewer
-# paths are left to the post-route repair.
-export SETUP_SLACK_MARGIN = 0.5
+# With the platform's layer values, the datapath read up to 2 ns worse at
+# global route than the placement estimates that this repair uses (run of
+# 00:08 UTC on 2026-12-24), so the repair aimed 0.5 ns above zero. With the
+# scaled values of flow/setRC.tcl the placement estimate already carries
+# the routed loads, and the repair aims 0.2 ns above zero for what the
+# global route's detours add.
+export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
-# One antenna pass with a margin replaces the stock pass (flow/antennas.tcl).
+# After the global route, flow/route_repair.tcl repairs slew and
+# capacitance on its parasitics and runs one antenna pass with a margin in
+# place of the stock pass.
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
 # After the clock tree and hold repair, 30 iterations left 239 overflows,
 # most of them in the tile row along the top edge of M4 to M9, and 50

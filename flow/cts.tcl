@@ -19,6 +19,10 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # REPAIR
+# The tree's buffers and the legalization after it change loads, so the
+# design repair runs again here, with its margin, ahead of the timing
+# repair, whose hold buffers go onto the nets that it leaves.
+repair_design_helper
 repair_timing_helper
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -1,0 +1,30 @@
+# DESIGN REPAIR WITH GLOBAL-ROUTE PARASITICS
+# The global route gives each net its layers and detours, which the
+# placement estimate lacks, and the repairs before it left drivers that
+# routing then took over their slew limit. The design repair runs once
+# more here, on global-route parasitics and with its margin, as the flow's
+# own incremental repair does; its new and resized cells are legalized and
+# their nets routed again. The timing repair that the flow would run next
+# stays off (SKIP_INCREMENTAL_REPAIR): on this block it spent ten minutes
+# on its first ten moves.
+estimate_parasitics -global_routing
+utl::info FLW 983 "before the design repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+repair_design_helper
+global_route -start_incremental
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+utl::info FLW 984 "after the design repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+report_tns
+report_wns
+report_worst_slack -min
+
+# ANTENNAS
+# Nets repaired to the rule's exact ratio broke it again once the detailed
+# router lengthened them, so the repair keeps a 30% margin. This pass
+# replaces the stock one.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
