@@ -55,7 +55,41 @@ foreach inst [$block getInsts] {
 }
 set region_names {west strip_west strip_east}
 
+# PORT REGISTERS
+# Registers whose D pin a data input reaches, or whose output reaches an
+# output, through logic only. Their clock arrivals must lie within 300 ps
+# of their mean, and on the shared register taps they did not: on the
+# tree of the run of 02:13 UTC on 2026-12-25 (2ca7968), those at the west
+# edge and in the frame controller arrived up to 0.64 ns after their mean
+# at the slow corner.
+# Those on the ungated clock get taps and trees of their own, which the
+# group balancing then aligns with the rest. The test and reset inputs are
+# left out, since they reach no D pin in the functional mode.
+set held_inputs {scan_en test_mode rst_n presetn}
+set port_registers [dict create]
+foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] in $held_inputs} {
+        continue
+    }
+    foreach pin [get_fanout -from $port -flat -endpoints_only] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+        }
+    }
+}
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+        dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+    }
+}
+
+# The port registers lie in two clusters, the stream outputs along the
+# south edge and the frame controller's inputs along the north edge. One
+# tree over both left them 0.55 ns apart at the slow corner, so each half
+# of the core has its own port tap, and the balancing aligns the two.
+set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set sinks [dict create]
+set port_sinks 0
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} {
         continue
@@ -63,9 +97,17 @@ foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     lassign [centre $inst] x y
     set region [expr {$x < $array_west ? 0 : ($x < $coarse_west ? 1 : 2)}]
-    set kind [expr {[is_clock_gate $inst] ? "gates" : "registers"}]
+    if {[is_clock_gate $inst]} {
+        set kind gates
+    } elseif {[dict exists $port_registers $inst]} {
+        set kind [expr {$y > $core_middle_y ? "ports_north" : "ports_south"}]
+        incr port_sinks
+    } else {
+        set kind registers
+    }
     dict lappend sinks [list $region $kind] [list $iterm $x $y]
 }
+utl::info FLW 956 "[dict size $port_registers] port registers, $port_sinks of them on the ungated clock and their own taps"
 
 # TAPS
 # Each region's tap stands at the centroid of its sinks.
@@ -74,7 +116,7 @@ foreach region [lsort -unique [lmap key [dict keys $sinks] {lindex $key 0}]] {
     set sum_x 0
     set sum_y 0
     set count 0
-    foreach kind {registers gates} {
+    foreach kind {registers gates ports_south ports_north} {
         if {![dict exists $sinks [list $region $kind]]} {
             continue
         }
@@ -176,9 +218,9 @@ foreach {region tap} $taps {
     utl::info FLW 951 [format "branch %s: %d stages, %.0f um to the tap at (%.0f, %.0f) um" \
         $name $branch_stages [expr {$wire / $dbu}] [expr {$x / $dbu}] [expr {$y / $dbu}]]
 
-    # Registers and clock gates get a tap each, so that the register tap
-    # can later be delayed to meet the gated branches.
-    foreach kind {registers gates} {
+    # Registers, clock gates and port registers get a tap each, so that
+    # the register taps can later be delayed to meet the gated branches.
+    foreach kind {registers gates ports_south ports_north} {
         if {![dict exists $sinks [list $region $kind]]} {
             continue
         }

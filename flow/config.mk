@@ -129,9 +129,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
 # After the clock tree and hold repair, 30 iterations left 239 overflows,
 # most of them in the tile row along the top edge of M4 to M9, and 50
-# cleared them. The stage still writes its database when some remain, so
-# that they can be read, and the count is recorded as a miss.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+# cleared them. With the scaled layer values (flow/setRC.tcl) the repairs
+# add buffers, and 50 iterations left 599 overflows (427 on met3, 160 on
+# met4), in the patch of the register file's curve buses at x = 1,000 to
+# 1,350 um, y = 780 to 910 um; the congestion reports shrank about 3.5
+# times every ten iterations, so 80 are allowed. The route stops early
+# once no overflow is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # Setup repair with global-route parasitics spent ten minutes on its first
 # ten moves of 734 failing endpoints, so the setup misses that remain are

@@ -28,9 +28,16 @@ set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
 set platform_lines [split [read $platform_rc] "\n"]
 close $platform_rc
 
+# A session may define one corner only (scripts/clock_report.tcl); the
+# corners that it does not define are skipped.
+set scaled_corners {}
 set scaled_layers 0
 set scaled_vias 0
 foreach corner [dict keys $layer_rc_scale] {
+    if {[sta::find_scene $corner] eq "NULL"} {
+        continue
+    }
+    lappend scaled_corners $corner
     set cap_scale [dict get $layer_rc_scale $corner capacitance]
     set res_scale [dict get $layer_rc_scale $corner resistance]
     foreach line $platform_lines {
@@ -53,12 +60,17 @@ foreach corner [dict keys $layer_rc_scale] {
         }
     }
 }
-# Six layers and five vias at each of the two corners.
-if {$scaled_layers != 12 || $scaled_vias != 10} {
-    utl::error FLW 981 "flow/setRC.tcl scaled $scaled_layers layer and $scaled_vias via values, expected 12 and 10"
+if {![llength $scaled_corners]} {
+    utl::error FLW 985 "flow/setRC.tcl: the session defines neither the slow nor the fast corner"
+}
+# Six layers and five vias at each corner.
+set corner_count [llength $scaled_corners]
+if {$scaled_layers != 6 * $corner_count || $scaled_vias != 5 * $corner_count} {
+    utl::error FLW 981 "flow/setRC.tcl scaled $scaled_layers layer and $scaled_vias via values at $corner_count corners, expected 6 and 5 at each"
 }
 set scale_text {}
-dict for {corner scale} $layer_rc_scale {
+foreach corner $scaled_corners {
+    set scale [dict get $layer_rc_scale $corner]
     lappend scale_text "$corner C x[dict get $scale capacitance] R x[dict get $scale resistance]"
 }
 utl::info FLW 982 "layer RC scaled: [join $scale_text {, }]"
