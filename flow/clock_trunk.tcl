@@ -63,31 +63,40 @@ set region_names {west strip_west strip_east}
 # edge and in the frame controller arrived up to 0.64 ns after their mean
 # at the slow corner.
 # Those on the ungated clock get taps and trees of their own, which the
-# group balancing then aligns with the rest. The test and reset inputs are
-# left out, since they reach no D pin in the functional mode.
-set held_inputs {scan_en test_mode rst_n presetn}
+# group balancing then aligns with the rest. The test inputs and the core
+# reset are left out, since they reach no D pin in the functional mode;
+# the APB reset reaches the D pin of its synchronizer on clk.
+set held_inputs {scan_en test_mode rst_n}
+# The functional mode holds the test inputs low, which closes the reset
+# bypass muxes; without it the APB reset reached 2,647 registers.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set port_registers [dict create]
 foreach port [all_inputs -no_clocks] {
     if {[get_name $port] in $held_inputs} {
         continue
     }
-    foreach pin [get_fanout -from $port -flat -endpoints_only] {
+    foreach pin [get_fanout -from $port -flat -endpoints_only -trace_arcs enabled] {
         if {[get_property $pin lib_pin_name] eq "D"} {
             dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
         }
     }
 }
-foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled] {
     if {[get_property $pin is_register_clock]} {
         dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
     }
 }
+unset_case_analysis [get_ports {scan_en test_mode}]
 
-# The port registers lie in two clusters, the stream outputs along the
-# south edge and the frame controller's inputs along the north edge. One
-# tree over both left them 0.55 ns apart at the slow corner, so each half
-# of the core has its own port tap, and the balancing aligns the two.
+# The port registers lie in clusters: the stream outputs along the south
+# edge, the frame controller's inputs along the north edge, and the scan
+# chains' last flops and the APB reset's synchronizer by the test ports at
+# the west edge. One tree over the first two left them 0.55 ns apart at
+# the slow corner, and with a tap for each half the west ones, fed from
+# 900 um away, still arrived 0.32 to 0.38 ns after the mean. Each cluster
+# has its own tap, and the balancing aligns them.
 set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set west_band_x [expr {[$core xMin] + 500 * $dbu}]
 set sinks [dict create]
 set port_sinks 0
 foreach iterm [$root_net getITerms] {
@@ -100,7 +109,11 @@ foreach iterm [$root_net getITerms] {
     if {[is_clock_gate $inst]} {
         set kind gates
     } elseif {[dict exists $port_registers $inst]} {
-        set kind [expr {$y > $core_middle_y ? "ports_north" : "ports_south"}]
+        if {$x < $west_band_x} {
+            set kind ports_west
+        } else {
+            set kind [expr {$y > $core_middle_y ? "ports_north" : "ports_south"}]
+        }
         incr port_sinks
     } else {
         set kind registers
@@ -116,7 +129,7 @@ foreach region [lsort -unique [lmap key [dict keys $sinks] {lindex $key 0}]] {
     set sum_x 0
     set sum_y 0
     set count 0
-    foreach kind {registers gates ports_south ports_north} {
+    foreach kind {registers gates ports_south ports_north ports_west} {
         if {![dict exists $sinks [list $region $kind]]} {
             continue
         }
@@ -220,7 +233,7 @@ foreach {region tap} $taps {
 
     # Registers, clock gates and port registers get a tap each, so that
     # the register taps can later be delayed to meet the gated branches.
-    foreach kind {registers gates ports_south ports_north} {
+    foreach kind {registers gates ports_south ports_north ports_west} {
         if {![dict exists $sinks [list $region $kind]]} {
             continue
         }
