@@ -2,14 +2,15 @@ Runs
 ====
 
 Every run below is of 2026-12-23 or, from ``c4cd7be`` on, of 2026-12-24,
-named by the time (UTC) at which its RTL was read, or by its commit. Up to
+and run D of 2026-12-25, named by the time (UTC) at which its RTL was
+read, or by its commit. Up to
 ``b80593c``, slack is from ``estimate_parasitics -placement`` with ideal
 clocks, before any setup repair; later rows name their stage and
 parasitics. Setup is at ss_100C_1v60, hold at ff_n40C_1v95. Area is the
 design area (cells, taps and macros) and its utilization of the core.
-Overflow is from a global route, outside the flow up to ``b80593c``. No run
-has finished detailed routing, so the DRC column gives the router's own
-count where a run got that far.
+Overflow is from a global route, outside the flow up to ``b80593c``. The
+DRC column gives the detailed router's own count where a run got that
+far.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +222,19 @@ count where a run got that far.
      -
      - 1,489 cells resized
 
+   * - 02:00, run D (``0612876`` to ``a7b2890``)
+     - layer values scaled per corner, 20% capacitance margin, design
+       repair after the tree and at global route, port taps, stage by
+       stage (``scaled-parasitics.rst``)
+     - clock tree and repair; global route overflowed (468 after 80
+       iterations, GRT-0116)
+     - -1.557 (after the tree, scaled placement parasitics)
+     - -7.6
+     - +0.15 (repair target)
+     -
+     -
+     - 45%
+
 Records
 -------
 
@@ -240,3 +254,7 @@ Records
 - ``freeze-run.rst``: the run of the RTL freeze on its outline, and where the post-route repair stopped
 - ``signoff-run.rst``: run C, ``make signoff`` from a clean clone, and its sign-off items
 - ``post-route-sizing.rst``: sizing against the routed extraction, and the slow incremental route after it
+- ``layer-parasitics.rst``: the flow's layer values against sign-off's
+  extraction rules, and the repair margins
+- ``scaled-parasitics.rst``: run D, the flow with scaled layer values to
+  global route; port taps; the curve-bus congestion; the rtl check
