@@ -457,9 +457,15 @@ proc balance_clock_groups {} {
             break
         }
         set means [group_arrivals]
+        # A step read below half a buffer is taken for noise of the
+        # estimate, and the first step stands: with a floor of 0.05 ns, one
+        # group that barely moved took three more buffers in the third
+        # round and ended 0.7 ns late (group means 1.058 ns apart, clock
+        # tree of 86001c3).
         dict for {name record} $padded {
             lassign $record mean count
-            dict set steps $name [expr {max(0.05, ([dict get $means $name] - $mean) / $count)}]
+            set measured [expr {([dict get $means $name] - $mean) / $count}]
+            dict set steps $name [expr {$measured >= 0.5 * $first_step ? $measured : $first_step}]
         }
         set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
         utl::info FLW 954 [format "round %d: %d groups delayed, group means now %.3f ns apart" \
