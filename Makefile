@@ -65,7 +65,7 @@ UPDATE_STAMP = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FLOORPLAN_INPUTS = flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/checks.tcl flow/fastroute.tcl
 PLACE_INPUTS = flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl flow/checks.tcl \
-	flow/setRC.tcl flow/density.tcl
+	flow/setRC.tcl
 CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl
 GRT_INPUTS = flow/route.tcl flow/fastroute.tcl flow/route_repair.tcl
 ECO_INPUTS = flow/config.mk flow/eco.tcl

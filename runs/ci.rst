@@ -84,3 +84,27 @@ Mutants caught 28 of 30 over all modules and 16 of 20 in control logic;
 coverage was 99.8% of lines and 99.1% of branches. Routability-driven
 global placement makes ``make place`` the longest step. On the 15 cores of
 a CI machine it takes less, but this was not measured.
+
+Scaled layer values and the curve-bus blockage
+----------------------------------------------
+
+Run: ``.ci/run`` from about 06:20 UTC on 2026-12-25 on commit ``86001c3``, in a
+fresh clone with an empty ``HOME`` and no ``../shared``, pinned to 6 cores
+(``taskset``). It passed in 44 minutes::
+
+    PASS  bench        15 of 15 items passed, 33 s
+    PASS  coverage     3 of 3 items passed, 54 s
+    PASS  mutants      2 of 2 items passed, 436 s
+    ci: make ... took 1840 s                      (make place)
+    PASS  constrained  19 of 19 items passed, 88 s
+    PASS  exceptions   3 of 3 items passed, 88 s
+    PASS  sdc          21 of 21 items passed, 88 s
+    PASS  placement    2 of 2 items passed, 314 s
+    pass  utilization 44.3% (cells 1427884 um2, macros 2845385 um2, core 9639914 um2), at most 47.0%
+    check_floorplan: all checks passed
+    ci: passed in 44 minutes
+
+An earlier clone of ``a7b2890`` (scaled layer values, no blockage) passed
+the same way in 39 minutes on 6 cores, from about 04:20 UTC; its log was not
+kept. Later commits of the session change the clock-tree script only,
+which CI does not run.

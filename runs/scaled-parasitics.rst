@@ -132,11 +132,56 @@ tree (152,161 um2: 4,147 cells of the register file, 3,687 of level 0,
 buffers and 303 hold buffers). Run C, whose repairs saw lighter loads,
 had routed without overflow after 37 iterations.
 
+A third global route, in the scratch copy on the clock tree of
+``6aed22e`` (three port taps) over the same placement, ended with 546
+overflows after 80 iterations.
+
 The next run holds global placement to 30% in that patch with a partial
 blockage (``flow/density.tcl``). The placer's handling of such a
 blockage was first checked on the flow's ``gcd`` design: with 10% on the
 west half of the core, 25 of 295 cells stayed there, against 160 without
 it.
+
+Placement with the blockage
+---------------------------
+
+From 05:37 UTC, with ``flow/density.tcl`` (``86001c3``; the detailed
+placement again with the fix below), 12 threads:
+
+- Global placement (5 min) left the patch nearly empty: after the
+  placement stage the cells there take 26,578 um2, 7% of it.
+- Setup before the setup repair of placement -10.325 ns, after it
+  -5.153 ns (TNS -652 ns, against -491 ns on the placement without the
+  blockage; the repair of this stage works on the worst endpoint only).
+- The detailed placer treated the partial blockage as a full one and
+  could not place six repair buffers inside it (DPL-0036). The blockage
+  is now taken off before legalization (``flow/legalize.tcl``), and the
+  detailed placement was run again from the same resized database:
+  utilization 44.3%, the floorplan check passes.
+
+The blockage made setup worse and did not cure the congestion:
+
+- After the tree and its repair, setup read -3.824 ns (TNS -51.4 ns over
+  76 endpoints), against -1.557 ns without the blockage; the worst path
+  again ends at the ``advance`` of a coarse line memory.
+- Global routing after 30 iterations held 334 overflowed tiles, against
+  about 230 at the same point without the blockage (judged from the size
+  of the report), and they had moved east of the patch, to x = 1,500 to
+  1,750 um and y = 750 to 1,250 um, where the displaced cells had gone.
+
+The blockage was therefore taken out of the flow again (``flow/density.tcl``
+removed, ``flow/legalize.tcl`` as before); the congestion of the
+curve-bus patch stays open.
+
+The clock tree on that placement ended with its groups 0.968 ns apart:
+in the third balancing round one group, whose step the second round had
+read at the 0.05 ns floor, took three buffers and overshot by about
+0.7 ns. ``6f1d278`` keeps the first step (0.2 ns) where a round reads less
+than half of it; a clock-tree trial on the same placement in the scratch
+copy then ended with the group means 0.201 ns apart. On that trial the
+clock report gave ``clk`` skew 1.347 ns at ss and 0.517 ns at ff, mean
+insertion 11.13 ns at ss, and the 222 port registers within 0.096 ns of
+their mean at ss and 0.046 ns at ff (placement parasitics).
 
 RTL comparison
 --------------

@@ -35,8 +35,8 @@ the comparison with the RTL passes on the synthesized netlist. Run D
 stage: setup reads about -1.5 ns after the tree instead of the
 optimistic +0.004 ns of the freeze run, and global routing overflowed in
 the register file's curve-bus patch, so that run has no routed database.
-A partial placement blockage over that patch is the flow's answer, and
-has not yet been run to global routing.
+A partial placement blockage over that patch moved the overflow east of
+it and cost 2.3 ns of setup, and was taken out again.
 
 Figures of the flow rest on the SRAM's typical-only view and are estimates.
 The table gives run C (`make signoff` from a clean clone of `3fd890f`,
@@ -86,9 +86,12 @@ squares per sample.
   C) took about 6 h to GDS and its sign-off run had not finished after 1
   h 30 min more; routing, drc, lvs, power, ir, slack, clocks, electrical
   and the rest had not reported (`runs/signoff-run.rst`).
-- Global routing of run D overflowed (468 after 80 iterations) in the
-  register file's curve-bus patch. The partial blockage of
-  `flow/density.tcl` has not yet been judged at global routing.
+- Global routing of run D overflowed (468 after 80 iterations, not
+  converging) in the register file's curve-bus patch, so the current
+  flow stops at global routing (GRT-0116) and `make signoff` cannot reach
+  GDS. A partial placement blockage over the patch moved the overflow
+  east of it and cost 2.3 ns of setup, and was dropped
+  (`runs/scaled-parasitics.rst`).
 - Setup misses by about 1.5 ns after the tree with the scaled layer
   values (run D), on wires of 1 to 3 mm: the coarse engine's SRAM address
   paths, the `advance` of the far line memories, and the coarse band map.
