@@ -108,3 +108,7 @@ An earlier clone of ``a7b2890`` (scaled layer values, no blockage) passed
 the same way in 39 minutes on 6 cores, from about 04:20 UTC; its log was not
 kept. Later commits of the session change the clock-tree script only,
 which CI does not run.
+
+The final commit of that session, ``6494be3`` (placement-stage files as
+``a7b2890``), passed ``.ci/run`` from about 07:08 UTC in a fresh clone
+with an empty ``HOME``, pinned to 11 cores, in 41 minutes.

@@ -169,6 +169,9 @@ The blockage made setup worse and did not cure the congestion:
   of the report), and they had moved east of the patch, to x = 1,500 to
   1,750 um and y = 750 to 1,250 um, where the displaced cells had gone.
 
+- After 80 iterations that route ended with 336 overflows, and the stage
+  stopped at the flow's incremental route (GRT-0116), as before.
+
 The blockage was therefore taken out of the flow again (``flow/density.tcl``
 removed, ``flow/legalize.tcl`` as before); the congestion of the
 curve-bus patch stays open.
