@@ -66,7 +66,7 @@ FLOORPLAN_INPUTS = flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl 
 	flow/pdn.tcl flow/checks.tcl flow/fastroute.tcl
 PLACE_INPUTS = flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl flow/checks.tcl \
 	flow/setRC.tcl
-CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl
+CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl flow/port_registers.tcl
 GRT_INPUTS = flow/route.tcl flow/fastroute.tcl flow/route_repair.tcl
 ECO_INPUTS = flow/config.mk flow/eco.tcl
 

@@ -69,23 +69,9 @@ set region_names {west strip_west strip_east}
 set held_inputs {scan_en test_mode rst_n}
 # The functional mode holds the test inputs low, which closes the reset
 # bypass muxes; without it the APB reset reached 2,647 registers.
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-set port_registers [dict create]
-foreach port [all_inputs -no_clocks] {
-    if {[get_name $port] in $held_inputs} {
-        continue
-    }
-    foreach pin [get_fanout -from $port -flat -endpoints_only -trace_arcs enabled] {
-        if {[get_property $pin lib_pin_name] eq "D"} {
-            dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
-        }
-    }
-}
-foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled] {
-    if {[get_property $pin is_register_clock]} {
-        dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
-    }
-}
+set port_registers [port_registers $held_inputs]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # The port registers lie in clusters: the stream outputs along the south
@@ -96,6 +82,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # 900 um away, still arrived 0.32 to 0.38 ns after the mean. Each cluster
 # has its own tap, and the balancing aligns them.
 set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set sink_kinds {registers gates ports_south ports_north ports_west}
 set west_band_x [expr {[$core xMin] + 500 * $dbu}]
 set sinks [dict create]
 set port_sinks 0
@@ -129,7 +116,7 @@ foreach region [lsort -unique [lmap key [dict keys $sinks] {lindex $key 0}]] {
     set sum_x 0
     set sum_y 0
     set count 0
-    foreach kind {registers gates ports_south ports_north ports_west} {
+    foreach kind $sink_kinds {
         if {![dict exists $sinks [list $region $kind]]} {
             continue
         }
@@ -233,7 +220,7 @@ foreach {region tap} $taps {
 
     # Registers, clock gates and port registers get a tap each, so that
     # the register taps can later be delayed to meet the gated branches.
-    foreach kind {registers gates ports_south ports_north ports_west} {
+    foreach kind $sink_kinds {
         if {![dict exists $sinks [list $region $kind]]} {
             continue
         }

@@ -124,23 +124,10 @@ proc statistics {values} {
 }
 
 # PORT REGISTERS
-# Registers whose D pin an input port reaches, or whose output reaches an
-# output port, through combinational logic only. Arcs that case analysis
-# disables are not followed, so with SIGNOFF_MODE set the held test inputs
-# open no paths from the reset ports.
-set port_registers [dict create]
-foreach port [all_inputs -no_clocks] {
-    foreach pin [get_fanout -from $port -flat -endpoints_only -trace_arcs enabled] {
-        if {[get_property $pin lib_pin_name] eq "D"} {
-            dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
-        }
-    }
-}
-foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled] {
-    if {[get_property $pin is_register_clock]} {
-        dict set port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
-    }
-}
+# Arcs that case analysis disables are not followed, so with SIGNOFF_MODE
+# set the held test inputs open no paths from the reset ports.
+source $project/flow/port_registers.tcl
+set port_registers [port_registers]
 
 puts "corner $corner, [file tail $::env(ODB)], [file tail $sdc]"
 foreach clock [get_clocks *] {
