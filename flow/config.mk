@@ -134,7 +134,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 # met4), in the patch of the register file's curve buses at x = 1,000 to
 # 1,350 um, y = 780 to 910 um; the congestion reports shrank about 3.5
 # times every ten iterations, so 80 are allowed. The route stops early
-# once no overflow is left.
+# once no overflow is left. On the next clock tree 80 did not converge
+# either (468 overflows left, runs/scaled-parasitics.rst), and the
+# congestion of that patch stays open.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # Setup repair with global-route parasitics spent ten minutes on its first
