@@ -112,3 +112,8 @@ which CI does not run.
 The final commit of that session, ``6494be3`` (placement-stage files as
 ``a7b2890``), passed ``.ci/run`` from about 07:08 UTC in a fresh clone
 with an empty ``HOME``, pinned to 11 cores, in 41 minutes.
+
+The last commit of the session that changes files (``da9611c``: the
+shared port-register procedure and a comment) passed ``.ci/run`` from
+about 08:10 UTC in a fresh clone with an empty ``HOME``, pinned to 14
+cores, in 35 minutes.
