@@ -68,7 +68,7 @@ PLACE_INPUTS = flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl 
 	flow/setRC.tcl
 CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl flow/port_registers.tcl
 GRT_INPUTS = flow/route.tcl flow/fastroute.tcl flow/route_repair.tcl
-ECO_INPUTS = flow/config.mk flow/eco.tcl
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/antenna_rounds.tcl
 
 $(STAMPS)/synth.md5: FORCE
 	@mkdir -p $(@D)
@@ -233,7 +233,7 @@ check-final:
 # Runs the flow through GDS and the whole sign-off. The netlist simulations
 # run even when sign-off fails.
 signoff: $(FINAL_GDS)
-	signoff run signoff/mce.toml; status=$$?; \
+	signoff run signoff/mce.toml -j $(NUM_CORES); status=$$?; \
 	scripts/four_state_sim.sh $(FINAL) || status=1; \
 	scripts/scan_shift_sim.sh $(FINAL) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \

@@ -69,7 +69,16 @@ export REMOVE_ABC_BUFFERS = 1
 # Timing-driven global placement spent over 30 minutes in its first repair,
 # at an overflow of 0.63, without reporting progress. The same repair after
 # plain global placement went through 12,000 nets in half a minute.
-export PLACE_DENSITY = 0.50
+#
+# At a target density of 0.50 the register file, the four band maps and
+# their curve buses packed into one patch (x = 1,000 to 1,500 um, y = 500 to
+# 1,000 um; 42% cells after the tree) while the west end of the core stayed
+# empty, and global routing did not converge there (468 overflows after 80
+# iterations). At 0.35 the same logic spreads west, global routing ends
+# without overflow after 34 iterations, and setup after the tree and its
+# repair reads -0.94 ns against -1.56 ns. 0.40 also routed, with worse
+# slack at global route (runs/placement-density.rst).
+export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 0
 
 # Wire estimates of the platform's layer values read low against the
@@ -130,13 +139,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 # After the clock tree and hold repair, 30 iterations left 239 overflows,
 # most of them in the tile row along the top edge of M4 to M9, and 50
 # cleared them. With the scaled layer values (flow/setRC.tcl) the repairs
-# add buffers, and 50 iterations left 599 overflows (427 on met3, 160 on
-# met4), in the patch of the register file's curve buses at x = 1,000 to
-# 1,350 um, y = 780 to 910 um; the congestion reports shrank about 3.5
-# times every ten iterations, so 80 are allowed. The route stops early
-# once no overflow is left. On the next clock tree 80 did not converge
-# either (468 overflows left, runs/scaled-parasitics.rst), and the
-# congestion of that patch stays open.
+# add buffers, and at a placement density of 0.50 neither 50 nor 80
+# iterations converged in the patch of the register file's curve buses
+# (599 and 468 overflows, runs/scaled-parasitics.rst). At 0.35 the route
+# ends without overflow after 34 iterations; the limit of 80 stays, and the
+# route stops early once no overflow is left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # Setup repair with global-route parasitics spent ten minutes on its first

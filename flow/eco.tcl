@@ -20,20 +20,11 @@ set eco_out $::env(RESULTS_DIR)
 set eco_rpt $::env(REPORTS_DIR)
 
 # ANTENNAS
-# The route stage skips the stock antenna rounds. Each round here repairs
-# with the global-route margin and routes again; what is left after three
-# rounds stays in the report.
+# Three rounds of repair and routing (flow/antenna_rounds.tcl).
+source $::env(FLOW_SCRIPTS)/antenna_rounds.tcl
 remove_fillers
 set drt_args [list -output_drc $eco_rpt/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-for {set round 1} {$round <= 3} {incr round} {
-  if { [check_antennas] == 0 } {
-    break
-  }
-  utl::info FLW 972 "antenna round $round"
-  repair_antennas -ratio_margin 30
-  detailed_route {*}$drt_args
-}
-check_antennas -report_file $eco_rpt/5_4_eco_antennas.log
+antenna_rounds $drt_args $eco_rpt/5_4_eco_antennas.log
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
