@@ -1,11 +1,16 @@
 # ANTENNA ROUNDS ON A ROUTED DATABASE
 # The route stage skips the stock antenna rounds (SKIP_ANTENNA_REPAIR_POST_DRT).
 # Each round here repairs with the global-route margin of 30% and routes
-# again; what is left after three rounds stays in the report. Used by the
-# post-route stage (flow/eco.tcl) and the post-route sizing trial
+# again; what is left after the last round stays in the report. Used by
+# the post-route stage (flow/eco.tcl) and the post-route sizing trial
 # (flow/eco_sized_route.tcl).
+#
+# Two rounds: in run E the third round stopped in the global router with a
+# heap underflow (GRT-0183) after it had taken the trunk's routing rule off
+# a branch net (GRT-0273), with 8 nets left over the rule
+# (runs/run-e.rst).
 proc antenna_rounds { drt_args report_file } {
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 2} {incr round} {
     if { [check_antennas] == 0 } {
       break
     }

@@ -20,7 +20,7 @@ set eco_out $::env(RESULTS_DIR)
 set eco_rpt $::env(REPORTS_DIR)
 
 # ANTENNAS
-# Three rounds of repair and routing (flow/antenna_rounds.tcl).
+# Rounds of repair and routing (flow/antenna_rounds.tcl).
 source $::env(FLOW_SCRIPTS)/antenna_rounds.tcl
 remove_fillers
 set drt_args [list -output_drc $eco_rpt/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]

@@ -126,7 +126,7 @@ set drt_args [list -output_drc $eco_rpt/5_4_sized_drc.rpt -droute_end_iter 64 -v
 detailed_route {*}$drt_args
 
 # ANTENNAS
-# Three rounds of repair and routing (flow/antenna_rounds.tcl).
+# Rounds of repair and routing (flow/antenna_rounds.tcl).
 source $::env(FLOW_SCRIPTS)/antenna_rounds.tcl
 antenna_rounds $drt_args $eco_rpt/5_4_sized_antennas.log
 
