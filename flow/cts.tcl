@@ -24,6 +24,16 @@ report_checks -path_delay min -group_path_count 5 -format end
 # repair, whose hold buffers go onto the nets that it leaves.
 repair_design_helper
 repair_timing_helper
+
+# BUFFER CHAINS
+# The timing repair strung 26 buffers in series onto the worst path after
+# the tree (flow/buffer_chains.tcl); such chains are taken out, and the
+# hold repair runs once more for the paths that they had slowed.
+source $::env(FLOW_SCRIPTS)/buffer_chains.tcl
+if { [remove_buffer_chains 3] > 0 } {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
