@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below is of 2026-12-23 or, from ``c4cd7be`` on, of 2026-12-24,
-and run D of 2026-12-25, named by the time (UTC) at which its RTL was
+and runs D and E and their trials of 2026-12-25, named by the time (UTC) at which its RTL was
 read, or by its commit. Up to
 ``b80593c``, slack is from ``estimate_parasitics -placement`` with ideal
 clocks, before any setup repair; later rows name their stage and
@@ -235,6 +235,38 @@ far.
      -
      - 45%
 
+   * - t1 to t3 (``4424d35`` working tree)
+     - density 0.40, 0.40 with the router's congestion in placement, 0.35;
+       4 threads each (``placement-density.rst``)
+     - global route
+     - -0.890, -2.760, -0.940 (after the tree, repair table)
+     - -17.3, -795.3, -13.1
+     - -0.64 (t1), -0.26 (t3) at global route
+     - 0 (t1, 27 iterations), 0 (t3, 33 iterations)
+     -
+     - 46% (t3, global route)
+
+   * - run E (t3 carried on, ``9c73419`` and ``32bdc20``)
+     - density 0.35, two post-route antenna rounds, ``make signoff`` from
+       the detailed route on, 13 threads (``run-e.rst``)
+     - GDS and a whole sign-off run: SIGNOFF FAIL (19 checks pass)
+     - -2.29 (sign-off, ss)
+     - -58.45 (98 endpoints)
+     - -0.350 (ss), -0.241 (ff)
+     - 0 (33 iterations)
+     - 0; final database: 3 trunk nets open, 7 min-area shapes
+     - 46.4% final
+
+   * - t4 (``7a4337f``)
+     - t3 with rebuffer chains removed after the placement and tree repairs
+     - clock tree
+     - -1.12 (after the tree, stage report; t3 read -1.20)
+     -
+     - +0.150 (repair target)
+     -
+     -
+     -
+
 Records
 -------
 
@@ -258,3 +290,8 @@ Records
   extraction rules, and the repair margins
 - ``scaled-parasitics.rst``: run D, the flow with scaled layer values to
   global route; port taps; the curve-bus congestion; the rtl check
+- ``placement-density.rst``: placement density against the curve-bus
+  congestion; a route setting not adopted; rebuffer chains
+- ``run-e.rst``: run E, the density-0.35 flow to GDS and a whole sign-off
+  run; the trunk nets opened by the antenna rounds; a post-route hold
+  repair trial

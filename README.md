@@ -12,65 +12,73 @@ It is one flat block in sky130hd (`sky130_fd_sc_hd`) at 80 MHz with ten
 
 ![placed block](doc/placed.png)
 
-The picture is the placed database of the run of `6dd91b8` on the freeze
-outline (`runs/freeze-run.rst`), one colour per unit: level 0 red, level 1
-blue, coarse engine green, register file orange, macros grey.
+The picture is the placed database of run E (`runs/run-e.rst`, placement
+density 0.35), one colour per unit: level 0 red, level 1 blue, coarse
+engine green, register file orange, macros grey.
 
 ## Status
 
 The design is not signed off. RTL freeze is declared at `6dd91b8`, with
 the outline of the specification's Outline section (die 6646.54 x
 1476.96 um). The RTL matches the Python model on every test case and the
-bench passes. `make signoff` was last run whole from a clean clone of
-`3fd890f` (run C, from 17:08 UTC on 2026-12-24, 12 threads;
-`runs/signoff-run.rst`): a routed database with 0 router violations, a
-GDS, and a sign-off run that had not finished when its session ended.
-Setup, hold and the port-register spread miss on it.
+bench passes.
 
-Since run C the flow sizes against wire loads scaled to sign-off's
-extraction (`flow/setRC.tcl`, `runs/layer-parasitics.rst`), gives the
-port registers clock taps of their own, and maps register arrays so that
-the comparison with the RTL passes on the synthesized netlist. Run D
-(`runs/scaled-parasitics.rst`) took this flow to global routing, stage by
-stage: setup reads about -1.5 ns after the tree instead of the
-optimistic +0.004 ns of the freeze run, and global routing overflowed in
-the register file's curve-bus patch, so that run has no routed database.
-A partial placement blockage over that patch moved the overflow east of
-it and cost 2.3 ns of setup, and was taken out again.
+`make signoff` last ran to its end in run E (2026-12-25,
+`runs/run-e.rst`): a routed database with 0 router violations, a GDS, a
+whole sign-off run in both modes, and the four own checks. Sign-off read
+SIGNOFF FAIL: 19 checks pass, among them rtl's seven comparisons of the
+final netlist with the RTL; setup misses by 2.29 ns and hold by 0.35 ns,
+1,388 pins miss the slew limit, the post-route antenna rounds left three
+nets of the clock trunk open (routing, drc, lvs and parasitics fail on
+them alone), 8 nets break the antenna rule, and 2 port registers lie
+outside the spread. Run E is no clean clone: it took the synthesis and
+floorplan databases of run D's build folder (same content stamps) and
+built every later stage with `make` in a folder whose tree equals
+`32bdc20`.
+
+Since run D the placement density is 0.35, so that the register file and
+the band maps no longer pack into one patch and global routing converges
+(0 overflows after 33 iterations; `runs/placement-density.rst`), and the
+post-route stage runs two antenna rounds. `7a4337f`, after run E, takes
+chains of `rebuffer` cells in series out after the placement and tree
+repairs (trial t4: -1.12 ns after the tree against -1.20 ns); it has not
+been routed.
 
 Figures of the flow rest on the SRAM's typical-only view and are estimates.
-The table gives run C (`make signoff` from a clean clone of `3fd890f`,
-from 17:08 UTC on 2026-12-24, `runs/signoff-run.rst`) unless it names
-another run; run D is the stage-by-stage run of 2026-12-25 with the scaled
-layer values (`runs/scaled-parasitics.rst`).
+The table gives run E unless it names another run: sign-off's figures
+where the source says so, the flow's and the project's scripts elsewhere.
 
 | target | specification | measured | stage, source |
 |---|---|---|---|
-| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -0.29 ns, TNS -6.14 ns | placed, ideal clocks |
-| | | +0.004 ns | freeze run: after the tree and its repair (0.5 ns margin), placement parasitics |
-| | | -1.29 ns, TNS -183.85 ns | freeze run: global route, its parasitics |
-| | | -2.89 ns, TNS -131.38 ns | final database, the flow's final report |
-| | | -1.10 ns, TNS -36.93 ns | post-route sizing trial on the freeze run's database, old routes' parasitics, not routed (`runs/post-route-sizing.rst`) |
-| | | -1.557 ns, TNS -7.6 ns | run D: after the tree and its repair (0.2 ns margin), scaled placement parasitics |
-| hold | WNS >= 0 | -0.161 ns at ss, -0.254 ns at ff | final database and SPEF, `scripts/clock_report.tcl` |
-| port registers | within 300 ps of their mean at ss and ff | 0.601 ns at ss, 0.188 ns at ff | as above |
-| | | 0.185 ns at ss, 0.073 ns at ff | clock tree of `6aed22e` on run D's placement, placement parasitics (`runs/scaled-parasitics.rst`) |
-| clock skew, `clk` | none given | 1.607 ns at ss, 0.659 ns at ff; insertion 7.638 ns mean at ss | as above |
-| maximum transition | 0.75 ns (constraints) | 15,773 pins over it on the freeze run's routed database | `runs/post-route-sizing.rst` |
-| routing | no overflow, no router violation | global route: 0 overflows; detailed route: 0 violations, 9,869,073 um | flow logs |
-| | | global route: 468 overflows after 80 iterations, stage stopped (GRT-0116) | run D |
-| antennas | none over the rule | 1 net after three antenna rounds | post-route stage |
-| throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | `signoff --only lock,design,bench` at `6dd91b8` |
+| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -2.29 ns, 98 of 48,699 endpoints, TNS -58.45 ns | sign-off `slack`, final database |
+| | | -1.82 ns, TNS -33.73 ns | the flow's final report, its own extraction |
+| | | -1.20 ns | after the tree and its repair, placement parasitics |
+| | | -1.12 ns | trial t4 (`7a4337f`'s chain removal), after the tree, not routed |
+| hold | WNS >= 0 at ss, tt and ff | -0.350 ns at ss, -0.282 ns at tt, -0.241 ns at ff (28, 88 and 205 endpoints) | sign-off `slack` |
+| port registers | within 300 ps of their mean at ss and ff | 0.513 ns at ss, 0.119 ns at ff (221 registers) | `scripts/clock_report.tcl` on the flow's SPEF |
+| | | 0.761 ns at ss; 2 of 294 over sign-off's 0.5 ns | sign-off `clocks` |
+| clock skew, `clk` | none given | 1.873 ns at ss, 0.817 ns at ff; insertion 9.101 ns mean at ss | `scripts/clock_report.tcl` |
+| clock slew | sign-off's 150 ps | 77 of 17,344 pins over at tt (514 ps) | sign-off `clocks` |
+| maximum transition | 0.75 ns (constraints) | 1,388 pins over at ss (worst 1.965 ns), 173 at tt, 31 at ff | sign-off `electrical` |
+| routing | no overflow, no router violation, no open | global route 0 overflows after 33 iterations; detailed route 0 violations, 10,291,825 um; final database: 3 trunk nets open and 7 of their shapes under the minimum area | flow logs; sign-off `routing`, `drc`, `lvs` |
+| antennas | none over the rule | 8 nets | sign-off `antenna` |
+| static IR drop | <= 3% per rail | 0.04% (0.715 mV), fed from the met5 straps | sign-off `ir` |
+| power | none given | 220.9 mW at tt on the workload | sign-off `power` |
+| throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | sign-off `goals` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.59 | as above |
-| bench | every run ends in BENCH PASS | 15 of 15 items | sign-off run of run C |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 16 of 20 | `c4cd7be`, CI clone of 01:50 UTC, `runs/ci.rst` |
-| coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches | as above |
-| netlist simulations | scan shift and four-state on the final netlist | both pass | `runs/own-checks.rst` |
-| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 110,240 (size check passes), 115,034 in all | `signoff --only size` on the synthesis of `0612876` |
-| utilization | 45% of the core at RTL freeze | 43.7% placed, 45.3% final (cells, taps, diodes, macros; fillers left out) | `scripts/check_floorplan.tcl` |
-| outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; a goal on `die_area_um2` in `signoff/mce.toml` | `flow/config.mk` |
-| signal layers | met1 to met4 | met1 to met4; 0 wire shapes above met4 | `scripts/check_floorplan.tcl` on the final database |
-| static IR drop | <= 3% per rail | not measured by the flow; sign-off's IR check | |
+| bench | every run ends in BENCH PASS | 15 of 15 items | sign-off `bench` |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches | sign-off `coverage` |
+| netlist simulations | scan shift and four-state on the final netlist | both pass | `make signoff` |
+| RTL against the final netlist | equal | 7 of 7 comparisons pass (925 of 53,418 points on random cycles) | sign-off `rtl` |
+| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 110,240 (size check passes), 115,034 in all | sign-off `size` |
+| utilization | 45% of the core at RTL freeze | 44% placed, 46.4% final (cells, taps, diodes, macros; fillers left out) | `scripts/check_floorplan.tcl` |
+| outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; a goal on `die_area_um2` | sign-off `goals` |
+| signal layers | met1 to met4 | 0 wire shapes above met4 | `scripts/check_floorplan.tcl` |
+
+Run C (`make signoff` from a clean clone of `3fd890f`, 2026-12-24,
+`runs/signoff-run.rst`) is the last run from a clean clone; its sign-off
+run had not finished when its session ended.
 
 `SEGMENTS` is 8, the smallest setting that the specification allows,
 because every setting gives far more than the planned 37,000 cells. At
@@ -82,36 +90,32 @@ squares per sample.
 
 ## Open items
 
-- No `make signoff` of the current flow has run. The last whole one (run
-  C) took about 6 h to GDS and its sign-off run had not finished after 1
-  h 30 min more; routing, drc, lvs, power, ir, slack, clocks, electrical
-  and the rest had not reported (`runs/signoff-run.rst`).
-- Global routing of run D overflowed (468 after 80 iterations, not
-  converging) in the register file's curve-bus patch, so the current
-  flow stops at global routing (GRT-0116) and `make signoff` cannot reach
-  GDS. A partial placement blockage over the patch moved the overflow
-  east of it and cost 2.3 ns of setup, and was dropped
-  (`runs/scaled-parasitics.rst`).
-- Setup misses by about 1.5 ns after the tree with the scaled layer
-  values (run D), on wires of 1 to 3 mm: the coarse engine's SRAM address
-  paths, the `advance` of the far line memories, and the coarse band map.
-  The repairs reach no further. Timing-driven global placement stalls in
-  its first repair on this block. Run C missed setup by 2.89 ns and hold
-  by 0.25 ns on its final database, and pins missed the 0.75 ns
-  transition limit.
-- The flow's `repair_timing` stops on the routed database (RSZ-0074,
-  GRT-0029, a crash in the global router's callbacks;
-  `runs/freeze-run.rst`). The sizing trial (`make eco-sizing`) sizes
-  through the timer alone; its incremental route was slow and had not
-  finished (`runs/post-route-sizing.rst`).
-- Port registers spread 0.601 ns about their mean at ss on run C's final
-  database, against 300 ps; the current tree gives 0.185 ns after the
-  tree, not yet routed.
-- One net breaks the antenna rule after the post-route antenna rounds
-  (run C).
-- The rtl check passes on the synthesized netlist of `0612876` with five
-  registers under `[[retimed]]`; it has not run on a final database since
-  run C failed it.
+- No `make signoff` of the current flow has run from a clean clone. Run E
+  reached GDS and a whole sign-off run stage by stage in about 4 h
+  (`runs/run-e.rst`); from a clean clone, synthesis and the floorplan add
+  about 10 minutes.
+- The post-route antenna rounds routed three nets of the clock trunk's
+  routing rule again and left them open, with seven met3 and met4 shapes
+  under the minimum area; the detailed router counted 0 violations. The
+  trunk's nets have to be kept out of those rounds, or their routes
+  restored, and the router's handling of the rule read. A third antenna
+  round stopped in the global router (GRT-0183), so the flow runs two.
+- Setup misses by 2.29 ns at sign-off, on the coarse band map's
+  `offset_2` paths (a select register whose fan-out crosses the curve
+  registers' 800 um) and the coarse SRAM address paths. These are wires
+  across a 6.6 mm block; the repairs reach no further, and timing-driven
+  global placement stalls in its first repair on this block.
+- Hold misses at all three corners (28 to 205 endpoints, worst -0.35 ns at
+  ss) on the routed database: SRAM write data and scan shift paths. A hold
+  repair on the routed database stopped in the detailed router on diagonal
+  wires (DRT-1010); the flow has no post-route timing repair.
+- 1,388 pins miss the 0.75 ns slew limit at ss, and three SRAM read-data
+  pins of `u_level1/u_ram_0` drive up to 134.5 fF against 27.56 fF.
+- Port registers spread 0.513 ns about their mean at ss on the final
+  database, against 300 ps; two of them are over sign-off's 0.5 ns.
+- 8 nets break the antenna rule after the two rounds.
+- The IR check feeds the grid over all its met5 straps; the chip's real
+  supply points are not given to it, so 0.04% is a lower bound.
 - The layer scale factors rest on one block-wide capacitance ratio from
   one routed database and on rule ratios from a small test block
   (`runs/layer-parasitics.rst`). A slew margin in the design repair
