@@ -167,7 +167,13 @@ database from 12:44 to 13:43 UTC (59 min)::
   routing, and runs in 40 um stretches on met1 between short met3 hops
   after the antenna rounds (118 against 140 lines of DEF). The antenna
   rounds routed these nets again; the detailed router's count was 0 after
-  each round.
+  each round. None of the three got a diode; ``clock_trunk_1_net`` and
+  ``clock_branch_west_2_net``, their neighbours on the trunk, got one each
+  in the rounds. Sign-off's routing check on a copy of the routed database
+  from before the post-route stage (``--only routing``, 2 threads) found
+  0 of 135,892 signal nets open and 0 shorts; its rule item stopped there
+  (the tile's ``openroad`` was killed, -9, while two other runs held 33 GB
+  of the machine's 47), so that database's rule count is not known.
 - ``antenna``: 8 nets over the rule, the same count as the flow's own check.
 - ``record``: the run found no row for the block in ``runs/signoff.csv``.
   A second whole run with ``--record`` wrote it (below).

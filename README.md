@@ -96,7 +96,8 @@ squares per sample.
   about 10 minutes.
 - The post-route antenna rounds routed three nets of the clock trunk's
   routing rule again and left them open, with seven met3 and met4 shapes
-  under the minimum area; the detailed router counted 0 violations. The
+  under the minimum area; the detailed router counted 0 violations, and
+  sign-off's routing check found no open net before those rounds. The
   trunk's nets have to be kept out of those rounds, or their routes
   restored, and the router's handling of the rule read. A third antenna
   round stopped in the global router (GRT-0183), so the flow runs two.
