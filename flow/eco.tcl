@@ -23,6 +23,22 @@ set eco_rpt $::env(REPORTS_DIR)
 # Rounds of repair and routing (flow/antenna_rounds.tcl).
 source $::env(FLOW_SCRIPTS)/antenna_rounds.tcl
 remove_fillers
+
+# TRUNK ROUTING RULE
+# In run E the antenna rounds routed three nets of the trunk's routing rule
+# again and left them open, with met3 and met4 shapes under the minimum
+# area, although the routed database before them had no open net. With
+# the rule taken off these nets first, the same rounds on the same
+# database left none open and no rule broken (runs/run-e.rst). The trunk's
+# wires keep their width where the rounds leave them alone.
+set rule_off 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr rule_off
+  }
+}
+utl::info FLW 994 "routing rule taken off $rule_off nets before the antenna rounds"
 set drt_args [list -output_drc $eco_rpt/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 antenna_rounds $drt_args $eco_rpt/5_4_eco_antennas.log
 

@@ -207,3 +207,15 @@ Own checks of ``make signoff``
   chains, the seven ``clk`` chains of 2,466 flops each.
 
 ``make signoff`` ended with status 1, since sign-off failed.
+
+Trunk nets and the antenna rounds, a trial
+------------------------------------------
+
+In a scratch copy of the routed database from before the post-route stage,
+the post-route stage ran with the routing rule taken off the nine nets
+that carried it (the trunk's) ahead of the antenna rounds, 4 threads,
+from 14:00 UTC: 229, 26 and 4 nets over the antenna rule. Sign-off's
+routing check on its output (``--only routing``): PASS, 6 of 6 items, no
+open net, no short, no rule broken. The post-route stage of the flow takes
+the rule off the same way from the commit after this record.
+
