@@ -117,3 +117,23 @@ The last commit of the session that changes files (``da9611c``: the
 shared port-register procedure and a comment) passed ``.ci/run`` from
 about 08:10 UTC in a fresh clone with an empty ``HOME``, pinned to 14
 cores, in 35 minutes.
+
+Session of 2026-12-25 from 09:34 UTC
+------------------------------------
+
+``7a4337f`` (placement density 0.35, buffer chains removed after the
+placement repair) passed ``.ci/run`` from about 12:30 UTC in a fresh clone
+with an empty ``HOME``, pinned to 2 cores (``nproc`` 2), in 53 minutes::
+
+    PASS  bench        15 of 15 items passed, 39 s
+    PASS  coverage     3 of 3 items passed, 132 s
+    PASS  mutants      2 of 2 items passed, 1092 s
+    ci: make ... took 1726 s                      (make place)
+    PASS  constrained  19 of 19 items passed, 203 s
+    PASS  sdc          21 of 21 items passed, 204 s
+    PASS  placement    2 of 2 items passed, 312 s
+    check_floorplan: all checks passed
+    ci: passed in 53 minutes
+
+Later commits of the session change records and the post-route stage
+(``flow/eco.tcl``), which CI does not run.
