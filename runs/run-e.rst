@@ -219,3 +219,42 @@ routing check on its output (``--only routing``): PASS, 6 of 6 items, no
 open net, no short, no rule broken. The post-route stage of the flow takes
 the rule off the same way from the commit after this record.
 
+
+Second post-route stage and sign-off
+------------------------------------
+
+The same build folder, with ``flow/eco.tcl`` of ``5bccfc4`` in place of
+``32bdc20``'s (the folder's tree differs from ``32bdc20`` in that file
+alone), ``make final`` at 13 threads from 15:01 UTC: the post-route stage
+took the rule off the trunk's 9 nets, and its two antenna rounds left
+229, 26 and 4 nets over the rule; final report setup WNS -1.82 ns, TNS
+-31.04 ns, 88 hold violations (434 before). GDS at 15:28.
+
+A whole ``signoff run signoff/mce.toml -j 13 --record`` on it from 15:32
+UTC, with the own checks of ``make signoff`` run beside it on 2 cores
+(``make four-state scan-shift clock-report check-final``). The run read
+the pending rows of ``32bdc20`` (run C's), so its labels OPEN and FAIL
+follow those rows; the items:
+
+- pass: design, size, bench, coverage, structure, equiv, crossings,
+  gatesim, placement, mutants, power, grid, macros, parasitics (3 of 3),
+  corners, exceptions, constrained, sdc, lvs (10 of 10), ir, routing (6
+  of 6); rtl passes its seven comparisons and fails only on the old rtl
+  row;
+- slack: setup -2.2877 ns at ss (92 of 48,699 endpoints, 55.79 ns in all);
+  hold -0.138 ns at ss (6 endpoints), -0.153 ns at tt (17), -0.116 ns at ff
+  (49), the worst ``u_regs/flags[4]`` into the scan input of
+  ``u_regs/g_curve[1].slope[3][3]``;
+- electrical: slew over 0.75 ns on 1,387 pins at ss (1.961 ns worst), 179
+  at tt, 31 at ff; the three SRAM read-data pins as before;
+- clocks: port registers 0.555 ns about their mean at ss, 2 of 294 over
+  0.5 ns (``u_band_tx/spare_data[4]`` at 9.058 ns against 9.614 ns); clock
+  slew over 150 ps at tt on 77 pins (514 ps at ``u_cfg_reset/q``), as in
+  the first run, so not from the open trunk;
+- antenna: 4 nets.
+
+Own checks on this final database: four-state PASS and scan shift PASS
+(as above); clock report ``clk`` skew 1.506 ns at ss and 0.622 ns at ff,
+insertion mean 9.231 ns at ss, 221 port registers 0.404 ns (ss) and
+0.218 ns (ff) about their mean, slack on the flow's SPEF setup -1.816 ns,
+hold -0.030 ns (ss) and -0.170 ns (ff); floorplan check: all checks pass.

@@ -25,13 +25,14 @@ bench passes.
 
 `make signoff` last ran to its end in run E (2026-12-25,
 `runs/run-e.rst`): a routed database with 0 router violations, a GDS, a
-whole sign-off run in both modes, and the four own checks. Sign-off read
-SIGNOFF FAIL: 19 checks pass, among them rtl's seven comparisons of the
-final netlist with the RTL; setup misses by 2.29 ns and hold by 0.35 ns,
-1,388 pins miss the slew limit, the post-route antenna rounds left three
-nets of the clock trunk open (routing, drc, lvs and parasitics fail on
-them alone), 8 nets break the antenna rule, and 2 port registers lie
-outside the spread. Run E is no clean clone: it took the synthesis and
+whole sign-off run in both modes, and the four own checks. Its first
+sign-off run read SIGNOFF FAIL with three trunk nets left open by the
+post-route antenna rounds. With the post-route stage of `5bccfc4`, which
+takes the trunk's routing rule off before those rounds, a second
+sign-off run on the same routed database passes routing, lvs, parasitics
+and rtl's seven comparisons; setup misses by 2.29 ns and
+hold by 0.15 ns, 1,387 pins miss the slew limit, 4 nets break the antenna
+rule, and 2 port registers lie outside the spread. Run E is no clean clone: it took the synthesis and
 floorplan databases of run D's build folder (same content stamps) and
 built every later stage with `make` in a folder whose tree equals
 `32bdc20`.
@@ -50,18 +51,18 @@ where the source says so, the flow's and the project's scripts elsewhere.
 
 | target | specification | measured | stage, source |
 |---|---|---|---|
-| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -2.29 ns, 98 of 48,699 endpoints, TNS -58.45 ns | sign-off `slack`, final database |
-| | | -1.82 ns, TNS -33.73 ns | the flow's final report, its own extraction |
+| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -2.29 ns, 92 of 48,699 endpoints, TNS -55.79 ns | sign-off `slack`, final database (post-route stage of `5bccfc4`) |
+| | | -1.82 ns, TNS -31.04 ns | the flow's final report, its own extraction |
 | | | -1.20 ns | after the tree and its repair, placement parasitics |
 | | | -1.12 ns | trial t4 (`7a4337f`'s chain removal), after the tree, not routed |
-| hold | WNS >= 0 at ss, tt and ff | -0.350 ns at ss, -0.282 ns at tt, -0.241 ns at ff (28, 88 and 205 endpoints) | sign-off `slack` |
-| port registers | within 300 ps of their mean at ss and ff | 0.513 ns at ss, 0.119 ns at ff (221 registers) | `scripts/clock_report.tcl` on the flow's SPEF |
-| | | 0.761 ns at ss; 2 of 294 over sign-off's 0.5 ns | sign-off `clocks` |
-| clock skew, `clk` | none given | 1.873 ns at ss, 0.817 ns at ff; insertion 9.101 ns mean at ss | `scripts/clock_report.tcl` |
+| hold | WNS >= 0 at ss, tt and ff | -0.138 ns at ss, -0.153 ns at tt, -0.116 ns at ff (6, 17 and 49 endpoints) | sign-off `slack` |
+| port registers | within 300 ps of their mean at ss and ff | 0.404 ns at ss, 0.218 ns at ff (221 registers) | `scripts/clock_report.tcl` on the flow's SPEF |
+| | | 0.555 ns at ss; 2 of 294 over sign-off's 0.5 ns | sign-off `clocks` |
+| clock skew, `clk` | none given | 1.506 ns at ss, 0.622 ns at ff; insertion 9.231 ns mean at ss | `scripts/clock_report.tcl` |
 | clock slew | sign-off's 150 ps | 77 of 17,344 pins over at tt (514 ps) | sign-off `clocks` |
-| maximum transition | 0.75 ns (constraints) | 1,388 pins over at ss (worst 1.965 ns), 173 at tt, 31 at ff | sign-off `electrical` |
-| routing | no overflow, no router violation, no open | global route 0 overflows after 33 iterations; detailed route 0 violations, 10,291,825 um; final database: 3 trunk nets open and 7 of their shapes under the minimum area | flow logs; sign-off `routing`, `drc`, `lvs` |
-| antennas | none over the rule | 8 nets | sign-off `antenna` |
+| maximum transition | 0.75 ns (constraints) | 1,387 pins over at ss (worst 1.961 ns), 179 at tt, 31 at ff | sign-off `electrical` |
+| routing | no overflow, no router violation, no open | global route 0 overflows after 33 iterations; detailed route 0 violations, 10,291,825 um; final database: routing 6 of 6 and lvs 10 of 10 pass (with the first post-route stage: 3 trunk nets open) | flow logs; sign-off `routing`, `lvs` |
+| antennas | none over the rule | 4 nets | sign-off `antenna` |
 | static IR drop | <= 3% per rail | 0.04% (0.715 mV), fed from the met5 straps | sign-off `ir` |
 | power | none given | 220.9 mW at tt on the workload | sign-off `power` |
 | throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | sign-off `goals` |
@@ -94,27 +95,27 @@ squares per sample.
   reached GDS and a whole sign-off run stage by stage in about 4 h
   (`runs/run-e.rst`); from a clean clone, synthesis and the floorplan add
   about 10 minutes.
-- The post-route antenna rounds routed three nets of the clock trunk's
-  routing rule again and left them open, with seven met3 and met4 shapes
-  under the minimum area; the detailed router counted 0 violations, and
-  sign-off's routing check found no open net before those rounds. The
-  trunk's nets have to be kept out of those rounds, or their routes
-  restored, and the router's handling of the rule read. A third antenna
-  round stopped in the global router (GRT-0183), so the flow runs two.
+- The post-route antenna rounds of run E routed three nets of the clock
+  trunk's routing rule again and left them open. `5bccfc4` takes the rule
+  off before the rounds, which mended them on run E's database; the
+  trunk's wires keep their width where the rounds leave them alone. A
+  third antenna round stopped in the global router (GRT-0183), so the
+  flow runs two.
 - Setup misses by 2.29 ns at sign-off, on the coarse band map's
   `offset_2` paths (a select register whose fan-out crosses the curve
   registers' 800 um) and the coarse SRAM address paths. These are wires
   across a 6.6 mm block; the repairs reach no further, and timing-driven
   global placement stalls in its first repair on this block.
-- Hold misses at all three corners (28 to 205 endpoints, worst -0.35 ns at
-  ss) on the routed database: SRAM write data and scan shift paths. A hold
+- Hold misses at all three corners (6 to 49 endpoints, worst -0.153 ns at
+  tt) on the final database: scan shift paths into the register file. A hold
   repair on the routed database stopped in the detailed router on diagonal
   wires (DRT-1010); the flow has no post-route timing repair.
-- 1,388 pins miss the 0.75 ns slew limit at ss, and three SRAM read-data
+- 1,387 pins miss the 0.75 ns slew limit at ss, and three SRAM read-data
   pins of `u_level1/u_ram_0` drive up to 134.5 fF against 27.56 fF.
-- Port registers spread 0.513 ns about their mean at ss on the final
-  database, against 300 ps; two of them are over sign-off's 0.5 ns.
-- 8 nets break the antenna rule after the two rounds.
+- Port registers spread 0.404 ns about their mean at ss on the final
+  database, against 300 ps; two of them are over sign-off's 0.5 ns. 77
+  clock pins exceed sign-off's 150 ps slew at tt.
+- 4 nets break the antenna rule after the two rounds.
 - The IR check feeds the grid over all its met5 straps; the chip's real
   supply points are not given to it, so 0.04% is a lower bound.
 - The layer scale factors rest on one block-wide capacitance ratio from
