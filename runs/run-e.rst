@@ -251,7 +251,18 @@ follow those rows; the items:
   0.5 ns (``u_band_tx/spare_data[4]`` at 9.058 ns against 9.614 ns); clock
   slew over 150 ps at tt on 77 pins (514 ps at ``u_cfg_reset/q``), as in
   the first run, so not from the open trunk;
-- antenna: 4 nets.
+- antenna: 4 nets;
+- drc: 3 of 3 (density not checked); goals 3 of 3.
+
+The verdict line, with the old pending rows::
+
+    SIGNOFF FAIL mce (not signed off): 23 passed; failed: rtl, electrical; open: antenna, slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+With the pending rows of the commit after this record (the rtl row gone,
+an electrical row added) every failing item stands under a row. The run
+wrote its 19 main figures to ``runs/signoff.csv`` (``--record``), which is
+committed as written; sign-off's record check compares later runs with it.
+The run took 76 minutes, 34 of them in drc.
 
 Own checks on this final database: four-state PASS and scan shift PASS
 (as above); clock report ``clk`` skew 1.506 ns at ss and 0.622 ns at ff,

@@ -30,12 +30,15 @@ sign-off run read SIGNOFF FAIL with three trunk nets left open by the
 post-route antenna rounds. With the post-route stage of `5bccfc4`, which
 takes the trunk's routing rule off before those rounds, a second
 sign-off run on the same routed database passes routing, lvs, parasitics
-and rtl's seven comparisons; setup misses by 2.29 ns and
-hold by 0.15 ns, 1,387 pins miss the slew limit, 4 nets break the antenna
-rule, and 2 port registers lie outside the spread. Run E is no clean clone: it took the synthesis and
-floorplan databases of run D's build folder (same content stamps) and
-built every later stage with `make` in a folder whose tree equals
-`32bdc20`.
+and rtl's seven comparisons, and drc, among 23 checks (SIGNOFF FAIL on the
+old pending rows, with every miss now under a row of `signoff/pending`);
+its figures are `runs/signoff.csv` (`signoff run --record`). Setup misses
+by 2.29 ns and hold by 0.15 ns, 1,387 pins miss the slew limit, 4 nets
+break the antenna rule, and 2 port registers lie outside the spread. Run
+E is no clean clone: it took the synthesis and floorplan databases of run
+D's build folder (same content stamps) and built every later stage with
+`make` in a folder whose tree equals `32bdc20`, and for the second
+post-route stage `32bdc20` with the `flow/eco.tcl` of `5bccfc4`.
 
 Since run D the placement density is 0.35, so that the register file and
 the band maps no longer pack into one patch and global routing converges
@@ -61,7 +64,7 @@ where the source says so, the flow's and the project's scripts elsewhere.
 | clock skew, `clk` | none given | 1.506 ns at ss, 0.622 ns at ff; insertion 9.231 ns mean at ss | `scripts/clock_report.tcl` |
 | clock slew | sign-off's 150 ps | 77 of 17,344 pins over at tt (514 ps) | sign-off `clocks` |
 | maximum transition | 0.75 ns (constraints) | 1,387 pins over at ss (worst 1.961 ns), 179 at tt, 31 at ff | sign-off `electrical` |
-| routing | no overflow, no router violation, no open | global route 0 overflows after 33 iterations; detailed route 0 violations, 10,291,825 um; final database: routing 6 of 6 and lvs 10 of 10 pass (with the first post-route stage: 3 trunk nets open) | flow logs; sign-off `routing`, `lvs` |
+| routing | no overflow, no router violation, no open | global route 0 overflows after 33 iterations; detailed route 0 violations, 10,291,825 um; final database: routing 6 of 6, drc 3 of 3 and lvs 10 of 10 pass (with the first post-route stage: 3 trunk nets open) | flow logs; sign-off `routing`, `lvs` |
 | antennas | none over the rule | 4 nets | sign-off `antenna` |
 | static IR drop | <= 3% per rail | 0.04% (0.715 mV), fed from the met5 straps | sign-off `ir` |
 | power | none given | 220.9 mW at tt on the workload | sign-off `power` |
