@@ -29,8 +29,9 @@ remove_fillers
 # again and left them open, with met3 and met4 shapes under the minimum
 # area, although the routed database before them had no open net. With
 # the rule taken off these nets first, the same rounds on the same
-# database left none open and no rule broken (runs/run-e.rst). The trunk's
-# wires keep their width where the rounds leave them alone.
+# database left none open and no rule broken (runs/run-e.rst). Whether the
+# trunk's nets lost their double width where the rounds routed them again
+# was not measured.
 set rule_off 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getNonDefaultRule] ne "NULL" } {

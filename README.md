@@ -64,7 +64,7 @@ where the source says so, the flow's and the project's scripts elsewhere.
 | clock skew, `clk` | none given | 1.506 ns at ss, 0.622 ns at ff; insertion 9.231 ns mean at ss | `scripts/clock_report.tcl` |
 | clock slew | sign-off's 150 ps | 77 of 17,344 pins over at tt (514 ps) | sign-off `clocks` |
 | maximum transition | 0.75 ns (constraints) | 1,387 pins over at ss (worst 1.961 ns), 179 at tt, 31 at ff | sign-off `electrical` |
-| routing | no overflow, no router violation, no open | global route 0 overflows after 33 iterations; detailed route 0 violations, 10,291,825 um; final database: routing 6 of 6, drc 3 of 3 and lvs 10 of 10 pass (with the first post-route stage: 3 trunk nets open) | flow logs; sign-off `routing`, `lvs` |
+| routing | no overflow, no router violation, no open | global route 0 overflows after 33 iterations; detailed route 0 violations, 10,291,825 um; final database: routing 6 of 6, drc 3 of 3 and lvs 10 of 10 pass (with the first post-route stage: 3 trunk nets open) | flow logs; sign-off `routing`, `drc`, `lvs` |
 | antennas | none over the rule | 4 nets | sign-off `antenna` |
 | static IR drop | <= 3% per rail | 0.04% (0.715 mV), fed from the met5 straps | sign-off `ir` |
 | power | none given | 220.9 mW at tt on the workload | sign-off `power` |
@@ -100,8 +100,9 @@ squares per sample.
   about 10 minutes.
 - The post-route antenna rounds of run E routed three nets of the clock
   trunk's routing rule again and left them open. `5bccfc4` takes the rule
-  off before the rounds, which mended them on run E's database; the
-  trunk's wires keep their width where the rounds leave them alone. A
+  off before the rounds, which mended them on run E's database; whether
+  the trunk's nets lost their double width where the rounds routed them
+  again was not measured. A
   third antenna round stopped in the global router (GRT-0183), so the
   flow runs two.
 - Setup misses by 2.29 ns at sign-off, on the coarse band map's
