@@ -230,10 +230,11 @@ check-final:
 	ODB=$(FINAL) openroad -no_init -exit -threads $(NUM_CORES) \
 		-log $(LOGS)/check_final.log scripts/check_floorplan.tcl
 
-# Runs the flow through GDS and the whole sign-off. The netlist simulations
-# run even when sign-off fails.
+# Runs the flow through GDS and the whole sign-off, which writes its main
+# figures to runs/signoff.csv (--record) for the record check of later
+# runs. The netlist simulations run even when sign-off fails.
 signoff: $(FINAL_GDS)
-	signoff run signoff/mce.toml -j $(NUM_CORES); status=$$?; \
+	signoff run signoff/mce.toml --record -j $(NUM_CORES); status=$$?; \
 	scripts/four_state_sim.sh $(FINAL) || status=1; \
 	scripts/scan_shift_sim.sh $(FINAL) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \

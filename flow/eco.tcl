@@ -1,17 +1,12 @@
 # POST-ROUTE STAGE
 # Runs on the routed database with its fillers (5_3_fillcell.odb) and writes
-# 5_route.odb, which the final stages read: antenna rounds, then fill.
+# 5_route.odb, which the final stages read: antenna rounds, a route of the
+# trunk's nets, then fill.
 #
-# A timing repair on the routed database was tried here and is left out,
-# because the flow's repair stopped on this block every way it was run:
-# - With incremental global routing on, the router takes each net's routes
-#   from its wires. Buffer removal and rebuffering stopped on a net whose
-#   wires did not convert to a route to both pins (RSZ-0074), and sizing
-#   alone stopped on a resized buffer whose pin the router found no shape
-#   for below met4 (GRT-0029).
-# - Without it, the router's database callbacks crashed on the first
-#   resized cell (GlobalRouter::addDirtyNet from dbInst::swapMaster).
-# The setup and hold misses of the routed database stay as they are.
+# There is no timing repair in this stage. The repairs of the freeze run
+# stopped on the routed database (runs/post-route-sizing.rst); trials e1
+# to e3 got past those stops and their results are in
+# runs/post-route-repair.rst.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -25,23 +20,39 @@ source $::env(FLOW_SCRIPTS)/antenna_rounds.tcl
 remove_fillers
 
 # TRUNK ROUTING RULE
-# In run E the antenna rounds routed three nets of the trunk's routing rule
-# again and left them open, with met3 and met4 shapes under the minimum
-# area, although the routed database before them had no open net. With
-# the rule taken off these nets first, the same rounds on the same
-# database left none open and no rule broken (runs/run-e.rst). Whether the
-# trunk's nets lost their double width where the rounds routed them again
-# was not measured.
-set rule_off 0
+# The antenna rounds route nets of the trunk's routing rule again in part
+# and have left some of them open, although the routed database before
+# them had no open net: three in run E with the rule kept on
+# (runs/run-e.rst), and two in run F with the rule taken off first
+# (clock_trunk_3_net and clock_branch_west_2_net; runs/run-f.rst). No cell
+# moved in run F's rounds. So the rule comes off for the rounds, and once
+# they are done each of these nets loses all its wires, gets its rule back
+# and is routed whole by one more detailed route, as the route stage
+# routed it.
+set trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" } {
+    lappend trunk_nets $net $rule
     $net setNonDefaultRule NULL
-    incr rule_off
   }
 }
-utl::info FLW 994 "routing rule taken off $rule_off nets before the antenna rounds"
+utl::info FLW 994 "routing rule taken off [expr {[llength $trunk_nets] / 2}] nets before the antenna rounds"
 set drt_args [list -output_drc $eco_rpt/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 antenna_rounds $drt_args $eco_rpt/5_4_eco_antennas.log
+
+set unwired 0
+foreach {net rule} $trunk_nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+  $net setNonDefaultRule $rule
+}
+utl::info FLW 997 "$unwired nets of the trunk's routing rule routed again whole, with the rule"
+detailed_route {*}$drt_args
+check_antennas -report_file $eco_rpt/5_4_eco_antennas.log
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
