@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below is of 2026-12-23 or, from ``c4cd7be`` on, of 2026-12-24,
-and runs D and E and their trials of 2026-12-25, named by the time (UTC) at which its RTL was
+and runs D, E and F and their trials of 2026-12-25, named by the time (UTC) at which its RTL was
 read, or by its commit. Up to
 ``b80593c``, slack is from ``estimate_parasitics -placement`` with ideal
 clocks, before any setup repair; later rows name their stage and
@@ -260,11 +260,33 @@ far.
    * - t4 (``7a4337f``)
      - t3 with rebuffer chains removed after the placement and tree repairs
      - clock tree
-     - -1.12 (after the tree, stage report; t3 read -1.20)
+     - -1.12 (after the tree, the stage log's last worst path; t3 read -1.20)
      -
      - +0.150 (repair target)
      -
      -
+     -
+
+   * - run F (clean clone of ``cd5474a``)
+     - ``make signoff``, 11 threads; chain removal and the post-route stage
+       of ``5bccfc4`` (``run-f.rst``)
+     - GDS and a whole sign-off run: SIGNOFF FAIL (20 checks pass)
+     - -2.07 (sign-off, ss)
+     - -85.9 (120 endpoints)
+     - -0.936 (ss), -0.386 (ff), trunk open
+     - 0 (24 iterations)
+     - 0; final database: 2 trunk nets open, 1 min-area shape
+     - 46.4% final
+
+   * - e1 to e3 (run E's routed database)
+     - slew and hold repair on the extraction, incremental route
+       (``post-route-repair.rst``)
+     - detailed route, 0 violations (e1, e2)
+     - -2.577 (e2, sign-off, ss)
+     -
+     - -0.909 (e2, ss), trunk open
+     -
+     - 0
      -
 
 Records
@@ -295,3 +317,7 @@ Records
 - ``run-e.rst``: run E, the density-0.35 flow to GDS and a whole sign-off
   run; the trunk nets opened by the antenna rounds; a post-route hold
   repair trial
+- ``run-f.rst``: run F, ``make signoff`` from a clean clone of
+  ``cd5474a``; two trunk nets opened by the antenna rounds again
+- ``post-route-repair.rst``: trials e1 to e3, slew and hold repair on the
+  routed database and the estimate source for changed nets
