@@ -7,7 +7,8 @@ database before its post-route stage (``5_3_fillcell.odb``,
 ``run-e.rst``), 2026-12-25 from 17:50 UTC, beside run F. The trial
 script is not committed and no flow stage runs it; its steps are listed
 below. Each result was judged by ``signoff run --only
-slack,electrical,clocks`` (and ``--only routing`` for e2) on a copy of
+slack,electrical,clocks`` (with ``routing`` for e3, and in a run of its
+own for e2) on a copy of
 ``signoff/mce.toml`` that names the trial's database. None of the three
 ran the antenna rounds or fill, so the antenna check was not run on them.
 All figures rest on the SRAM's typical view and are estimates.
@@ -82,8 +83,10 @@ Results
        cells
      - first session killed by the out-of-memory killer in its detailed
        route (it had been set to go first, beside run F's sign-off run);
-       the route was started again from its saved global route
-     - not judged when this was written
+       routed again from its saved global route in a session of its own:
+       0 violations, 10,259,316 um
+     - -2.567 ns (122), -0.415 ns (229), 220, 0.992 ns; hold -0.301 ns at
+       tt (467) and -0.232 ns at ff (465); routing: 1 trunk net open
 
 e1: the design repair was blind on the nets it made
 ----------------------------------------------------
@@ -120,3 +123,36 @@ taking the rule off first. The trials had not taken it off.
 Of e2's 222 slew pins, the worst are on the gated clock of a curve
 register bank (``clkbuf_leaf_21_u_regs/g_curve[5].curve_clk/A``, 1.994
 ns); whether the open trunk causes them was not established.
+
+e3: the rule taken off first
+----------------------------
+
+e3 takes the trunk's routing rule off before the repair, as the flow's
+post-route stage does before its antenna rounds. One trunk net was still
+open (``clock_branch_west_2_net``: ``clock_tap_west_registers/A`` does not
+reach ``clock_tap_west_gates/A``), with one met3 shape under the minimum
+area: the same net and the same kind of fault as in run F's final
+database (``run-f.rst``). Hold improved on e2 (-0.415 ns at ss against
+-0.909 ns) and the port spread with it (0.992 ns against 1.308 ns), but
+both are still figures of an open trunk, so the repair's own effect on
+hold is not known. Slew (220 pins at ss, worst again on the gated clock
+of ``u_regs/g_curve[5]``) and setup (-2.567 ns) are as in e2.
+
+What the trials show, and what they do not
+------------------------------------------
+
+- With the global router's estimate as the source for changed nets, one
+  design repair on the routed database takes the slew misses from about
+  1,400 pins to about 220 and clears every capacitance miss. Setup read
+  -2.57 ns at sign-off against run E's -2.29 ns, also with the trunk
+  open.
+- No trial was judged with the trunk closed. ``584ea59`` routes the
+  trunk's nets again whole after the antenna rounds; a repair stage would
+  need the same step after its own route.
+- The worst slew pins left are on the gated clock of ``u_regs/g_curve[5]``
+  (2.05 ns at ss), a clock net that the repair does not touch; it was not
+  looked into.
+- The SPEF written by ``write_spef`` names some SRAM input buffers in a
+  form that ``read_spef`` does not find again (STA-1648 and STA-1650 on
+  ``u_sram/buffer_addr*`` nets), so those nets keep the router's estimate
+  in the repair's view.

@@ -107,9 +107,9 @@ squares per sample.
   the register file; run F's figures (up to 486 endpoints, -0.936 ns at
   ss) come with the trunk open. The flow has no post-route timing repair.
   Trial e2 of `runs/post-route-repair.rst` cut the slew misses from 1,387
-  to 222 pins and cleared every capacitance miss, but was judged with the
-  trunk open; e3, with the trunk's rule taken off first, had not been
-  judged when this was written.
+  to 222 pins and cleared every capacitance miss, but it and e3 (the
+  trunk's rule taken off first) were judged with a trunk net open, so
+  their hold figures do not show the repair's own effect.
 - 1,343 pins miss the 0.75 ns slew limit at ss, and four SRAM read-data
   pins drive up to 60.83 fF against 27.56 fF.
 - Port registers spread 0.312 ns about their mean at ss on the flow's
