@@ -278,6 +278,19 @@ far.
      - 0; final database: 2 trunk nets open, 1 min-area shape
      - 46.4% final
 
+   * - run F, second pass (``584ea59``)
+     - the same clone moved to ``584ea59``: trunk nets routed again whole,
+       with their rule, after the antenna rounds (``run-f.rst``)
+     - post-route stage to a whole sign-off run: SIGNOFF FAIL (22 checks
+       pass)
+     - -2.07 (sign-off, ss)
+     - -80.23 (113 endpoints)
+     - -0.499 (ss), -0.233 (ff)
+     -
+     - 0; final database: no open, 181 spacing markers at drc along the
+       trunk
+     - 46.4% final
+
    * - e1 to e3 (run E's routed database)
      - slew and hold repair on the extraction, incremental route
        (``post-route-repair.rst``)
@@ -318,6 +331,7 @@ Records
   run; the trunk nets opened by the antenna rounds; a post-route hold
   repair trial
 - ``run-f.rst``: run F, ``make signoff`` from a clean clone of
-  ``cd5474a``; two trunk nets opened by the antenna rounds again
-- ``post-route-repair.rst``: trials e1 to e3, slew and hold repair on the
+  ``cd5474a``; two trunk nets opened by the antenna rounds again; the
+  second pass with the trunk routed again whole
+- ``post-route-repair.rst``: trials e1 to e4, slew and hold repair on the
   routed database and the estimate source for changed nets

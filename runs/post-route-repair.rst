@@ -1,7 +1,7 @@
-Design and hold repair on the routed database (trials e1 to e3)
+Design and hold repair on the routed database (trials e1 to e4)
 ==============================================================
 
-Run: three sessions of a trial script through the flow's ``run`` target,
+Run: sessions of a trial script through the flow's ``run`` target,
 4 threads, in a scratch build folder holding a copy of run E's routed
 database before its post-route stage (``5_3_fillcell.odb``,
 ``run-e.rst``), 2026-12-25 from 17:50 UTC, beside run F. The trial
@@ -156,3 +156,21 @@ What the trials show, and what they do not
   form that ``read_spef`` does not find again (STA-1648 and STA-1650 on
   ``u_sram/buffer_addr*`` nets), so those nets keep the router's estimate
   in the repair's view.
+
+e4: the repair in the post-route stage, on run F's database
+-----------------------------------------------------------
+
+A draft of the post-route stage with the repair of e3 ahead of the
+antenna rounds, and the trunk's nets routed again whole after them (as
+``584ea59`` does), ran on a copy of run F's routed database (4 threads,
+22:22 UTC, not committed). The repair's view: before it setup -2.153 ns,
+hold -0.586 ns, 1,712 slew and 4 capacitance violations; after the design
+repair -2.075 ns and 194 slew and 0 capacitance violations; after the
+hold repair hold +0.050 ns; 650 new and 229 resized cells, 1,914 nets
+routed again. The detailed route then stopped on a diagonal wire::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(6108.11, 40.19) end=(6108.34, 39.1), layer met4 on net u_coarse/u_ram_2/net9082
+
+the stop of the hold trial of ``run-e.rst``, again at an SRAM's input
+pins. e1 counted no such segment after any of its steps on run E's
+database; on run F's database the step that makes them was not found.

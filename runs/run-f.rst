@@ -130,3 +130,44 @@ rule, after the antenna rounds) and the ``signoff`` target of the
 started again. By the content stamps it redoes the post-route stage and
 everything after it; the first pass's sign-off report and final database
 were kept aside.
+
+- post-route stage (21:34 to 22:03, 29 min): routing rule taken off 9
+  nets; antenna rounds 232, 16 and 7 nets over the rule; then the 9 nets
+  routed again whole with the rule, one detailed route of 8 min (86
+  violations after its first pass, 0 after its second; 10,257,769 um), 7
+  nets still over the antenna rule;
+- final report and GDS (22:10): setup WNS -1.50 ns, TNS -46.88 ns, 309
+  hold violations (the flow's final report);
+- sign-off from 22:10, ``-j 11``, with ``--record``.
+
+Sign-off of the second pass:
+
+- parasitics passes (3 of 3) and lvs passes (10 of 10): no net is open;
+- routing fails on spacing only, 5 of 7 items: 231 met3 and 2 met4
+  ``Metal_Spacing`` markers, nearly all between the trunk's nets and the
+  ``VGND`` or ``VPWR`` straps (first at ``clock_branch_strip_west_2_net``,
+  (3852.29, 712.54) um). The checker notes that it holds nets of a
+  non-default rule to the LEF's spacing, not to the rule's. The detailed
+  route that made these wires counted 0 violations;
+- slack: setup -2.069 ns at ss (113 endpoints, 80.23 ns in all); hold
+  -0.499 ns at ss (26 endpoints; ``u_level1/g_new_even[4]`` to
+  ``u_level1/u_ram_0`` ``din0[4]``), -0.333 ns at tt (78) and -0.233 ns at
+  ff (153; ``u_level1/u_band_map/value_2[3]`` to the scan input of
+  ``u_regs/g_curve[1].slope[5][5]``);
+- clocks: port registers of ``clk`` spread 0.849 ns at ss, 1 of 294 over
+  (``u_coarse/u_band_map/segment_1[1]``, 0.85 ns late); tt and ff pass;
+  clock slew over 150 ps at tt on 89 pins (579 ps at ``u_cfg_reset/q``);
+- electrical: slew on 1,355 pins at ss (worst 2.035 ns), 186 at tt, 60 at
+  ff; the same 4 SRAM read-data pins over 27.56 fF;
+- antenna: the same 7 nets;
+- drc fails on the same wires: 179 m3.2 and 2 m4.2 spacing markers
+  (first at (2824.86, 741.96) um, on the trunk's path);
+- power 221.4 mW at tt; every other check as in the first pass;
+- record: not applicable with ``--record``; the run wrote
+  ``runs/signoff.csv``, committed as written.
+
+Verdict: SIGNOFF FAIL, 22 checks pass; routing and drc fail; antenna,
+slack, clocks and electrical are open under ``signoff/pending``. The route
+of the trunk's nets closed the opens but put its double-width wires too
+close to the straps. Routing those nets whole without their rule, as the
+antenna rounds route them, is the next step; it was not run.

@@ -28,17 +28,22 @@ bench passes.
 Run F is `make signoff` from a clean clone of `cd5474a` (2026-12-25,
 `runs/run-f.rst`, 11 threads): the flow reached GDS in 2 h 1 min with 0
 global-route overflows and 0 detailed-route violations, and the whole
-sign-off run and the four own checks followed. The first sign-off run was
-killed by the out-of-memory killer while trial sessions ran beside it; the
-same command in the same clone then ran only the sign-off and the own
-checks. Sign-off read SIGNOFF FAIL: 20 checks pass, among them rtl,
-equiv, gatesim, crossings, power, ir and goals. The routed database
-passed sign-off's routing check, but the post-route stage's antenna
-rounds left two nets of the clock trunk open (`clock_trunk_3_net`,
-`clock_branch_west_2_net`), so routing, drc, lvs and parasitics fail,
-and the hold and port-register figures below are those of an open trunk.
-`584ea59` routes the trunk's nets again whole after the antenna rounds;
-it has not yet been through a whole sign-off run.
+sign-off run and the four own checks followed (the first sign-off run
+was killed by the out-of-memory killer while trial sessions ran beside
+it; the same command in the same clone then ran only the sign-off and
+the own checks). Its routed database passed sign-off's routing check, but
+the post-route stage's antenna rounds left two nets of the clock trunk
+open, so routing, drc, lvs and parasitics failed and hold and the port
+spread were those of an open trunk.
+
+The clone was then moved to `584ea59`, which routes the trunk's nets
+again whole, with their double-width rule, after the antenna rounds, and
+`make signoff` redid the post-route stage and everything after it. That
+second pass is the source of the table: SIGNOFF FAIL with 22 checks
+passing, lvs and parasitics among them (no net open), and routing and drc
+failing on 179 met3 and 2 met4 spacing markers between the re-routed
+trunk and the supply straps; slack, clocks, electrical and antenna stand
+under `signoff/pending`. Its figures are `runs/signoff.csv` (`--record`).
 
 Since run E the flow removes chains of three or more `rebuffer` cells
 after the placement and tree repairs (`7a4337f`: 32 and 134 cells in run
@@ -47,26 +52,27 @@ antenna rounds (`5bccfc4`). Three trials of a slew and hold repair on the
 routed database (`runs/post-route-repair.rst`) are not part of the flow.
 
 Figures of the flow rest on the SRAM's typical-only view and are estimates.
-The table gives run F unless it names another run: sign-off's figures
+The table gives the second pass of run F unless it names another run: sign-off's figures
 where the source says so, the flow's and the project's scripts elsewhere.
 
 | target | specification | measured | stage, source |
 |---|---|---|---|
-| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -2.07 ns, 120 of 48,699 endpoints, TNS -85.9 ns | sign-off `slack`, final database |
-| | | -1.50 ns, TNS -51.98 ns | the flow's final report, its own extraction |
+| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -2.07 ns, 113 of 48,699 endpoints, TNS -80.23 ns | sign-off `slack`, final database |
+| | | -1.50 ns, TNS -46.88 ns | the flow's final report, its own extraction |
 | | | -2.26 ns, TNS -669.5 ns | after global route and its repair, global-route parasitics |
 | | | -1.12 ns | after the tree, its repair and the chain removal (the stage log's last worst path), placement parasitics |
-| hold | WNS >= 0 at ss, tt and ff | -0.936 ns at ss, -0.554 ns at tt, -0.386 ns at ff (225, 427 and 486 endpoints), with two trunk nets open | sign-off `slack` |
+| hold | WNS >= 0 at ss, tt and ff | -0.499 ns at ss, -0.333 ns at tt, -0.233 ns at ff (26, 78 and 153 endpoints) | sign-off `slack` |
+| | | -0.936 ns at ss, -0.554 ns at tt, -0.386 ns at ff, with two trunk nets open | first pass of run F |
 | | | -0.138 ns at ss, -0.153 ns at tt, -0.116 ns at ff (6, 17 and 49 endpoints) | run E, trunk closed (`runs/run-e.rst`) |
-| port registers | within 300 ps of their mean at ss and ff | 0.312 ns at ss, 0.217 ns at ff (221 registers) | `scripts/clock_report.tcl` on the flow's SPEF |
-| | | 1.172 ns at ss (69 of 294 over sign-off's 0.5 ns), with two trunk nets open | sign-off `clocks` |
-| clock skew, `clk` | none given | 2.266 ns at ss, 0.909 ns at ff; insertion 8.871 ns mean at ss | `scripts/clock_report.tcl` |
+| port registers | within 300 ps of their mean at ss and ff | 0.312 ns at ss, 0.217 ns at ff (221 registers), first pass | `scripts/clock_report.tcl` on the flow's SPEF |
+| | | 0.849 ns at ss, 1 of 294 over sign-off's 0.5 ns; tt and ff pass | sign-off `clocks` |
+| clock skew, `clk` | none given | 2.266 ns at ss, 0.909 ns at ff; insertion 8.871 ns mean at ss, first pass | `scripts/clock_report.tcl` |
 | clock slew | sign-off's 150 ps | 89 of 17,344 pins over at tt (579 ps) | sign-off `clocks` |
-| maximum transition | 0.75 ns (constraints) | 1,343 pins over at ss (worst 2.035 ns), 185 at tt, 59 at ff; 4 SRAM read-data pins over 27.56 fF | sign-off `electrical` |
-| routing | no overflow, no router violation, no open | global route 0 overflows after 24 iterations; detailed route 0 violations, 10,294,032 um; routed database before the post-route stage: routing 6 of 6; final database: 2 trunk nets open, 1 met3 shape under the minimum area | flow logs; sign-off `routing`, `drc`, `lvs` |
+| maximum transition | 0.75 ns (constraints) | 1,355 pins over at ss (worst 2.035 ns), 186 at tt, 60 at ff; 4 SRAM read-data pins over 27.56 fF | sign-off `electrical` |
+| routing | no overflow, no router violation, no open | global route 0 overflows after 24 iterations; detailed route 0 violations, 10,294,032 um; routed database before the post-route stage: routing 6 of 6; final database: no open (lvs 10 of 10), 231 met3 and 2 met4 spacing markers at routing, 179 m3.2 and 2 m4.2 at drc, along the re-routed trunk; first pass: 2 trunk nets open | flow logs; sign-off `routing`, `drc`, `lvs` |
 | antennas | none over the rule | 7 nets | sign-off `antenna` |
 | static IR drop | <= 3% per rail | 0.040% (0.713 mV), fed from the met5 straps | sign-off `ir` |
-| power | none given | 221.3 mW at tt on the workload | sign-off `power` |
+| power | none given | 221.4 mW at tt on the workload | sign-off `power` |
 | throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | sign-off `goals` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.59 | as above |
 | bench | every run ends in BENCH PASS | 15 of 15 items | sign-off `bench` |
@@ -93,32 +99,32 @@ squares per sample.
   again in part and have left some open: three in run E with the rule on,
   two in run F with the rule taken off first (`5bccfc4`), although the
   routed database before the rounds had none open in either run.
-  `584ea59` takes the rule off for the rounds and then routes those nets
-  again whole, with the rule; it has not been through a whole sign-off
-  run. A third antenna round stopped in the global router (GRT-0183), so
-  the flow runs two.
+  `584ea59` routes those nets again whole, with the rule, after the
+  rounds: no net is open, but the double-width wires break met3 and met4
+  spacing to the supply straps in 181 places at drc, although the
+  detailed router counted none. Routing them whole without the rule was
+  not tried. A third antenna round stopped in the global router
+  (GRT-0183), so the flow runs two.
 - Setup misses by 2.07 ns at sign-off, on the coarse band map's
   `offset_2` paths (a select register whose fan-out crosses the curve
   registers' 800 um) and the coarse SRAM address paths. These are wires
   across a 6.6 mm block; the repairs reach no further, and timing-driven
   global placement stalls in its first repair on this block.
-- Hold misses at all three corners. In run E, with the trunk closed, they
-  were 6 to 49 endpoints (worst -0.153 ns at tt), scan shift paths into
-  the register file; run F's figures (up to 486 endpoints, -0.936 ns at
-  ss) come with the trunk open. The flow has no post-route timing repair.
-  Trial e2 of `runs/post-route-repair.rst` cut the slew misses from 1,387
-  to 222 pins and cleared every capacitance miss, but it and e3 (the
-  trunk's rule taken off first) were judged with a trunk net open, so
-  their hold figures do not show the repair's own effect.
-- 1,343 pins miss the 0.75 ns slew limit at ss, and four SRAM read-data
+- Hold misses at all three corners: 26 to 153 endpoints, worst -0.499
+  ns at ss into the write data of `u_level1/u_ram_0`, and scan inputs of
+  the register file at tt and ff. The flow has no post-route timing
+  repair. Trial e2 of `runs/post-route-repair.rst` cut the slew misses
+  from 1,387 to 222 pins and cleared every capacitance miss, but it and
+  e3 were judged with a trunk net open, and e4 (the repair in the
+  post-route stage on run F's database) stopped in the detailed router
+  on a diagonal wire at an SRAM pin (DRT-1010).
+- 1,355 pins miss the 0.75 ns slew limit at ss, and four SRAM read-data
   pins drive up to 60.83 fF against 27.56 fF.
-- Port registers spread 0.312 ns about their mean at ss on the flow's
-  extraction, against 300 ps; sign-off, with the trunk open, reads 1.172
-  ns. 89 clock pins exceed sign-off's 150 ps slew at tt.
+- Port registers spread 0.849 ns about their mean at ss at sign-off, one
+  of 294 over its 0.5 ns (`u_coarse/u_band_map/segment_1[1]`), and 0.312
+  ns on the flow's extraction against the specification's 300 ps. 89
+  clock pins exceed sign-off's 150 ps slew at tt.
 - 7 nets break the antenna rule after the two rounds.
-- `runs/signoff.csv` holds run E's figures; run F moved hold and the
-  excepted endpoints (`record` fails on them). `make signoff` passes
-  `--record` from `584ea59`.
 - The IR check feeds the grid over all its met5 straps; the chip's real
   supply points are not given to it, so 0.04% is a lower bound.
 - The layer scale factors rest on one block-wide capacitance ratio from
