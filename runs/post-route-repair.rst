@@ -1,5 +1,5 @@
 Design and hold repair on the routed database (trials e1 to e4)
-==============================================================
+===============================================================
 
 Run: sessions of a trial script through the flow's ``run`` target,
 4 threads, in a scratch build folder holding a copy of run E's routed
@@ -89,7 +89,7 @@ Results
        tt (467) and -0.232 ns at ff (465); routing: 1 trunk net open
 
 e1: the design repair was blind on the nets it made
-----------------------------------------------------
+---------------------------------------------------
 
 The log of e1 reads ``EST-0027: no estimated parasitics. Using wire load
 models.`` at both repairs: with no estimate source set, a net that the
