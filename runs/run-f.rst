@@ -166,6 +166,12 @@ Sign-off of the second pass:
 - record: not applicable with ``--record``; the run wrote
   ``runs/signoff.csv``, committed as written.
 
+Own checks of the second pass: four-state PASS and scan shift PASS (as
+in the first pass); clock report on the flow's extraction: ``clk``
+insertion 8.436 / 9.316 / 10.281 ns at ss, skew 1.845 ns at ss and 0.809
+ns at ff, port registers spread 0.308 ns at ss and 0.226 ns at ff;
+floorplan check on the final database: all checks pass, utilization 46.4%.
+
 Verdict: SIGNOFF FAIL, 22 checks pass; routing and drc fail; antenna,
 slack, clocks and electrical are open under ``signoff/pending``. The route
 of the trunk's nets closed the opens but put its double-width wires too

@@ -64,9 +64,9 @@ where the source says so, the flow's and the project's scripts elsewhere.
 | hold | WNS >= 0 at ss, tt and ff | -0.499 ns at ss, -0.333 ns at tt, -0.233 ns at ff (26, 78 and 153 endpoints) | sign-off `slack` |
 | | | -0.936 ns at ss, -0.554 ns at tt, -0.386 ns at ff, with two trunk nets open | first pass of run F |
 | | | -0.138 ns at ss, -0.153 ns at tt, -0.116 ns at ff (6, 17 and 49 endpoints) | run E, trunk closed (`runs/run-e.rst`) |
-| port registers | within 300 ps of their mean at ss and ff | 0.312 ns at ss, 0.217 ns at ff (221 registers), first pass | `scripts/clock_report.tcl` on the flow's SPEF |
+| port registers | within 300 ps of their mean at ss and ff | 0.308 ns at ss, 0.226 ns at ff (221 registers) | `scripts/clock_report.tcl` on the flow's SPEF |
 | | | 0.849 ns at ss, 1 of 294 over sign-off's 0.5 ns; tt and ff pass | sign-off `clocks` |
-| clock skew, `clk` | none given | 2.266 ns at ss, 0.909 ns at ff; insertion 8.871 ns mean at ss, first pass | `scripts/clock_report.tcl` |
+| clock skew, `clk` | none given | 1.845 ns at ss, 0.809 ns at ff; insertion 9.316 ns mean at ss (first pass, trunk open: 2.266 and 0.909 ns) | `scripts/clock_report.tcl` |
 | clock slew | sign-off's 150 ps | 89 of 17,344 pins over at tt (579 ps) | sign-off `clocks` |
 | maximum transition | 0.75 ns (constraints) | 1,355 pins over at ss (worst 2.035 ns), 186 at tt, 60 at ff; 4 SRAM read-data pins over 27.56 fF | sign-off `electrical` |
 | routing | no overflow, no router violation, no open | global route 0 overflows after 24 iterations; detailed route 0 violations, 10,294,032 um; routed database before the post-route stage: routing 6 of 6; final database: no open (lvs 10 of 10), 231 met3 and 2 met4 spacing markers at routing, 179 m3.2 and 2 m4.2 at drc, along the re-routed trunk; first pass: 2 trunk nets open | flow logs; sign-off `routing`, `drc`, `lvs` |
@@ -121,7 +121,7 @@ squares per sample.
 - 1,355 pins miss the 0.75 ns slew limit at ss, and four SRAM read-data
   pins drive up to 60.83 fF against 27.56 fF.
 - Port registers spread 0.849 ns about their mean at ss at sign-off, one
-  of 294 over its 0.5 ns (`u_coarse/u_band_map/segment_1[1]`), and 0.312
+  of 294 over its 0.5 ns (`u_coarse/u_band_map/segment_1[1]`), and 0.308
   ns on the flow's extraction against the specification's 300 ps. 89
   clock pins exceed sign-off's 150 ps slew at tt.
 - 7 nets break the antenna rule after the two rounds.
