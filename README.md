@@ -15,8 +15,8 @@ It is one flat block in sky130hd (`sky130_fd_sc_hd`) at 80 MHz with ten
 The picture is the placed database of run F (`runs/run-f.rst`, placement
 density 0.35), one colour per unit: level 0 red, level 1 blue, coarse
 engine green, register file orange, collapse purple, band output cyan,
-band return brown, frame control pink, APB dark orange-brown, other cells
-grey (taps and fill left out), macros dark grey.
+band return dark brown, frame control pink, APB light brown, other cells
+light grey (taps and fill left out), macros grey.
 
 ## Status
 
@@ -41,14 +41,14 @@ again whole, with their double-width rule, after the antenna rounds, and
 `make signoff` redid the post-route stage and everything after it. That
 second pass is the source of the table: SIGNOFF FAIL with 22 checks
 passing, lvs and parasitics among them (no net open), and routing and drc
-failing on 179 met3 and 2 met4 spacing markers between the re-routed
-trunk and the supply straps; slack, clocks, electrical and antenna stand
+failing on spacing between the re-routed trunk and the supply straps (181
+markers at drc, 233 at routing); slack, clocks, electrical and antenna stand
 under `signoff/pending`. Its figures are `runs/signoff.csv` (`--record`).
 
 Since run E the flow removes chains of three or more `rebuffer` cells
 after the placement and tree repairs (`7a4337f`: 32 and 134 cells in run
 F), and the post-route stage takes the trunk's routing rule off before the
-antenna rounds (`5bccfc4`). Three trials of a slew and hold repair on the
+antenna rounds (`5bccfc4`). Four trials of a slew and hold repair on the
 routed database (`runs/post-route-repair.rst`) are not part of the flow.
 
 Figures of the flow rest on the SRAM's typical-only view and are estimates.
