@@ -6,9 +6,9 @@ Run: ``git clone`` of main at ``cd5474a`` into an empty folder, then
 ``PDK_ROOT``, ``PDK``, ``FLOW_HOME`` and ``PYTHON_EXE`` set, on cores 0
 to 10, 2026-12-25 from 17:45 UTC. The flow's stages and the first
 sign-off run ended as below. That sign-off run was killed by the kernel's
-out-of-memory killer 896 s in (its Python process, 14.5 GB), while two
-trial sessions of ``post-route-repair.rst`` ran beside it on the other
-four cores. The same command in the same clone was then started again at
+out-of-memory killer 896 s in (its Python process, 14.5 GB), while a
+trial session and a sign-off check of ``post-route-repair.rst`` ran
+beside it on the other four cores. The same command in the same clone was then started again at
 20:16 UTC: every stamp and database was current, so ``make`` ran only the
 sign-off run and the four own checks. All figures rest on the SRAM's
 typical view and are estimates.
@@ -56,8 +56,8 @@ Stages
      - 22 min
      - routing rule taken off 9 nets; antenna rounds: 232, 16 and 7 nets
        over the rule, each route ending with 0 violations
-   * - final report and GDS (19:48)
-     - 8 min
+   * - final report and GDS (19:47)
+     - 6 min
      - setup WNS -1.50 ns, TNS -51.98 ns, 719 hold violations (the flow's
        final report, its own extraction with the platform's rules); 46%
        utilization
