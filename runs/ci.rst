@@ -137,3 +137,10 @@ with an empty ``HOME``, pinned to 2 cores (``nproc`` 2), in 53 minutes::
 
 Later commits of the session change records and the post-route stage
 (``flow/eco.tcl``), which CI does not run.
+
+``90830c9`` (run F's records, the post-route stage of ``584ea59`` and
+``make signoff --record``) passed ``.ci/run`` from 23:33 UTC on
+2026-12-25 in a fresh clone with an empty ``HOME``, on all 15 cores, in
+37 minutes: lock 0 s, ``make test`` 25 s, ``make mutants`` 263 s, ``make
+place`` 1,657 s, ``make signoff-early`` 290 s, ``make check-floorplan`` 12
+s. The commits after it change only the README and ``runs/`` text.
