@@ -875,8 +875,8 @@ RTL freeze is declared at commit ``6dd91b8``: its RTL, in which each
 line-memory wrapper registers its own ``advance``, is the last change
 before sign-off, and later RTL changes are ECOs. The flow takes the outline
 above from commit ``4f47ef9``: die 6646.54 x 1476.96 um, 9,816,674 um2,
-core 6624.46 x 1455.20 um. Sign-off holds the die area to it as a goal on
-``die_area_um2``. Taps grow with the core, and routing adds diodes and
+core 6624.46 x 1455.20 um. The locked limits hold the die area to it as a
+goal on ``die_area_um2``. Taps grow with the core, and routing adds diodes and
 repair buffers, so the utilization is measured again on the routed
 database. The floorplan check keeps its limit of 47%, two points over the
 target, for them.

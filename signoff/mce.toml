@@ -5,13 +5,6 @@ design = "design.json"
 # time-out is stretched.
 patience = 4
 
-# OUTLINE OF RTL FREEZE
-# The specification's Outline section sizes the die for 45% utilization at
-# 4.5:1 from the clock-tree database's area: 6646.54 x 1476.96 um.
-[[goal]]
-figure = "die_area_um2"
-max = 9816674
-
 # UNUSED PORT BITS
 # The interface specification fixes these bits; the block reads or drives
 # nothing on them.

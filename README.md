@@ -82,7 +82,7 @@ where the source says so, the flow's and the project's scripts elsewhere.
 | RTL against the final netlist | equal | 7 of 7 comparisons pass: 147 of 147 outputs and 590 of 590 macro inputs proved equal, 16,750 of 17,665 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off `rtl` |
 | synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 110,240 (size check passes), 115,034 in all | sign-off `size` |
 | utilization | 45% of the core at RTL freeze | 44% placed, 46.4% final (cells, taps, diodes, macros; fillers left out) | `scripts/check_floorplan.tcl` |
-| outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; a goal on `die_area_um2` | sign-off `goals` |
+| outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; the locked goal on `die_area_um2` | sign-off `goals` |
 | signal layers | met1 to met4 | 0 wire shapes above met4 | `scripts/check_floorplan.tcl` |
 
 `SEGMENTS` is 8, the smallest setting that the specification allows,
