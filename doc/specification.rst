@@ -969,6 +969,16 @@ Each SRAM's met4 bars (``vccd1``, ``vssd1``) run north-south along its short
 edges and join every met5 strap that crosses the macro through a macro grid.
 The flow runs ``check_power_grid`` on both nets after the grid is built.
 
+The chip's met5 straps cross the block from west to east. We assume that
+they feed the block only where they enter it, so sign-off's IR check takes
+both ends of every met5 strap, at the west and east core edges, as ideal
+sources and nothing in between. The drop from the chip's supply to those
+ends is the chip's share of the budget and comes on top of the block's own.
+With these sources, run F's final database (second pass) drops 29.9 mV
+(1.66%) at the typical corner, against 3% per rail, at 221.4 mW with each
+SRAM taken as 4 mW (``signoff run --only power,ir``). The SRAM power rests on
+that figure and the SRAMs' typical-only views, so the drop is an estimate.
+
 Scan chains
 ~~~~~~~~~~~
 

@@ -142,8 +142,17 @@ set trunk_stages [expr {max(1, int(ceil(double($split_x - $root_x) / $stage_leng
 
 set trunk_nets {}
 set ::trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set ::buffer_count 0
 
+# ANTENNA DIODES
+# A stage of 900 um of met3 broke the side-area rule at the next buffer's
+# input after detailed routing (ratio 1,320 against 400 on clock_trunk_0_net
+# and clock_trunk_2_net, run F). The antenna rounds after routing then
+# routed parts of the trunk again and opened two of its nets. Each stage's
+# input gets a diode beside it here, which raises the limit to about 2,770,
+# so the trunk is routed once, with its rule, and no later antenna repair
+# has a reason to touch it.
 proc place_stage {name x y input_net} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $::trunk_master $name]
@@ -154,6 +163,11 @@ proc place_stage {name x y input_net} {
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     incr ::buffer_count
+
+    set diode [odb::dbInst_create $block $::diode_master ${name}_diode]
+    [$diode findITerm DIODE] connect $input_net
+    $diode setLocation [expr {int($x) - [$::diode_master getWidth]}] [expr {int($y)}]
+    $diode setPlacementStatus PLACED
     return $output_net
 }
 

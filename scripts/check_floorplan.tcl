@@ -135,6 +135,48 @@ foreach blockage [$block getBlockages] {
 }
 verdict [expr {$mouths >= 8}] "$mouths soft blockages at channel mouths, 8 planned"
 
+# READ CAPTURE
+# Every used dout1 pin drives one flop and nothing else, within 40 um of
+# the pin (centre of the flop to centre of the pin), and that flop is fixed.
+set capture_limit 40.0
+set captures 0
+set far {}
+set loose {}
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        if {![string match {dout1*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set loads [lmap other [[$iterm getNet] getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+        if {![llength $loads]} {
+            continue
+        }
+        if {[llength $loads] > 1} {
+            lappend far "[$macro getName]/[[$iterm getMTerm] getName] drives [llength $loads] pins"
+            continue
+        }
+        set flop [[lindex $loads 0] getInst]
+        if {[$flop findITerm CLK] eq "NULL"} {
+            lappend far "[$macro getName]/[[$iterm getMTerm] getName] drives [$flop getName], not a flop"
+            continue
+        }
+        set pin [$iterm getBBox]
+        set box [$flop getBBox]
+        set distance [um [expr {abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2) \
+            + abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2)}]]
+        incr captures
+        if {$distance > $capture_limit} {
+            lappend far [format "%s %.0f um" [$flop getName] $distance]
+        }
+        if {[$flop getPlacementStatus] ne "FIRM"} {
+            lappend loose [$flop getName]
+        }
+    }
+}
+verdict [expr {$captures > 0 && ![llength $far]}] \
+    "$captures read-capture flops, [llength $far] dout1 pins that drive more than one pin, a cell other than a flop, or a flop farther than [format %.0f $capture_limit] um [lrange $far 0 3]"
+verdict [expr {$captures > 0 && ![llength $loose]}] "[llength $loose] read-capture flops not fixed [lrange $loose 0 3]"
+
 # PINS
 # Each port on its planned edge, stream ports over the west region, and
 # every pin where the committed pin order puts it.
