@@ -9,7 +9,7 @@
 # pin and flop on 175 of the 288 read bits.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set clearance [expr {6 * $dbu}] ;# past the tap halo of 5 um
+set ::clearance [expr {6 * $dbu}] ;# past the tap halo of 5 um
 
 # A read bit that the unit never uses drives nothing once synthesis has
 # removed its flop.
@@ -32,7 +32,7 @@ proc capture_flop {iterm} {
 
 # FREE SITES
 # Macros and taps are the only placed cells at this point.
-set taken [dict create]
+set ::taken [dict create]
 proc take {row_y x_min x_max} {
     dict lappend ::taken $row_y [list $x_min $x_max]
 }
@@ -91,7 +91,7 @@ proc place_beside {flop pin_x edge_y direction} {
             }
         }
     }
-    utl::error FLW 962 "no free site for [$flop getName] near x = [expr {$pin_x / $dbu}] um"
+    utl::error FLW 962 "no free site for [$flop getName] near x = [expr {$pin_x / double([[ord::get_db_block] getDbUnitsPerMicron])}] um"
 }
 
 set placed 0
