@@ -71,7 +71,7 @@ where the source says so, the flow's and the project's scripts elsewhere.
 | maximum transition | 0.75 ns (constraints) | 1,355 pins over at ss (worst 2.035 ns), 186 at tt, 60 at ff; 4 SRAM read-data pins over 27.56 fF | sign-off `electrical` |
 | routing | no overflow, no router violation, no open | global route 0 overflows after 24 iterations; detailed route 0 violations, 10,294,032 um; routed database before the post-route stage: routing 6 of 6; final database: no open (lvs 10 of 10), 231 met3 and 2 met4 spacing markers at routing, 179 m3.2 and 2 m4.2 at drc, along the re-routed trunk; first pass: 2 trunk nets open | flow logs; sign-off `routing`, `drc`, `lvs` |
 | antennas | none over the rule | 7 nets | sign-off `antenna` |
-| static IR drop | <= 3% per rail | 0.040% (0.713 mV), fed from the met5 straps | sign-off `ir` |
+| static IR drop | <= 3% per rail | 1.66% VPWR, 1.63% VGND (29.9 mV), fed at both ends of each met5 strap only; estimate (SRAMs at 4 mW, typical views) | sign-off `ir`, `--only power,ir` on run F's final database |
 | power | none given | 221.4 mW at tt on the workload | sign-off `power` |
 | throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | sign-off `goals` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.59 | as above |
@@ -125,8 +125,9 @@ squares per sample.
   ns on the flow's extraction against the specification's 300 ps. 89
   clock pins exceed sign-off's 150 ps slew at tt.
 - 7 nets break the antenna rule after the two rounds.
-- The IR check feeds the grid over all its met5 straps; the chip's real
-  supply points are not given to it, so 0.04% is a lower bound.
+- The IR check now feeds each met5 strap at its two ends only, where the
+  chip's straps enter the block (specification, Power grid). The chip's
+  own drop to those ends is not in the figure.
 - The layer scale factors rest on one block-wide capacitance ratio from
   one routed database and on rule ratios from a small test block
   (`runs/layer-parasitics.rst`). A slew margin in the design repair
