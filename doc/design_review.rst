@@ -43,7 +43,9 @@ it. The status column says whether that test has run on the design.
      - Port registers in the west region, trunk to the middle of the sinks,
        branches of equal delay, chains that start and end in the west region
      - sign-off ``port_skew_ns`` and ``clock_skew_ns`` after the tree
-     - open, the tree is not built yet
+     - fails: in run F's sign-off the port registers spread 0.849 ns about
+       their mean at ss (1 of 294 over). The clock tree closure (finding C6)
+       is the fix under way
    * - R4
      - One macro row against the north edge leaves about 7 um for some 60
        nets and their buffers
@@ -51,7 +53,8 @@ it. The status column says whether that test has run on the design.
      - Two rows of five with 40 um gaps to the die edges and 60 um channels,
        a buffer at each SRAM input pin
      - global route of the floorplan, floorplan checker in CI
-     - floorplan checker in CI; global route not run yet
+     - passes: floorplan checker in CI, and run F's global route ended with
+       0 overflows
    * - R5
      - A core reset between a band's first write and its return lets old
        frame-memory beats be taken as the new frame's
@@ -124,7 +127,7 @@ it. The status column says whether that test has run on the design.
        synchronously, so they change only at ``clk`` edges
      - sign-off ``crossings`` (``presetn`` reaches only synchronizers), bench
        run ``resets``
-     - bench run passes (0f5c418); ``crossings`` not run yet
+     - passes: bench run at 0f5c418, sign-off ``crossings`` in run F
    * - S3
      - At W = 64 passes start every 48 cycles and level 1's right edge runs
        hundreds of cycles later, so a single busy flag is cleared by an old
