@@ -509,7 +509,27 @@ proc balance_clock_groups {} {
     utl::info FLW 955 [format "%d clock buffers added, group means %.3f ns apart" $pads $spread]
 }
 
+# DIODES BESIDE THEIR BUFFERS
+# The tree builder moves the tap buffers towards their sinks, up to 2.3 mm
+# in run F's placement, so each stage's diode is brought back beside the
+# input that it protects before the last legalization.
+proc seat_trunk_diodes {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $::diode_master || ![regexp {^(.*)_diode$} [$inst getName] -> buffer_name]} {
+            continue
+        }
+        lassign [[$block findInst $buffer_name] getLocation] x y
+        $inst setLocation [expr {$x - [$::diode_master getWidth]}] $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    utl::info FLW 957 "$moved trunk diodes placed beside their buffers"
+}
+
 proc finish_clock_trunk {} {
+    seat_trunk_diodes
     hang_sram_clocks
     balance_clock_groups
 }
