@@ -57,8 +57,16 @@ foreach inst [$block getInsts] {
 
 # Rows are searched outward from the pin edge; within a row the flop slides
 # east and west from under its pin until it fits.
+# The repairs may size a fixed flop up in place, so each keeps room for
+# the widest drive of its cell (sdfxtp_4 is 11.04 um against 9.66 um).
+# Without it, 18 flops sized up after placement overlapped taps (DPL-0033).
 proc place_beside {flop pin_x edge_y direction} {
     set width [[$flop getMaster] getWidth]
+    regsub {_[0-9]+$} [[$flop getMaster] getName] {_4} widest_name
+    set widest [[ord::get_db] findMaster $widest_name]
+    if {$widest ne "NULL"} {
+        set width [expr {max($width, [$widest getWidth])}]
+    }
     set rows {}
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
