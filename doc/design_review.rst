@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan added three cases (S1 to S3). Each row gives the failing case, its
-severity, the fix now in the specification, and the test or run that covers
-it. The status column says whether that test has run on the design.
+plan added three cases (S1 to S3), and C1 comes from the size check of the
+first full pass. Each row gives the failing case, its severity, the fix now
+in the specification, and the test or run that covers it. The status column
+says whether that test has run on the design.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +136,20 @@ it. The status column says whether that test has run on the design.
        write. The gate closes only at zero
      - bench runs ``widths`` and ``tall`` at W = 64 against the model
      - passes (bench at 0f5c418), with RTL assertions on the stage counts
+   * - C1
+     - Every band map squares all five samples of its window for each sample
+       it maps, so 20 squarers sit in the four instances. The band maps hold
+       about a third of the synthesized cells, and the design passes the
+       size check (at most 111,000 cells) by 0.7%, which leaves 760 cells
+       for the closure changes and both ECOs
+     - medium
+     - Each band sample is squared once, where it enters its window, and its
+       square travels beside it, so the band map sums five stored squares.
+       The two level-0 lanes share two squarers, level 1 has one, and the
+       coarse engine one for levels 2 to 5, with four stored squares per
+       level. Bit-exact, and the schedule in cycles is unchanged
+     - bench (all runs against the model, band streams bit for bit),
+       mutants and coverage, sign-off ``size`` on the flow's synthesis
+     - passes: bench 15 of 15, mutants 27 of 30 and 17 of 20, coverage
+       99.8% of lines and 99.1% of branches, size 100,850 cells against
+       110,240 before (synthesis of 2026-12-26)

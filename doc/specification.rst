@@ -421,11 +421,12 @@ Band mapping unit
 
 ``mce_band_map`` maps one band sample in every advancing cycle through a
 pipeline of ``BAND_MAP_LATENCY = 4`` advancing cycles. Its caller forms the
-energy window (five samples, reflected at the line ends) and passes the centre
-sample, its local mean and the window. Element 2 of the window is the sample
-itself. Level 0 has two instances and level 1 one, each with ``BANDS = 1``, and
-the coarse engine has one with ``BANDS = 4`` (bands 2 to 5). Inputs and
-outputs:
+energy window (five samples, reflected at the line ends) and squares it. The
+caller passes the centre sample and its local mean in one advancing cycle,
+and the five squares of its window in the next, from registers loaded by the
+same edge that loads stage 1. Level 0 has two instances and level 1 one, each
+with ``BANDS = 1``, and the coarse engine has one with ``BANDS = 4`` (bands 2
+to 5). Inputs and outputs:
 
 .. list-table::
    :header-rows: 1
@@ -448,9 +449,10 @@ outputs:
    * - ``mean``
      - 14
      - ``E``
-   * - ``window``
-     - 5 x 15
-     - ``L`` at ``x-2 .. x+2`` after reflection, element 0 at ``x-2``
+   * - ``squares``
+     - 5 x 24
+     - ``s(x-2) .. s(x+2)``, element 0 at ``x-2``, one advancing cycle after
+       ``sample``
    * - ``curve_point``, ``curve_value``, ``curve_slope``
      - ``BANDS x SEGMENTS`` x 14, 11, 12
      - curves of the bands this instance serves, segment ``i`` of band ``b``
@@ -475,10 +477,11 @@ their values. Only the valid flags are reset. The stages are:
      - configuration read
    * - 1
      - ``|L|``, compares with breakpoints 1 to ``SEGMENTS - 1`` of the selected
-       band and their count ``i``, the five clipped squares
+       band and their count ``i``
      - ``curve_point``
    * - 2
-     - ``d`` from breakpoint ``i``, the energy sum ``q``, the noise level ``Nz``
+     - ``d`` from breakpoint ``i``, the energy sum ``q`` of ``squares``, the
+       noise level ``Nz``
      - ``curve_point``, ``curve_value``, ``curve_slope``, ``noise_table``,
        ``noise_shift``
    * - 3
@@ -492,35 +495,130 @@ The configuration is read without a copy, so a curve write that lands while a
 sample is between stages 1 and 2 can give that sample the old breakpoint count
 and the new segment values. Software changes curves between frames.
 
-We synthesized the unit alone with the flow's Yosys settings (Kogge-Stone
-carry map, ABC area script with a 12.5 ns target) and timed it at
-ss_100C_1v60 after fanout repair, with 0.6 ns input delay, 0.375 ns
-uncertainty and no wires. Every stage arrives by 7.7 ns, so the worst slack is
-3.9 ns at ``SEGMENTS = 32`` with four bands, on the path from ``sample``
-through ``|L|``, the compares and the count. The interpolation multiplier and
-the squares arrive within 0.2 ns of it. These figures have no placement and no
-wire from the register block, which is far from the coarse engine. Cells per
-instance from the same synthesis, mapped with the typical library as the flow
-does:
+Squares of the energy window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every band sample is squared once, where it enters its window, and its square
+travels beside it. The squarer ``mce_band_square`` forms
+``min(|L|, 4095)^2`` in 24 bits and registers it. A negative sample is squared
+from its ones' complement ``v`` as ``v^2 + 2v + 1``, so no incrementer sits in
+front of the partial products, and magnitudes of 4095 and more give
+16,769,025. Each squarer's register is the head of a chain of square
+registers that moves one advancing cycle behind the band samples. When the
+band map's stage 2 works on a sample, the chain holds exactly the squares
+that the band map formed from its window in stage 1 before this change, so
+the schedule in cycles is unchanged.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``SEGMENTS``
-     - ``BANDS = 1``
-     - ``BANDS = 4``
-   * - 8
-     - 9,144
-     - 11,211
-   * - 16
-     - 10,382
-     - 15,066
-   * - 32
-     - 12,188
-     - 21,633
+   * - unit
+     - squarers
+     - squared from
+     - square registers
+   * - ``mce_level0``
+     - two (``u_square_even``, ``u_square_odd``)
+     - the pair in ``band_0``
+     - ``square_0`` to ``square_2``, three pairs read by both lanes
+   * - ``mce_level1``
+     - one
+     - ``l_energy[0]``
+     - ``l_square_newest`` and four older squares, then ``map_squares``
+   * - ``mce_coarse``
+     - one, shared by levels 2 to 5
+     - the newest sample of the level of the P4 token
+     - four older squares per level, then ``map_squares``
 
-The block's four instances (three with one band, one with four) come to
-38,643, 46,212 and 58,197 cells at ``SEGMENTS`` of 8, 16 and 32.
+The level-0 lanes take samples ``2b-2`` to ``2b+2`` and ``2b-1`` to
+``2b+3``, so the three pairs in ``square_0`` to ``square_2`` hold both
+windows, and six squares serve ten window elements. While pair 0 is in stage
+1 its left mirrors ``L(1)`` and ``L(2)`` come from ``square_1`` and
+``square_0`` in place of ``square_2``. The right mirrors need nothing of
+their own, because the pair after the last one holds ``L(W-2)`` and
+``L(W-3)`` and is squared like any other pair.
+
+Level 1 keeps three band samples for the centre and five squares. The
+squares are picked by the window positions of column ``c`` into
+``map_squares`` in P5, with the same reflection that picked the samples.
+
+The coarse engine serves one level in each slot, and a level's window spans
+five of its own slots, up to 64 cycles apart, so one chain cannot hold the
+squares of every level. Each level keeps its four older squares in its own
+storage under its level clock, beside its band samples. The square of the
+newest sample is formed in P4 into the squarer's register, which every level
+shares. In P5, ``map_squares`` takes that register and the four stored
+squares of the token's level, with the same out-of-order left taps for the
+first two centres of a row that the samples had. In the same edge the
+register moves into the level's storage. The next token of a level is at
+least two cycles behind, so the storage of a level never moves between P4
+and P5 of one token. The mirrored samples at ``W_k`` and ``W_k + 1`` are
+squared from the mirrored copies in the band sample store.
+
+We first synthesized the unit alone with the flow's Yosys settings of that
+time (Kogge-Stone carry map, ABC area script with a 12.5 ns target), with the
+five squarers inside it, and timed it at ss_100C_1v60 after fanout repair,
+with 0.6 ns input delay, 0.375 ns uncertainty and no wires. Every stage
+arrived by 7.7 ns, so the worst slack was 3.9 ns at ``SEGMENTS = 32`` with
+four bands, on the path from ``sample`` through ``|L|``, the compares and the
+count, with the multiplier and the squares within 0.2 ns of it. A squarer now
+runs from a band sample register to its own register, as it did inside the
+unit, except in the coarse engine, where the level select of the newest sample
+lies in front of it. That path has not been timed since the change.
+
+Cells from the flow's synthesis (``make synth`` at ``SEGMENTS`` = 8, buffers
+included, as Yosys reports each instance), of the RTL before and after the
+squares moved out of the band maps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - before
+     - after
+   * - ``u_level0/u_map_even``, ``u_map_odd``
+     - 8,347, 8,259
+     - 4,601, 4,601
+   * - ``u_level1/u_band_map``
+     - 8,259
+     - 4,601
+   * - ``u_coarse/u_band_map``
+     - 10,710
+     - 7,219
+   * - four ``mce_band_square``
+     -
+     - 4 x 1,009
+   * - ``u_level0``, ``u_level1``, ``u_coarse`` without their submodules
+     - 5,427, 17,411, 32,296
+     - 5,549, 17,538, 32,966
+
+The band maps and squarers come to 25,058 cells against 35,575 before. The
+four-instance figures of the earlier standalone synthesis (38,643, 46,212 and
+58,197 cells at ``SEGMENTS`` of 8, 16 and 32) include the squarers and were
+not repeated.
+
+Sign-off's size check counts the synthesized cells without buffers and ties
+and allows 111,000. Both syntheses ran on 2026-12-26 with ``make synth
+NUM_CORES=3``, and the check read each netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells counted
+     - all cells
+     - registers
+   * - before (``e80d542``)
+     - 110,240
+     - 115,034
+     - 17,576
+   * - after
+     - 100,850
+     - 105,494
+     - 17,772
+
+The margin to the check grows from 0.7% to 9.1% of its limit. The square
+chains add 196 registers, and the squarers that remain cost about 1,000
+cells each in this mapping.
 
 Line memories
 ~~~~~~~~~~~~~

@@ -14,7 +14,7 @@ module mce_band_map
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SAMPLE_BITS-1:0]                      mean,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [5*BAND_BITS-1:0]                      window,
+  input  logic [5*SQUARE_BITS-1:0]                    squares,    // element 0 at x-2
   input  logic [BANDS*SEGMENTS*POINT_BITS-1:0]        curve_point,
   input  logic [BANDS*SEGMENTS*VALUE_BITS-1:0]        curve_value,
   input  logic [BANDS*SEGMENTS*SLOPE_BITS-1:0]        curve_slope,
@@ -26,12 +26,10 @@ module mce_band_map
 
   localparam int SELECT_BITS = $clog2(BANDS > 1 ? BANDS : 2);
   localparam int INDEX_BITS = $clog2(SEGMENTS);
-  localparam int SQUARE_BITS = 24;
   localparam int ENERGY_BITS = 27;
   localparam int PRODUCT_BITS = SLOPE_BITS + POINT_BITS;
   localparam int CURVE_BITS = PRODUCT_BITS - 8 + 1;
   localparam int THRESHOLD_BITS = NOISE_BITS + 2;
-  localparam int MAGNITUDE_LIMIT = 4095;
 
   // CONFIGURATION VIEWS
 
@@ -59,7 +57,7 @@ module mce_band_map
     assign band_shift[b] = noise_shift[3*b +: 3];
   end
 
-  // STAGE 1: MAGNITUDE, SEGMENT SEARCH, SQUARES
+  // STAGE 1: MAGNITUDE, SEGMENT SEARCH
 
   logic [SELECT_BITS-1:0]  band;
   logic                    negative;
@@ -67,7 +65,6 @@ module mce_band_map
   logic [POINT_BITS-1:0]   band_point [SEGMENTS];
   logic [SEGMENTS-1:1]     above;
   logic [INDEX_BITS-1:0]   segment;
-  logic [SQUARE_BITS-1:0]  square [5];
 
   assign band = (BANDS > 1) ? band_select : '0;
   assign negative = sample[BAND_BITS-1];
@@ -95,45 +92,11 @@ module mce_band_map
     end
   end
 
-  // A negative element is squared from its ones' complement v, with 2v + 1
-  // added back, so no incrementer sits in front of the squarer.
-  for (genvar e = 0; e < 5; e++) begin : g_square
-    logic signed [BAND_BITS-1:0]  element;
-    logic                         element_negative;
-    logic [11:0]                  complement;
-    logic                         clipped;
-    logic [SQUARE_BITS-1:0]       folded;
-
-    assign element = window[e*BAND_BITS +: BAND_BITS];
-    assign element_negative = element[BAND_BITS-1];
-    assign complement = element[11:0] ^ {12{element_negative}};
-    assign clipped = (element > BAND_BITS'(MAGNITUDE_LIMIT - 1)) || (element < -BAND_BITS'(MAGNITUDE_LIMIT - 1));
-
-    // folded partial products
-    always_comb begin
-      logic [SQUARE_BITS-1:0] row;
-      folded = element_negative ? SQUARE_BITS'({complement, 1'b1}) : '0;
-      for (int i = 0; i < 12; i++) begin
-        row = '0;
-        row[2*i] = complement[i];
-        for (int j = 0; j < 12; j++) begin
-          if (j > i) begin
-            row[i+j+1] = complement[i] & complement[j];
-          end
-        end
-        folded = folded + row;
-      end
-    end
-
-    assign square[e] = clipped ? SQUARE_BITS'(MAGNITUDE_LIMIT * MAGNITUDE_LIMIT) : folded;
-  end
-
   logic                   valid_1;
   logic [SELECT_BITS-1:0] band_1;
   logic                   negative_1;
   logic [POINT_BITS-1:0]  magnitude_1;
   logic [INDEX_BITS-1:0]  segment_1;
-  logic [SQUARE_BITS-1:0] square_1 [5];
   logic [4:0]             mean_index_1;   // E >> 9
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,14 +113,14 @@ module mce_band_map
       negative_1 <= negative;
       magnitude_1 <= magnitude;
       segment_1 <= segment;
-      for (int e = 0; e < 5; e++) begin
-        square_1[e] <= square[e];
-      end
       mean_index_1 <= mean[SAMPLE_BITS-1 -: 5];
     end
   end
 
   // STAGE 2: SEGMENT READ, OFFSET, ENERGY, NOISE LEVEL
+  // The squares of the window come from the caller, which squares each band
+  // sample once as it enters its window and registers the five squares in
+  // the same edge that loads stage 1.
 
   logic [POINT_BITS:0]     distance;
   logic [POINT_BITS-1:0]   offset;
@@ -170,7 +133,7 @@ module mce_band_map
   always_comb begin
     energy = '0;
     for (int e = 0; e < 5; e++) begin
-      energy = energy + ENERGY_BITS'(square_1[e]);
+      energy = energy + ENERGY_BITS'(squares[e*SQUARE_BITS +: SQUARE_BITS]);
     end
   end
 

@@ -1004,8 +1004,9 @@ module mce_coarse
   // ---------------------------------------------------------------------------
   // L PIPELINE
   // P0 moves the EXPAND window in the slot, P1 picks its taps, P2 forms the
-  // local mean, P3 the band sample and its energy window, P4 loads the band
-  // map, whose result leaves four cycles later.
+  // local mean, P3 the band sample, P4 loads the band map and squares the
+  // new sample, and P5 gives the band map the squares of the window. The
+  // result leaves four cycles after P4.
   // ---------------------------------------------------------------------------
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -1034,7 +1035,9 @@ module mce_coarse
 
   // Per-level L state views
   logic [3*17-1:0]          l_window_view [2:5];      // EXPAND window of G_k+1, newest in [16:0]
-  logic [5*BAND_BITS-1:0]   l_energy_view [2:5];      // band samples, newest in [14:0]
+  logic [BAND_BITS-1:0]     l_newest_view [2:5];      // newest band sample
+  logic [BAND_BITS-1:0]     l_centre_view [2:5];      // band sample of the window centre
+  logic [4*SQUARE_BITS-1:0] l_square_view [2:5];      // squares of the older four samples, newest in [23:0]
   logic [SAMPLE_BITS-1:0]   l_mean_view [2:5];        // local mean of the window centre
   logic [SAMPLE_BITS-1:0]   gy_view [2:5];            // head of G_k row y
 
@@ -1078,34 +1081,48 @@ module mce_coarse
 
   assign l_band = BAND_BITS'({1'b0, gy_view[(l_p3.level == 3'd6) ? 3'd5 : l_p3.level]}) - BAND_BITS'({1'b0, l_mean});
 
-  // P4: band map input
+  // P4: band map input, and the square of the sample that entered in P3
   logic                   map_in_valid;
   logic [1:0]             map_select;
   logic [BAND_BITS-1:0]   map_sample;
   logic [SAMPLE_BITS-1:0] map_mean;
-  logic [5*BAND_BITS-1:0] map_window;
   logic                   map_out_valid;
   logic [MAPPED_BITS-1:0] map_out;
   logic [2:0]             map_level [5];
+  logic                   map_edge_0;
+  logic                   map_edge_1;
   logic [4:0]             map_first;
   logic [4:0]             map_last;
   logic [2:0]             l_level_p4;
-  logic [5*BAND_BITS-1:0] l_energy;
+  logic                   map_token;
+  logic [SQUARE_BITS-1:0] l_square_newest;
 
   assign l_level_p4 = (l_p4.level == 3'd6) ? 3'd5 : l_p4.level;
-  assign l_energy = l_energy_view[l_level_p4];
+
+  mce_band_square u_square (
+    .clk    (l_clk),
+    .enable (advance),
+    .sample (l_newest_view[l_level_p4]),
+    .square (l_square_newest)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_in_valid <= 1'b0;
+      map_token <= 1'b0;
       map_select <= '0;
+      map_edge_0 <= 1'b0;
+      map_edge_1 <= 1'b0;
       map_first <= '0;
       map_last <= '0;
       for (int i = 0; i < 5; i++)
         map_level[i] <= '0;
     end else if (advance) begin
       map_in_valid <= l_p4.valid && l_p4.output_column;
+      map_token <= l_p4.valid;
       map_select <= 2'(l_level_p4 - 3'd2);
+      map_edge_0 <= l_p4.edge_0;
+      map_edge_1 <= l_p4.edge_1;
       map_level[0] <= l_level_p4;
       for (int i = 1; i < 5; i++)
         map_level[i] <= map_level[i-1];
@@ -1114,20 +1131,31 @@ module mce_coarse
     end
   end
 
-  // The energy window is mirrored as it fills, so only the first two centres
-  // of a row take their left taps out of order.
   always_ff @(posedge l_clk) begin
     if (advance && l_p4.valid) begin
-      map_sample <= l_energy[2*BAND_BITS +: BAND_BITS];
+      map_sample <= l_centre_view[l_level_p4];
       map_mean <= l_mean_view[l_level_p4];
-      map_window[0 +: BAND_BITS] <= l_p4.edge_0 ? l_energy[0 +: BAND_BITS]
-                                    : l_p4.edge_1 ? l_energy[2*BAND_BITS +: BAND_BITS]
-                                    : l_energy[4*BAND_BITS +: BAND_BITS];
-      map_window[BAND_BITS +: BAND_BITS] <= l_p4.edge_0 ? l_energy[BAND_BITS +: BAND_BITS]
-                                            : l_energy[3*BAND_BITS +: BAND_BITS];
-      map_window[2*BAND_BITS +: BAND_BITS] <= l_energy[2*BAND_BITS +: BAND_BITS];
-      map_window[3*BAND_BITS +: BAND_BITS] <= l_energy[BAND_BITS +: BAND_BITS];
-      map_window[4*BAND_BITS +: BAND_BITS] <= l_energy[0 +: BAND_BITS];
+    end
+  end
+
+  // P5: squares of the window, beside stage 1 of the band map
+  // The window is mirrored as it fills, so only the first two centres of a
+  // row take their left squares out of order.
+  logic [5*SQUARE_BITS-1:0] map_squares;
+  logic [5*SQUARE_BITS-1:0] l_square;
+
+  assign l_square = {l_square_view[map_level[0]], l_square_newest};
+
+  always_ff @(posedge l_clk) begin
+    if (advance) begin
+      map_squares[0 +: SQUARE_BITS] <= map_edge_0 ? l_square[0 +: SQUARE_BITS]
+                                       : map_edge_1 ? l_square[2*SQUARE_BITS +: SQUARE_BITS]
+                                       : l_square[4*SQUARE_BITS +: SQUARE_BITS];
+      map_squares[SQUARE_BITS +: SQUARE_BITS] <= map_edge_0 ? l_square[SQUARE_BITS +: SQUARE_BITS]
+                                                 : l_square[3*SQUARE_BITS +: SQUARE_BITS];
+      map_squares[2*SQUARE_BITS +: SQUARE_BITS] <= l_square[2*SQUARE_BITS +: SQUARE_BITS];
+      map_squares[3*SQUARE_BITS +: SQUARE_BITS] <= l_square[SQUARE_BITS +: SQUARE_BITS];
+      map_squares[4*SQUARE_BITS +: SQUARE_BITS] <= l_square[0 +: SQUARE_BITS];
     end
   end
 
@@ -1142,7 +1170,7 @@ module mce_coarse
     .band_select (map_select),
     .sample      (map_sample),
     .mean        (map_mean),
-    .window      (map_window),
+    .squares     (map_squares),
     .curve_point (cfg_curve_point),
     .curve_value (cfg_curve_value),
     .curve_slope (cfg_curve_slope),
@@ -1579,12 +1607,19 @@ module mce_coarse
 
       assign l_window_view[k] = {expand_window[2], expand_window[1], expand_window[0]};
 
-      // Band samples and local means
-      logic [BAND_BITS-1:0]   energy [5];
+      // Band samples, their squares and local means
+      // The square of the newest sample waits in the shared squarer's
+      // register, and moves into square[1] in P5 of the token whose sample
+      // moved in P3. In P5, square[i] is the square of energy[i] of that
+      // token. Energy[3] stays only as the source of the mirror at W_k + 1.
+      logic [BAND_BITS-1:0]   energy [4];
+      logic [SQUARE_BITS-1:0] square [1:4];
       logic [SAMPLE_BITS-1:0] mean [3];
       logic                   energy_move;
+      logic                   square_move;
 
       assign energy_move = advance && l_p3.valid && (l_p3.level == 3'(k));
+      assign square_move = advance && map_token && (map_level[0] == 3'(k));
 
       always_ff @(posedge level_clk[k]) begin
         if (energy_move) begin
@@ -1594,15 +1629,22 @@ module mce_coarse
             energy[0] <= (width[k] == size_t'(2)) ? energy[1] : energy[3];
           else
             energy[0] <= l_band;
-          for (int i = 1; i < 5; i++)
+          for (int i = 1; i < 4; i++)
             energy[i] <= energy[i-1];
           mean[0] <= l_mean;
           mean[1] <= mean[0];
           mean[2] <= mean[1];
         end
+        if (square_move) begin
+          square[1] <= l_square_newest;
+          for (int i = 2; i < 5; i++)
+            square[i] <= square[i-1];
+        end
       end
 
-      assign l_energy_view[k] = {energy[4], energy[3], energy[2], energy[1], energy[0]};
+      assign l_newest_view[k] = energy[0];
+      assign l_centre_view[k] = energy[2];
+      assign l_square_view[k] = {square[4], square[3], square[2], square[1]};
       assign l_mean_view[k] = mean[2];
 
       // EXPAND sums of R_k+1 and their window; level 5 takes those of G_6
@@ -1751,7 +1793,8 @@ module mce_coarse
         if (g_level[k].g_upper.r_setup_1)
           r_one_pass: assert (!g_level[k].g_upper.r_running && !g_level[k].g_upper.r_armed);
         if ((l_p0.valid && l_p0.level == 3'(k) && l_p0.shift && l_p0.sum_real)
-            || (l_p4.valid && l_p4.level == 3'(k) && l_p4.output_column))
+            || (l_p4.valid && l_p4.level == 3'(k) && l_p4.output_column)
+            || (map_token && map_level[0] == 3'(k) && map_in_valid))
           l_gate_open: assert (level_open[k] && l_open);
         if ((r_p0.valid && r_p0.level == 3'(k) && r_p0.shift && r_p0.sum_real)
             || (r_p6.valid && r_p6.level == 3'(k) && r_p6.real_column))

@@ -66,6 +66,11 @@ module mce_level0
     logic signed [BAND_BITS-1:0] even;
   } band_pair_t;
 
+  typedef struct packed {
+    logic [SQUARE_BITS-1:0] odd;
+    logic [SQUARE_BITS-1:0] even;
+  } square_pair_t;
+
   logic advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -557,14 +562,12 @@ module mce_level0
   // The pair after the last one holds L(W-2) and L(W-3), the mirrored
   // samples W and W+1, so both lanes see a reflected window.
   logic       band_tail;
-  logic       band_start;                   // pair 1 arrives, the left mirrors of pair 0
   logic       band_valid_0, band_valid_1, band_valid_2;
   logic       band_tail_0, band_tail_1;
-  band_pair_t band_0, band_1, band_2;
+  band_pair_t band_0, band_1;
   pair_t      mean_0, mean_1;
 
   assign band_tail = ~mean_valid_2 & band_valid_0 & ~band_tail_0;
-  assign band_start = band_valid_0 & ~band_valid_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -589,27 +592,56 @@ module mce_level0
       else
         band_0.odd <= band_1.odd;
       band_1 <= band_0;
-      if (band_start) begin
-        band_2.even <= band.even;
-        band_2.odd <= band_0.odd;
-      end else begin
-        band_2 <= band_1;
-      end
       mean_0 <= mean;
       mean_1 <= mean_0;
     end
   end
 
+  // ENERGY SQUARES
+  // Each pair is squared once, out of band_0, so square_k holds the squares
+  // of what band_k held one edge earlier. Both lanes read their windows from
+  // the same three pairs. While pair 0 is in stage 1 its left mirrors L(1)
+  // and L(2) are taken from square_1 and square_0.
+  logic [BAND_MAP_LATENCY-1:0] map_first_delay;      // bit 0: pair 0 in stage 1
+  square_pair_t              square_0, square_1, square_2;
+  logic                      square_first;
+  logic [SQUARE_BITS-1:0]    left_1, left_2;          // squares of L(x-1) and L(x-2), even lane
+
+  mce_band_square u_square_even (
+    .clk    (band_clk),
+    .enable (advance),
+    .sample (band_0.even),
+    .square (square_0.even)
+  );
+
+  mce_band_square u_square_odd (
+    .clk    (band_clk),
+    .enable (advance),
+    .sample (band_0.odd),
+    .square (square_0.odd)
+  );
+
+  always_ff @(posedge band_clk) begin
+    if (advance) begin
+      square_1 <= square_0;
+      square_2 <= square_1;
+    end
+  end
+
   logic                      map_valid;
   logic                      map_first;
-  logic [5*BAND_BITS-1:0]    window_even;
-  logic [5*BAND_BITS-1:0]    window_odd;
+  logic [5*SQUARE_BITS-1:0]  squares_even;
+  logic [5*SQUARE_BITS-1:0]  squares_odd;
 
   assign map_valid = band_valid_0 & band_valid_1 & ~band_tail_1;
   assign map_first = ~band_valid_2;
 
-  assign window_even = {band_0.even, band_1.odd, band_1.even, band_2.odd, band_2.even};
-  assign window_odd = {band_0.odd, band_0.even, band_1.odd, band_1.even, band_2.odd};
+  assign square_first = map_first_delay[0];
+  assign left_1 = square_first ? square_1.odd : square_2.odd;
+  assign left_2 = square_first ? square_0.even : square_2.even;
+
+  assign squares_even = {square_0.even, square_1.odd, square_1.even, left_1, left_2};
+  assign squares_odd = {square_0.odd, square_0.even, square_1.odd, square_1.even, left_1};
 
   // BAND MAPS
   logic                   mapped_valid;
@@ -626,7 +658,7 @@ module mce_level0
     .band_select (1'b0),
     .sample      (band_1.even),
     .mean        (mean_1.even),
-    .window      (window_even),
+    .squares     (squares_even),
     .curve_point (cfg_curve_point),
     .curve_value (cfg_curve_value),
     .curve_slope (cfg_curve_slope),
@@ -649,7 +681,7 @@ module mce_level0
     .band_select (1'b0),
     .sample      (band_1.odd),
     .mean        (mean_1.odd),
-    .window      (window_odd),
+    .squares     (squares_odd),
     .curve_point (cfg_curve_point),
     .curve_value (cfg_curve_value),
     .curve_slope (cfg_curve_slope),
@@ -661,7 +693,6 @@ module mce_level0
   /* verilator lint_on PINCONNECTEMPTY */
 
   // BAND 0 PUSH
-  logic [BAND_MAP_LATENCY-1:0] map_first_delay;
   logic [BAND_MAP_LATENCY-1:0] map_last_delay;
   logic                        row0_pending;        // band 0 row 0 not yet pushed
   logic                        push_first;

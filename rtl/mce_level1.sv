@@ -853,32 +853,48 @@ module mce_level1
   end
 
   // P3: band sample and energy window
-  logic [BAND_BITS-1:0]   l_energy [5];
+  logic [BAND_BITS-1:0]   l_energy [3];
   logic [SAMPLE_BITS-1:0] l_energy_mean [3];
-  logic [2:0]             l_energy_position [5];
 
   always_ff @(posedge l_clk) begin
     if (advance && l_run_p3) begin
       l_energy[0] <= BAND_BITS'({1'b0, l_band_delay[GY_DELAY-1]}) - BAND_BITS'({1'b0, l_mean});
-      for (int i = 1; i < 5; i++)
-        l_energy[i] <= l_energy[i-1];
+      l_energy[1] <= l_energy[0];
+      l_energy[2] <= l_energy[1];
       l_energy_mean[0] <= l_mean;
       l_energy_mean[1] <= l_energy_mean[0];
       l_energy_mean[2] <= l_energy_mean[1];
-      for (int i = 0; i < 5; i++)
-        l_energy_position[i] <= window_position(l_column_p3, l_column_p3 - column_t'(4 - i), width_1);
     end
   end
 
-  // P4: band map input
+  // P4: band map input, squares of the energy window
+  // Each sample is squared once, out of l_energy[0], and its square follows
+  // one advancing cycle behind it, so l_square[i] holds the square of what
+  // l_energy[i] held in the cycle before.
   logic                     map_in_valid;
   logic [BAND_BITS-1:0]     map_sample;
   logic [SAMPLE_BITS-1:0]   map_mean;
-  logic [5*BAND_BITS-1:0]   map_window;
   logic                     map_out_valid;
   logic [MAPPED_BITS-1:0]   map_out;
   logic [4:0]               map_first;
   logic [4:0]               map_last;
+  logic [SQUARE_BITS-1:0]   l_square_newest;
+  logic [SQUARE_BITS-1:0]   l_square_older [1:4];
+  logic [SQUARE_BITS-1:0]   l_square [5];
+  logic [2:0]               map_position [5];
+
+  mce_band_square u_square (
+    .clk    (l_clk),
+    .enable (advance && l_run_p4),
+    .sample (l_energy[0]),
+    .square (l_square_newest)
+  );
+
+  always_comb begin
+    l_square[0] = l_square_newest;
+    for (int i = 1; i < 5; i++)
+      l_square[i] = l_square_older[i];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -897,8 +913,20 @@ module mce_level1
     if (advance && l_run_p4) begin
       map_sample <= l_energy[2];
       map_mean <= l_energy_mean[2];
+      for (int i = 1; i < 5; i++)
+        l_square_older[i] <= l_square[i-1];
       for (int i = 0; i < 5; i++)
-        map_window[i*BAND_BITS +: BAND_BITS] <= l_energy[l_energy_position[i]];
+        map_position[i] <= window_position(l_column_p4, l_column_p4 - column_t'(4 - i), width_1);
+    end
+  end
+
+  // P5: squares of the window, beside stage 1 of the band map
+  logic [5*SQUARE_BITS-1:0] map_squares;
+
+  always_ff @(posedge l_clk) begin
+    if (advance) begin
+      for (int i = 0; i < 5; i++)
+        map_squares[i*SQUARE_BITS +: SQUARE_BITS] <= l_square[map_position[i]];
     end
   end
 
@@ -913,7 +941,7 @@ module mce_level1
     .band_select (1'b0),
     .sample      (map_sample),
     .mean        (map_mean),
-    .window      (map_window),
+    .squares     (map_squares),
     .curve_point (cfg_curve_point),
     .curve_value (cfg_curve_value),
     .curve_slope (cfg_curve_slope),

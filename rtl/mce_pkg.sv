@@ -24,6 +24,7 @@ package mce_pkg;
 
   // BAND MAP
   localparam int BAND_MAP_LATENCY = 4;
+  localparam int SQUARE_BITS = 24;   // min(|L|, 4095)^2
 
   // BAND RETURN BUFFERS (beats)
   localparam int RETURN_DEPTH_BAND0 = 12;
