@@ -10,6 +10,8 @@
     "rtl/mce_band_tx.sv",
     "rtl/mce_band_rx.sv",
     "rtl/mce_apb.sv",
+    "rtl/mce_config_pipe.sv",
+    "rtl/mce_curve_bank.sv",
     "rtl/mce_regs.sv",
     "rtl/mce_frame_ctrl.sv",
     "rtl/mce_level0.sv",

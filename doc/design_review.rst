@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan added three cases (S1 to S3). Each row gives the failing case, its
+plan added three cases (S1 to S3). Row F1 is a result of run F that changed
+the architecture after RTL freeze, and Q3 comes from the reading of that
+change. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status column says whether that test has run on the design.
 
@@ -135,3 +137,43 @@ it. The status column says whether that test has run on the design.
        write. The gate closes only at zero
      - bench runs ``widths`` and ``tall`` at W = 64 against the model
      - passes (bench at 0f5c418), with RTL assertions on the stage counts
+   * - F1
+     - Every gain curve and the noise table sat in ``mce_regs`` in the west
+       region and reached the four band maps over about 2,300 wires across
+       the 6.6 mm die. In run F these buses overflowed the global route at a
+       placement density of 0.50, which had to drop to 0.35, and the coarse
+       band map's segment select, fanning out over 800 um of curve
+       registers, was the worst setup path
+     - high
+     - Each band map has its own curve bank beside it (two for the level-0
+       lanes, one for level 1, one for bands 2 to 5 in the coarse engine),
+       each with its own noise table. ``mce_regs`` keeps the control
+       registers and writes the banks over a 44-bit configuration bus with
+       four register stages to each unit, so no span exceeds 1.5 mm
+     - bench runs against the model with curves and noise tables loaded
+       (every case), ``make synth`` and sign-off ``size``; global route at
+       0.50 density not run yet
+     - bench passes except ``registers`` and ``resets`` (see Q3).
+       Synthesis gives 116,646 cells against 110,240 before, over the size
+       check's 111,000 (specification, Curve banks and configuration bus). Global
+       route not run
+   * - Q3
+     - With ``mce_regs`` at least 2.4 mm from the coarse bank, a mid-frame
+       noise-table write reaches the level-0 banks one edge after it is taken
+       and the coarse bank two or more edges later, so the rule of one edge
+       for old and new values breaks, and a curve read takes longer than the
+       7 ``pclk`` cycles specified
+     - low
+     - Every unit's bus has the same four stages, so all banks take a write
+       at one ``clk`` edge, the eighth after ``T1`` of the interface
+       specification. ``mce_regs`` acknowledges a bank write on that edge
+       and a bank read when its data is back over a return bus of four
+       stages. The interface specification gives the new access times
+       (writes 9, reads 12 ``pclk`` cycles isolated) and the mid-frame rule
+     - bench runs ``registers`` and ``resets`` (access times, read-back,
+       ``presetn`` alone); a mid-frame write to a curve of every band map
+       compared with the model at the stated edge
+     - ``registers`` and ``resets`` fail on the testbench's limit of 9
+       ``pclk`` cycles for a read (12 measured); with that limit at 14 on a
+       copy of the project, all 15 bench runs, coverage and mutants pass.
+       The mid-frame test is not written yet

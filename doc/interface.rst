@@ -256,12 +256,55 @@ APB registers
 -------------
 
 An access holds ``pready`` low while the request crosses to ``clk``, is
-carried out and is acknowledged. At 40 MHz against 80 MHz an isolated access
-takes 7 ``pclk`` cycles (8 when the edges line up), back-to-back accesses 8,
-and the first access after ``presetn`` 9. A write takes effect on ``clk``
-before ``pready`` rises. Writes honour ``pstrb``, ``paddr[1:0]`` is ignored
-and so are ``pprot`` and the timing of ``penable`` beyond the access phase.
-Addresses are byte addresses of 32-bit registers. An access outside the map
+carried out and is acknowledged. The gain curves, the noise table and
+``NOISE_SHIFT`` are kept beside the band maps, and an access to them travels
+over the configuration bus and back, so it takes longer than an access to the
+other registers. At 40 MHz against 80 MHz the access times are as follows,
+counted in ``pclk`` cycles from the setup phase to the cycle in which
+``pready`` is high, both included. Back-to-back means that the next setup
+phase follows in the cycle after ``pready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - isolated
+     - back-to-back
+     - first after ``presetn``
+   * - ``ID``, ``LINE_LENGTH``, ``STATUS``, 0x010, outside the map
+     - 7
+     - 8
+     - 9
+   * - write to ``NOISE_SHIFT``, ``NOISE_TABLE`` or a curve word
+     - 9
+     - 10
+     - 11
+   * - read of ``NOISE_SHIFT``, ``NOISE_TABLE`` or a curve word
+     - 12
+     - 13
+     - 14
+
+When a rising ``clk`` edge falls on every rising ``pclk`` edge, the first two
+rows take one cycle more in every column, and the reads take the same. Curve
+words with ``i >= SEGMENTS`` take the time of the curve words. These figures
+were measured in RTL simulation at nine ``pclk`` phases, two of them with the
+edges lined up. A synchronizer that resolves late in silicon can add one
+``pclk`` cycle to any of them.
+
+Every write takes effect on ``clk`` before ``pready`` rises. A write to
+``NOISE_SHIFT``, ``NOISE_TABLE`` or a curve word changes the configuration
+of all four band maps at the same ``clk`` edge. Let ``T1`` be the rising
+``pclk`` edge one cycle after the end of the setup phase (the second rising
+edge at which ``psel`` is high). The write takes effect at the eighth rising
+``clk`` edge after ``T1``, where a ``clk`` edge at the same instant as ``T1``
+is not counted. With ideal clocks, as in simulation, this edge is exact. In
+silicon the request synchronizer may resolve one cycle later, and the edge is
+then the ninth. A read of these registers returns the value that the band
+maps hold just before that same edge.
+
+Writes honour ``pstrb``, ``paddr[1:0]`` is ignored and so are ``pprot`` and
+the timing of ``penable`` beyond the access phase. Addresses are byte
+addresses of 32-bit registers. An access outside the map
 (0x014 to 0x07C, 0x100 to 0x3FC, and 0xA00 upwards) returns ``pslverr`` and
 changes nothing. Reserved addresses inside the map (0x010 and curve words
 with ``i >= SEGMENTS``) read as zero and ignore writes.
@@ -332,8 +375,16 @@ Conflicts
    * - case
      - outcome
    * - APB write to a curve or noise register during a frame
-     - takes effect at the next ``clk`` edge after the bridge carries it out;
-       samples mapped before that edge use the old value, later ones the new.
+     - takes effect in all four band maps at one ``clk`` edge ``N``, the
+       eighth after ``T1`` (see APB registers). A band-map stage captured at
+       an advancing edge up to and including ``N`` used the old value, and
+       one captured after ``N`` uses the new. Stage 1 reads the breakpoints
+       and stage 2 reads the breakpoints, values, slopes and noise one
+       advancing edge later. So in each band the samples up to some point
+       use the old curve and noise level, the later ones the new, and at most
+       one sample per band-map instance between them (the one with stage 1
+       at or before ``N`` and stage 2 after it) combines the old segment
+       index with the new breakpoints, values, slopes and noise level.
        Software changes curves between frames for a clean result
    * - APB write to ``LINE_LENGTH`` during a frame
      - the running frame keeps the length sampled at its start
@@ -346,7 +397,15 @@ Conflicts
    * - ``presetn`` during an APB transfer
      - the transfer is abandoned, ``pready`` is low until the next access, and
        an access in the first ``pclk`` cycle after the reset completes normally
-       once the core side leaves reset
+       once the core side leaves reset. An abandoned write to a curve or noise
+       register may or may not have reached the band maps, which are then
+       cleared by the same reset
+   * - ``presetn`` alone, during a frame
+     - every register returns to its reset value. The curves, the noise table
+       and ``NOISE_SHIFT`` in all four band maps are cleared together at one
+       ``clk`` edge, four edges after the control registers, and leave reset
+       four edges after them. A write accepted after the reset always lands
+       after the band maps have left reset
    * - ``rst_n`` during a frame
      - the frame is lost. Output and band streams stop at once (``tvalid``
        low), the frame memory rings restart with the next frame's ``tuser``

@@ -266,7 +266,13 @@ Units
    * - ``mce_apb``
      - APB4 slave on ``pclk``, request side of the four-phase bridge
    * - ``mce_regs``
-     - acknowledge side of the bridge, configuration and status registers on ``clk``
+     - acknowledge side of the bridge, control and status registers on
+       ``clk``, the configuration bus to the curve banks
+   * - ``mce_config_pipe``
+     - register stages of the configuration bus and of its return bus
+   * - ``mce_curve_bank``
+     - curves, noise table and noise shifts of the bands that one band map
+       serves, beside that band map
    * - ``mce_band_map``
      - gain curve, noise lookup and coring for one sample a cycle
    * - ``mce_line_ram``, ``mce_clock_gate``, ``mce_sync``, ``mce_reset_sync``
@@ -488,9 +494,10 @@ their values. Only the valid flags are reset. The stages are:
      - clip to 2047, ``(M c) >> 2``, sign
      -
 
-The configuration is read without a copy, so a curve write that lands while a
-sample is between stages 1 and 2 can give that sample the old breakpoint count
-and the new segment values. Software changes curves between frames.
+The configuration comes straight from the curve bank beside the band map,
+so a curve write that lands while a sample is between stages 1 and 2 can give
+that sample the old breakpoint count and the new segment values. Software
+changes curves between frames.
 
 We synthesized the unit alone with the flow's Yosys settings (Kogge-Stone
 carry map, ABC area script with a 12.5 ns target) and timed it at
@@ -499,7 +506,7 @@ uncertainty and no wires. Every stage arrives by 7.7 ns, so the worst slack is
 3.9 ns at ``SEGMENTS = 32`` with four bands, on the path from ``sample``
 through ``|L|``, the compares and the count. The interpolation multiplier and
 the squares arrive within 0.2 ns of it. These figures have no placement and no
-wire from the register block, which is far from the coarse engine. Cells per
+wire from the curve bank. Cells per
 instance from the same synthesis, mapped with the typical library as the flow
 does:
 
@@ -521,6 +528,171 @@ does:
 
 The block's four instances (three with one band, one with four) come to
 38,643, 46,212 and 58,197 cells at ``SEGMENTS`` of 8, 16 and 32.
+
+Curve banks and configuration bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``mce_band_map`` instance has its own ``mce_curve_bank`` beside it, in
+the same unit. A bank holds the breakpoints, values and slopes of the bands
+that its band map serves, its own copy of the noise table, and the noise
+shifts of those bands, and drives the band map's configuration ports
+directly. The two level-0 lanes both map band 0, and each lane has its own
+bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - unit
+     - bands
+     - answers reads of
+   * - ``u_level0/u_bank_even``
+     - ``mce_level0``
+     - 0
+     - band 0 curve, band 0 shift
+   * - ``u_level0/u_bank_odd``
+     - ``mce_level0``
+     - 0
+     - nothing
+   * - ``u_level1/u_bank``
+     - ``mce_level1``
+     - 1
+     - band 1 curve, band 1 shift
+   * - ``u_coarse/u_bank``
+     - ``mce_coarse``
+     - 2 to 5
+     - bands 2 to 5 curves and shifts, ``NOISE_TABLE``
+
+``mce_regs`` keeps the register map, ``ID``, ``LINE_LENGTH``, ``STATUS``
+and the bridge handshake. An access to ``NOISE_SHIFT``, ``NOISE_TABLE`` or
+a curve page (0x400 to 0x9FC) goes out on the configuration bus. Every
+bank decodes the word address itself and ignores what is not its own. A read
+is answered by one bank at most, and the others return zero, so the return
+buses are merged by an OR in ``mce_regs``. ``NOISE_SHIFT`` is read as the OR
+of the fields of three banks. Reserved curve words (``i >= SEGMENTS``) are
+sent like the others, so their access time is that of the curve words, and
+no bank answers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus signal
+     - width
+     - meaning
+   * - ``config_rst_n``
+     - 1
+     - configuration reset, carried with the bus
+   * - ``config_valid``
+     - 1
+     - write in this cycle
+   * - ``config_read``
+     - 1
+     - read request in this cycle
+   * - ``config_address``
+     - 10
+     - word address (``paddr[11:2]``)
+   * - ``config_data``
+     - 27
+     - write data, bits [26:0]
+   * - ``config_strobe``
+     - 4
+     - byte strobes
+   * - ``config_answer`` (return)
+     - 27
+     - read data, bits [26:0], zero when no read is answered
+
+Each of the three units has its own bus, with ``CONFIG_STAGES = 4``
+registers between the access register of ``mce_regs`` and the bank, and four
+more on the return bus after the bank's answer register. The stages have no
+reset and no enable. ``config_rst_n`` is the configuration reset carried as
+data beside the write, so a bank enters and leaves reset four edges after
+``mce_regs`` and a write always reaches a bank after the reset that came
+before it.
+
+The stage count comes from the floorplan. The access register sits
+somewhere in the west region, whose APB pins are at mid-height on the west
+edge. The coarse band map lies among M7 to M9, whose east column ends at x =
+6,606 um, so its bank can be 6.6 mm along the strip from the west edge of the
+core, and about 0.7 mm across it from a register in the top or bottom of the
+west region, about 7.3 mm in all. With at most 1.5 mm between registers this
+asks for five spans, so four registers stand between the access register and
+the bank, and the bank's own flops end the fifth span. The level-0 band maps
+lie between M0 and M3, up to x = 5,863 um (6.6 mm in all), and need the same
+four. Level 1 lies between M4 and M6, up to x = 5,120 um (5.8 mm), where three
+would do. It gets four, so every bank takes a write at the same edge. The
+return bus starts at the bank's answer register and ends at the response
+register of ``mce_regs``, again five spans. The placer spreads each chain
+between its ends, since nothing anchors the stages.
+
+With ``C`` the ``clk`` edge at which ``mce_regs`` captures the access (the
+third after the edge ``T1`` of the interface specification):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - ``C``
+     - access register loaded; bus signals formed from it
+   * - ``C + 1`` to ``C + 4``
+     - bus stages 1 to 4
+   * - ``C + 5``
+     - write into every bank (gated clock, enable decoded from stage 4);
+       answer register of the addressed bank loaded; ``ack`` for a write
+   * - ``C + 6`` to ``C + 9``
+     - return stages 1 to 4
+   * - ``C + 10``
+     - read data into ``rsp_rdata``; ``ack`` for a read
+
+Any other register is answered at ``C + 1`` as before. ``mce_regs`` takes no
+new access until the one in flight is answered, so one access at most is on
+the bus.
+
+Each bank clocks its registers through ``mce_clock_gate``, one gate for each
+band and one for the noise table and the shifts, opened by a write to that
+group and held open while ``config_rst_n`` is low, because the registers
+reset synchronously. The reset values are those of the interface
+specification (the unity curve, a zero noise table and zero shifts).
+
+We measured the change with ``make synth`` at ``SEGMENTS`` = 8 and the
+sign-off ``size`` check on its netlist (2026-12-26). Cells are counted as the
+size check counts them, buffers and ties aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - flops
+     - cells
+   * - ``u_coarse/u_bank`` (bands 2 to 5)
+     - 1,735
+     - 6,254
+   * - ``u_level0/u_bank_even``
+     - 836
+     - 2,560
+   * - ``u_level0/u_bank_odd``
+     - 811
+     - 1,946
+   * - ``u_level1/u_bank``
+     - 836
+     - 2,551
+   * - bus and return stages (six chains)
+     - 852
+     - 852
+   * - ``mce_regs``
+     - 114
+     - 382
+   * - ``mce_regs`` before the change
+     - 2,422
+     - 7,467
+   * - whole block
+     - 20,338 (17,576 before)
+     - 116,646 (110,240 before)
+
+The block grows by 6,406 cells, most of them in the three extra copies of
+the noise table and the second copy of the band 0 curve, and the size check
+(at most 111,000 cells) now fails on this change alone. The clock gates go
+from 33 to 37.
 
 Line memories
 ~~~~~~~~~~~~~
@@ -797,7 +969,7 @@ held stable beside them, and the two resets.
      - datapath, stream interfaces, band rings, epoch. Asserts at once, releases through a two-flop synchronizer on ``clk``
      - 4 ``clk`` cycles
    * - ``presetn``
-     - APB slave (at once), and through a two-flop synchronizer of both edges on ``clk`` the bridge's core side and the configuration registers, which reset synchronously
+     - APB slave (at once), and through a two-flop synchronizer of both edges on ``clk`` the bridge's core side and the control registers, which reset synchronously, and four ``clk`` edges later the curve banks
      - 50 ns, and 2 cycles of each clock
 
 A core reset alone keeps the configuration and lets APB accesses complete. An
@@ -1083,7 +1255,7 @@ times them at 40 ns.
 Clock gates and tree
 ~~~~~~~~~~~~~~~~~~~~
 
-The 33 clock gates are ``sky130_fd_sc_hd__sdlclkp_2`` with ``SCE`` on
+The 37 clock gates are ``sky130_fd_sc_hd__sdlclkp_2`` with ``SCE`` on
 ``scan_en``, and each line memory runs on its own gate, which follows
 ``advance``. ``clk`` enters at the middle of the west edge.
 

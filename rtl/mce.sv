@@ -63,13 +63,6 @@ module mce
   output logic [7:0]  scan_out
 );
 
-  localparam int CURVE_POINTS = MAPPED_BANDS * SEGMENTS * POINT_BITS;
-  localparam int CURVE_VALUES = MAPPED_BANDS * SEGMENTS * VALUE_BITS;
-  localparam int CURVE_SLOPES = MAPPED_BANDS * SEGMENTS * SLOPE_BITS;
-  localparam int BAND_POINTS = SEGMENTS * POINT_BITS;
-  localparam int BAND_VALUES = SEGMENTS * VALUE_BITS;
-  localparam int BAND_SLOPES = SEGMENTS * SLOPE_BITS;
-
   // Chains are stitched in the flow.
   assign scan_out = '0;
 
@@ -116,11 +109,14 @@ module mce
   logic [31:0]                        rsp_rdata;
   logic                               rsp_error;
   logic [WIDTH_BITS-1:0]              cfg_line_length;
-  logic [MAPPED_BANDS*3-1:0]          cfg_noise_shift;
-  logic [NOISE_ENTRIES*NOISE_BITS-1:0] cfg_noise_table;
-  logic [CURVE_POINTS-1:0]            cfg_curve_point;
-  logic [CURVE_VALUES-1:0]            cfg_curve_value;
-  logic [CURVE_SLOPES-1:0]            cfg_curve_slope;
+  logic                               config_valid;
+  logic                               config_read;
+  logic [11:2]                        config_address;
+  logic [CONFIG_DATA_BITS-1:0]        config_data;
+  logic [3:0]                         config_strobe;
+  logic [CONFIG_DATA_BITS-1:0]        answer_level0;
+  logic [CONFIG_DATA_BITS-1:0]        answer_level1;
+  logic [CONFIG_DATA_BITS-1:0]        answer_coarse;
   logic                               stat_busy;
   logic                               stat_line_error;
   logic                               stat_frame_error;
@@ -166,17 +162,88 @@ module mce
     .rsp_rdata          (rsp_rdata),
     .rsp_error          (rsp_error),
     .cfg_line_length    (cfg_line_length),
-    .cfg_noise_shift    (cfg_noise_shift),
-    .cfg_noise_table    (cfg_noise_table),
-    .cfg_curve_point    (cfg_curve_point),
-    .cfg_curve_value    (cfg_curve_value),
-    .cfg_curve_slope    (cfg_curve_slope),
+    .config_valid       (config_valid),
+    .config_read        (config_read),
+    .config_address     (config_address),
+    .config_data        (config_data),
+    .config_strobe      (config_strobe),
+    .config_answer_level0 (answer_level0),
+    .config_answer_level1 (answer_level1),
+    .config_answer_coarse (answer_coarse),
     .stat_busy          (stat_busy),
     .stat_line_error    (stat_line_error),
     .stat_frame_error   (stat_frame_error),
     .stat_band_error    (stat_band_error),
     .stat_epoch_discard (stat_epoch_discard),
     .stat_frame_done    (stat_frame_done)
+  );
+
+  // CONFIGURATION BUS
+  // Each unit gets its own bus of CONFIG_STAGES registers, the same depth
+  // for all, so a write reaches every curve bank on one edge. The
+  // configuration reset is carried on the bus beside the writes.
+  config_bus_t bus_out;
+  config_bus_t bus_level0;
+  config_bus_t bus_level1;
+  config_bus_t bus_coarse;
+  logic [CONFIG_DATA_BITS-1:0] bank_answer_level0;
+  logic [CONFIG_DATA_BITS-1:0] bank_answer_level1;
+  logic [CONFIG_DATA_BITS-1:0] bank_answer_coarse;
+
+  assign bus_out = {cfg_rst_n, config_valid, config_read, config_address, config_data, config_strobe};
+
+  mce_config_pipe #(
+    .WIDTH  ($bits(config_bus_t)),
+    .STAGES (CONFIG_STAGES)
+  ) u_bus_level0 (
+    .clk (clk),
+    .d   (bus_out),
+    .q   (bus_level0)
+  );
+
+  mce_config_pipe #(
+    .WIDTH  ($bits(config_bus_t)),
+    .STAGES (CONFIG_STAGES)
+  ) u_bus_level1 (
+    .clk (clk),
+    .d   (bus_out),
+    .q   (bus_level1)
+  );
+
+  mce_config_pipe #(
+    .WIDTH  ($bits(config_bus_t)),
+    .STAGES (CONFIG_STAGES)
+  ) u_bus_coarse (
+    .clk (clk),
+    .d   (bus_out),
+    .q   (bus_coarse)
+  );
+
+  mce_config_pipe #(
+    .WIDTH  (CONFIG_DATA_BITS),
+    .STAGES (CONFIG_STAGES)
+  ) u_answer_level0 (
+    .clk (clk),
+    .d   (bank_answer_level0),
+    .q   (answer_level0)
+  );
+
+  mce_config_pipe #(
+    .WIDTH  (CONFIG_DATA_BITS),
+    .STAGES (CONFIG_STAGES)
+  ) u_answer_level1 (
+    .clk (clk),
+    .d   (bank_answer_level1),
+    .q   (answer_level1)
+  );
+
+  mce_config_pipe #(
+    .WIDTH  (CONFIG_DATA_BITS),
+    .STAGES (CONFIG_STAGES)
+  ) u_answer_coarse (
+    .clk (clk),
+    .d   (bank_answer_coarse),
+    .q   (answer_coarse)
   );
 
   // PASS DESCRIPTOR AND ADVANCE
@@ -257,11 +324,8 @@ module mce
     .band0_samples    (band0_samples),
     .band0_first      (band0_first),
     .band0_last       (band0_last),
-    .cfg_curve_point  (cfg_curve_point[0 +: BAND_POINTS]),
-    .cfg_curve_value  (cfg_curve_value[0 +: BAND_VALUES]),
-    .cfg_curve_slope  (cfg_curve_slope[0 +: BAND_SLOPES]),
-    .cfg_noise_table  (cfg_noise_table),
-    .cfg_noise_shift  (cfg_noise_shift[2:0])
+    .config_bus       (bus_level0),
+    .config_answer    (bank_answer_level0)
   );
 
   // LEVEL 1 AND COARSE LEVELS
@@ -312,11 +376,8 @@ module mce
     .band1_take       (band_take[1]),
     .band1_return     (band_return[0 +: MAPPED_BITS]),
     .take_soon        (take_soon[1]),
-    .cfg_curve_point  (cfg_curve_point[BAND_POINTS +: BAND_POINTS]),
-    .cfg_curve_value  (cfg_curve_value[BAND_VALUES +: BAND_VALUES]),
-    .cfg_curve_slope  (cfg_curve_slope[BAND_SLOPES +: BAND_SLOPES]),
-    .cfg_noise_table  (cfg_noise_table),
-    .cfg_noise_shift  (cfg_noise_shift[5:3])
+    .config_bus       (bus_level1),
+    .config_answer    (bank_answer_level1)
   );
 
   mce_coarse #(
@@ -345,11 +406,8 @@ module mce
     .band_take        (band_take[4:2]),
     .band_return      (band_return[MAPPED_BITS +: 3*MAPPED_BITS]),
     .take_soon        (take_soon[4:2]),
-    .cfg_curve_point  (cfg_curve_point[2*BAND_POINTS +: 4*BAND_POINTS]),
-    .cfg_curve_value  (cfg_curve_value[2*BAND_VALUES +: 4*BAND_VALUES]),
-    .cfg_curve_slope  (cfg_curve_slope[2*BAND_SLOPES +: 4*BAND_SLOPES]),
-    .cfg_noise_table  (cfg_noise_table),
-    .cfg_noise_shift  (cfg_noise_shift[17:6])
+    .config_bus       (bus_coarse),
+    .config_answer    (bank_answer_coarse)
   );
 
   // BAND STREAMS

@@ -35,11 +35,8 @@ module mce_coarse
   output logic [4:2]                           take_soon,
 
   // CONFIGURATION OF BANDS 2 TO 5
-  input  logic [4*SEGMENTS*POINT_BITS-1:0]     cfg_curve_point,
-  input  logic [4*SEGMENTS*VALUE_BITS-1:0]     cfg_curve_value,
-  input  logic [4*SEGMENTS*SLOPE_BITS-1:0]     cfg_curve_slope,
-  input  logic [NOISE_ENTRIES*NOISE_BITS-1:0]  cfg_noise_table,
-  input  logic [11:0]                          cfg_noise_shift
+  input  config_bus_t                          config_bus,
+  output logic [CONFIG_DATA_BITS-1:0]          config_answer
 );
 
   localparam int COL_BITS = 12;
@@ -1131,6 +1128,31 @@ module mce_coarse
     end
   end
 
+  // CURVE BANK
+  logic [4*SEGMENTS*POINT_BITS-1:0]     bank_curve_point;
+  logic [4*SEGMENTS*VALUE_BITS-1:0]     bank_curve_value;
+  logic [4*SEGMENTS*SLOPE_BITS-1:0]     bank_curve_slope;
+  logic [NOISE_ENTRIES*NOISE_BITS-1:0]  bank_noise_table;
+  logic [11:0]                          bank_noise_shift;
+
+  mce_curve_bank #(
+    .SEGMENTS       (SEGMENTS),
+    .FIRST_BAND     (2),
+    .BANDS          (4),
+    .ANSWERS_CURVES (1'b1),
+    .ANSWERS_NOISE  (1'b1)
+  ) u_bank (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .config_bus    (config_bus),
+    .config_answer (config_answer),
+    .curve_point   (bank_curve_point),
+    .curve_value   (bank_curve_value),
+    .curve_slope   (bank_curve_slope),
+    .noise_table   (bank_noise_table),
+    .noise_shift   (bank_noise_shift)
+  );
+
   mce_band_map #(
     .SEGMENTS (SEGMENTS),
     .BANDS    (4)
@@ -1143,11 +1165,11 @@ module mce_coarse
     .sample      (map_sample),
     .mean        (map_mean),
     .window      (map_window),
-    .curve_point (cfg_curve_point),
-    .curve_value (cfg_curve_value),
-    .curve_slope (cfg_curve_slope),
-    .noise_table (cfg_noise_table),
-    .noise_shift (cfg_noise_shift),
+    .curve_point (bank_curve_point),
+    .curve_value (bank_curve_value),
+    .curve_slope (bank_curve_slope),
+    .noise_table (bank_noise_table),
+    .noise_shift (bank_noise_shift),
     .out_valid   (map_out_valid),
     .mapped      (map_out)
   );

@@ -33,11 +33,8 @@ module mce_level0
   output logic                   band0_last,
 
   // CONFIGURATION
-  input  logic [SEGMENTS*POINT_BITS-1:0]  cfg_curve_point,
-  input  logic [SEGMENTS*VALUE_BITS-1:0]  cfg_curve_value,
-  input  logic [SEGMENTS*SLOPE_BITS-1:0]  cfg_curve_slope,
-  input  logic [NOISE_ENTRIES*NOISE_BITS-1:0] cfg_noise_table,
-  input  logic [2:0]                      cfg_noise_shift
+  input  config_bus_t                     config_bus,
+  output logic [CONFIG_DATA_BITS-1:0]     config_answer
 );
 
   localparam int SLOTS = 4;
@@ -611,6 +608,53 @@ module mce_level0
   assign window_even = {band_0.even, band_1.odd, band_1.even, band_2.odd, band_2.even};
   assign window_odd = {band_0.odd, band_0.even, band_1.odd, band_1.even, band_2.odd};
 
+  // CURVE BANKS
+  // Each lane has its own copy of the band 0 curve beside its band map.
+  // Only the even lane's answers reads.
+  logic [SEGMENTS*POINT_BITS-1:0]          even_curve_point, odd_curve_point;
+  logic [SEGMENTS*VALUE_BITS-1:0]          even_curve_value, odd_curve_value;
+  logic [SEGMENTS*SLOPE_BITS-1:0]          even_curve_slope, odd_curve_slope;
+  logic [NOISE_ENTRIES*NOISE_BITS-1:0]     even_noise_table, odd_noise_table;
+  logic [2:0]                              even_noise_shift, odd_noise_shift;
+
+  mce_curve_bank #(
+    .SEGMENTS       (SEGMENTS),
+    .FIRST_BAND     (0),
+    .BANDS          (1),
+    .ANSWERS_CURVES (1'b1),
+    .ANSWERS_NOISE  (1'b0)
+  ) u_bank_even (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .config_bus    (config_bus),
+    .config_answer (config_answer),
+    .curve_point   (even_curve_point),
+    .curve_value   (even_curve_value),
+    .curve_slope   (even_curve_slope),
+    .noise_table   (even_noise_table),
+    .noise_shift   (even_noise_shift)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  mce_curve_bank #(
+    .SEGMENTS       (SEGMENTS),
+    .FIRST_BAND     (0),
+    .BANDS          (1),
+    .ANSWERS_CURVES (1'b0),
+    .ANSWERS_NOISE  (1'b0)
+  ) u_bank_odd (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .config_bus    (config_bus),
+    .config_answer (),
+    .curve_point   (odd_curve_point),
+    .curve_value   (odd_curve_value),
+    .curve_slope   (odd_curve_slope),
+    .noise_table   (odd_noise_table),
+    .noise_shift   (odd_noise_shift)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // BAND MAPS
   logic                   mapped_valid;
   logic [MAPPED_BITS-1:0] mapped_even, mapped_odd;
@@ -627,11 +671,11 @@ module mce_level0
     .sample      (band_1.even),
     .mean        (mean_1.even),
     .window      (window_even),
-    .curve_point (cfg_curve_point),
-    .curve_value (cfg_curve_value),
-    .curve_slope (cfg_curve_slope),
-    .noise_table (cfg_noise_table),
-    .noise_shift (cfg_noise_shift),
+    .curve_point (even_curve_point),
+    .curve_value (even_curve_value),
+    .curve_slope (even_curve_slope),
+    .noise_table (even_noise_table),
+    .noise_shift (even_noise_shift),
     .out_valid   (mapped_valid),
     .mapped      (mapped_even)
   );
@@ -650,11 +694,11 @@ module mce_level0
     .sample      (band_1.odd),
     .mean        (mean_1.odd),
     .window      (window_odd),
-    .curve_point (cfg_curve_point),
-    .curve_value (cfg_curve_value),
-    .curve_slope (cfg_curve_slope),
-    .noise_table (cfg_noise_table),
-    .noise_shift (cfg_noise_shift),
+    .curve_point (odd_curve_point),
+    .curve_value (odd_curve_value),
+    .curve_slope (odd_curve_slope),
+    .noise_table (odd_noise_table),
+    .noise_shift (odd_noise_shift),
     .out_valid   (),
     .mapped      (mapped_odd)
   );

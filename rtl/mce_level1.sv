@@ -43,11 +43,8 @@ module mce_level1
   output logic                                 take_soon,
 
   // CONFIGURATION
-  input  logic [SEGMENTS*POINT_BITS-1:0]       cfg_curve_point,
-  input  logic [SEGMENTS*VALUE_BITS-1:0]       cfg_curve_value,
-  input  logic [SEGMENTS*SLOPE_BITS-1:0]       cfg_curve_slope,
-  input  logic [NOISE_ENTRIES*NOISE_BITS-1:0]  cfg_noise_table,
-  input  logic [2:0]                           cfg_noise_shift
+  input  config_bus_t                          config_bus,
+  output logic [CONFIG_DATA_BITS-1:0]          config_answer
 );
 
   // SCHEDULE
@@ -902,6 +899,31 @@ module mce_level1
     end
   end
 
+  // CURVE BANK
+  logic [SEGMENTS*POINT_BITS-1:0]       bank_curve_point;
+  logic [SEGMENTS*VALUE_BITS-1:0]       bank_curve_value;
+  logic [SEGMENTS*SLOPE_BITS-1:0]       bank_curve_slope;
+  logic [NOISE_ENTRIES*NOISE_BITS-1:0]  bank_noise_table;
+  logic [2:0]                           bank_noise_shift;
+
+  mce_curve_bank #(
+    .SEGMENTS       (SEGMENTS),
+    .FIRST_BAND     (1),
+    .BANDS          (1),
+    .ANSWERS_CURVES (1'b1),
+    .ANSWERS_NOISE  (1'b0)
+  ) u_bank (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .config_bus    (config_bus),
+    .config_answer (config_answer),
+    .curve_point   (bank_curve_point),
+    .curve_value   (bank_curve_value),
+    .curve_slope   (bank_curve_slope),
+    .noise_table   (bank_noise_table),
+    .noise_shift   (bank_noise_shift)
+  );
+
   mce_band_map #(
     .SEGMENTS (SEGMENTS),
     .BANDS    (1)
@@ -914,11 +936,11 @@ module mce_level1
     .sample      (map_sample),
     .mean        (map_mean),
     .window      (map_window),
-    .curve_point (cfg_curve_point),
-    .curve_value (cfg_curve_value),
-    .curve_slope (cfg_curve_slope),
-    .noise_table (cfg_noise_table),
-    .noise_shift (cfg_noise_shift),
+    .curve_point (bank_curve_point),
+    .curve_value (bank_curve_value),
+    .curve_slope (bank_curve_slope),
+    .noise_table (bank_noise_table),
+    .noise_shift (bank_noise_shift),
     .out_valid   (map_out_valid),
     .mapped      (map_out)
   );

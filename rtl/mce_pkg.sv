@@ -36,4 +36,17 @@ package mce_pkg;
   localparam int OFFSET_EXPAND_G1 = 14;   // vertical EXPAND sums of G_1 for L_0, level 1 to level 0
   localparam int OFFSET_EXPAND_R1 = 302;  // vertical EXPAND sums of R_1 for R_0, level 1 to the collapse
 
+  // CONFIGURATION BUS
+  localparam int CONFIG_STAGES = 4;       // registers from mce_regs to each curve bank, and back
+  localparam int CONFIG_DATA_BITS = 27;   // no register field above bit 26
+
+  typedef struct packed {
+    logic                        rst_n;     // configuration reset, carried with the writes
+    logic                        valid;     // write
+    logic                        read;      // read request
+    logic [11:2]                 address;
+    logic [CONFIG_DATA_BITS-1:0] data;
+    logic [3:0]                  strobe;
+  } config_bus_t;
+
 endpackage
