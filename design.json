@@ -42,8 +42,9 @@
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=band_return +seed=1",
       "+test=registers +seed=1",
-      "+test=defaults",
-      "+test=pair"
+      "+test=pair",
+      "+test=holds +seed=3",
+      "+test=config_bus +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -68,14 +68,15 @@ it. The status column says whether that test has run on the design.
      - Lines of every width at two samples per clock. The 253-line latency
        holds for line periods of at least 528 cycles, and the specification
        states the reading for faster short lines
-     - bench runs ``workload`` and ``widths``
+     - bench runs ``workload`` and ``widths``, with ``W`` = 64 in ``tall``
+       and ``pair``
      - passes: 528 cycles a line, 252.59 line times (bench at 0f5c418)
    * - R7
      - A clock gate enabled only in the pass where a level's window completes
        freezes the right edge of that level's work in the next pass
      - medium
      - Gates follow the open work of each stage, not the pass (see S3)
-     - bench runs ``widths`` with gating always on
+     - bench runs ``widths``, ``tall`` and ``pair`` with gating always on
      - passes (bench at 0f5c418), with RTL assertions on the stage counts
    * - R8
      - At W = 64 the levels are one and two samples wide, and single
@@ -112,8 +113,9 @@ it. The status column says whether that test has run on the design.
        ring pointer and SRAM port in the same cycle. The macro wrapper holds
        reads in flight, and every buffer that can stop the block raises its
        flag with room for the decision delay
-     - bench run ``stalls``
-     - passes (bench at 0f5c418)
+     - bench runs ``stalls`` and ``holds`` (sinks held after band 2
+       writes and after every band take)
+     - passes (bench at 0f5c418); ``holds`` passes on the RTL of e80d542
    * - S2
      - An asynchronous clear of the configuration flops by ``presetn`` inside
        the setup window of the line-length sample at a start of frame gives
@@ -133,5 +135,5 @@ it. The status column says whether that test has run on the design.
      - Each stage's gate follows a count of passes with work left in it,
        incremented at the stage's pass start and decremented after its last
        write. The gate closes only at zero
-     - bench runs ``widths`` and ``tall`` at W = 64 against the model
+     - bench runs ``tall`` and ``pair`` at W = 64 against the model
      - passes (bench at 0f5c418), with RTL assertions on the stage counts

@@ -1112,3 +1112,167 @@ builder runs:
 Port registers must arrive within 300 ps of their mean at both corners.
 ``scripts/clock_report.tcl`` reports insertion delay, skew and the spread of
 the port registers for one corner per run (``runs/clock-tree.rst``).
+
+Verification
+------------
+
+The self-checking testbench ``tb/mce_tb.sv`` drives the block through its
+ports only. It compares every output beat and every band write beat with the
+streams that ``tests/cases/generate.py`` writes from the model, and a
+frame-memory model (``tb/mce_frame_memory_model.sv``) keeps the band rings,
+sends returned beats only against credits and reports any return buffer
+that holds more beats than its depth. A run ends in ``BENCH PASS`` only when
+every beat matched, the frame memory is idle after the last frame and
+``STATUS`` shows the flags and frame count of the case. We select a run by
+its ``+test=`` plusarg, and ``design.json`` lists the twelve runs of the
+bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - frames (W x H)
+     - what it checks
+   * - ``workload``
+     - 1024 x 260 at full rate
+     - ``line_cycles`` (at most 528) and ``latency_lines`` (at most 253) as
+       bench figures, and the activity for power
+   * - ``widths``
+     - 512 x 64, 766 x 66 at full rate
+     - every input line period at most ``W/2 + 16`` cycles, latency within
+       252 line periods plus 528 cycles
+   * - ``tall``
+     - 64 x 1024 and 64 x 8 at full rate
+     - line periods at most 48 cycles over passes that write every band,
+       reflection at the last rows, a frame of eight lines
+   * - ``stalls`` (seeds 1 and 2)
+     - 66 x 66, 64 x 64 and the pair case
+     - random gaps and back-pressure on every stream, one long stall in an
+       output line and one in a band 0 row, one to three extra flops on
+       credits and return data, random return latency
+   * - ``malformed``
+     - six frames at ``W`` = 64
+     - every malformed-input rule of the interface, each followed by a clean
+       frame, and the ``STATUS`` flags
+   * - ``resets``
+     - 64 x 64, 66 x 66, 66 x 64
+     - each reset alone and both together at their minimum lengths, in mid-frame
+       and in each cycle of an APB transfer, from a random start state,
+       ``presetn`` around a start of frame, the test-mode bypass
+   * - ``band_return``
+     - 64 x 64
+     - ``rst_n`` between a band's write and its return with 200-cycle reads,
+       ``rst_n`` in end-of-frame pass 10, a returned beat beyond the credits
+   * - ``registers``
+     - 64 x 70 cut short, 64 x 64
+     - reset values, field masks, byte strobes, reserved and read-only
+       addresses, ``pslverr`` outside the map, ``presetn`` alone, the
+       ``STATUS`` flags
+   * - ``pair``
+     - 66 x 64 at the register defaults, then 64 x 64 and 66 x 66 with a
+       register change between them
+     - the reset curves, a register change between frames, line periods at
+       ``W`` = 64 and 66
+   * - ``holds``
+     - 66 x 66, 64 x 64, 64 x 320, 66 x 66
+     - held band write and pixel output streams against the advance
+       thresholds (below)
+   * - ``config_bus``
+     - 64 x 224
+     - access times and read-back of the configuration bus, and a write to
+       every band map in mid-frame (below)
+
+Line rate
+~~~~~~~~~
+
+With every sink always ready the bench measures the period between the first
+beats of consecutive input lines. The ``workload`` run prints the longest one
+at ``W`` = 1024 as ``line_cycles`` and fails above 528 cycles. At ``W`` = 64
+the ``tall`` run fails above ``W/2 + 16`` = 48 cycles. Its 1024 lines put the
+passes that write bands 2 to 4 inside the measured input, which a 64-line
+frame does not. A band write threshold that stops the block for every band 2
+to 4 beat shows in both. With a copy of ``mce_band_tx`` whose bands 2 to 4
+were ready only with no closed beat, ``workload`` measured 603 cycles and
+``tall`` 52 cycles, and both failed. The ``widths`` and ``pair`` runs hold
+the same limit at ``W`` = 64, 66, 512 and 766.
+
+Held streams
+~~~~~~~~~~~~
+
+The ``holds`` run stops the block through its sinks at the moments where a
+stall decision that travels several cycles ahead of ``advance`` is most
+likely to lose or overwrite a beat. Every frame is compared beat for beat
+with the model, and its mean pass must be longer than ``W/2 + 16`` cycles,
+which shows that the holds reached ``advance``.
+
+- After each band 2 beat that the frame memory takes, ``m_band_tready`` is
+  held low for ``2 + 7n`` cycles (``n`` = 0 to 6) from the first cycle, 0 to
+  9 cycles later, in which a beat waits on the port. Level 2 pushes in
+  alternate cycles while these holds begin. Delay and length step with
+  coprime periods, so 70 writes try every pair. The 66 x 66 and 64 x 64
+  frames give 78 such holds.
+- A credit pulse follows the cycle in which a beat left its return buffer,
+  so a stall that starts with the pulse falls in the cycle right after that
+  band take. Stalls of 1 to 16 cycles follow every pulse on ``m_band`` in a
+  64 x 320 frame, where bands return from pass 222 while levels 0 to 4 still
+  write. Separately, stalls of 1 to 8 cycles follow every pulse on ``m_pix``
+  in a 66 x 66 frame, where band 0 is taken in every cycle of an output line.
+  Returns in these two frames take 18 to 30 cycles, beyond the round trip
+  that the buffers cover, so the return buffers also stop the block.
+
+We checked that the run fails on faulty copies of the RTL built beside the
+bench, each with one flag reaching the decision a cycle late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - ``holds``
+     - ``stalls`` (seeds 1 and 2)
+   * - band write flag (``tx_ok``) one cycle late
+     - fails, band 2 row 1 beat 1 overwritten in the 66 x 66 frame
+     - fails on a band 1 beat
+   * - band return flags (``rx_ok``) one cycle late
+     - fails, ``m_pix`` line 4 of the 64 x 320 frame
+     - fails on ``m_pix``
+   * - output buffer flag (``out_ok``) one cycle late
+     - fails, ``m_pix`` line 0 of the pixel-held frame
+     - fails on ``m_pix``
+
+These builds had the RTL assertions switched off, so that the bench's own
+comparison had to find the fault.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+The ``config_bus`` run checks the times and the mid-frame rule of the APB
+registers and Conflicts sections of the interface specification.
+
+- Every curve word of every band below ``SEGMENTS`` (point and slope), the
+  reserved curve words at segments ``SEGMENTS`` and 31, every
+  ``NOISE_TABLE`` entry and ``NOISE_SHIFT`` are written with random data and
+  byte strobes and read back. Each word is taken as an isolated write with a
+  back-to-back read after it, and again in a chain of back-to-back writes
+  followed by isolated reads. An isolated access follows four idle ``pclk``
+  cycles. Every access time must equal the specified figure exactly, counted
+  from the setup phase to the cycle with ``pready`` high.
+- ``ID``, ``LINE_LENGTH``, ``STATUS``, 0x010 and two addresses outside the
+  map are timed the same way, and one write and three reads are timed as the
+  first access after a minimum-length ``presetn``.
+- The sweep runs with the rising edges of ``pclk`` a quarter of a ``clk``
+  period from those of ``clk``, and is repeated on a few words with every
+  rising ``pclk`` edge on a ``clk`` edge. The bench moves ``pclk`` by
+  stretching one low phase.
+- In a 64 x 224 frame the bench holds back input line 206 until the band
+  maps have finished pass 205, writes segment 1 and slope 0 of all six
+  curves and ``NOISE_TABLE[16]``, and then sends the rest of the frame. The
+  expected streams use the old registers for every row made in passes up to
+  205 and the new ones after it. The case generator checks that every band
+  differs between the two register sets on both sides of that pass, and that
+  the noise write alone changes samples of every band.
+
+The write edge ``N`` falls in the gap between passes 205 and 206, so this
+checks that all four band maps take the write between those passes, not the
+exact edge inside the gap. Which sample a band map holds at a given edge of a
+pass depends on its capture cycle and, in the coarse engine, on the phase of
+the free-running slot counter, and neither can be seen at the ports.

@@ -45,6 +45,10 @@ module mce_frame_memory_model (
   int hold_row = -1;            // a write stall of hold_cycles starts in the middle of this band 0 row
   int hold_cycles = 0;
   int late_percent = 0;         // chance per burst of 100 to 400 extra cycles of latency
+  int hold_band = -1;           // each write of this band is followed by a hold while a beat waits
+  int hold_delay_span = 10;     // that hold starts 0 to hold_delay_span - 1 cycles after the write, in turn
+  int hold_length_span = 7;     // and lasts 2 + 7n cycles, n = 0 to hold_length_span - 1, in turn
+  int credit_hold_max = 0;      // a write stall of 1 to credit_hold_max cycles follows each credit pulse
   int overdraw_band = -1;       // one beat of this band goes out without a credit
   bit overdrawn = 1'b0;         // that beat has gone, so its buffer may hold one beat too many
   int overdraw_cycle = 0;
@@ -79,6 +83,12 @@ module mce_frame_memory_model (
   int write_stall = 0;
   int band0_row = 0;
   int band0_beat = 0;
+  int band_writes_seen = 0;       // writes of hold_band
+  int band_hold_wait = -1;        // cycles until the next hold may start
+  int band_hold_length = 0;
+  int band_holds = 0;             // holds started with a beat waiting
+  int credit_holds = 0;
+  int credit_hold_next = 1;
   bit return_taken = 0;
   bit reset_seen = 0;             // nothing is judged before the first reset
   int error_count = 0;
@@ -188,6 +198,13 @@ module mce_frame_memory_model (
           ring_tail[write_tdest]++;
           written[write_tdest]++;
 
+          // held write after a beat of the watched band
+          if (int'(write_tdest) == hold_band && band_hold_wait < 0) begin
+            band_hold_wait = band_writes_seen % hold_delay_span;
+            band_hold_length = 2 + 7 * (band_writes_seen % hold_length_span);
+            band_writes_seen++;
+          end
+
           // long stall in the middle of a band 0 row
           if (write_tdest == 0) begin
             if (write_tuser) begin
@@ -265,7 +282,25 @@ module mce_frame_memory_model (
       return_taken = 0;
       write_tready = 1'b0;
       write_stall = 0;
+      band_hold_wait = -1;
     end else begin
+
+      // held writes
+      // A watched hold waits for its delay and then for a beat on the port,
+      // so that one beat is always waiting while it lasts.
+      if (band_hold_wait > 0) begin
+        band_hold_wait--;
+      end else if (band_hold_wait == 0 && write_tvalid && write_stall == 0) begin
+        write_stall = band_hold_length;
+        band_hold_wait = -1;
+        band_holds++;
+      end
+      if (credit_hold_max != 0 && credit != '0) begin
+        if (write_stall < credit_hold_next)
+          write_stall = credit_hold_next;
+        credit_hold_next = credit_hold_next % credit_hold_max + 1;
+        credit_holds++;
+      end
 
       // write back-pressure
       if (write_stall > 0) begin

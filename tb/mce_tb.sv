@@ -12,7 +12,7 @@ module mce_tb;
   localparam int RESET_RELEASE_CYCLES = 4;   // rst_n release through the two-flop synchronizer and the port flop
   localparam int RST_N_MIN_CYCLES = 4;
   localparam int APB_TIMEOUT_CYCLES = 64;
-  localparam int APB_LONGEST_CYCLES = 9;     // the first access after presetn
+  localparam int APB_LONGEST_CYCLES = 14;    // the first read of a configuration word after presetn
   localparam int FLUSH_MIN_CYCLES = 252 * 48;  // end-of-frame passes at W = 64
   localparam int STALL_LIMIT_CYCLES = 60000;
   localparam real PCLK_PERIOD_NS = 25.0;
@@ -230,7 +230,10 @@ module mce_tb;
     end
   end
 
-  // pclk runs at its own period with a phase drawn from the seed.
+  // pclk runs at its own period with a phase drawn from the seed. A
+  // stretch lengthens one low phase, which moves every later edge.
+  real pclk_stretch_ns = 0.0;
+
   initial begin
     int unsigned phase_seed;
     phase_seed = 1;
@@ -240,6 +243,10 @@ module mce_tb;
     forever begin
       #(PCLK_PERIOD_NS / 2.0);
       pclk = ~pclk;
+      if (!pclk && pclk_stretch_ns != 0.0) begin
+        #(pclk_stretch_ns);
+        pclk_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -336,8 +343,17 @@ module mce_tb;
   int output_stall = 0;
   int output_hold_line = -1;   // a stall of output_hold_cycles starts in the middle of this line
   int output_hold_cycles = 0;
+  int output_credit_hold_max = 0;   // a stall of 1 to this many cycles follows each credit pulse
+  int output_credit_hold_next = 1;
+  int output_credit_holds = 0;
 
   always @(negedge clk) begin
+    if (output_credit_hold_max != 0 && rst_n && s_band_credit != '0) begin
+      if (output_stall < output_credit_hold_next)
+        output_stall = output_credit_hold_next;
+      output_credit_hold_next = output_credit_hold_next % output_credit_hold_max + 1;
+      output_credit_holds++;
+    end
     if (output_stall > 0) begin
       output_stall--;
       m_pix_tready = 1'b0;
@@ -870,6 +886,8 @@ module mce_tb;
       "wide512":  begin width = 512;  height = 64;  frame_seed = 4; end
       "wide766":  begin width = 766;  height = 66;  frame_seed = 5; end
       "tall":     begin width = 64;   height = 1024; frame_seed = 6; end
+      "tall320":  begin width = 64;   height = 320;  frame_seed = 20; end
+      "switch":   begin width = 64;   height = 224;  frame_seed = 21; end
       default:    return 0;
     endcase
     return 1;
@@ -1117,6 +1135,9 @@ module mce_tb;
     frame_memory.long_stall_percent = 0;
     frame_memory.hold_row = -1;
     frame_memory.late_percent = 0;
+    frame_memory.hold_band = -1;
+    frame_memory.credit_hold_max = 0;
+    output_credit_hold_max = 0;
     frame_memory.credit_stages = 0;
     frame_memory.data_stages = 0;
     frame_memory.latency_min = 14;
@@ -1801,6 +1822,345 @@ module mce_tb;
     finish_reset_case("frame after a beat beyond the credits", status, 1'b1);
   endtask
 
+  // HELD STREAMS TEST
+  // Mean pass length of the measured frame, from its input line starts
+  // (passes 0 to H - 1) or from its output line ends (passes 252 to H + 251).
+  function automatic real mean_pass_cycles(input bit output_side);
+    if (output_side) begin
+      if (measured_output_lines < 2)
+        return 0.0;
+      return real'(output_last_cycle[measured_output_lines - 1] - output_last_cycle[0]) / real'(measured_output_lines - 1);
+    end
+    if (measured_input_lines < 2)
+      return 0.0;
+    return real'(line_first_cycle[measured_input_lines - 1] - line_first_cycle[0]) / real'(measured_input_lines - 1);
+  endfunction
+
+  // A held frame must still match the model, and its passes must be longer
+  // than at full rate, which shows that the holds reached advance.
+  task automatic held_case(input string name, input bit output_side, input string what);
+    real mean;
+    reset_all();
+    measure_armed = 1'b1;
+    measure_input = 1'b0;
+    measure_output = 1'b0;
+    run_case(name);
+    mean = mean_pass_cycles(output_side);
+    $display("%s, %s: mean pass %.2f cycles, %0d at full rate", what, name, mean, case_width / 2 + 16);
+    if (mean <= real'(case_width / 2 + 16))
+      fail($sformatf("%s, %s: mean pass %.2f cycles, so the holds never stopped the block", what, name, mean));
+  endtask
+
+  task automatic test_held_streams();
+    int pairs;
+
+    // m_band_tready low with a beat waiting while level 2 pushes
+    // Every write of a band 2 beat starts one hold, so the holds fall in
+    // each phase of level 2's alternate-cycle pushes. Delay and length step
+    // with coprime periods, so every pair of them is tried.
+    full_rate();
+    frame_memory.hold_band = 2;
+    held_case("small66", 1'b0, "band write held after band 2 beats");
+    held_case("small64", 1'b0, "band write held after band 2 beats");
+    pairs = frame_memory.hold_delay_span * frame_memory.hold_length_span;
+    $display("band write held after band 2 beats: %0d holds with a beat waiting", frame_memory.band_holds);
+    if (frame_memory.band_holds < pairs)
+      fail($sformatf("only %0d holds of m_band_tready with a beat waiting, fewer than the %0d delay and length pairs",
+                     frame_memory.band_holds, pairs));
+
+    // stalls in the cycle after each band take
+    // A credit pulse follows the cycle in which a beat left its return
+    // buffer, so a stall that starts on the pulse is the cycle right after
+    // that take. Stall lengths step from 1 to 16 cycles on m_band and from 1
+    // to 8 on m_pix, where band 0 takes come every cycle. Returns take longer
+    // than the 20-cycle round trip that the buffers cover, so the return
+    // buffers also run low and stop the block beside the held stream.
+    full_rate();
+    frame_memory.latency_min = 18;
+    frame_memory.latency_max = 30;
+    frame_memory.credit_hold_max = 16;
+    held_case("tall320", 1'b0, "band write held after band takes");
+    $display("band write held after band takes: %0d stalls", frame_memory.credit_holds);
+
+    full_rate();
+    frame_memory.latency_min = 18;
+    frame_memory.latency_max = 30;
+    output_credit_hold_max = 8;
+    held_case("small66", 1'b1, "pixel output held after band takes");
+    $display("pixel output held after band takes: %0d stalls", output_credit_holds);
+  endtask
+
+  // CONFIGURATION BUS TEST
+  localparam int ACCESS_ISOLATED = 0;
+  localparam int ACCESS_BACK_TO_BACK = 1;
+  localparam int ACCESS_AFTER_PRESETN = 2;
+  localparam int SWITCH_LINE = 205;   // the last line before the new registers, as in the case generator
+
+  // True at a rising edge of pclk that a rising edge of clk meets.
+  function automatic bit pclk_on_clk_edge();
+    longint period_ps;
+    period_ps = longint'(clk_period_ns * 1000.0);
+    return (longint'($realtime * 1000.0) - period_ps / 2) % period_ps == 0;
+  endfunction
+
+  // Moves the rising edges of pclk onto those of clk, or a quarter of a clk
+  // period away from them.
+  task automatic align_pclk(input bit lined_up);
+    longint period_ps;
+    longint offset_ps;
+    longint stretch_ps;
+    @(posedge pclk);
+    period_ps = longint'(clk_period_ns * 1000.0);
+    offset_ps = (longint'($realtime * 1000.0) + longint'(PCLK_PERIOD_NS * 1000.0) - period_ps / 2) % period_ps;
+    stretch_ps = ((lined_up ? 0 : period_ps / 4) - offset_ps + period_ps) % period_ps;
+    pclk_stretch_ns = real'(stretch_ps) / 1000.0;
+    @(posedge pclk);
+    if (pclk_on_clk_edge() != lined_up)
+      fail($sformatf("pclk edges not %s after a stretch of %0d ps", lined_up ? "on clk edges" : "apart from clk edges", stretch_ps));
+    @(negedge pclk);
+  endtask
+
+  function automatic bit bus_word(logic [11:0] address);
+    return address == ADDRESS_NOISE_SHIFT || (address >= ADDRESS_NOISE_TABLE && address < 12'h100)
+           || (address >= ADDRESS_CURVE && address < ADDRESS_CURVE + 12'h600);
+  endfunction
+
+  // Access time as the interface specification gives it. Reads of the
+  // words on the configuration bus keep their time when the edges line up.
+  function automatic int access_cycles(logic [11:0] address, bit write, int kind, bit lined_up);
+    int cycles;
+    cycles = !bus_word(address) ? 7 : write ? 9 : 12;
+    cycles += kind;
+    if (lined_up && !(bus_word(address) && !write))
+      cycles++;
+    return cycles;
+  endfunction
+
+  string access_names [3] = '{"isolated", "back-to-back", "first after presetn"};
+  int access_misses [string];   // by kind of access, word and times
+
+  // An isolated access follows four idle pclk cycles. A back-to-back access
+  // must be called as soon as the one before returns, so that its setup
+  // phase is the cycle after pready.
+  task automatic timed_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe, input int kind, input bit lined_up, input bit error_expected,
+                              output logic [31:0] read_data);
+    bit error;
+    bit abandoned;
+    int expected;
+    string direction;
+    string group;
+    string edges;
+    if (kind == ACCESS_ISOLATED)
+      repeat (4) @(negedge pclk);
+    apb_access(write, address, data, strobe, read_data, error, abandoned);
+    expected = access_cycles(address, write, kind, lined_up);
+    if (write)
+      direction = "write";
+    else
+      direction = "read";
+    if (bus_word(address))
+      group = "a bus word";
+    else
+      group = "another register";
+    if (lined_up)
+      edges = " with pclk on clk edges";
+    else
+      edges = "";
+    if (abandoned || error != error_expected) begin
+      fail($sformatf("APB %s of 0x%03h: abandoned %b, pslverr %b", direction, address, abandoned, error));
+    end else if (apb_cycles != expected) begin
+      string key;
+      key = $sformatf("%s %s of %s%s: %0d pclk cycles, expected %0d", access_names[kind], direction, group, edges,
+                      apb_cycles, expected);
+      if (!access_misses.exists(key))
+        access_misses[key] = 0;
+      access_misses[key]++;
+      fail($sformatf("APB %s %s of 0x%03h%s took %0d pclk cycles, expected %0d", access_names[kind], direction, address,
+                     edges, apb_cycles, expected));
+    end
+  endtask
+
+  // The words behind the configuration bus, their field masks and reset
+  // values. Reserved curve words take the time of the others and read zero.
+  logic [11:0] bus_address [$];
+  logic [31:0] bus_mask [$];
+  logic [31:0] bus_reset [$];
+  logic [31:0] bus_shadow [$];
+
+  function automatic void build_bus_list();
+    bus_address.delete();
+    bus_mask.delete();
+    bus_reset.delete();
+    bus_address.push_back(ADDRESS_NOISE_SHIFT);
+    bus_mask.push_back(32'h0003_ffff);
+    bus_reset.push_back(32'h0);
+    for (int i = 0; i < 32; i++) begin
+      bus_address.push_back(ADDRESS_NOISE_TABLE + 12'(4 * i));
+      bus_mask.push_back(32'h0000_ffff);
+      bus_reset.push_back(32'h0);
+    end
+    for (int b = 0; b < 6; b++) begin
+      for (int i = 0; i < segments; i++) begin
+        for (int slope = 0; slope < 2; slope++) begin
+          bus_address.push_back(curve_address(b, i, slope[0]));
+          bus_mask.push_back(slope != 0 ? 32'h0000_0fff : 32'h07ff_3fff);
+          bus_reset.push_back(curve_reset(i, slope[0]));
+        end
+      end
+      for (int slope = 0; slope < 2; slope++) begin
+        bus_address.push_back(curve_address(b, segments, slope[0]));
+        bus_mask.push_back(32'h0);
+        bus_reset.push_back(32'h0);
+        bus_address.push_back(curve_address(b, 31, slope[0]));
+        bus_mask.push_back(32'h0);
+        bus_reset.push_back(32'h0);
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] merge_strobes(logic [31:0] old_value, logic [31:0] value, logic [3:0] strobe,
+                                               logic [31:0] mask);
+    logic [31:0] merged;
+    merged = old_value;
+    for (int byte_index = 0; byte_index < 4; byte_index++)
+      if (strobe[byte_index])
+        merged[8 * byte_index +: 8] = value[8 * byte_index +: 8] & mask[8 * byte_index +: 8];
+    return merged;
+  endfunction
+
+  task automatic expect_read(input logic [31:0] data, input logic [31:0] expected, input logic [11:0] address,
+                             input string what);
+    if (data !== expected)
+      fail($sformatf("%s: 0x%03h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // Every bus word written with random strobes and read back, in isolated
+  // and back-to-back accesses. With every_word low only NOISE_SHIFT, the
+  // first noise entry and the last six words of band 5 are taken.
+  task automatic sweep_bus_words(input bit lined_up, input bit every_word);
+    int chosen [$];
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    chosen.delete();
+    foreach (bus_address[i])
+      if (every_word || i <= 1 || i >= bus_address.size() - 6)
+        chosen.push_back(i);
+
+    // isolated writes, each read back at once
+    foreach (chosen[n]) begin
+      int i;
+      i = chosen[n];
+      value = draw(DRAW_MAIN, 32'hffff_ffff);
+      strobe = 4'(draw(DRAW_MAIN, 16));
+      timed_access(1'b1, bus_address[i], value, strobe, ACCESS_ISOLATED, lined_up, 1'b0, data);
+      bus_shadow[i] = merge_strobes(bus_shadow[i], value, strobe, bus_mask[i]);
+      timed_access(1'b0, bus_address[i], '0, 4'h0, ACCESS_BACK_TO_BACK, lined_up, 1'b0, data);
+      expect_read(data, bus_shadow[i], bus_address[i], "read after a write");
+    end
+
+    // a chain of writes, then isolated reads
+    foreach (chosen[n]) begin
+      int i;
+      i = chosen[n];
+      value = draw(DRAW_MAIN, 32'hffff_ffff);
+      strobe = n == 0 ? 4'hf : 4'(draw(DRAW_MAIN, 16));
+      timed_access(1'b1, bus_address[i], value, strobe, n == 0 ? ACCESS_ISOLATED : ACCESS_BACK_TO_BACK, lined_up, 1'b0,
+                   data);
+      bus_shadow[i] = merge_strobes(bus_shadow[i], value, strobe, bus_mask[i]);
+    end
+    foreach (chosen[n]) begin
+      timed_access(1'b0, bus_address[chosen[n]], '0, 4'h0, ACCESS_ISOLATED, lined_up, 1'b0, data);
+      expect_read(data, bus_shadow[chosen[n]], bus_address[chosen[n]], "isolated read");
+    end
+  endtask
+
+  // registers outside the configuration bus
+  task automatic time_control_registers(input bit lined_up);
+    logic [31:0] data;
+    logic [31:0] id;
+    apb_read(ADDRESS_ID, id);
+    timed_access(1'b0, ADDRESS_ID, '0, 4'h0, ACCESS_ISOLATED, lined_up, 1'b0, data);
+    expect_read(data, id, ADDRESS_ID, "ID");
+    timed_access(1'b1, ADDRESS_LINE_LENGTH, 32'd66, 4'h3, ACCESS_BACK_TO_BACK, lined_up, 1'b0, data);
+    timed_access(1'b0, ADDRESS_LINE_LENGTH, '0, 4'h0, ACCESS_BACK_TO_BACK, lined_up, 1'b0, data);
+    expect_read(data, 32'd66, ADDRESS_LINE_LENGTH, "LINE_LENGTH");
+    timed_access(1'b0, ADDRESS_STATUS, '0, 4'h0, ACCESS_ISOLATED, lined_up, 1'b0, data);
+    timed_access(1'b1, ADDRESS_RESERVED, 32'hffff_ffff, 4'hf, ACCESS_ISOLATED, lined_up, 1'b0, data);
+    timed_access(1'b0, 12'h014, '0, 4'h0, ACCESS_BACK_TO_BACK, lined_up, 1'b1, data);
+    timed_access(1'b1, 12'ha00, 32'h1234_5678, 4'hf, ACCESS_ISOLATED, lined_up, 1'b1, data);
+  endtask
+
+  // An access in the first pclk cycle after a minimum-length presetn.
+  task automatic time_after_presetn(input bit write, input logic [11:0] address, input bit lined_up,
+                                    input logic [31:0] expected);
+    logic [31:0] data;
+    @(negedge pclk);
+    assert_presetn();
+    #(PRESETN_MIN_NS);
+    presetn = 1'b1;
+    if (pclk)
+      @(negedge pclk);
+    timed_access(write, address, 32'h0000_0155, 4'hf, ACCESS_AFTER_PRESETN, lined_up, 1'b0, data);
+    if (!write)
+      expect_read(data, expected, address, "first read after presetn");
+  endtask
+
+  task automatic test_config_bus();
+    logic [31:0] status;
+
+    // mid-frame write to every band map
+    // Line SWITCH_LINE + 1 is held back until every band map has finished
+    // the rows of pass SWITCH_LINE, so that the expected streams switch
+    // between whole rows. The curve of every band and one noise entry are
+    // then written, and the frame goes on. This part comes first, because
+    // its outcome does not depend on the access times checked after it.
+    full_rate();
+    reset_all();
+    read_segments();
+    load_case("switch", 0);
+    apply_registers(case_registers);
+    check_case_segments();
+    apb_write(ADDRESS_STATUS, 32'h0000_001e);
+    read_status(status);
+    for (int i = 0; i < (SWITCH_LINE + 1) * case_width / 2; i++)
+      input_beats.push_back(case_input[i][34:0]);
+    wait_until_sent(200000);
+
+    // 600 cycles cover the right edge of the pass, budgeted at 400, and the
+    // coarse L stages of earlier passes.
+    wait_cycles(600);
+    apply_registers(case_registers_second);
+    for (int i = (SWITCH_LINE + 1) * case_width / 2; i < case_input.size(); i++)
+      input_beats.push_back(case_input[i][34:0]);
+    wait_until_done(3000000);
+    check_frame_memory_idle();
+    check_clean_status(status, 1'b0, "mid-frame write");
+    $display("mid-frame write: frame compared at cycle %0d, %0d errors", cycle, error_count);
+
+    // access times and read-back
+    // Every word is taken with the edges apart, and a few with every rising
+    // pclk edge on a clk edge, where the interface gives other times.
+    build_bus_list();
+    $display("configuration bus: %0d words, SEGMENTS %0d", bus_address.size(), segments);
+    for (int lined = 0; lined < 2; lined++) begin
+      bus_shadow = bus_reset;
+      pulse_presetn(PRESETN_MIN_NS);
+      align_pclk(lined[0]);
+      sweep_bus_words(lined[0], lined == 0);
+      time_control_registers(lined[0]);
+      time_after_presetn(1'b1, curve_address(5, 0, 1'b1), lined[0], '0);
+      time_after_presetn(1'b0, curve_address(3, 1, 1'b0), lined[0], curve_reset(1, 1'b0));
+      time_after_presetn(1'b0, ADDRESS_NOISE_TABLE + 12'd124, lined[0], 32'h0);
+      time_after_presetn(1'b0, ADDRESS_ID, lined[0], {24'h4D4301, 8'(segments)});
+    end
+    align_pclk(1'b0);
+    $display("configuration bus: %0d accesses, %0d off their time", apb_access_count, access_misses.sum());
+    foreach (access_misses[key])
+      $display("configuration bus: %0d x %s", access_misses[key], key);
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     string plain_cases [$];
@@ -1824,26 +2184,33 @@ module mce_tb;
       "resets":      cycle_limit = 320000;
       "band_return": cycle_limit = 260000;
       "registers":   cycle_limit = 120000;
-      "defaults":    cycle_limit = 40000;
-      "pair":        cycle_limit = 80000;
+      "pair":        cycle_limit = 120000;
+      "holds":       cycle_limit = 200000;
+      "config_bus":  cycle_limit = 300000;
       default:       cycle_limit = 1000000;
     endcase
 
+    // Full-rate pace at W = 64 comes from tall (1024 lines, every band
+    // written inside the measured input) and from the first frame of pair,
+    // and at W = 66 from the defaults case, which runs ahead of pair. So
+    // widths keeps only the widths that no other full-rate run takes, and
+    // small64 and small66 are compared at full rate in resets.
     case (test_name)
       "workload":    plain_cases = '{"workload"};
-      "widths":      plain_cases = '{"small64", "small66", "wide512", "wide766"};
+      "widths":      plain_cases = '{"wide512", "wide766"};
       "tall":        plain_cases = '{"tall", "short"};
       "stalls":      plain_cases = '{"small66", "small64", "pair"};
-      "defaults":    plain_cases = '{"defaults"};
-      "pair":        plain_cases = '{"pair"};
+      "pair":        plain_cases = '{"defaults", "pair"};
       "malformed":   test_malformed();
       "registers":   test_registers();
       "resets":      test_resets();
       "band_return": test_band_return();
+      "holds":       test_held_streams();
+      "config_bus":  test_config_bus();
       default:       fail({"unknown test ", test_name});
     endcase
     if (plain_cases.size() != 0)
-      run_cases(plain_cases, test_name != "stalls" && test_name != "pair", test_name == "stalls");
+      run_cases(plain_cases, test_name != "stalls", test_name == "stalls");
     wait_cycles(10);
     end_run();
   end

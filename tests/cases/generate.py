@@ -165,29 +165,19 @@ def saturating_beats(bright):
 def malformed_stream():
     parts = [stray_beats(3, 30)]
 
-    # short lines
+    # short lines, long lines and a frame end without tlast
+    # They share one frame, because each frame costs 252 end-of-frame passes
+    # and every rule still meets a clean frame after it.
     lines = pattern_lines(10, 64, 64)
     lines[5] = lines[5][:1]
-    lines[30] = lines[30][:20]
-    frame = beats_of_lines(lines)
-    frame.user[-1] = 2
-    parts += [frame, pattern_beats(11, 64, 64), stray_beats(2, 31)]
-
-    # long lines
-    lines = pattern_lines(12, 64, 64)
     lines[7] = lines[7] + lines[8][:8]
+    lines[30] = lines[30][:20]
     lines[50] = lines[50] + lines[51][:1]
-    frame = beats_of_lines(lines)
-    frame.user[-1] = 2
-    parts += [frame, pattern_beats(13, 64, 64)]
-
-    # frame end without tlast
-    lines = pattern_lines(14, 64, 64)
     lines[63] = lines[63][:20]
     frame = beats_of_lines(lines)
     frame.last[-1] = 0
     frame.user[-1] = 2
-    parts += [frame, saturating_beats(True)]
+    parts += [frame, stray_beats(2, 31), saturating_beats(True)]
 
     # frame start inside a frame
     lines = pattern_lines(16, 64, 71)
@@ -275,6 +265,73 @@ def formula_case(name, width, height, seed, writes, every_quarter=False):
     write_case(name, [(writes, pattern_beats(seed, width, height))], formula=True, every_quarter=every_quarter)
 
 
+# MID-FRAME CONFIGURATION WRITE
+
+# The testbench holds back input line SWITCH_PASS + 1 until the band maps
+# have finished every row of pass SWITCH_PASS, writes the second register
+# set, and lets the frame go on. Rows made in later passes use the new set.
+SWITCH_PASS = 205
+
+
+def band_pass(k, rows):
+    return 2 ** k * (rows + 4) + 2 ** (k + 1) - 2
+
+
+def switch_writes():
+    # A new segment 1 and slope 0 in every band, and the noise level of a
+    # mean bucket that every level reaches.
+    writes = []
+    for band in range(model.MAPPED_BANDS):
+        address = model.CURVE + model.CURVE_BAND_STRIDE * band
+        writes.append((address + model.CURVE_SEGMENT_STRIDE, (700 + 40 * band) << 16 | (600 + 50 * band)))
+        writes.append((address + 4, 180 + 10 * band))
+    writes.append((model.NOISE_TABLE + 4 * 16, 2000))
+    return writes
+
+
+def switched_case(name, width, height, seed):
+    # Register set A with its noise table left at zero, so that coring passes
+    # the coarse bands and the new curves show on both sides of the switch.
+    before = model.Registers()
+    first = [(address, data) for address, data in register_set_a(width)
+             if not model.NOISE_TABLE <= address < model.NOISE_TABLE + 4 * model.NOISE_ENTRIES]
+    register_writes(first, before)
+    after = before.copy()
+    second = switch_writes()
+    register_writes(second, after)
+    noise_only = before.copy()
+    register_writes(second[-1:], noise_only)
+
+    gaussians, means, bands = model.decompose(pattern(seed, width, height))
+    mapped = []
+    for k in range(model.MAPPED_BANDS):
+        old, _ = model.map_band(bands[k], means[k], k, before)
+        new, _ = model.map_band(bands[k], means[k], k, after)
+        noise, _ = model.map_band(bands[k], means[k], k, noise_only)
+        late = band_pass(k, np.arange(bands[k].shape[0])) > SWITCH_PASS
+        changed = (old != new).any(axis=1)
+        if not (changed & late).any() or not (changed & ~late).any():
+            raise SystemExit(f"{name}: band {k} shows the new registers on only one side of pass {SWITCH_PASS}")
+        if not (noise != old).any():
+            raise SystemExit(f"{name}: the noise write changes no band {k} sample")
+        mapped.append(np.where(late[:, None], new, old))
+    output = model.collapse(gaussians[-1], mapped)
+
+    directory = CASES / name
+    directory.mkdir(exist_ok=True)
+    for stale in directory.glob("*.hex"):
+        stale.unlink()
+    write_words(directory / "registers.hex", [address << 32 | data for address, data in first], 11)
+    write_words(directory / "registers2.hex", [address << 32 | data for address, data in second], 11)
+    write_words(directory / "output.hex", pixel_words(model.pack_pixels(output)), 9)
+    words = []
+    for k in range(model.STORED_BANDS):
+        words += band_words(model.pack_band(mapped[k], model.frame_epoch(0)), k)
+    write_words(directory / "band.hex", words, 18)
+    size = sum(path.stat().st_size for path in directory.glob("*.hex"))
+    print(f"{name:10s} {width}x{height}, new registers after pass {SWITCH_PASS}  {size // 1024} KiB")
+
+
 def main():
     write_case("small64", [(register_set_a(64), pattern_beats(2, 64, 64))])
     write_case("small66", [(register_set_b(66), pattern_beats(3, 66, 66))], every_quarter=True)
@@ -286,6 +343,11 @@ def main():
     formula_case("wide512", 512, 64, 4, register_set_a(512))
     formula_case("wide766", 766, 66, 5, register_set_b(766), every_quarter=True)
     formula_case("tall", 64, 1024, 6, register_set_b(64), every_quarter=True)
+
+    # From pass 222 on, bands come back while levels 0 to 4 still write, so a
+    # frame of 320 lines has both streams busy in the same passes.
+    formula_case("tall320", 64, 320, 20, register_set_a(64))
+    switched_case("switch", 64, 224, 21)
 
     write_case("malformed", [(register_set_a(64), malformed_stream())])
 
