@@ -1540,9 +1540,14 @@ registers and Conflicts sections of the interface specification.
   map are timed the same way, and one write and three reads are timed as the
   first access after a minimum-length ``presetn``.
 - The sweep runs with the rising edges of ``pclk`` a quarter of a ``clk``
-  period from those of ``clk``, and is repeated on a few words with every
-  rising ``pclk`` edge on a ``clk`` edge. The bench moves ``pclk`` by
-  stretching one low phase.
+  period after those of ``clk``. It is repeated on a few words with every
+  rising ``pclk`` edge on a ``clk`` edge, where the lined-up times apply,
+  and with ``pclk`` 1 ps after and 1 ps before ``clk``, where the usual
+  times apply. The bench moves ``pclk`` by stretching one low phase and
+  fails unless the next rising edge lands exactly on the requested offset.
+  The offset is read from the simulation time in picoseconds through a real
+  variable, because Verilator 5.046 truncates ``$realtime`` to whole
+  nanoseconds inside an integer cast.
 - In a 64 x 224 frame the bench holds back input line 206 until the band
   maps have finished pass 205, writes segment 1 and slope 0 of all six
   curves and ``NOISE_TABLE[16]``, and then sends the rest of the frame. The

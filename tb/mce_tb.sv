@@ -1896,27 +1896,38 @@ module mce_tb;
   localparam int ACCESS_AFTER_PRESETN = 2;
   localparam int SWITCH_LINE = 205;   // the last line before the new registers, as in the case generator
 
-  // True at a rising edge of pclk that a rising edge of clk meets.
-  function automatic bit pclk_on_clk_edge();
-    longint period_ps;
-    period_ps = longint'(clk_period_ns * 1000.0);
-    return (longint'($realtime * 1000.0) - period_ps / 2) % period_ps == 0;
+  // The time goes through a real variable, because Verilator 5.046 takes
+  // $realtime as whole nanoseconds inside an integer cast.
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
-  // Moves the rising edges of pclk onto those of clk, or a quarter of a clk
-  // period away from them.
-  task automatic align_pclk(input bit lined_up);
+  // read at a rising pclk edge
+  function automatic longint pclk_offset_ps();
     longint period_ps;
-    longint offset_ps;
+    period_ps = longint'(clk_period_ns * 1000.0);
+    return (now_ps() - period_ps / 2) % period_ps;
+  endfunction
+
+  longint pclk_target_ps = -1;
+
+  // Moves the rising edges of pclk to offset_ps after those of clk.
+  task automatic align_pclk(input longint offset_ps);
+    longint period_ps;
+    longint next_ps;
     longint stretch_ps;
     @(posedge pclk);
     period_ps = longint'(clk_period_ns * 1000.0);
-    offset_ps = (longint'($realtime * 1000.0) + longint'(PCLK_PERIOD_NS * 1000.0) - period_ps / 2) % period_ps;
-    stretch_ps = ((lined_up ? 0 : period_ps / 4) - offset_ps + period_ps) % period_ps;
+    next_ps = (pclk_offset_ps() + longint'(PCLK_PERIOD_NS * 1000.0)) % period_ps;
+    stretch_ps = (offset_ps - next_ps + period_ps) % period_ps;
     pclk_stretch_ns = real'(stretch_ps) / 1000.0;
+    pclk_target_ps = offset_ps;
     @(posedge pclk);
-    if (pclk_on_clk_edge() != lined_up)
-      fail($sformatf("pclk edges not %s after a stretch of %0d ps", lined_up ? "on clk edges" : "apart from clk edges", stretch_ps));
+    if (pclk_offset_ps() != offset_ps)
+      fail($sformatf("pclk edges %0d ps after clk edges, not %0d, after a stretch of %0d ps", pclk_offset_ps(),
+                     offset_ps, stretch_ps));
     @(negedge pclk);
   endtask
 
@@ -1966,7 +1977,7 @@ module mce_tb;
     if (lined_up)
       edges = " with pclk on clk edges";
     else
-      edges = "";
+      edges = $sformatf(" with pclk %0d ps after clk", pclk_target_ps);
     if (abandoned || error != error_expected) begin
       fail($sformatf("APB %s of 0x%03h: abandoned %b, pslverr %b", direction, address, abandoned, error));
     end else if (apb_cycles != expected) begin
@@ -2109,6 +2120,8 @@ module mce_tb;
 
   task automatic test_config_bus();
     logic [31:0] status;
+    longint period_ps;
+    longint pclk_offsets [];
 
     // mid-frame write to every band map
     // Line SWITCH_LINE + 1 is held back until every band map has finished
@@ -2140,22 +2153,28 @@ module mce_tb;
     $display("mid-frame write: frame compared at cycle %0d, %0d errors", cycle, error_count);
 
     // access times and read-back
-    // Every word is taken with the edges apart, and a few with every rising
-    // pclk edge on a clk edge, where the interface gives other times.
+    // Every word is taken with the rising pclk edges a quarter of a clk
+    // period after those of clk. A few are taken again with every rising
+    // pclk edge on a clk edge, where the interface gives other times, and
+    // with pclk 1 ps after and 1 ps before clk, where the usual times hold.
     build_bus_list();
     $display("configuration bus: %0d words, SEGMENTS %0d", bus_address.size(), segments);
-    for (int lined = 0; lined < 2; lined++) begin
+    period_ps = longint'(clk_period_ns * 1000.0);
+    pclk_offsets = '{period_ps / 4, 0, 1, period_ps - 1};
+    foreach (pclk_offsets[p]) begin
+      bit lined_up;
+      lined_up = pclk_offsets[p] == 0;
       bus_shadow = bus_reset;
       pulse_presetn(PRESETN_MIN_NS);
-      align_pclk(lined[0]);
-      sweep_bus_words(lined[0], lined == 0);
-      time_control_registers(lined[0]);
-      time_after_presetn(1'b1, curve_address(5, 0, 1'b1), lined[0], '0);
-      time_after_presetn(1'b0, curve_address(3, 1, 1'b0), lined[0], curve_reset(1, 1'b0));
-      time_after_presetn(1'b0, ADDRESS_NOISE_TABLE + 12'd124, lined[0], 32'h0);
-      time_after_presetn(1'b0, ADDRESS_ID, lined[0], {24'h4D4301, 8'(segments)});
+      align_pclk(pclk_offsets[p]);
+      sweep_bus_words(lined_up, p == 0);
+      time_control_registers(lined_up);
+      time_after_presetn(1'b1, curve_address(5, 0, 1'b1), lined_up, '0);
+      time_after_presetn(1'b0, curve_address(3, 1, 1'b0), lined_up, curve_reset(1, 1'b0));
+      time_after_presetn(1'b0, ADDRESS_NOISE_TABLE + 12'd124, lined_up, 32'h0);
+      time_after_presetn(1'b0, ADDRESS_ID, lined_up, {24'h4D4301, 8'(segments)});
     end
-    align_pclk(1'b0);
+    align_pclk(period_ps / 4);
     $display("configuration bus: %0d accesses, %0d off their time", apb_access_count, access_misses.sum());
     foreach (access_misses[key])
       $display("configuration bus: %0d x %s", access_misses[key], key);
