@@ -284,12 +284,13 @@ phase follows in the cycle after ``pready``.
      - 13
      - 14
 
-When a rising ``clk`` edge falls on every rising ``pclk`` edge, the first two
-rows take one cycle more in every column, and the reads take the same. Curve
-words with ``i >= SEGMENTS`` take the time of the curve words. These figures
-were measured in RTL simulation at nine ``pclk`` phases, two of them with the
-edges lined up. A synchronizer that resolves late in silicon can add one
-``pclk`` cycle to any of them.
+When a rising ``clk`` edge coincides exactly with every rising ``pclk``
+edge, the first two rows take one cycle more in every column, and the reads
+keep their times. Curve words with ``i >= SEGMENTS`` take the time of the
+curve words. These figures were measured in RTL simulation with ``pclk``
+placed at several offsets from ``clk``, one of them exactly coincident. A
+synchronizer that resolves late in silicon can add one ``pclk`` cycle to any
+of them.
 
 Every write takes effect on ``clk`` before ``pready`` rises. A write to
 ``NOISE_SHIFT``, ``NOISE_TABLE`` or a curve word changes the configuration
