@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model-check mutants four-state scan-shift clock-report check-final views synth floorplan place cts grt route eco eco-sizing final pin-order check-floorplan picture rc-rules \
+.PHONY: all test model-check mutants four-state scan-shift clock-report check-final handoff views synth floorplan place cts grt route eco eco-sizing final pin-order check-floorplan picture rc-rules \
 	ci-flow signoff-early bench signoff clean-flow FORCE
 
 all: place
@@ -229,6 +229,71 @@ check-final:
 	mkdir -p $(LOGS)
 	ODB=$(FINAL) openroad -no_init -exit -threads $(NUM_CORES) \
 		-log $(LOGS)/check_final.log scripts/check_floorplan.tcl
+
+# HAND-OFF VIEWS
+# Views of one routed database for chip integration, one session for each
+# view and corner, so make -j3 runs the corners side by side. An ECO names
+# its own database, sign-off parasitics and folder, for example
+#   make -j3 handoff HANDOFF_ODB=build/eco1/results/sky130hd/mce/base/6_final.odb \
+#       HANDOFF_PARASITICS=build/signoff/mce_eco1/parasitics HANDOFF_OUT=build/handoff/eco1
+HANDOFF_ODB ?= $(FINAL)
+HANDOFF_GDS ?= $(dir $(HANDOFF_ODB))6_final.gds
+HANDOFF_SDC ?= constraints/func.sdc
+HANDOFF_PARASITICS ?= build/signoff/mce/parasitics
+HANDOFF_OUT ?= build/handoff/base
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_LOGS = $(HANDOFF_OUT)/logs
+HANDOFF_COMMON = scripts/handoff_common.tcl
+HANDOFF_SESSION = ODB=$(HANDOFF_ODB) OUT=$(HANDOFF_OUT) openroad -no_init -no_splash -exit -threads 1
+
+.PRECIOUS: $(HANDOFF_OUT)/mce_%.spef $(HANDOFF_OUT)/mce_%.sdc
+
+handoff: $(HANDOFF_LOGS)/check_layout.log $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/check_$(corner).log)
+	@grep -h '^handoff:' $^
+
+$(HANDOFF_OUT)/mce.gds: $(HANDOFF_GDS)
+	mkdir -p $(@D)
+	cp $< $@.tmp
+	mv $@.tmp $@
+
+$(HANDOFF_OUT)/mce.lef: $(HANDOFF_ODB) scripts/handoff_layout.tcl $(HANDOFF_COMMON)
+	mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_SESSION) -log $(HANDOFF_LOGS)/layout.log scripts/handoff_layout.tcl
+
+$(HANDOFF_OUT)/mce.v: $(HANDOFF_OUT)/mce.lef
+
+# Sign-off's SPEF serves when it is newer than the database. Otherwise the
+# corner is extracted with the same rules. Either way the file is read back
+# before it takes the view's name.
+$(HANDOFF_OUT)/mce_%.spef: $(HANDOFF_ODB) scripts/handoff_extract.tcl scripts/handoff_spef.tcl $(HANDOFF_COMMON)
+	mkdir -p $(HANDOFF_LOGS)
+	if [ $(HANDOFF_PARASITICS)/$*.spef -nt $(HANDOFF_ODB) ]; then \
+		cp $(HANDOFF_PARASITICS)/$*.spef $@.tmp; \
+	else \
+		CORNER=$* SPEF=$@.tmp $(HANDOFF_SESSION) -log $(HANDOFF_LOGS)/extract_$*.log scripts/handoff_extract.tcl; \
+	fi
+	CORNER=$* SPEF=$@.tmp $(HANDOFF_SESSION) -log $(HANDOFF_LOGS)/spef_$*.log scripts/handoff_spef.tcl
+	mv $@.tmp $@
+
+$(HANDOFF_OUT)/mce_%.sdc: $(HANDOFF_OUT)/mce_%.spef $(HANDOFF_SDC) scripts/handoff_sdc.tcl $(HANDOFF_COMMON)
+	CORNER=$* SDC=$(HANDOFF_SDC) SPEF=$< $(HANDOFF_SESSION) -log $(HANDOFF_LOGS)/sdc_$*.log scripts/handoff_sdc.tcl
+
+$(HANDOFF_OUT)/mce_%.lib: $(HANDOFF_OUT)/mce_%.sdc scripts/handoff_view.tcl $(HANDOFF_COMMON)
+	CORNER=$* SDC=$(HANDOFF_OUT)/work/views_$*.sdc SPEF=$(HANDOFF_OUT)/mce_$*.spef VIEW=$@ \
+		$(HANDOFF_SESSION) -log $(HANDOFF_LOGS)/view_$*.log scripts/handoff_view.tcl
+
+# READ-BACK
+$(HANDOFF_LOGS)/check_%.log: $(HANDOFF_OUT)/mce.v $(HANDOFF_OUT)/mce_%.lib scripts/handoff_check.tcl
+	CORNER=$* OUT=$(HANDOFF_OUT) sta -no_init -no_splash -exit scripts/handoff_check.tcl > $@.tmp 2>&1 \
+		|| { tail -n 20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(HANDOFF_LOGS)/check_layout.log: $(HANDOFF_OUT)/mce.gds $(HANDOFF_OUT)/mce.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/mce_$(corner).lib) \
+		scripts/handoff_check_layout.tcl scripts/handoff_gds.py
+	$(HANDOFF_SESSION) -log $@.tmp scripts/handoff_check_layout.tcl
+	klayout -b -rd lef=$(HANDOFF_OUT)/mce.lef -rd gds=$(HANDOFF_OUT)/mce.gds -r scripts/handoff_gds.py | tee -a $@.tmp
+	grep -q '^handoff: mce.gds' $@.tmp
+	mv $@.tmp $@
 
 # Runs the flow through GDS and the whole sign-off, which writes its main
 # figures to runs/signoff.csv (--record) for the record check of later

@@ -141,6 +141,9 @@ squares per sample.
   advises.
 - The flat-timing script of the requirements does not apply: the block has
   no hardened partition.
+- The hand-off views (`make -j3 handoff`) have been built and read back on
+  run F's final database only, which is not signed off. The ECOs' views
+  wait for their databases.
 
 Every miss of a sign-off check stands in `signoff/pending` with its figure.
 
@@ -150,7 +153,7 @@ The project needs these programs, all installed on the build machine:
 
 - `signoff`, the sign-off command. Only `SIGNOFF PASS` from it is a
   sign-off.
-- OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`
+- OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, OpenSTA (`sta`), Yosys with `read_slang`
 - Verilator 5, Icarus Verilog 13, KLayout
 - Python 3 with NumPy
 - the sky130A PDK in `$PDK_ROOT`, with `sky130_fd_sc_hd` and
@@ -160,14 +163,14 @@ The project needs these programs, all installed on the build machine:
 
 | path | contents |
 |---|---|
-| `doc/` | specification (plan, floorplan, clocking), interface, design review table |
+| `doc/` | specification (plan, floorplan, clocking), interface, design review table, integration notes |
 | `model/` | bit-exact Python model and its self-check |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level testbench, frame-memory model, netlist simulations |
 | `tests/cases/` | test cases written by `tests/cases/generate.py` from the model |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS configuration and the Tcl hooks (synthesis, pins, macros, grid, scan, layer values, placement, clock tree, repair) |
-| `scripts/` | floorplan and clock checks, picture, four-state and scan-shift simulations, extraction-rule comparison |
+| `scripts/` | floorplan and clock checks, picture, four-state and scan-shift simulations, extraction-rule comparison, hand-off views and their read-back |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table and run records |
 
@@ -186,6 +189,7 @@ The project needs these programs, all installed on the build machine:
 | `make picture` | `doc/placed.png` from the placed database |
 | `make four-state`, `make scan-shift` | the netlist simulations on the final database |
 | `make clock-report`, `make check-final` | clock insertion, skew and port-register spread at ss and ff, and the floorplan check, on the final database |
+| `make -j3 handoff` | hand-off views of the final database in `build/handoff/base` (GDS, abstract LEF, netlists, and Liberty, SPEF and a standalone SDC at ss, tt and ff), each read back; `HANDOFF_ODB`, `HANDOFF_SDC`, `HANDOFF_PARASITICS` and `HANDOFF_OUT` name another database, as the integration notes show for an ECO |
 | `make signoff` | the flow through GDS, the whole `signoff run signoff/mce.toml --record` (which rewrites `runs/signoff.csv`), then the four checks above |
 | `.ci/run` | what CI runs: lock, tests, mutants, flow through placement, early sign-off, floorplan check |
 
