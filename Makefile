@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model-check mutants four-state scan-shift clock-report check-final views synth floorplan place cts grt route eco eco-sizing final pin-order check-floorplan picture rc-rules \
+.PHONY: all test model-check mutants four-state scan-shift clock-report check-final advance-reach views synth floorplan place cts grt route eco eco-sizing final pin-order check-floorplan picture rc-rules \
 	ci-flow signoff-early bench signoff clean-flow FORCE
 
 all: place
@@ -199,6 +199,11 @@ check-floorplan: $(PLACED)
 	mkdir -p $(LOGS)
 	ODB=$(PLACED) openroad -no_init -exit -threads $(NUM_CORES) \
 		-log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+advance-reach: $(PLACED)
+	mkdir -p $(LOGS)
+	ODB=$(PLACED) openroad -no_init -exit -threads $(NUM_CORES) \
+		-log $(LOGS)/advance_reach.log scripts/advance_reach.tcl
 
 picture: $(PLACED)
 	mkdir -p build/flow/picture

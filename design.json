@@ -5,6 +5,7 @@
     "rtl/mce_sync.sv",
     "rtl/mce_reset_sync.sv",
     "rtl/mce_clock_gate.sv",
+    "rtl/mce_relay.sv",
     "rtl/mce_line_ram.sv",
     "rtl/mce_band_map.sv",
     "rtl/mce_band_tx.sv",

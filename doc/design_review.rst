@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan added three cases (S1 to S3). Each row gives the failing case, its
+plan added three cases (S1 to S3). The change of the advance decision in the
+Closure section added F1, seen in run F's placement, and Q1 and Q4 from a
+reading of that change. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status column says whether that test has run on the design.
 
@@ -107,11 +109,11 @@ it. The status column says whether that test has run on the design.
        the stall, and a stall registered across the strip reaches the units
        in different cycles
      - high
-     - One registered ``advance`` signal, computed a cycle ahead and
-       registered once in every unit, freezes every pipeline, slot counter,
-       ring pointer and SRAM port in the same cycle. The macro wrapper holds
-       reads in flight, and every buffer that can stop the block raises its
-       flag with room for the decision delay
+     - One ``advance`` decision, relayed to every unit and registered there,
+       freezes every pipeline, slot counter, ring pointer and SRAM port in the
+       same cycle. The macro wrapper holds reads in flight, and every buffer
+       that can stop the block raises its flag with room for the decision
+       delay (see F1)
      - bench run ``stalls``
      - passes (bench at 0f5c418)
    * - S2
@@ -135,3 +137,50 @@ it. The status column says whether that test has run on the design.
        write. The gate closes only at zero
      - bench runs ``widths`` and ``tall`` at W = 64 against the model
      - passes (bench at 0f5c418), with RTL assertions on the stage counts
+   * - F1
+     - In the placed database of run F, ``advance`` and the band-take flags
+       of the coarse engine cross about 3 mm of the 6.6 mm die in one cycle,
+       from the decision in the west region to the line-memory wrappers of
+       M3 and M7 to M9 (3.1 to 3.6 mm) and to the return buffers
+     - high
+     - The decision is made ``ADVANCE_STAGES`` = 3 cycles before the units
+       act, through a relay chain of three registers to each unit, with the
+       pass descriptor delayed to match. Coarse take requests, returned
+       samples and take notices cross through two relays each way. Every
+       flag covers the longer decision delay, as the specification derives
+     - ``make bench`` (every run, full rate at every width); placed run with
+       ``scripts/advance_reach.tcl``
+     - bench passes, 528 cycles a line and 252.60 line times. The script
+       fails on run F's database (no relays) and on a placement of this RTL,
+       where the placer left each chain beside its unit (first hops 2.6 to
+       3.7 mm). Open until the floorplan places the relays
+   * - Q1
+     - With ``advance`` decided two cycles ahead, a band 2 write ring of two
+       beats with one beat waiting on a low ``m_band_tready`` and four samples
+       filling takes level 2's pushes of three cycles, and the third writes
+       into the waiting beat. One entry more in the threshold
+       (``closed_next = 0``) costs a stall per beat, about 545 cycles a line
+     - high
+     - Each ring's flag counts the beats that the pushes of the whole window
+       can fill, from the samples filling and the beats waiting
+       (``c + n p <= 5 (ENTRIES - closed)``, ``n`` the ring's pushes per
+       window). Band 2 then runs on with one beat waiting and up to two
+       samples filling
+     - bench runs ``stalls`` (random and long write back-pressure, with the
+       rings' overflow assertion), ``workload`` and ``widths``. With the
+       window one cycle short, ``stalls`` overflows the band 0 ring
+     - passes: 528 cycles a line at ``W`` = 1024, 48, 272 and 399 cycles at
+       ``W`` = 64, 512 and 766
+   * - Q4
+     - One middle register leaves the coarse engine's registers 1.9 to 3.3 mm
+       from it, so ``advance`` still crosses more than 1.5 mm between
+       registers
+     - low
+     - Three relays to every unit, set by the farthest consumer (the east
+       end of the coarse strip, about 5.1 mm of wire, four hops), two relays
+       each way for the coarse take path, and the thresholds of Q1 derived
+       from those counts
+     - ``scripts/advance_reach.tcl`` on the placed database: every hop of the
+       ``advance`` and take chains within 1.5 mm
+     - fails on the one placement of this RTL: 4 hops over 1.5 mm, the
+       relays not yet placed by the floorplan

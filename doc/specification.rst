@@ -199,21 +199,297 @@ budgeted at 400 cycles and stated by the RTL in the schedule table below.
 
 Every pipeline register, slot counter, ring pointer and SRAM port of the
 datapath moves only in cycles where the single registered signal ``advance`` is
-high. ``advance`` is computed one cycle ahead by ``mce_frame_ctrl`` and
-registered once in every unit, and once more in each line-memory wrapper
-beside its clock gate, so all units freeze and resume in the same cycle. It is low when one of these holds for the next cycle:
+high. ``mce_frame_ctrl`` decides ``advance`` and acts on it itself in the next
+cycle. Every other unit gets the decision through its own chain of
+``ADVANCE_STAGES`` = 3 free-running relay registers and registers it once
+more, as does each line-memory wrapper beside its clock gate, so all units
+freeze and resume in the same cycle, three cycles after the frame controller.
+The pass descriptor and the input pair pass through as many free-running
+registers on their way to the units, so every unit sees exactly the sequence
+of descriptors and advancing cycles that it would see beside the frame
+controller. ``advance`` is low when one of these holds:
 
 - the input slice has no beat for a pass that needs one (mid-line starvation),
-- the output buffer, or the band write buffer, cannot take what the frozen
-  pipeline may still deliver,
-- a band return buffer cannot give a sample that a level will take.
+- the output buffer, or a band write buffer, may not hold what the pipeline
+  can still deliver before the stall acts,
+- a band return buffer may not give a sample that a level can take before the
+  stall acts, while that level has given notice of its takes.
 
-Each condition is registered in the unit that owns the buffer, with margin for
-the one cycle of decision delay, so a buffer never overruns or underruns. SRAM
-reads in flight are kept: a frozen read port holds its address and its
-captured data. Between lines the pass counter keeps running while it waits for
-the next line, so the right edge of the previous pass completes without new
-input.
+Each condition is registered in the unit that owns the buffer and covers the
+whole decision delay, so a buffer never overruns or underruns. The section
+below derives the stage counts and every threshold. SRAM reads in flight are
+kept: a frozen read port holds its address and its captured data. Between
+lines the pass counter keeps running while it waits for the next line, so the
+right edge of the previous pass completes without new input.
+
+The advance decision made ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan asks for a register at least every 1.5 mm of wire. In the placed
+database of run F (``3_place.odb``) the decision and its consumers sat as
+below. We found the registers by instance name and give the Manhattan
+distance between register centres, from ``u_frame_ctrl/advance`` at
+x = 2,080 um, y = 1,040 um. That RTL drove every unit's ``advance`` register
+straight from the decision logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - consumer of ``advance``
+     - x, y (um)
+     - distance (um)
+   * - ``u_collapse/advance``
+     - 2,268, 858
+     - 370
+   * - ``u_level1/advance``
+     - 2,498, 1,138
+     - 515
+   * - ``u_band_rx/advance``
+     - 1,873, 510
+     - 737
+   * - ``u_band_tx/advance``
+     - 1,773, 437
+     - 911
+   * - ``u_level0/u_ram_0/advance``
+     - 2,986, 1,000
+     - 947
+   * - ``u_level1/u_ram_0/advance``
+     - 3,171, 564
+     - 1,567
+   * - ``u_level0/advance``
+     - 3,615, 951
+     - 1,624
+   * - ``u_coarse/advance``
+     - 4,331, 989
+     - 2,303
+   * - ``u_level0/u_ram_1/advance``
+     - 4,380, 981
+     - 2,360
+   * - ``u_level1/u_ram_1/advance``, ``u_ram_2/advance``
+     - 4,530 and 4,764, 475
+     - 3,016 and 3,250
+   * - ``u_level0/u_ram_2/advance``, ``u_ram_3/advance``
+     - 5,070 and 5,125, 975 and 981
+     - 3,055 and 3,105
+   * - ``u_coarse/u_ram_0/advance`` to ``u_ram_2/advance``
+     - 5,029 to 5,133, 472 to 1,000
+     - 3,094 to 3,618
+
+The band-take flags of the coarse engine (``u_coarse/band_take``) sat at
+x = 2,406 to 3,364 um in that run, because the coarse engine was placed
+between the level-0 and level-1 macros. The Closure changes anchor the coarse
+engine between its own macros M7 to M9 (x = 5,180 to 6,606 um, y = 456 to
+1,019 um), so we size the stages for that placement:
+
+- The coarse engine's registers can sit at the east end of the strip, about
+  4.5 mm east of the decision and up to 0.6 mm north or south of it. That is
+  5.1 mm of wire, or four hops of at most 1.5 mm, so three relays before the
+  unit's own register. The coarse engine sets ``ADVANCE_STAGES`` = 3.
+- Level 0 and level 1 reach 3.1 and 3.25 mm (the clock-gate copies of M3 and
+  M6), so two relays would do. The west units (collapse, band streams) are
+  within 0.9 mm and need none. All units get three relays, because they must
+  act in the same cycle, and the extra ones cost one flop each.
+- Between the coarse engine (about x = 5,900 um) and the return buffers
+  (centred at x = 2,220 um in run F) lie about 3.7 mm, so the take requests,
+  the returned samples and the take notices cross in three hops, with
+  ``TAKE_STAGES`` = 2 relays each way. This is also the most that the coarse
+  take schedule allows (see below).
+
+Each unit has its own relay chain (``u_advance_level0`` and so on).
+``scripts/advance_reach.tcl`` (``make advance-reach``) reports every hop of
+every chain on a placed database, finding the stages of a relay by their
+connections, and fails when a hop is longer than 1.5 mm or a stage is
+missing. On run F's database it fails, because that RTL has no relays.
+
+The placer does not spread a chain by itself. In a placement of this RTL the
+three stages of each chain sat within about 20 um of one another beside the
+unit, and the first hop spanned 2.6 mm to level 0, 2.8 mm to level 1 and
+3.7 mm to the coarse engine (run record "Relay chains of the advance
+decision"). The floorplan must therefore place stage ``i`` of a chain of
+``S`` at the fraction ``(i + 1) / (S + 1)`` of the way from the frame
+controller's area to the unit's macros, and fix it before global placement.
+This is not done yet.
+
+Decision delay and windows
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A flag that a unit forms from its state after cycle ``m`` is registered, read
+by the decision in cycle ``m + 1``, and stops the frame controller in ``m + 2``
+and every other unit in ``m + 2 + ADVANCE_STAGES``. So each flag must stay
+safe for every push or take of a window of ``ADVANCE_STAGES + 2`` = 5 cycles,
+with no credit given for grants, pops or returns. A coarse take reaches the
+return buffers ``TAKE_STAGES + 1`` cycles after its advancing cycle, which
+widens their window for bands 2 to 4 to 8 cycles. The next line never falls
+in a window, because a level's lines are at least 16 cycles apart.
+
+The band write buffers are the per-band packing rings of ``mce_band_tx``. A
+ring holds ``ENTRIES`` beats of five samples. With ``c`` samples in the
+filling beat, ``closed`` beats waiting for a grant, and ``n`` pushes of ``p``
+samples each, the ring then holds ``closed + ceil((c + n p) / 5)`` beats, a
+line end included, and this count only grows with ``n``. The ring can take
+the window when::
+
+    c + n p <= 5 (ENTRIES - closed),    n = pushes per window
+
+Near a line end fewer pushes come, and the rule still counts a full window.
+That never stops the block at full rate, because mid-line the same rule
+holds with the same ``c`` and ``closed``, and it spares a position count per
+band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - push or take pattern
+     - per window
+     - entries
+     - flag is high while
+   * - band 0 write ring
+     - one pair every cycle of a line (level 0)
+     - 5 pairs
+     - 4 beats
+     - ``c + 2n <= 5 (4 - closed)``
+   * - band 1 write ring
+     - one sample every cycle of a line (level 1)
+     - 5 samples
+     - 3 beats
+     - ``c + n <= 5 (3 - closed)``
+   * - band 2 write ring
+     - at most one sample in two cycles (level 2 slots)
+     - 3 samples
+     - 2 beats
+     - ``c + n <= 5 (2 - closed)``
+   * - band 3 write ring
+     - at most one sample in four cycles
+     - 2 samples
+     - 2 beats
+     - ``c + n <= 5 (2 - closed)``
+   * - band 4 write ring
+     - at most one sample in eight cycles
+     - 1 sample
+     - 2 beats
+     - ``c + n <= 5 (2 - closed)``
+   * - pixel output buffer (``mce_collapse``)
+     - one pair every cycle
+     - 5 pairs
+     - 6 pairs
+     - at most 1 pair held
+   * - band 0 return buffer
+     - one pair every cycle of a row (collapse)
+     - 10 samples
+     - 12 beats
+     - held samples cover the window or the rest of the line
+   * - band 1 return buffer
+     - one sample every cycle of a row (level 1)
+     - 5 samples
+     - 6 beats
+     - as for band 0
+   * - band 2, 3 and 4 return buffers
+     - at most one take in 2, 4 or 8 cycles, arriving 3 cycles late
+     - 4, 2 and 1 samples
+     - 6 beats
+     - as for band 0
+
+A rule of one entry more than before would not do. For band 2 it either lets
+level 2's push overwrite a waiting beat (a threshold of ``closed <= 1``) or
+stops the block for every beat (``closed = 0``), about 545 cycles a line at
+``W`` = 1024. The rule above keeps band 2 running while one beat waits and
+the filling beat holds at most two samples, which is always the case at full
+rate, because a waiting band 2 beat is urgent and is granted within two
+cycles. Bands 0 and 1 can stop the block only while two of their beats wait.
+The pixel output buffer grows from four to six pairs, because at full rate it
+holds one pair and the window brings five. The ring sizes suit three relays
+and no more. With a fourth relay the band 0 ring would need a fifth beat, and
+without it a bench run with ``ADVANCE_STAGES`` = 4 took 1,040 cycles for a
+1,024-sample line.
+
+The return buffers count ``held = 5 count - offset`` samples after this
+cycle's writes and takes (``count`` beats, the head at ``offset``), and raise
+``rx_ok`` when ``held`` reaches the samples of the window or the rest of the
+line, whichever is smaller. The last beat of a line may be padded, but its
+padding lies beyond the rest of the line, so it is never counted as needed.
+An assertion (``take_held``) checks that every take finds its sample.
+
+Take notices
+^^^^^^^^^^^^
+
+The decision checks a return buffer only while its level gives notice
+(``take_soon``), so a notice must reach the decision before the first take
+that the decision lets through. Counted from the advancing cycle that forms
+the notice, the first take may come no earlier than ``ADVANCE_STAGES + 2``
+cycles later for a unit beside the frame controller and
+``ADVANCE_STAGES + TAKE_STAGES + 2`` = 7 cycles later for the coarse engine,
+whose notices cross the die. Each notice also holds until the last take has
+been made, including one waiting through a stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - notice raised
+     - lead before the first take
+     - notice falls
+   * - collapse (band 0)
+     - at the pass start of each output row, counted per row
+     - about 300 cycles
+     - after the row's last pair is taken
+   * - level 1 (band 1)
+     - in the second setup cycle of the R stage
+     - 6 cycles, 5 needed
+     - after the take of column ``W_1 - 2``
+   * - coarse (bands 2 to 4)
+     - ``TAKE_LEAD`` = 3 cycles before the R stage fires, from the pass that
+       will fire and the same row test as ``r_made``
+     - at least 7 cycles
+     - after the last request has left
+
+The collapse notice must fall as soon as the row's last pair is taken. If it
+were held until the row's output is written, a return buffer waiting for the
+next row would stop the block with the end of the row still in the pipeline,
+and at the end of a frame that next row never comes.
+
+Coarse takes
+^^^^^^^^^^^^
+
+A coarse take leaves ``mce_coarse`` as a one-cycle request in the cycle after
+its advancing cycle, crosses to ``mce_band_rx`` through ``TAKE_STAGES``
+relays, and releases the sample there on arrival, whether the block is
+stalled or not. The coarse engine serves one level in a cycle, so at most one
+request arrives at a time, and bands 2 to 4 share one 12-bit return register
+and relay, with a valid bit per band. The sample enters its queue in
+``mce_coarse`` on arrival. The request for column ``c + 3`` leaves in cycle
+``T + 1`` of R column ``c`` and the sample is in its queue in ``T + 7``. Level 2 reads it at P2 in ``T + 8``, so one cycle
+is left at level 2 and more at levels 3 and 4. Another relay each way would
+need the takes issued four columns ahead. The request, the returned sample and
+the queue write all count real cycles and the read counts advancing cycles,
+so a stall only adds margin.
+
+Paths that still cross more than 1.5 mm
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Besides the unplaced relays above, these register-to-register paths are
+outside the ``advance`` and band-take nets, or inside one unit, and keep one
+cycle. The distances are estimates from the planned placement, because the
+one placement of this RTL does not yet anchor the coarse engine to its
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - estimate
+   * - pass descriptor, from the last stage of ``u_descriptor`` to the coarse
+       engine and to the collapse (one chain for all units)
+     - up to 2.5 mm from its middle
+   * - band 2 to 4 samples and flags, ``mce_coarse`` to the write rings in
+       ``mce_band_tx``
+     - about 4 mm
+   * - streams between level 1 and the coarse engine (``G_2`` samples and the
+       EXPAND sums of ``G_2`` and ``R_2``)
+     - 1 to 3 mm
+   * - ``u_level0/advance`` to the enables of the level-0 lanes, which span
+       M0 to M3
+     - up to 1.8 mm from the middle of the lanes
 
 Reading of the latency requirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,6 +545,9 @@ Units
      - acknowledge side of the bridge, configuration and status registers on ``clk``
    * - ``mce_band_map``
      - gain curve, noise lookup and coring for one sample a cycle
+   * - ``mce_relay``
+     - free-running register chain that carries ``advance``, the pass
+       descriptor and the coarse take path across the die
    * - ``mce_line_ram``, ``mce_clock_gate``, ``mce_sync``, ``mce_reset_sync``
      - wrappers for the SRAM macro, the ``sky130_fd_sc_hd__sdlclkp`` clock
        gate, the two-flop synchronizer and the reset synchronizer
@@ -400,7 +679,8 @@ column named:
    * - ``L'_k`` sample ``c - 2`` to ``mce_band_tx`` (levels 2 to 4)
      - ``T + 11`` of L column ``c``
    * - take of returned ``L'_k`` sample ``c + 3`` (levels 2 to 4)
-     - ``T + 1`` of R column ``c``
+     - request in ``T + 1`` of R column ``c``, sample in its queue in
+       ``T + 7``
    * - ``L'_5`` into and out of ``mce_band5_buffer``
      - written in ``T + 10`` of L column ``c``, read in ``T + 2`` of R column
        ``c - 2``
@@ -606,12 +886,15 @@ and they do not depend on the width. Samples of level 0 move as pairs
      -
 
 A stream runs for ``W/2`` cycles and may end in a later pass. At full rate the
-input beat of pair ``b`` is taken at the port 2 to 4 cycles before cycle ``b``,
-and the output beat of pair ``b`` leaves the port in cycle ``309 + b`` to
-``311 + b``. The measured right-edge delay ``P_end`` is therefore 311 to 315
-cycles, inside the budget of 400. After the last end-of-frame pass
-``mce_frame_ctrl`` waits until cycle ``W/2 + 430`` of that pass before it
-closes the frame and takes the next start of frame.
+input beat of pair ``b`` is taken at the port 5 to 7 cycles before cycle ``b``
+(the frame controller runs ``ADVANCE_STAGES`` cycles ahead of the units), and
+the output beat of pair ``b`` leaves the port in cycle ``309 + b`` to
+``311 + b``. The right-edge delay ``P_end`` is therefore 314 to 318 cycles,
+inside the budget of 400. The bench's latency figures grew by exactly three
+cycles at every width when the decision moved ahead. After the last
+end-of-frame pass ``mce_frame_ctrl`` waits until cycle ``W/2 + 430`` of that
+pass by its own count, ``W/2 + 427`` for the units, before it closes the frame
+and takes the next start of frame.
 
 The ``G_0`` ring (M0 to M3) holds row ``r`` in macro ``r mod 4``, with pair
 ``b`` in word ``b``:

@@ -180,7 +180,17 @@ module mce
   );
 
   // PASS DESCRIPTOR AND ADVANCE
+  localparam int DESCRIPTOR_BITS = 1 + PASS_BITS + 2 * WIDTH_BITS + 1 + 1 + 2 + 2 * SAMPLE_BITS;
+
   logic                         advance_next;
+  logic                         pass_start_early;
+  logic [PASS_BITS-1:0]         pass_index_early;
+  logic [WIDTH_BITS-1:0]        frame_width_early;
+  logic [WIDTH_BITS-1:0]        frame_height_early;
+  logic                         height_known_early;
+  logic                         frame_first_pass_early;
+  logic [1:0]                   epoch_early;
+  logic [2*SAMPLE_BITS-1:0]     in_samples_early;
   logic                         pass_start;
   logic [PASS_BITS-1:0]         pass_index;
   logic [WIDTH_BITS-1:0]        frame_width;
@@ -193,8 +203,21 @@ module mce
   logic                         out_ok;
   logic [4:0]                   rx_ok;
   logic [4:0]                   take_soon;
+  logic [4:2]                   coarse_take_soon;
   logic                         band0_take;
-  logic [4:1]                   band_take;
+  logic                         band1_take;
+  logic [4:2]                   take_request;
+  logic [4:2]                   take_request_far;
+  logic [4:2]                   return_valid_near;
+  logic [4:2]                   return_valid_far;
+  logic [MAPPED_BITS-1:0]       return_sample_near;
+  logic [MAPPED_BITS-1:0]       return_sample_far;
+  logic                         advance_level0;
+  logic                         advance_level1;
+  logic                         advance_coarse;
+  logic                         advance_band_tx;
+  logic                         advance_band_rx;
+  logic                         advance_collapse;
 
   mce_frame_ctrl u_frame_ctrl (
     .clk              (clk),
@@ -209,20 +232,62 @@ module mce
     .out_ok           (out_ok),
     .rx_ok            (rx_ok),
     .take_soon        (take_soon),
-    .take_now         ({band_take, band0_take}),
     .advance_next     (advance_next),
-    .pass_start       (pass_start),
-    .pass_index       (pass_index),
-    .frame_width      (frame_width),
-    .frame_height     (frame_height),
-    .height_known     (height_known),
-    .frame_first_pass (frame_first_pass),
-    .epoch            (epoch),
-    .in_samples       (in_samples),
+    .pass_start       (pass_start_early),
+    .pass_index       (pass_index_early),
+    .frame_width      (frame_width_early),
+    .frame_height     (frame_height_early),
+    .height_known     (height_known_early),
+    .frame_first_pass (frame_first_pass_early),
+    .epoch            (epoch_early),
+    .in_samples       (in_samples_early),
     .stat_busy        (stat_busy),
     .stat_line_error  (stat_line_error),
     .stat_frame_error (stat_frame_error),
     .stat_frame_done  (stat_frame_done)
+  );
+
+  // ADVANCE RELAYS
+  // Each unit gets its own chain, so that its stages can be placed along the
+  // way to that unit's advance registers. The placer alone leaves a chain in
+  // one spot, so the floorplan has to place them.
+  mce_relay #(.STAGES(ADVANCE_STAGES)) u_advance_level0 (
+    .clk(clk), .rst_n(core_rst_n), .data_in(advance_next), .data_out(advance_level0)
+  );
+
+  mce_relay #(.STAGES(ADVANCE_STAGES)) u_advance_level1 (
+    .clk(clk), .rst_n(core_rst_n), .data_in(advance_next), .data_out(advance_level1)
+  );
+
+  mce_relay #(.STAGES(ADVANCE_STAGES)) u_advance_coarse (
+    .clk(clk), .rst_n(core_rst_n), .data_in(advance_next), .data_out(advance_coarse)
+  );
+
+  mce_relay #(.STAGES(ADVANCE_STAGES)) u_advance_band_tx (
+    .clk(clk), .rst_n(core_rst_n), .data_in(advance_next), .data_out(advance_band_tx)
+  );
+
+  mce_relay #(.STAGES(ADVANCE_STAGES)) u_advance_band_rx (
+    .clk(clk), .rst_n(core_rst_n), .data_in(advance_next), .data_out(advance_band_rx)
+  );
+
+  mce_relay #(.STAGES(ADVANCE_STAGES)) u_advance_collapse (
+    .clk(clk), .rst_n(core_rst_n), .data_in(advance_next), .data_out(advance_collapse)
+  );
+
+  // PASS DESCRIPTOR RELAY
+  // The frame controller runs ADVANCE_STAGES cycles ahead of the units, so
+  // its outputs are delayed by as many cycles to meet them.
+  mce_relay #(
+    .WIDTH  (DESCRIPTOR_BITS),
+    .STAGES (ADVANCE_STAGES)
+  ) u_descriptor (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .data_in  ({pass_start_early, pass_index_early, frame_width_early, frame_height_early,
+                height_known_early, frame_first_pass_early, epoch_early, in_samples_early}),
+    .data_out ({pass_start, pass_index, frame_width, frame_height,
+                height_known, frame_first_pass, epoch, in_samples})
   );
 
   // LEVEL 0
@@ -241,7 +306,7 @@ module mce
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .advance_next     (advance_next),
+    .advance_next     (advance_level0),
     .pass_start       (pass_start),
     .pass_index       (pass_index),
     .frame_width      (frame_width),
@@ -271,7 +336,7 @@ module mce
   logic [4*MAPPED_BITS-1:0]  band_samples;
   logic [4:1]                band_first;
   logic [4:1]                band_last;
-  logic [4*MAPPED_BITS-1:0]  band_return;
+  logic [MAPPED_BITS-1:0]    band1_return;
   logic [2*MAPPED_BITS-1:0]  band0_return;
   logic                      g2_valid;
   logic [SAMPLE_BITS-1:0]    g2_sample;
@@ -286,7 +351,7 @@ module mce
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .advance_next     (advance_next),
+    .advance_next     (advance_level1),
     .pass_start       (pass_start),
     .pass_index       (pass_index),
     .frame_width      (frame_width),
@@ -309,8 +374,8 @@ module mce
     .band1_sample     (band_samples[0 +: MAPPED_BITS]),
     .band1_first      (band_first[1]),
     .band1_last       (band_last[1]),
-    .band1_take       (band_take[1]),
-    .band1_return     (band_return[0 +: MAPPED_BITS]),
+    .band1_take       (band1_take),
+    .band1_return     (band1_return),
     .take_soon        (take_soon[1]),
     .cfg_curve_point  (cfg_curve_point[BAND_POINTS +: BAND_POINTS]),
     .cfg_curve_value  (cfg_curve_value[BAND_VALUES +: BAND_VALUES]),
@@ -325,7 +390,7 @@ module mce
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .advance_next     (advance_next),
+    .advance_next     (advance_coarse),
     .pass_start       (pass_start),
     .pass_index       (pass_index),
     .frame_width      (frame_width),
@@ -342,9 +407,10 @@ module mce
     .band_samples     (band_samples[MAPPED_BITS +: 3*MAPPED_BITS]),
     .band_first       (band_first[4:2]),
     .band_last        (band_last[4:2]),
-    .band_take        (band_take[4:2]),
-    .band_return      (band_return[MAPPED_BITS +: 3*MAPPED_BITS]),
-    .take_soon        (take_soon[4:2]),
+    .take_request     (take_request),
+    .return_valid     (return_valid_far),
+    .return_sample    (return_sample_far),
+    .take_soon        (coarse_take_soon),
     .cfg_curve_point  (cfg_curve_point[2*BAND_POINTS +: 4*BAND_POINTS]),
     .cfg_curve_value  (cfg_curve_value[2*BAND_VALUES +: 4*BAND_VALUES]),
     .cfg_curve_slope  (cfg_curve_slope[2*BAND_SLOPES +: 4*BAND_SLOPES]),
@@ -356,9 +422,8 @@ module mce
   mce_band_tx u_band_tx (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .advance_next  (advance_next),
+    .advance_next  (advance_band_tx),
     .epoch         (epoch),
-    .frame_width   (frame_width),
     .band0_valid   (band0_valid),
     .band0_samples (band0_samples),
     .band0_first   (band0_first),
@@ -379,7 +444,7 @@ module mce
   mce_band_rx u_band_rx (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .advance_next  (advance_next),
+    .advance_next  (advance_band_rx),
     .epoch         (epoch),
     .frame_width   (frame_width),
     .s_band_tdata  (s_band_tdata),
@@ -389,13 +454,44 @@ module mce
     .s_band_tdest  (s_band_tdest),
     .s_band_tuser  (s_band_tuser),
     .s_band_credit (s_band_credit),
-    .band0_take    (band0_take),
-    .band0_return  (band0_return),
-    .band_take     (band_take),
-    .band_return   (band_return),
+    .band0_take     (band0_take),
+    .band0_return   (band0_return),
+    .band1_take     (band1_take),
+    .band1_return   (band1_return),
+    .take_request   (take_request_far),
+    .return_valid   (return_valid_near),
+    .return_sample  (return_sample_near),
     .rx_ok         (rx_ok),
     .band_error    (stat_band_error),
     .epoch_discard (stat_epoch_discard)
+  );
+
+  // COARSE TAKE RELAYS
+  // Requests, returned samples and the take notice of bands 2 to 4 cross
+  // between the coarse engine and the return buffers through TAKE_STAGES
+  // registers each way.
+  mce_relay #(
+    .WIDTH  (3),
+    .STAGES (TAKE_STAGES)
+  ) u_take_request (
+    .clk(clk), .rst_n(core_rst_n), .data_in(take_request), .data_out(take_request_far)
+  );
+
+  mce_relay #(
+    .WIDTH  (3 + MAPPED_BITS),
+    .STAGES (TAKE_STAGES)
+  ) u_take_return (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .data_in  ({return_valid_near, return_sample_near}),
+    .data_out ({return_valid_far, return_sample_far})
+  );
+
+  mce_relay #(
+    .WIDTH  (3),
+    .STAGES (TAKE_STAGES)
+  ) u_take_notice (
+    .clk(clk), .rst_n(core_rst_n), .data_in(coarse_take_soon), .data_out(take_soon[4:2])
   );
 
   // COLLAPSE AND PIXEL OUTPUT
@@ -403,7 +499,7 @@ module mce
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .advance_next     (advance_next),
+    .advance_next     (advance_collapse),
     .pass_start       (pass_start),
     .pass_index       (pass_index),
     .frame_height     (frame_height),

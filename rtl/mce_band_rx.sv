@@ -22,8 +22,11 @@ module mce_band_rx
 
   input  logic                     band0_take,
   output logic [2*MAPPED_BITS-1:0] band0_return,
-  input  logic [4:1]               band_take,
-  output logic [4*MAPPED_BITS-1:0] band_return,
+  input  logic                     band1_take,
+  output logic [MAPPED_BITS-1:0]   band1_return,
+  input  logic [4:2]               take_request,   // from the coarse engine's relays
+  output logic [4:2]               return_valid,
+  output logic [MAPPED_BITS-1:0]   return_sample,
   output logic [4:0]               rx_ok,
   output logic                     band_error,
   output logic                     epoch_discard
@@ -33,6 +36,24 @@ module mce_band_rx
   localparam int SLOTS = 5;
   localparam int BEAT_BITS = SLOTS * MAPPED_BITS;
   localparam int POSITION_BITS = WIDTH_BITS - 1;
+
+  // TAKES PER WINDOW
+  // rx_ok is read in the cycle after it is formed and acts ADVANCE_STAGES + 1
+  // cycles later, so it covers the takes of ADVANCE_STAGES + 2 cycles. A
+  // coarse take arrives TAKE_STAGES + 1 cycles after its advancing cycle and
+  // widens the window by that much. Level k takes at most once in 2^(k-1)
+  // cycles, band 0 a pair in every cycle.
+  localparam int WINDOW = ADVANCE_STAGES + 2;
+  localparam int COARSE_WINDOW = WINDOW + TAKE_STAGES + 1;
+
+  function automatic int window_samples(input int k);
+    if (k == 0)
+      return 2 * WINDOW;
+    else if (k == 1)
+      return WINDOW;
+    else
+      return (COARSE_WINDOW + (1 << (k - 1)) - 1) >> (k - 1);
+  endfunction
 
   logic advance;
 
@@ -160,7 +181,9 @@ module mce_band_rx
     logic [POINTER_BITS-1:0]  write_next;
 
     assign buffer_full[k] = count == COUNT_BITS'(DEPTH);
-    assign take = advance && ((k == 0) ? band0_take : band_take[k]);
+    assign take = (k == 0) ? advance && band0_take
+                : (k == 1) ? advance && band1_take
+                : take_request[k];
     assign line_end = position == last_position[k];
 
     // head advance
@@ -235,6 +258,13 @@ module mce_band_rx
       end
     end
 
+    // A take must find its sample, and a band 0 pair that starts in slot 4
+    // the beat after it.
+    always_ff @(posedge clk) begin
+      if (rst_n && take)
+        take_held: assert ((count != '0) && !(k == 0 && offset == 3'd4 && !line_end && count == COUNT_BITS'(1)));
+    end
+
     // head view
     // Buffer words have no reset, so an empty buffer shows zeros.
     assign head_beat = beat[read_pointer];
@@ -251,14 +281,13 @@ module mce_band_rx
                          : '0;
     end
 
-    // Two more cycles of peak takes, or the rest of the line, after this
-    // cycle's writes and takes. Band 0 needs four samples, the others two.
-    // The next line is not counted, so the first take of a line must come at
-    // least two advancing cycles after the last take of the one before. The
-    // pass gap of 16 cycles covers this.
+    // A window of peak takes, or the rest of the line, after this cycle's
+    // writes and takes. The next line is not counted, so its first take must
+    // come at least a window after the last take of the one before. The pass
+    // gap of 16 cycles covers this.
     logic [POSITION_BITS+2:0] line_left;          // samples from the head to the line end
-    logic [3:0]               beat_left;          // samples from the head to the beat end
-    logic                     line_in_head;
+    logic [POSITION_BITS+2:0] samples_needed;
+    logic [6:0]               samples_held;
 
     if (k == 0) begin : g_left_pairs
       assign line_left = (POSITION_BITS+3)'({last_position[k] - position_next, 1'b0}) + (POSITION_BITS+3)'(2);
@@ -266,10 +295,10 @@ module mce_band_rx
       assign line_left = (POSITION_BITS+3)'(last_position[k] - position_next) + (POSITION_BITS+3)'(1);
     end
 
-    assign beat_left = 4'(SLOTS) - 4'(offset_next);
-    assign line_in_head = line_left <= (POSITION_BITS+3)'(beat_left);
-    assign band_ok[k] = count_next >= COUNT_BITS'(2)
-                     || (count_next == COUNT_BITS'(1) && (line_in_head || beat_left >= ((k == 0) ? 4'd4 : 4'd2)));
+    assign samples_needed = (line_left < (POSITION_BITS+3)'(window_samples(k))) ? line_left
+                          : (POSITION_BITS+3)'(window_samples(k));
+    assign samples_held = (count_next == '0) ? '0 : 7'(SLOTS) * 7'(count_next) - 7'(offset_next);
+    assign band_ok[k] = (POSITION_BITS+3)'(samples_held) >= samples_needed;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,9 +312,36 @@ module mce_band_rx
   // HEAD SAMPLES
 
   assign band0_return = {pair_second, head_sample[0]};
+  assign band1_return = head_sample[1];
 
-  for (genvar k = 1; k < BANDS; k++) begin : g_return
-    assign band_return[(k-1)*MAPPED_BITS +: MAPPED_BITS] = head_sample[k];
+  // COARSE RETURNS
+  // The coarse engine serves one level in a cycle, so at most one request
+  // arrives at a time and the three bands share one return register.
+  logic [MAPPED_BITS-1:0] requested_sample;
+
+  always_comb begin
+    requested_sample = '0;
+    for (int k = 2; k < BANDS; k++) begin
+      if (take_request[k])
+        requested_sample = head_sample[k];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+      return_sample <= '0;
+    end else begin
+      return_valid <= take_request;
+      if (|take_request)
+        return_sample <= requested_sample;
+    end
+  end
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      one_request: assert ($onehot0(take_request));
   end
 
 endmodule

@@ -6,7 +6,6 @@ module mce_band_tx
   input  logic                     rst_n,
   input  logic                     advance_next,
   input  logic [1:0]               epoch,
-  input  logic [WIDTH_BITS-1:0]    frame_width,
 
   input  logic                     band0_valid,
   input  logic [2*MAPPED_BITS-1:0] band0_samples,
@@ -29,7 +28,7 @@ module mce_band_tx
   localparam int BANDS = 5;
   localparam int SLOTS = 5;
   localparam int BEAT_BITS = SLOTS * MAPPED_BITS;
-  localparam int POSITION_BITS = WIDTH_BITS - 1;
+  localparam int WINDOW = ADVANCE_STAGES + 2;   // cycles of pushes that tx_ok must cover
 
   logic advance;
 
@@ -62,19 +61,6 @@ module mce_band_tx
     assign push_sample[k] = band_samples[(k-1)*MAPPED_BITS +: MAPPED_BITS];
   end
 
-  // LAST POSITION OF A LINE
-  // Band 0 counts pairs, the others samples. W is even, so the last pair of
-  // band 0 and the last sample of band k are both at (W - 1) >> k.
-  logic [WIDTH_BITS-1:0]    width_less_one;
-  logic [POSITION_BITS-1:0] last_position [BANDS];
-
-  assign width_less_one = frame_width - WIDTH_BITS'(1);
-  assign last_position[0] = POSITION_BITS'(width_less_one >> 1);
-
-  for (genvar k = 1; k < BANDS; k++) begin : g_last
-    assign last_position[k] = POSITION_BITS'(width_less_one >> k);
-  end
-
   // PACKERS
   // Each band fills a small ring of five-slot beats. A full beat, or one that
   // ends a line, closes and waits for arbitration while the next one fills.
@@ -100,6 +86,8 @@ module mce_band_tx
     // at most once in two cycles and need two beats.
     localparam int ENTRIES = (k == 0) ? 4 : (k == 1) ? 3 : 2;
     localparam int ENTRY_BITS = $clog2(ENTRIES);
+    // Level k pushes at most once in 2^(k-1) cycles, bands 0 and 1 in every cycle.
+    localparam int PUSHES = (k <= 1) ? WINDOW : (WINDOW + (1 << (k - 1)) - 1) >> (k - 1);
 
     logic [MAPPED_BITS-1:0]   slot [ENTRIES][SLOTS];
     logic [2:0]               entry_count [ENTRIES];
@@ -110,7 +98,6 @@ module mce_band_tx
     logic [ENTRY_BITS-1:0]    filling;           // beat taking samples
     logic [2:0]               closed;            // beats waiting
     logic [2:0]               count;             // samples in the filling beat
-    logic [POSITION_BITS-1:0] position;
 
     logic [ENTRY_BITS-1:0]    spill;             // beat after the filling one
     logic [3:0]               fill;
@@ -119,7 +106,6 @@ module mce_band_tx
     logic [1:0]               closing;
     logic [2:0]               closed_next;
     logic [2:0]               count_next;
-    logic [POSITION_BITS-1:0] position_next;
 
     assign spill = (filling == ENTRY_BITS'(ENTRIES - 1)) ? '0 : filling + ENTRY_BITS'(1);
     assign fill = 4'(count) + 4'(PER_PUSH);
@@ -137,9 +123,6 @@ module mce_band_tx
                       : finish ? 3'd0
                       : push[k] ? fill[2:0]
                       : count;
-    assign position_next = !push[k] ? position
-                         : push_last[k] ? '0
-                         : position + POSITION_BITS'(1);
 
     // slot writes
     always_ff @(posedge clk) begin
@@ -180,7 +163,6 @@ module mce_band_tx
         filling <= '0;
         closed <= '0;
         count <= '0;
-        position <= '0;
       end else begin
         if (grant[k]) begin
           oldest <= (oldest == ENTRY_BITS'(ENTRIES - 1)) ? '0 : oldest + ENTRY_BITS'(1);
@@ -192,7 +174,6 @@ module mce_band_tx
         end
         closed <= closed_next;
         count <= count_next;
-        position <= position_next;
       end
     end
 
@@ -207,25 +188,18 @@ module mce_band_tx
       assign oldest_data[k][j*MAPPED_BITS +: MAPPED_BITS] = slot[oldest][j];
     end
 
-    // Room for the pushes of the next two cycles, taking no grant into
-    // account. Beats in use (closed, and the filling one) must never exceed
-    // the ring. Two pushes close at most one beat, or two when the pair that
-    // ends a line starts in slot 4, and the second push may open a fresh beat.
-    if (k == 0) begin : g_room_pairs
-      logic line_end_next;
+    // ROOM FOR THE WINDOW
+    // tx_ok must cover every push of the next WINDOW cycles, taking no grant
+    // into account. After n pushes of the c samples filling now, the ring
+    // holds closed_next + ceil((c + n * PER_PUSH) / 5) beats, a line end
+    // included, and that count only grows with n. So the full window of
+    // pushes is counted even near a line end.
+    logic [5:0] window_samples;
+    logic [5:0] ring_samples;
 
-      assign line_end_next = position_next == last_position[k];
-      assign band_safe[k] = closed_next <= 3'd1
-                         || (closed_next == 3'd2 && !(count_next == 3'd4 && line_end_next));
-    end else if (k == 1) begin : g_room_samples
-      logic line_end_next;
-
-      assign line_end_next = position_next == last_position[k];
-      assign band_safe[k] = closed_next <= 3'd1
-                         || (closed_next == 3'd2 && count_next <= 3'd3 && !line_end_next);
-    end else begin : g_room_single
-      assign band_safe[k] = closed_next <= 3'd1;
-    end
+    assign window_samples = 6'(count_next) + 6'(PUSHES * PER_PUSH);
+    assign ring_samples = (closed_next >= 3'(ENTRIES)) ? '0 : 6'(SLOTS) * 6'(3'(ENTRIES) - closed_next);
+    assign band_safe[k] = window_samples <= ring_samples;
 
     always_ff @(posedge clk) begin
       if (rst_n && push[k])

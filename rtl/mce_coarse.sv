@@ -30,8 +30,9 @@ module mce_coarse
   output logic [3*MAPPED_BITS-1:0]             band_samples,
   output logic [4:2]                           band_first,
   output logic [4:2]                           band_last,
-  output logic [4:2]                           band_take,
-  input  logic [3*MAPPED_BITS-1:0]             band_return,
+  output logic [4:2]                           take_request,
+  input  logic [4:2]                           return_valid,
+  input  logic [MAPPED_BITS-1:0]               return_sample,
   output logic [4:2]                           take_soon,
 
   // CONFIGURATION OF BANDS 2 TO 5
@@ -46,6 +47,7 @@ module mce_coarse
   localparam int ROW_BITS = 13;
   localparam int SIZE_BITS = ROW_BITS - 1;
   localparam int SETUP = 4;      // cycles from a stage firing to its first possible slot
+  localparam int TAKE_LEAD = ADVANCE_STAGES + TAKE_STAGES - 2;
 
   typedef logic signed [COL_BITS-1:0] column_t;
   typedef logic signed [ROW_BITS-1:0] row_t;
@@ -330,6 +332,8 @@ module mce_coarse
   logic    l_go [2:5];
   column_t l_column_now [2:5];
   logic    r_go [2:5];
+  logic    take_early [2:4];
+  logic    take_ahead [2:4];
   column_t r_column_now [2:5];
 
   function automatic token_t make_token(input logic go, input logic [2:0] level, input column_t column,
@@ -617,6 +621,30 @@ module mce_coarse
       logic [3:0]           r_size_low;
 
       assign r_fire = history[r_offset(k) - SETUP];
+
+      // Early take notice
+      // The notice is raised TAKE_LEAD cycles before the stage fires, from the
+      // pass that will fire, because the take flag needs that long to reach
+      // the advance decision ahead of the first take.
+      if (k < 5) begin : g_take_notice
+        row_t upcoming_u;
+        row_t upcoming_row;
+
+        assign upcoming_u = row_t'({2'b00, r_upcoming}) + row_t'(2);
+        assign upcoming_row = (upcoming_u >>> k) - row_t'(1 << (8 - k)) + row_t'(2);
+        assign take_early[k] = history[r_offset(k) - SETUP - TAKE_LEAD] && r_upcoming_work
+                               && ((upcoming_u & row_t'((1 << k) - 1)) == 0) && (upcoming_row >= 0)
+                               && (upcoming_row < row_t'({1'b0, height[k]}));
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n)
+            take_ahead[k] <= 1'b0;
+          else if (advance && take_early[k])
+            take_ahead[k] <= 1'b1;
+          else if (advance && r_setup_2)
+            take_ahead[k] <= 1'b0;
+        end
+      end
       assign r_upcoming_all = stage_work(r_upcoming, k, height[k], height[k + 1], height[k-1]);
       assign r_last = column_t'({1'b0, width[k]}) + column_t'(R_TAIL - 1);
       assign r_go[k] = r_running || r_armed;
@@ -1219,6 +1247,7 @@ module mce_coarse
   token_t     r_p6;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:2] take_issue;
+  logic [4:2] take_notice;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1230,15 +1259,16 @@ module mce_coarse
       r_p5 <= '0;
       r_p6 <= '0;
       take_issue <= '0;
-      take_soon <= '0;
+      take_notice <= '0;
     end else if (advance) begin
       for (int k = 2; k <= 4; k++) begin
         take_issue[k] <= (level_next == 3'(k)) && r_next.valid && r_made[k]
                          && (r_next.column >= column_t'(-3))
                          && (r_next.column + column_t'(3) < column_t'({1'b0, width[k]}));
-        // Held from the arming of the stage until its last take has left.
-        take_soon[k] <= r_go[k] && r_made[k]
-                        && (r_column_now[k] + column_t'(3) < column_t'({1'b0, width[k]}));
+        // Held from the early notice until the last take has been issued.
+        take_notice[k] <= take_early[k] || take_ahead[k]
+                          || (r_go[k] && r_made[k]
+                              && (r_column_now[k] + column_t'(3) < column_t'({1'b0, width[k]})));
       end
       r_p0 <= r_next;
       r_p1 <= r_p0;
@@ -1250,23 +1280,20 @@ module mce_coarse
     end
   end
 
-  // Band return through a relay flop into a small queue per band
-  logic [4:2]               take_relay;
-  logic [3*MAPPED_BITS-1:0] return_relay;
+  // BAND TAKES
+  // A take leaves as a one-cycle request in the cycle after its advancing
+  // cycle. Requests and returned samples cross the die through free-running
+  // relays, and a returned sample enters its queue on arrival, stall or not.
+  // The sample is readable seven cycles after the advancing cycle, one cycle
+  // before level 2 reads column c + 3 at P2, so TAKE_STAGES cannot grow
+  // without taking four columns ahead.
+  assign take_soon = take_notice | take_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      band_take <= '0;
-      take_relay <= '0;
-      return_relay <= '0;
-    end else if (advance) begin
-      band_take <= take_issue;
-      take_relay <= band_take;
-      for (int k = 2; k <= 4; k++) begin
-        if (band_take[k])
-          return_relay[(k-2)*MAPPED_BITS +: MAPPED_BITS] <= band_return[(k-2)*MAPPED_BITS +: MAPPED_BITS];
-      end
-    end
+    if (!rst_n)
+      take_request <= '0;
+    else
+      take_request <= advance ? take_issue : '0;
   end
 
   // Per-level R state views
@@ -1686,16 +1713,16 @@ module mce_coarse
         logic [1:0]             take_read;
 
         always_ff @(posedge level_clk[k]) begin
-          if (advance && take_relay[k])
-            take_entry[take_write] <= return_relay[(k-2)*MAPPED_BITS +: MAPPED_BITS];
+          if (return_valid[k])
+            take_entry[take_write] <= return_sample;
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
             take_write <= '0;
             take_read <= '0;
-          end else if (advance) begin
-            if (take_relay[k])
+          end else begin
+            if (return_valid[k])
               take_write <= take_write + 1'b1;
             if (r_take && (r_p2.level == 3'(k)))
               take_read <= take_read + 1'b1;

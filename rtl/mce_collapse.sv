@@ -35,7 +35,8 @@ module mce_collapse
   localparam int SUM_BITS = RECON_BITS + 3;       // U(p)
   localparam int PARTIAL_BITS = RECON_BITS + 5;
   localparam int Z_BITS = RECON_BITS + 2;         // 4 L' + EXPAND(R_1), signed
-  localparam int BUFFER_DEPTH = 4;
+  localparam int BUFFER_DEPTH = 6;
+  localparam int WRITES_AHEAD = ADVANCE_STAGES + 2;   // writes that out_ok must leave room for
   localparam int OPEN_BITS = 4;
 
   logic advance;
@@ -181,7 +182,23 @@ module mce_collapse
   logic [MAPPED_BITS-1:0] mapped_odd;
 
   assign band0_take = partial_valid;
-  assign take_soon = partial_valid | valid_a;
+
+  // ROWS STILL TO TAKE
+  // The notice is held from the pass start of every output row until that
+  // row's last pair is taken, about 300 cycles of lead, and falls at once
+  // after it, so a stall for band 0 never holds the end of a row.
+  logic [OPEN_BITS-1:0] take_rows;
+  logic                 row_taken;
+
+  assign row_taken = advance & partial_valid & partial_last;
+  assign take_soon = take_rows != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      take_rows <= '0;
+    else
+      take_rows <= take_rows + OPEN_BITS'(row_opens) - OPEN_BITS'(row_taken);
+  end
 
   always_ff @(posedge gclk) begin
     if (advance & partial_valid) begin
@@ -271,8 +288,8 @@ module mce_collapse
   beat_t      buffer [BUFFER_DEPTH];
   beat_t      entry;
   beat_t      head;
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
+  logic [2:0] write_pointer;
+  logic [2:0] read_pointer;
   logic [2:0] buffer_count;
   logic [2:0] buffer_count_next;
   logic       buffer_pop;
@@ -299,11 +316,11 @@ module mce_collapse
       out_ok <= 1'b0;
     end else begin
       if (pair_write)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= (write_pointer == 3'(BUFFER_DEPTH - 1)) ? '0 : write_pointer + 3'd1;
       if (buffer_pop)
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= (read_pointer == 3'(BUFFER_DEPTH - 1)) ? '0 : read_pointer + 3'd1;
       buffer_count <= buffer_count_next;
-      out_ok <= buffer_count_next <= 3'(BUFFER_DEPTH - 2);
+      out_ok <= 4'(buffer_count_next) + 4'(WRITES_AHEAD) <= 4'(BUFFER_DEPTH);
     end
   end
 
@@ -338,6 +355,8 @@ module mce_collapse
       count_open: assert (open_passes != '0);
     if (rst_n && pair_write && !buffer_pop)
       buffer_room: assert (buffer_count != 3'(BUFFER_DEPTH));
+    if (rst_n && row_taken && !row_opens)
+      take_rows_open: assert (take_rows != '0);
   end
 
 endmodule

@@ -23,7 +23,6 @@ module mce_frame_ctrl
   input  logic                  out_ok,
   input  logic [4:0]            rx_ok,
   input  logic [4:0]            take_soon,
-  input  logic [4:0]            take_now,
   output logic                  advance_next,
 
   // PASS DESCRIPTOR
@@ -294,9 +293,11 @@ module mce_frame_ctrl
   assign starve_next = line_active_next & ~line_ended_next & (slice_count_next == 3'd0);
 
   // ADVANCE
-  // A take held through a stall counts as a coming take, because a level may
-  // drop take_soon before its last take has been served.
-  assign advance_next = ~starve_next & tx_ok & out_ok & ~|((take_soon | take_now) & ~rx_ok);
+  // The units act on this decision ADVANCE_STAGES cycles after this unit
+  // does, and the pass descriptor follows them through as many free-running
+  // registers, so every unit sees the same sequence of advancing cycles.
+  // Each ok flag therefore covers a window of ADVANCE_STAGES + 2 cycles.
+  assign advance_next = ~starve_next & tx_ok & out_ok & ~|(take_soon & ~rx_ok);
 
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin

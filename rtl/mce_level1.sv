@@ -1103,15 +1103,22 @@ module mce_level1
   assign take_column = r_run && r_made && (r_column >= column_t'(-1))
                        && (r_column < column_t'({1'b0, width_1}) - column_t'(1));
 
+  // The notice rises with the second setup cycle, six advancing cycles
+  // before the first take, which covers the advance decision's lead.
+  logic take_notice;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band1_take <= 1'b0;
-      take_soon <= 1'b0;
+      take_notice <= 1'b0;
     end else if (advance) begin
       band1_take <= take_column;
-      take_soon <= r_run && r_made && (r_column < column_t'({1'b0, width_1}) - column_t'(2));
+      take_notice <= (r_setup_2 && r_made)
+                     || (r_run && r_made && (r_column < column_t'({1'b0, width_1}) - column_t'(2)));
     end
   end
+
+  assign take_soon = take_notice | band1_take;
 
   always_ff @(posedge r_clk) begin
     if (advance) begin

@@ -25,6 +25,12 @@ package mce_pkg;
   // BAND MAP
   localparam int BAND_MAP_LATENCY = 4;
 
+  // ADVANCE DISTRIBUTION
+  // Relay flops from the advance decision to each unit's own advance
+  // register, and between the coarse engine and the band return buffers.
+  localparam int ADVANCE_STAGES = 3;
+  localparam int TAKE_STAGES = 2;
+
   // BAND RETURN BUFFERS (beats)
   localparam int RETURN_DEPTH_BAND0 = 12;
   localparam int RETURN_DEPTH_COARSE = 6;

@@ -302,6 +302,18 @@ far.
      - 0
      -
 
+   * - relays (uncommitted tree on ``e80d542``, 2026-12-26)
+     - ``advance`` decided three cycles ahead through relay chains, coarse
+       take path through two relays each way; ``make place``, 3 threads
+       (``advance-relays.rst``)
+     - placement
+     - -1.33 (placement parasitics)
+     - -86.77
+     -
+     -
+     -
+     - 45% after placement
+
 Records
 -------
 
@@ -335,3 +347,5 @@ Records
   second pass with the trunk routed again whole
 - ``post-route-repair.rst``: trials e1 to e4, slew and hold repair on the
   routed database and the estimate source for changed nets
+- ``advance-relays.rst``: the relay chains of the advance decision and the
+  coarse take path, left in one spot beside each unit by the placer
