@@ -113,14 +113,14 @@ it. The status column says whether that test has run on the design.
        the stall, and a stall registered across the strip reaches the units
        in different cycles
      - high
-     - One registered ``advance`` signal, computed a cycle ahead and
-       registered once in every unit, freezes every pipeline, slot counter,
-       ring pointer and SRAM port in the same cycle. The macro wrapper holds
-       reads in flight, and every buffer that can stop the block raises its
-       flag with room for the decision delay
+     - One ``advance`` decision, relayed to every unit and registered there,
+       freezes every pipeline, slot counter, ring pointer and SRAM port in the
+       same cycle. The macro wrapper holds reads in flight, and every buffer
+       that can stop the block raises its flag with room for the decision
+       delay (see F1)
      - bench runs ``stalls`` and ``holds`` (sinks held after band 2
        writes and after every band take)
-     - passes (bench at 0f5c418); ``holds`` passes on the RTL of e80d542
+     - passes (bench at 0f5c418); ``holds`` passes on the merged RTL
    * - S2
      - An asynchronous clear of the configuration flops by ``presetn`` inside
        the setup window of the line-length sample at a start of frame gives
@@ -175,10 +175,9 @@ it. The status column says whether that test has run on the design.
      - bench runs against the model with curves and noise tables loaded
        (every case), ``make synth`` and sign-off ``size``; global route at
        0.50 density not run yet
-     - bench passes except ``registers`` and ``resets`` (see Q3).
-       Synthesis gives 116,646 cells against 110,240 before, over the size
-       check's 111,000 (specification, Curve banks and configuration bus). Global
-       route not run
+     - bench passes (16 of 16 runs on the merged RTL). With the squares of
+       C1 the flow's synthesis gives 108,581 cells for the size check
+       (synthesis of run G1). Global route: see runs/README.rst, run G1
    * - Q3
      - With ``mce_regs`` at least 2.4 mm from the coarse bank, a mid-frame
        noise-table write reaches the level-0 banks one edge after it is taken
@@ -195,7 +194,55 @@ it. The status column says whether that test has run on the design.
      - bench runs ``registers`` and ``resets`` (access times, read-back,
        ``presetn`` alone); a mid-frame write to a curve of every band map
        compared with the model at the stated edge
-     - ``registers`` and ``resets`` fail on the testbench's limit of 9
-       ``pclk`` cycles for a read (12 measured); with that limit at 14 on a
-       copy of the project, all 15 bench runs, coverage and mutants pass.
-       The mid-frame test is not written yet
+     - bench runs ``registers``, ``resets`` and ``config_bus`` pass on the
+       merged RTL. ``config_bus`` checks every access time at four ``pclk``
+       phases and a mid-frame write of every band. The write is seen to land
+       between two passes, not at the exact edge, because which sample a band
+       map holds at a given edge is not visible at the ports
+   * - C3
+     - In the placed database of run F, ``advance`` and the band-take flags
+       of the coarse engine cross about 3 mm of the 6.6 mm die in one cycle,
+       from the decision in the west region to the line-memory wrappers of
+       M3 and M7 to M9 (3.1 to 3.6 mm) and to the return buffers
+     - high
+     - The decision is made ``ADVANCE_STAGES`` = 3 cycles before the units
+       act, through a relay chain of three registers to each unit, with the
+       pass descriptor delayed to match. Coarse take requests, returned
+       samples and take notices cross through two relays each way. Every
+       flag covers the longer decision delay, as the specification derives
+     - ``make bench`` (every run, full rate at every width); placed run with
+       ``scripts/advance_reach.tcl``
+     - bench passes, 528 cycles a line and 252.60 line times. The script
+       fails on run F's database (no relays) and on a placement of this RTL,
+       where the placer left each chain beside its unit (first hops 2.6 to
+       3.7 mm). Open until the floorplan places the relays
+   * - Q1
+     - With ``advance`` decided two cycles ahead, a band 2 write ring of two
+       beats with one beat waiting on a low ``m_band_tready`` and four samples
+       filling takes level 2's pushes of three cycles, and the third writes
+       into the waiting beat. One entry more in the threshold
+       (``closed_next = 0``) costs a stall per beat, about 545 cycles a line
+     - high
+     - Each ring's flag counts the beats that the pushes of the whole window
+       can fill, from the samples filling and the beats waiting
+       (``c + n p <= 5 (ENTRIES - closed)``, ``n`` the ring's pushes per
+       window). Band 2 then runs on with one beat waiting and up to two
+       samples filling
+     - bench runs ``stalls`` (random and long write back-pressure, with the
+       rings' overflow assertion), ``workload`` and ``widths``. With the
+       window one cycle short, ``stalls`` overflows the band 0 ring
+     - passes: 528 cycles a line at ``W`` = 1024, 48, 272 and 399 cycles at
+       ``W`` = 64, 512 and 766
+   * - Q4
+     - One middle register leaves the coarse engine's registers 1.9 to 3.3 mm
+       from it, so ``advance`` still crosses more than 1.5 mm between
+       registers
+     - low
+     - Three relays to every unit, set by the farthest consumer (the east
+       end of the coarse strip, about 5.1 mm of wire, four hops), two relays
+       each way for the coarse take path, and the thresholds of Q1 derived
+       from those counts
+     - ``scripts/advance_reach.tcl`` on the placed database: every hop of the
+       ``advance`` and take chains within 1.5 mm
+     - fails on the one placement of this RTL: 4 hops over 1.5 mm, the
+       relays not yet placed by the floorplan
