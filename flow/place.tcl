@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/relays.tcl
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
