@@ -245,4 +245,88 @@ it. The status column says whether that test has run on the design.
      - ``scripts/advance_reach.tcl`` on the placed database: every hop of the
        ``advance`` and take chains within 1.5 mm
      - fails on the one placement of this RTL: 4 hops over 1.5 mm, the
-       relays not yet placed by the floorplan
+       relays not yet placed by the floorplan. With ``flow/relays.tcl``
+       every ``advance`` hop is within 1.26 mm on that placement, and the
+       take notice's last hop spans 2.5 mm (open)
+   * - C4
+     - In run F the coarse memories' read-capture flops were placed up to
+       1.7 mm from their macros, four ``dout1`` pins drove up to 60.83 fF
+       against 27.56 fF, and the placement repairs had put a buffer between
+       ``dout1`` and its flop on 175 of the 288 used read bits. The macro
+       inputs are driven through logic (``csb0`` and ``csb1`` from an
+       inverter in the wrapper, the coarse ``din0`` and part of ``addr0``)
+     - high
+     - Each capture flop is placed under its pin in the first free row
+       outside the pin edge and fixed before global placement, with room
+       for its widest drive, and its net is marked dont_touch
+       (``flow/anchors.tcl``). A flop on the macro's own clock leaf in front
+       of every input needs a schedule change in each unit and is not made
+     - floorplan check (read capture), which fails on run F's placement
+       (233 misplaced pins, 68 unfixed flops)
+     - passes on placements t8, G2 and G3 (288 flops, the farthest 28.2 um
+       from its pin). Input registers open
+   * - Q2
+     - A launch flop beside an SRAM input pin leaves no wire delay to absorb
+       the offset between the macro's clock and the flop's, so hold at ff
+       rests on the tree alone
+     - medium
+     - The launch flops share the macro's gated clock leaf, and the clock
+       report gives each macro's offset from its pin flops
+     - ``scripts/clock_report.tcl`` per macro at ff
+     - open, the input registers are not built (C4)
+   * - C5
+     - The placed picture of run F showed the coarse engine in the strip
+       between the level-0 and level-1 macros while the strip between M7 to
+       M9 stayed nearly empty, and level 0's logic up to 3 mm west of M1 to
+       M3
+     - medium
+     - The anchors of C4 and the relays of C3 draw each unit to its own
+       macros. Fences where the placer still strays, and the placement
+       density set again from the global route
+     - layout picture and global route of runs G2 (density 0.50) and G3
+       (0.35), runs/closure-runs.rst
+     - see runs/closure-runs.rst; no fences yet
+   * - C6
+     - The clock reached the registers 9.3 ns after the pin on average at
+       ss, with 1.85 ns of skew and 3,514 hold buffers. Every group, however
+       small, ends at 9.3 to 10.5 ns, because the tree builder and the group
+       balancing pad all groups to the latest, and the 5% derates act on
+       every nanosecond that launch and capture do not share
+     - high
+     - A mean insertion of at most 6 ns and a skew of at most 0.6 ns at ss
+       over every ``clk`` register and SRAM clock pin
+     - ``scripts/clock_report.tcl``, sign-off ``clocks``
+     - open, see runs/clock-tree-closure.rst
+   * - C7
+     - After detailed routing, the trunk's nets ``clock_trunk_0_net`` and
+       ``clock_trunk_2_net`` broke the met3 side-area rule at the next
+       buffer's input (ratio 1,320 against 400). The antenna rounds then
+       routed parts of the trunk again and opened two of its nets, and
+       routing them again whole broke met3 spacing to the straps
+     - high
+     - A diode beside every trunk, branch and tap buffer input, placed with
+       the trunk and brought back beside its buffer after the tree, raises
+       the limit to about 2,770, so the trunk is routed once with its rule
+       and no antenna round needs to touch it
+     - the detailed route of trial t7 (run F's placement, the tree with the
+       diodes), checked for antenna violations on the trunk's nets
+     - see runs/closure-runs.rst, trial t7
+   * - C8
+     - The flow has no repair on the routed database, so run F's sign-off
+       kept 1,355 slew pins, four SRAM read-data loads, hold misses at every
+       corner and 7 antenna nets
+     - high
+     - A post-route stage with sign-off's extraction per corner, design,
+       hold and setup repair, incremental routing, antenna rounds and fill
+     - the stage on run F's routed database, runs/post-route-repair.rst
+     - see runs/post-route-repair.rst
+   * - C9
+     - Sign-off's IR check fed the grid over every met5 strap, which showed
+       0.040% and little else
+     - medium
+     - The sources are both ends of every met5 strap at the west and east
+       core edges, where the chip's straps enter the block (specification,
+       Power grid)
+     - sign-off ``ir``
+     - passes on run F's final database: 1.66% VPWR, 1.63% VGND, an
+       estimate with the SRAMs at 4 mW each
