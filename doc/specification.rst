@@ -1733,9 +1733,9 @@ bench.
        ``STATUS`` flags
    * - ``pair``
      - 66 x 64 at the register defaults, then 64 x 64 and 66 x 66 with a
-       register change between them
+       register change between them, then the 66 x 66 ``high66`` case
      - the reset curves, a register change between frames, line periods at
-       ``W`` = 64 and 66
+       ``W`` = 64 and 66, the high bits of the noise table and curves
    * - ``holds``
      - 66 x 66, 64 x 64, 64 x 320, 66 x 66
      - held band write and pixel output streams against the advance
@@ -1844,3 +1844,126 @@ checks that all four band maps take the write between those passes, not the
 exact edge inside the gap. Which sample a band map holds at a given edge of a
 pass depends on its capture cycle and, in the coarse engine, on the phase of
 the free-running slot counter, and neither can be seen at the ports.
+
+High register bits
+~~~~~~~~~~~~~~~~~~
+
+The two register sets of the other cases (tanh and exponential curves in
+``tests/cases/generate.py``) leave a few register bits at zero wherever the
+test patterns reach them, so a bit stuck at zero there changes no sample.
+Bit 6 of ``NOISE_TABLE[12]`` is zero in both sets, and no case reached
+segment 7 of band 5. The ``high66`` case (66 x 66, last in the ``pair`` run) takes a
+register set worked out from its own frame:
+
+- The breakpoints of each band sit at the eighths of that band's sample
+  magnitudes, so every segment is used, segment 7 of band 5 included. The
+  values climb from 256 to 1936 in steps of 240, so segments 4 to 7 have bit
+  10 set, and every slope is 24.
+- Each noise level lies just above the band 1 energy of a sample near the
+  middle of its mean bucket and has bit 6 set. Band 1 takes the table
+  unshifted, so a level 64 lower lets at least that sample through. Entries
+  that band 1 does not reach hold ``64 + 128 i``.
+
+The case generator stops unless bit 6 of every noise entry that band 1
+reaches changes a band 1 sample, and bit 10 of the value of segment 7 of
+band 5 changes an output sample. We built copies of the RTL beside the bench
+with one bit held at zero and ran ``pair`` on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit held at zero
+     - ``pair``
+   * - bit 6 of ``NOISE_TABLE[12]`` at the level 1 band map
+     - fails in ``high66``, band 1 row 27 beat 5
+   * - bit 6 of ``NOISE_TABLE[19]`` at the level 1 band map
+     - fails already in the ``pair`` case, band 1 row 27 beat 0
+   * - bit 10 of the band 5 value of segment 7 at the coarse band map
+     - fails in ``high66``, ``m_pix`` line 0 beat 0
+
+Every run passed on the unchanged RTL.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic. The survivors of the draw and what became of them are listed
+below. With the ``high66`` case in the bench, sign-off's ``--only
+mutants,coverage`` run caught 28 of 30 in the draw over all modules and 17 of
+20 in control logic, after replacing one control mutant that it proved
+equivalent. The last five rows of the table survived. No test can catch
+them, for the reasons given after the table. These reasons were argued from
+the RTL and checked in simulation, and none of them was proved by a formal
+tool.
+
+Sign-off names the first mutant bit 310 of the level 1 band map's noise
+level array. Counted in declaration order that is bit 6 of bucket 19, which
+the ``pair`` case already catches, so we read it as bucket 12, counted from
+the other end. ``high66`` covers both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - mutant
+     - outcome
+   * - ``mce_band_map``, level 1 instance
+     - bit 6 of the noise level of mean bucket 12 at zero
+     - caught by ``pair`` (``high66``)
+   * - ``mce_curve_bank``, coarse instance
+     - bit 10 of the band 5 value of segment 7 at zero
+     - caught by ``pair`` (``high66``)
+   * - ``mce_apb``
+     - ``start`` no longer waits for ``req`` to fall
+     - no effect under APB4 (below)
+   * - ``mce_band_tx``, band 3
+     - ``!push_last`` inverted in ``count_next``
+     - no effect on any input (below)
+   * - ``mce_coarse``, level 5
+     - bit 5 of the held newest tap of the R window at zero
+     - no effect on any input (below)
+   * - ``mce_coarse``, levels 2 to 5
+     - level clock gates always open
+     - no effect on any input (below)
+   * - ``mce_level1``
+     - ``r_expand_even`` loaded in stalled cycles
+     - no effect on any input (below)
+
+The APB slave sets ``start`` again while ``req`` is high only in the access
+phase of the transfer that raised ``req``, before ``ack_seen`` rises. APB4
+holds ``paddr``, ``pwrite``, ``pwdata`` and ``pstrb`` stable until ``pready``,
+so the mutant captures the same request again. A master that breaks this rule
+is outside the interface specification.
+
+In ``mce_band_tx`` bands 1 to 4 take one sample per push. ``count`` returns to
+zero whenever a beat closes with five samples, so ``fill`` never exceeds five
+and ``straddle`` is always low. Both forms of the term are then zero.
+
+The R window of level 5 holds its newest tap only on even columns ``c`` with
+``c/2 + 1 > W_6``, that is ``c >= 2 W_6 >= W_5``, past the end of the row.
+Every user of ``R_5`` (the band 5 take, the ``R_5`` write and the EXPAND sums
+for level 4) requires a real column, and the next row refills the window
+before its first real column, where column 0 takes its left neighbour from
+the newest tap. In an instrumented copy of the RTL, not kept in the
+repository, holds came at columns 2 and 4 (``W_6`` = 1), 4 and 6, 16 and 18,
+24 and 26, and 32 and 34, and no held tap reached a real column of a row
+that the pass makes, over all twelve runs.
+
+The level clock gates of the coarse engine only save power. Every storage
+flop behind them has its own load enable, and the gates block loads only for
+tokens past the last real column of a row, which drain the pipeline. The
+state that they leave is loaded again before the next row's first real
+column. With the gates held open in the instrumented copy, 10,137 loads
+happened that the gates would have blocked, all of them for tokens outside
+the row, and every run passed.
+
+``r_expand_even`` is loaded from ``r_pass`` while ``r_setup_1`` is set, and
+both change only at advancing edges. The mutant loads the same value in the
+stalled cycles before the advancing edge at which the RTL loads it. Only the
+P6 sum reads it, and at that edge P6 works on column ``W_1 + 3`` of the
+previous pass when passes are shortest (``W/2 + 16`` cycles), four columns
+past the last valid one, with ``expand_r1_valid`` low. ``mce_collapse``
+reads ``expand_r1_sum`` only with ``expand_r1_valid`` or at the second sum of
+a row. The instrumented copy saw P6 running at 5,104 such edges, always at
+``W_1 + 3`` or later (``W_1`` = 32, 33, 256, 383 and 512), 67 of them after a
+stalled cycle.

@@ -2219,7 +2219,7 @@ module mce_tb;
       "widths":      plain_cases = '{"wide512", "wide766"};
       "tall":        plain_cases = '{"tall", "short"};
       "stalls":      plain_cases = '{"small66", "small64", "pair"};
-      "pair":        plain_cases = '{"defaults", "pair"};
+      "pair":        plain_cases = '{"defaults", "pair", "high66"};
       "malformed":   test_malformed();
       "registers":   test_registers();
       "resets":      test_resets();

@@ -116,6 +116,60 @@ def register_set_edge(seed, width, height):
     return [(address, levels.get(address, data)) for address, data in writes]
 
 
+def register_set_high(seed, width, height):
+    # Breakpoints at quantiles of each band's own magnitudes, so that the top
+    # segments are reached even in band 5, with values that climb past 1024.
+    _, means, bands = model.decompose(pattern(seed, width, height))
+    curves = []
+    for band in bands:
+        magnitude = np.abs(band).ravel()
+        points = np.quantile(magnitude, np.arange(model.SEGMENTS) / model.SEGMENTS, method="lower").astype(np.int64)
+        points[0] = 0
+        values = 256 + 240 * np.arange(model.SEGMENTS, dtype=np.int64)
+        slopes = np.full(model.SEGMENTS, 24, dtype=np.int64)
+        curves.append((points, values, slopes))
+
+    # Each noise level sits just above the band 1 energy of a sample near the
+    # middle of its mean bucket and has bit 6 set, so that a level 64 lower
+    # lets that sample through. Band 1 takes the table unshifted.
+    shifts = (0, 0, 2, 4, 6, 7)
+    registers = model.Registers()
+    register_writes(noise_writes([0] * model.NOISE_ENTRIES, shifts) + curve_writes(curves), registers)
+    energy = model.band_energy(bands[1])
+    gain = model.gain_curve(np.abs(bands[1]), registers.curve_point[1], registers.curve_value[1], registers.curve_slope[1])
+    bucket = means[1] >> 9
+    table = [64 + 128 * entry for entry in range(model.NOISE_ENTRIES)]
+    for entry in np.unique(bucket):
+        energies = np.sort(energy[(bucket == entry) & (gain >= 4)])
+        for level in energies[len(energies) // 2:] + 1:
+            if level & 64:
+                table[entry] = int(level)
+                break
+    return [(model.LINE_LENGTH, width)] + noise_writes(table, shifts) + curve_writes(curves)
+
+
+def check_high_bits(name, writes, seed, width, height):
+    # Every noise entry that band 1 reaches must decide a band 1 sample
+    # through its bit 6, and the value of band 5's top segment must decide
+    # an output sample through its bit 10.
+    registers = model.Registers()
+    register_writes(writes, registers)
+    gaussians, means, bands = model.decompose(pattern(seed, width, height))
+    mapped = [model.map_band(bands[k], means[k], k, registers)[0] for k in range(model.MAPPED_BANDS)]
+    for entry in np.unique(means[1] >> 9):
+        changed = registers.copy()
+        changed.noise_table[entry] &= ~64
+        if registers.noise_table[entry] & 64 == 0 or (model.map_band(bands[1], means[1], 1, changed)[0] == mapped[1]).all():
+            raise SystemExit(f"{name}: bit 6 of NOISE_TABLE[{entry}] decides no band 1 sample")
+    top = model.SEGMENTS - 1
+    changed = registers.copy()
+    changed.curve_value[5, top] &= ~1024
+    band5 = model.map_band(bands[5], means[5], 5, changed)[0]
+    output = model.collapse(gaussians[-1], mapped[:5] + [band5])
+    if registers.curve_value[5, top] & 1024 == 0 or (output == model.collapse(gaussians[-1], mapped)).all():
+        raise SystemExit(f"{name}: bit 10 of band 5's value {top} decides no output sample")
+
+
 def register_writes(writes, registers):
     for address, data in writes:
         registers.write(address, data)
@@ -338,6 +392,10 @@ def main():
     write_case("defaults", [([(model.LINE_LENGTH, 66)], pattern_beats(7, 66, 64))])
     write_case("pair", [(register_set_a(64), pattern_beats(8, 64, 64)),
                         ([(model.LINE_LENGTH, 66)], pattern_beats(9, 66, 66))])
+
+    high = register_set_high(22, 66, 66)
+    check_high_bits("high66", high, 22, 66, 66)
+    write_case("high66", [(high, pattern_beats(22, 66, 66))], every_quarter=True)
 
     formula_case("workload", 1024, 260, 1, register_set_a(1024))
     formula_case("wide512", 512, 64, 4, register_set_a(512))
