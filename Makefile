@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model-check mutants four-state scan-shift clock-report check-final views synth floorplan place cts grt route eco eco-sizing final pin-order check-floorplan picture rc-rules \
+.PHONY: all test model-check mutants four-state scan-shift clock-report check-final views synth floorplan place cts grt route post-route eco-sizing final pin-order check-floorplan picture rc-rules \
 	ci-flow signoff-early bench signoff clean-flow FORCE
 
 all: place
@@ -68,7 +68,7 @@ PLACE_INPUTS = flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl 
 	flow/setRC.tcl
 CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl flow/port_registers.tcl flow/buffer_chains.tcl
 GRT_INPUTS = flow/route.tcl flow/fastroute.tcl flow/route_repair.tcl
-ECO_INPUTS = flow/config.mk flow/eco.tcl flow/antenna_rounds.tcl
+POST_ROUTE_INPUTS = flow/config.mk flow/post_route.tcl flow/antenna_rounds.tcl scripts/rc_rules.tcl
 
 $(STAMPS)/synth.md5: FORCE
 	@mkdir -p $(@D)
@@ -105,9 +105,9 @@ $(STAMPS)/drt.md5: FORCE
 	@sed '/^# POST-ROUTE REPAIR/,$$d' flow/config.mk | md5sum > $@.new
 	@$(UPDATE_STAMP)
 
-$(STAMPS)/eco.md5: FORCE
+$(STAMPS)/post_route.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(ECO_INPUTS) > $@.new
+	@md5sum $(POST_ROUTE_INPUTS) > $@.new
 	@$(UPDATE_STAMP)
 
 # FLOW STAGES
@@ -147,13 +147,18 @@ route: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# The post-route stage (flow/eco.tcl: antenna rounds and fill) writes
-# 5_route.odb and its SDC in place of the flow's copy of the filled
-# database.
-eco: $(RESULTS)/5_route.odb
+# The post-route stage (flow/post_route.tcl) writes 5_route.odb and its
+# SDC in place of the flow's copy of the filled database. Its extraction
+# runs first, in a session of its own; the stage's script says why.
+RC_KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+post-route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.md5
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/post_route.md5
+	mkdir -p $(LOGS)
+	ODB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS) \
+		RULES="5_4_slow $(RC_KIT_RULES).max.calibre 5_4_fast $(RC_KIT_RULES).min.calibre" \
+		openroad -no_init -exit -threads $(NUM_CORES) -log $(LOGS)/5_4_extract.log scripts/rc_rules.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route.tcl RUN_LOG_NAME_STEM=5_4_post_route
 
 # Post-route sizing trial: extraction, sizing and a route of the resized
 # cells' nets, on the routed database, into 5_4_sized.odb. It is not yet
@@ -178,7 +183,6 @@ $(FINAL_GDS): $(RESULTS)/5_route.odb
 # and maximum rules, which sign-off uses. flow/setRC.tcl takes its scale
 # factors from these ratios.
 RC_WORK = build/rc-rules
-RC_KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 rc-rules:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/rc_rules.mk \
 		WORK_HOME=$(CURDIR)/$(RC_WORK) NUM_CORES=$(NUM_CORES) route

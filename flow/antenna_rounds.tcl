@@ -2,7 +2,7 @@
 # The route stage skips the stock antenna rounds (SKIP_ANTENNA_REPAIR_POST_DRT).
 # Each round here repairs with the global-route margin of 30% and routes
 # again; what is left after the last round stays in the report. Used by
-# the post-route stage (flow/eco.tcl) and the post-route sizing trial
+# the post-route stage (flow/post_route.tcl) and the post-route sizing trial
 # (flow/eco_sized_route.tcl).
 #
 # Two rounds: in run E the third round stopped in the global router with a

@@ -154,10 +154,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # DETAILED ROUTE
 # The stock antenna rounds after detailed routing each route the block
 # again (248 violations and 473 diodes took one more route of all nets on
-# the global route of 29c5db9). The post-route stage (flow/eco.tcl) runs
-# the antenna rounds instead, with the global route's 30% margin.
+# the global route of 29c5db9). The post-route stage (flow/post_route.tcl)
+# runs the antenna rounds instead, with the global route's 30% margin.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # POST-ROUTE REPAIR
-# flow/eco.tcl runs the antenna rounds and fill on the routed database. Its
-# timing repair is left out; the reasons are written there.
+# flow/post_route.tcl repairs the routed database on its extraction, routes
+# the changed nets again, and then runs the antenna rounds and fill. The
+# design repair keeps CAP_MARGIN. Sign-off also times hold at tt, which the
+# flow has no corner for, so the hold repair aims 0.1 ns above zero.
+export POST_ROUTE_SLEW_MARGIN = 10
+export POST_ROUTE_HOLD_MARGIN = 0.1

@@ -302,6 +302,29 @@ far.
      - 0
      -
 
+   * - e5, e6 (run F's routed database)
+     - ``flow/post_route.tcl``: extraction in its own session, design,
+       setup and hold repair, incremental route (``post-route-repair.rst``)
+     - e5: setup repair, stopped (GRT-0013); e6: detailed route 0
+       violations, then first antenna round stopped (GRT-0183)
+     - -1.464 (flow's view, ss)
+     -
+     - +0.100 (flow's view)
+     -
+     - 0 (e6)
+     -
+
+   * - e7 (run F's routed database)
+     - as e6, routed database kept; antenna round with the trunk nets held
+       as supply nets
+     - detailed route, 0 violations; antenna round crashed (signal 11)
+     - -1.48 (sign-off, ss)
+     - -53.15 (112 endpoints)
+     - -0.294 (ss), -0.170 (ff)
+     -
+     - 0; 241 antenna nets (no round ran)
+     - 1,081 cells added
+
 Records
 -------
 
@@ -333,5 +356,6 @@ Records
 - ``run-f.rst``: run F, ``make signoff`` from a clean clone of
   ``cd5474a``; two trunk nets opened by the antenna rounds again; the
   second pass with the trunk routed again whole
-- ``post-route-repair.rst``: trials e1 to e4, slew and hold repair on the
-  routed database and the estimate source for changed nets
+- ``post-route-repair.rst``: trials e1 to e7, slew, capacitance, setup and
+  hold repair on the routed database, the estimate source for changed
+  nets, the cause of DRT-1010, and the trunk in the antenna rounds

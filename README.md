@@ -47,9 +47,14 @@ under `signoff/pending`. Its figures are `runs/signoff.csv` (`--record`).
 
 Since run E the flow removes chains of three or more `rebuffer` cells
 after the placement and tree repairs (`7a4337f`: 32 and 134 cells in run
-F), and the post-route stage takes the trunk's routing rule off before the
-antenna rounds (`5bccfc4`). Four trials of a slew and hold repair on the
-routed database (`runs/post-route-repair.rst`) are not part of the flow.
+F). The post-route stage (`flow/post_route.tcl`) now repairs slew,
+capacitance, setup and hold on the routed and extracted database, routes
+the changed nets again and then runs the antenna rounds, with the trunk's
+nets keeping their rule. It has not yet run in a `make signoff`. On run
+F's routed database (trial e7, `runs/post-route-repair.rst`) its repair and
+route gave setup -1.48 ns, hold -0.294 ns at ss and slew misses on 214 pins
+at sign-off, with no capacitance miss, but its antenna rounds stopped in the
+global router on the trunk's nets.
 
 Figures of the flow rest on the SRAM's typical-only view and are estimates.
 The table gives the second pass of run F unless it names another run: sign-off's figures
@@ -102,9 +107,13 @@ squares per sample.
   `584ea59` routes those nets again whole, with the rule, after the
   rounds: no net is open, but the double-width wires break met3 and met4
   spacing to the supply straps in 181 places at drc, although the
-  detailed router counted none. Routing them whole without the rule was
-  not tried. A third antenna round stopped in the global router
-  (GRT-0183), so the flow runs two.
+  detailed router counted none. The post-route stage now keeps the
+  trunk's rule and wires and routes none of its nets again, but the
+  detailed router still ripped up and re-routed all nine in trial e7, so
+  the trunk needs protecting before each detailed route. Two trunk nets
+  of run F break the antenna rule, and with the rule on, the first
+  antenna round stopped in the global router (GRT-0183); holding those
+  nets out of the repair stopped or crashed it three ways.
 - Setup misses by 2.07 ns at sign-off, on the coarse band map's
   `offset_2` paths (a select register whose fan-out crosses the curve
   registers' 800 um) and the coarse SRAM address paths. These are wires
@@ -113,11 +122,14 @@ squares per sample.
 - Hold misses at all three corners: 26 to 153 endpoints, worst -0.499
   ns at ss into the write data of `u_level1/u_ram_0`, and scan inputs of
   the register file at tt and ff. The flow has no post-route timing
-  repair. Trial e2 of `runs/post-route-repair.rst` cut the slew misses
-  from 1,387 to 222 pins and cleared every capacitance miss, but it and
-  e3 were judged with a trunk net open, and e4 (the repair in the
-  post-route stage on run F's database) stopped in the detailed router
-  on a diagonal wire at an SRAM pin (DRT-1010).
+  repair in the run that gave these figures. The post-route stage now has
+  one: on run F's routed database (trial e7) hold read -0.294 ns at ss,
+  -0.242 ns at tt and -0.170 ns at ff at sign-off (62, 250 and 203
+  endpoints), although the flow's view read +0.100 ns after the hold
+  repair. The detailed router re-routed all nine trunk nets in that trial.
+  The stop of e4 on a diagonal wire at an SRAM pin (DRT-1010) came from
+  extracting in the session that then routed, and the stage now extracts
+  in a session of its own.
 - 1,355 pins miss the 0.75 ns slew limit at ss, and four SRAM read-data
   pins drive up to 60.83 fF against 27.56 fF.
 - Port registers spread 0.849 ns about their mean at ss at sign-off, one
@@ -177,7 +189,7 @@ The project needs these programs, all installed on the build machine:
 | `make test` | model self-check, then `signoff run signoff/mce.toml --only lock,design,bench` |
 | `make mutants` | `signoff run signoff/mce.toml --only mutants,coverage` (about 7 minutes) |
 | `make place` | synthesis, floorplan and placement in `build/mce` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route, detailed route, post-route stage (antenna rounds, a route of the trunk's nets, fill), final report and GDS in `build/mce`, each from the stage before |
+| `make cts`, `make grt`, `make route`, `make post-route`, `make final` | clock tree, global route, detailed route, post-route stage (extraction, slew, capacitance, setup and hold repair, a route of the changed nets, antenna rounds, fill), final report and GDS in `build/mce`, each from the stage before |
 | `make eco-sizing` | post-route sizing trial on the routed database into `5_4_sized.odb`, outside the chain to GDS |
 | `make rc-rules` | routes the flow's `gcd` design and compares the platform's extraction rules with the kit's minimum, nominal and maximum ones (`runs/layer-parasitics.rst`) |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
