@@ -313,6 +313,28 @@ far.
      -
      -
      - 45% after placement
+   * - e5, e6 (run F's routed database)
+     - ``flow/post_route.tcl``: extraction in its own session, design,
+       setup and hold repair, incremental route (``post-route-repair.rst``)
+     - e5: setup repair, stopped (GRT-0013); e6: detailed route 0
+       violations, then first antenna round stopped (GRT-0183)
+     - -1.464 (flow's view, ss)
+     -
+     - +0.100 (flow's view)
+     -
+     - 0 (e6)
+     -
+
+   * - e7 (run F's routed database)
+     - as e6, routed database kept; antenna round with the trunk nets held
+       as supply nets
+     - detailed route, 0 violations; antenna round crashed (signal 11)
+     - -1.48 (sign-off, ss)
+     - -53.15 (112 endpoints)
+     - -0.294 (ss), -0.170 (ff)
+     -
+     - 0; 241 antenna nets (no round ran)
+     - 1,081 cells added
 
 Records
 -------
@@ -349,3 +371,6 @@ Records
   routed database and the estimate source for changed nets
 - ``advance-relays.rst``: the relay chains of the advance decision and the
   coarse take path, left in one spot beside each unit by the placer
+- ``post-route-repair.rst``: trials e1 to e7, slew, capacitance, setup and
+  hold repair on the routed database, the estimate source for changed
+  nets, the cause of DRT-1010, and the trunk in the antenna rounds
