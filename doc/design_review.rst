@@ -40,8 +40,9 @@ it. The status column says whether that test has run on the design.
      - A one-way clock trunk spreads the port registers' clock arrivals by
        0.85 to 2.0 ns against 300 ps
      - high
-     - Port registers in the west region, trunk to the middle of the sinks,
-       branches of equal delay, chains that start and end in the west region
+     - Port registers in the west region on taps of their own, a trunk with
+       a tap per stage and group balancing, chains that start and end in the
+       west region
      - sign-off ``port_skew_ns`` and ``clock_skew_ns`` after the tree
      - open, the tree is not built yet
    * - R4

@@ -1100,24 +1100,32 @@ The 33 clock gates are ``sky130_fd_sc_hd__sdlclkp_2`` with ``SCE`` on
 ``flow/clock_trunk.tcl`` builds the top of the ``clk`` tree before the tree
 builder runs:
 
-- The direct sinks of ``clk`` are split into regions: west of the macro
-  array, the strip up to the coarse macros, and the strip east of them.
-  Each region gets one tap for registers and one for clock gates, at the
-  centroid of its sinks.
-- A trunk of ``clkbuf_16`` stages, at most 900 um apart, runs east along
-  the pin's row to midway between the outermost taps. From there every
-  branch has the same number of stages and the same wire length.
-- Trunk and branch nets carry a non-default rule of double width and double
-  spacing on met3 and met4.
-- The tree builder then works below the taps and the gated nets only
-  (``-clk_nets``).
+- A trunk runs east from the pin at the pin's height, through the strip
+  between the macro rows, to the easternmost sink, with a stage every
+  600 um. It is placed as ``clkbuf_16`` and each stage becomes a
+  ``clkinv_16`` once the tree is built, because the flow clones clock
+  inverters beside their loads before the tree builder runs.
+- Every direct sink of ``clk`` joins the trunk stage nearest to it along x,
+  in one of four groups: registers, clock gates, and port registers north
+  or south of the trunk. Each group has a tap beside its stage, held in
+  place while the tree builder runs. A tap behind an odd number of
+  inverting stages becomes an inverter too.
+- Trunk nets carry a non-default rule of double width and double spacing on
+  met3 and met4.
+- The tree builder works below the register and port taps and below the
+  gated nets (``-clk_nets``). The gate taps drive their few gates directly.
 - The SRAM clock pins are taken off before the tree is built, because the
   tree builder would give the macros a tree of their own. Afterwards each
   hangs on the nearest leaf of its own gated tree, or on a ``clkbuf_8`` of
   its own fed one level up where that leaf is over 200 um away, so that it
   passes as many buffers as the flops beside it.
-- Register taps and gated nets are then balanced at ss with chains of
-  ``clkbuf_4``.
+- Registers that the tree builder left on an inner net of its tree move to
+  the nearest leaf. The groups are then balanced at ss with chains of
+  ``clkbuf_4``, legalized before each measurement.
+
+The gated groups set the insertion delay, since they pass a gate and a
+tree of their own. Each group therefore takes its clock from the trunk at
+its own stage, and the earlier groups are delayed to match the latest.
 
 Port registers must arrive within 300 ps of their mean at both corners.
 ``scripts/clock_report.tcl`` reports insertion delay, skew and the spread of

@@ -38,52 +38,42 @@ foreach net [concat [list $root_net] $gated_nets] {
     }
 }
 
-# REGIONS
-# The west region ends at the macro array, and the strip is split where the
-# coarse engine's macros begin.
-set array_west [$core xMax]
-set coarse_west [$core xMax]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set x [[$inst getBBox] xMin]
-    set array_west [expr {min($array_west, $x)}]
-    if {[string match u_coarse/* [$inst getName]]} {
-        set coarse_west [expr {min($coarse_west, $x)}]
-    }
-}
-set region_names {west strip_west strip_east}
-
 # PORT REGISTERS
-# Registers whose D pin a data input reaches, or whose output reaches an
-# output, through logic only. Their clock arrivals must lie within 300 ps
-# of their mean, and on the shared register taps they did not: on the
-# tree of the run of 02:13 UTC on 2026-12-25 (2ca7968), those at the west
-# edge and in the frame controller arrived up to 0.64 ns after their mean
-# at the slow corner.
-# Those on the ungated clock get taps and trees of their own, which the
-# group balancing then aligns with the rest. The test inputs and the core
-# reset are left out, since they reach no D pin in the functional mode;
-# the APB reset reaches the D pin of its synchronizer on clk.
-set held_inputs {scan_en test_mode rst_n}
+# Their clock arrivals must lie within 300 ps of their mean. On shared
+# register taps those at the west edge and in the frame controller arrived
+# up to 0.64 ns after their mean at the slow corner (2ca7968), so the port
+# registers on the ungated clock get taps of their own, north and south of
+# the trunk, which the group balancing aligns with the rest.
 # The functional mode holds the test inputs low, which closes the reset
 # bypass muxes; without it the APB reset reached 2,647 registers.
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-set port_registers [port_registers $held_inputs]
+set port_registers [port_registers]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# The port registers lie in clusters: the stream outputs along the south
-# edge, the frame controller's inputs along the north edge, and the scan
-# chains' last flops and the APB reset's synchronizer by the test ports at
-# the west edge. One tree over the first two left them 0.55 ns apart at
-# the slow corner, and with a tap for each half the west ones, fed from
-# 900 um away, still arrived 0.32 to 0.38 ns after the mean. Each cluster
-# has its own tap, and the balancing aligns them.
-set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set sink_kinds {registers gates ports_south ports_north ports_west}
-set west_band_x [expr {[$core xMin] + 500 * $dbu}]
+# TRUNK
+# The trunk runs east from the pin at the pin's height, through the strip
+# between the macro rows, to the easternmost sink. Its stages are placed as
+# clkbuf_16 and become clkinv_16 after the tree is built (see
+# invert_clock_trunk).
+set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root_x [expr {[$core xMin] + 5 * $dbu}]
+set east_x $root_x
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+        set east_x [expr {max($east_x, [lindex [centre [$iterm getInst]] 0])}]
+    }
+}
+set stage_length [expr {600 * $dbu}] ;# one clkinv_16 stage, about 0.17 pF of met3
+set trunk_stages [expr {max(1, int(ceil(double($east_x - $root_x) / $stage_length)))}]
+
+# SINK GROUPS
+# Every direct sink of clk joins the trunk stage nearest to it along x, as
+# a register, a clock gate or a port register north or south of the trunk.
+# Each group gets a tap of its own beside that stage. A gated group thus
+# takes its clock from the trunk as early as a register group does, so no
+# gate waits for the whole trunk and a tree spread over the region first.
 set sinks [dict create]
 set port_sinks 0
 foreach iterm [$root_net getITerms] {
@@ -92,55 +82,19 @@ foreach iterm [$root_net getITerms] {
     }
     set inst [$iterm getInst]
     lassign [centre $inst] x y
-    set region [expr {$x < $array_west ? 0 : ($x < $coarse_west ? 1 : 2)}]
+    set stage [expr {min($trunk_stages, max(0, int(round(double($x - $root_x) / $stage_length))))}]
     if {[is_clock_gate $inst]} {
         set kind gates
     } elseif {[dict exists $port_registers $inst]} {
-        if {$x < $west_band_x} {
-            set kind ports_west
-        } else {
-            set kind [expr {$y > $core_middle_y ? "ports_north" : "ports_south"}]
-        }
+        set kind [expr {$y > $trunk_y ? "ports_north" : "ports_south"}]
         incr port_sinks
     } else {
         set kind registers
     }
-    dict lappend sinks [list $region $kind] [list $iterm $x $y]
+    dict lappend sinks [list $stage $kind] $iterm
 }
-utl::info FLW 956 "[dict size $port_registers] port registers, $port_sinks of them on the ungated clock and their own taps"
+utl::info FLW 956 "$port_sinks port registers on the ungated clock, on taps of their own"
 
-# TAPS
-# Each region's tap stands at the centroid of its sinks.
-set taps {}
-foreach region [lsort -unique [lmap key [dict keys $sinks] {lindex $key 0}]] {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach kind $sink_kinds {
-        if {![dict exists $sinks [list $region $kind]]} {
-            continue
-        }
-        foreach member [dict get $sinks [list $region $kind]] {
-            incr sum_x [lindex $member 1]
-            incr sum_y [lindex $member 2]
-            incr count
-        }
-    }
-    lappend taps $region [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-# TRUNK
-# The trunk runs east from the pin at the pin's height and ends midway
-# between the outermost taps, so that the branches to them are equally long.
-set stage_length [expr {900 * $dbu}] ;# one clkbuf_16 stage, about 0.2 pF of met3
-set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
-set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set root_x [expr {[$core xMin] + 5 * $dbu}]
-set tap_xs [lmap {region tap} $taps {lindex $tap 0}]
-set split_x [expr {([tcl::mathfunc::min {*}$tap_xs] + [tcl::mathfunc::max {*}$tap_xs]) / 2}]
-set trunk_stages [expr {max(1, int(ceil(double($split_x - $root_x) / $stage_length)))}]
-
-set trunk_nets {}
 set ::trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set ::buffer_count 0
@@ -171,84 +125,50 @@ proc place_stage {name x y input_net} {
     return $output_net
 }
 
-set net [place_stage clock_trunk_0 $root_x $trunk_y $root_net]
-for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
-    lappend trunk_nets $net
-    set x [expr {$root_x + ($split_x - $root_x) * $stage / double($trunk_stages)}]
+set ::trunk_stage_names {}
+set trunk_nets {}
+set stage_nets {}
+set net $root_net
+for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+    set x [expr {$root_x + $stage_length * $stage}]
     set net [place_stage clock_trunk_$stage $x $trunk_y $net]
-}
-set split_net $net
-lappend trunk_nets $split_net
-
-# BRANCHES
-# Every branch has the same number of stages and the same length of wire,
-# that of the longest. A shorter branch takes the extra length as steps back
-# and forth along x, so that it stays in the strip between the macro rows.
-proc branch_stops {from_x from_y to_x to_y length stages} {
-    set span_x [expr {$to_x - $from_x}]
-    set direction [expr {$span_x >= 0 ? 1 : -1}]
-    set extra [expr {$length - abs($span_x) - abs($to_y - $from_y)}]
-    set forward [expr {($stages + 1) / 2}]
-    if {$extra > 0.05 * $length} {
-        set ahead [expr {(2.0 * abs($span_x) + $extra) / (2 * $forward)}]
-        set back [expr {$extra / (2.0 * ($stages - $forward))}]
-    }
-    set stops {}
-    set x $from_x
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        if {$extra <= 0.05 * $length} {
-            set x [expr {$from_x + $span_x * $stage / double($stages)}]
-        } elseif {$stage % 2} {
-            set x [expr {$x + $direction * $ahead}]
-        } else {
-            set x [expr {$x - $direction * $back}]
-        }
-        lappend stops [list $x [expr {$from_y + ($to_y - $from_y) * $stage / double($stages)}]]
-    }
-    return $stops
+    lappend ::trunk_stage_names clock_trunk_$stage
+    lappend trunk_nets $net
+    lappend stage_nets $net
 }
 
-set branch_length 0
-foreach {region tap} $taps {
-    lassign $tap x y
-    set branch_length [expr {max($branch_length, abs($x - $split_x) + abs($y - $trunk_y))}]
-}
-set branch_stages [expr {max(2, int(ceil(double($branch_length) / $stage_length)))}]
-
+# TAPS
+# The tree builder works below each tap, and it moves the driver of each net
+# that it is given to the root of that net's tree. In run F that dragged
+# the taps up to 1.8 mm off the branch's end, so the last branch stage drove
+# 1.6 pF and took 1 ns. The taps are held FIRM beside their stage until the
+# tree is built. Which taps become inverters along with the trunk is decided
+# by the number of trunk stages ahead of them.
 set tree_nets {}
-foreach {region tap} $taps {
-    set name [lindex $region_names $region]
-    set net $split_net
-    set wire 0
-    lassign [list $split_x $trunk_y] last_x last_y
-    set stage 0
-    foreach stop [branch_stops $split_x $trunk_y {*}$tap $branch_length $branch_stages] {
-        lassign $stop x y
-        set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}]
-        lassign $stop last_x last_y
-        set net [place_stage clock_branch_${name}_[incr stage] $x $y $net]
-        lappend trunk_nets $net
+set ::tap_stages [dict create]
+foreach key [lsort -command {apply {{a b} {expr {[lindex $a 0] - [lindex $b 0]}}}} [dict keys $sinks]] {
+    lassign $key stage kind
+    set x [expr {$root_x + $stage_length * $stage}]
+    set name clock_tap_${stage}_$kind
+    set tap_net [place_stage $name $x $trunk_y [lindex $stage_nets $stage]]
+    dict set ::tap_stages $name [expr {$stage + 1}]
+    [$block findInst $name] setPlacementStatus FIRM
+    foreach iterm [dict get $sinks $key] {
+        $iterm disconnect
+        $iterm connect $tap_net
     }
-    utl::info FLW 951 [format "branch %s: %d stages, %.0f um to the tap at (%.0f, %.0f) um" \
-        $name $branch_stages [expr {$wire / $dbu}] [expr {$x / $dbu}] [expr {$y / $dbu}]]
 
-    # Registers, clock gates and port registers get a tap each, so that
-    # the register taps can later be delayed to meet the gated branches.
-    foreach kind $sink_kinds {
-        if {![dict exists $sinks [list $region $kind]]} {
-            continue
-        }
-        set tap_net [place_stage clock_tap_${name}_$kind $x $y $net]
-        foreach member [dict get $sinks [list $region $kind]] {
-            set iterm [lindex $member 0]
-            $iterm disconnect
-            $iterm connect $tap_net
-        }
+    # The few gates near one stage are driven by their tap directly. A tree
+    # over them cost 1.4 to 1.8 ns in run F before any gated register saw
+    # the clock, and the slew limit at the register clock pins does not
+    # apply to a gate's clock input.
+    if {$kind ne "gates"} {
         lappend tree_nets $tap_net
     }
 }
-utl::info FLW 952 [format "clock trunk: %d stages to the split at x = %.0f um, %d buffers in all" \
-    $trunk_stages [expr {$split_x / $dbu}] $::buffer_count]
+utl::info FLW 952 [format "clock trunk: %d stages to x = %.0f um, %d register and port taps, %d buffers in all" \
+    [expr {$trunk_stages + 1}] [expr {($root_x + $stage_length * $trunk_stages) / $dbu}] \
+    [llength $tree_nets] $::buffer_count]
 
 # ROUTING RULE
 # Only met3 and met4, where the trunk runs, are doubled. The lower layers
@@ -371,6 +291,74 @@ proc hang_sram_clocks {} {
     }
 }
 
+# STRAY SINKS
+# The tree builder hangs a few registers straight on a net of its tree
+# that also feeds clock buffers, up to 1.2 mm from that net's driver. They
+# arrive one buffer early and with a slow edge: u_cfg_reset/q had 579 ps
+# of clock slew at tt in run F's sign-off, on a net whose other loads lay
+# 1.2 mm east. Each such register moves to the nearest leaf net of the
+# same group.
+proc is_tree_buffer {inst} {
+    return [expr {[is_clock_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"}]
+}
+
+proc tree_nets_below {net} {
+    set nets [list $net]
+    set index 0
+    while {$index < [llength $nets]} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] && [is_tree_buffer $inst]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+        incr index
+    }
+    return $nets
+}
+
+proc move_stray_sinks {} {
+    set block [ord::get_db_block]
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+        dict set clock_pins [sta::sta_to_db_pin $pin] 1
+    }
+    set moved 0
+    foreach name $::clock_groups {
+        set nets [tree_nets_below [$block findNet $name]]
+        set leaves [tree_leaves [$block findNet $name]]
+        if {[llength $nets] == [llength $leaves]} {
+            continue
+        }
+        foreach net $nets {
+            if {$net in $leaves} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![dict exists $clock_pins $iterm] || [is_clock_gate $inst]} {
+                    continue
+                }
+                lassign [centre $inst] x y
+                set nearest ""
+                set best inf
+                foreach leaf $leaves {
+                    lassign [centre [[$leaf getFirstOutput] getInst]] leaf_x leaf_y
+                    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+                    if {$distance < $best} {
+                        set best $distance
+                        set nearest $leaf
+                    }
+                }
+                $iterm disconnect
+                $iterm connect $nearest
+                incr moved
+            }
+        }
+    }
+    utl::info FLW 958 "$moved registers moved from inner tree nets to leaf nets"
+}
+
 # GROUP ARRIVALS
 # The gated branches pass a clock gate and a tree of their own, so they
 # arrive later than the registers on the taps. Each early group is delayed
@@ -390,7 +378,13 @@ proc group_sinks {net} {
     return $sinks
 }
 
+# The chains are legalized before every measurement. Measured stacked on
+# their driver, chains of up to 20 buffers came out 0.9 ns slower once the
+# repair's legalization had spread them over some 50 um (trial t6 of the
+# clock-tree closure record), and the port registers ended 0.35 ns about
+# their mean.
 proc group_arrivals {} {
+    detailed_placement
     estimate_parasitics -placement
     set arrival [dict create]
     foreach pin [all_registers -clock_pins] {
@@ -427,6 +421,18 @@ proc pad_group {name} {
     [$pad findITerm X] connect $root
     $pad setLocation {*}[centre [$driver getInst]]
     $pad setPlacementStatus PLACED
+}
+
+proc unpad_group {name} {
+    set block [ord::get_db_block]
+    set root [$block findNet $name]
+    set pad [[$root getFirstOutput] getInst]
+    set pad_net [[$pad findITerm A] getNet]
+    set driver [$pad_net getFirstOutput]
+    odb::dbInst_destroy $pad
+    $driver disconnect
+    odb::dbNet_destroy $pad_net
+    $driver connect $root
 }
 
 proc balance_clock_groups {} {
@@ -473,6 +479,33 @@ proc balance_clock_groups {} {
             $round [dict size $padded] $spread]
     }
 
+    # A group that ends more than half a buffer past the target loses
+    # buffers again. Without this, three port-register groups ended 0.15 to
+    # 0.45 ns late and set the skew (trial t5 of the clock-tree closure
+    # record).
+    for {set round 1} {$round <= 2} {incr round} {
+        set trimmed 0
+        dict for {name mean} $means {
+            set step [dict get $steps $name]
+            set excess [expr {int(($mean - $target) / $step + 0.5)}]
+            for {set pad 0} {$pad < $excess} {incr pad} {
+                set driver [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
+                if {![string match clock_pad* [$driver getName]]} {
+                    break
+                }
+                unpad_group $name
+                incr pads -1
+                incr trimmed
+            }
+        }
+        if {!$trimmed} {
+            break
+        }
+        set means [group_arrivals]
+        utl::info FLW 959 [format "%d clock buffers taken out again, group means now %.3f ns apart" $trimmed \
+            [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]]
+    }
+
     # Whole buffers are rounded down, which leaves a group up to three
     # quarters of a buffer delay early. The last buffer of each delayed
     # group is then tried as a slower cell, and the cell nearest the target
@@ -509,7 +542,45 @@ proc balance_clock_groups {} {
     utl::info FLW 955 [format "%d clock buffers added, group means %.3f ns apart" $pads $spread]
 }
 
+# TRUNK INVERTERS
+# At the slow corner a clkinv_16 stage of 600 um takes about 0.4 ns, where
+# the clkbuf_16 stages of 720 um in run F took about 0.6 ns. The trunk is
+# placed as buffers all the same, because the flow clones every clock inverter beside its loads
+# before the tree builder runs (repair_clock_inverters). Here, once the
+# tree is built, each trunk stage becomes an inverter, and so does each tap
+# behind an odd number of stages, so every sink sees an even number.
+proc invert_stage {name} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst $name]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm X] getNet]
+    set location [$buffer getLocation]
+    odb::dbInst_destroy $buffer
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16] $name]
+    [$inverter findITerm A] connect $input_net
+    [$inverter findITerm Y] connect $output_net
+    $inverter setLocation {*}$location
+    $inverter setPlacementStatus PLACED
+}
+
+proc invert_clock_trunk {} {
+    foreach name $::trunk_stage_names {
+        invert_stage $name
+    }
+    set taps 0
+    dict for {name stages} $::tap_stages {
+        if {$stages % 2} {
+            invert_stage $name
+            incr taps
+        }
+        [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+    }
+    utl::info FLW 957 "[llength $::trunk_stage_names] trunk stages and $taps taps made inverters"
+}
+
 proc finish_clock_trunk {} {
+    move_stray_sinks
+    invert_clock_trunk
     hang_sram_clocks
     balance_clock_groups
 }

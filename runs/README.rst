@@ -302,6 +302,17 @@ far.
      - 0
      -
 
+   * - t10 (run F's placed database)
+     - inverter trunk with a tap per stage, gate taps without a tree,
+       balancing legalized (``clock-tree-closure.rst``)
+     - clock tree and its repair
+     - -0.728 (ss, placement parasitics)
+     - -11.2 (the repair's end)
+     - +0.312 (ss), +0.113 (ff)
+     -
+     -
+     - 45%
+
 Records
 -------
 
@@ -335,3 +346,6 @@ Records
   second pass with the trunk routed again whole
 - ``post-route-repair.rst``: trials e1 to e4, slew and hold repair on the
   routed database and the estimate source for changed nets
+- ``clock-tree-closure.rst``: where run F's insertion delay went, the
+  inverter trunk with a tap per stage, and the port registers counted as
+  sign-off counts them
