@@ -335,6 +335,16 @@ far.
      -
      - 0; 241 antenna nets (no round ran)
      - 1,081 cells added
+   * - t10 (run F's placed database)
+     - inverter trunk with a tap per stage, gate taps without a tree,
+       balancing legalized (``clock-tree-closure.rst``)
+     - clock tree and its repair
+     - -0.728 (ss, placement parasitics)
+     - -11.2 (the repair's end)
+     - +0.312 (ss), +0.113 (ff)
+     -
+     -
+     - 45%
 
 Records
 -------
@@ -367,10 +377,11 @@ Records
 - ``run-f.rst``: run F, ``make signoff`` from a clean clone of
   ``cd5474a``; two trunk nets opened by the antenna rounds again; the
   second pass with the trunk routed again whole
-- ``post-route-repair.rst``: trials e1 to e4, slew and hold repair on the
-  routed database and the estimate source for changed nets
 - ``advance-relays.rst``: the relay chains of the advance decision and the
   coarse take path, left in one spot beside each unit by the placer
 - ``post-route-repair.rst``: trials e1 to e7, slew, capacitance, setup and
   hold repair on the routed database, the estimate source for changed
   nets, the cause of DRT-1010, and the trunk in the antenna rounds
+- ``clock-tree-closure.rst``: where run F's insertion delay went, the
+  inverter trunk with a tap per stage, and the port registers counted as
+  sign-off counts them
