@@ -153,12 +153,17 @@ it. The status column says whether that test has run on the design.
        square travels beside it, so the band map sums five stored squares.
        The two level-0 lanes share two squarers, level 1 has one, and the
        coarse engine one for levels 2 to 5, with four stored squares per
-       level. Bit-exact, and the schedule in cycles is unchanged
+       level. Bit-exact, and the schedule in cycles is unchanged. In run G2
+       the coarse squarer's input mux, selected by ``l_p4.level``, was the
+       worst setup path (-3.96 ns), so the sample is now picked in P3 into
+       ``l_newest`` and the squarer runs from that register alone
      - bench (all runs against the model, band streams bit for bit),
        mutants and coverage, sign-off ``size`` on the flow's synthesis
      - passes: bench 15 of 15, mutants 27 of 30 and 17 of 20, coverage
        99.8% of lines and 99.1% of branches, size 100,850 cells against
-       110,240 before (synthesis of 2026-12-26)
+       110,240 before (synthesis of 2026-12-26). With ``l_newest``: bench 16
+       of 16, mutants 26 of 30 and 17 of 20, size 108,764 cells on the
+       flow's synthesis of that RTL. Not yet placed
    * - C2
      - Every gain curve and the noise table sat in ``mce_regs`` in the west
        region and reached the four band maps over about 2,300 wires across

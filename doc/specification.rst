@@ -813,7 +813,7 @@ the schedule in cycles is unchanged.
      - ``l_square_newest`` and four older squares, then ``map_squares``
    * - ``mce_coarse``
      - one, shared by levels 2 to 5
-     - the newest sample of the level of the P4 token
+     - ``l_newest``, the sample that entered in P3
      - four older squares per level, then ``map_squares``
 
 The level-0 lanes take samples ``2b-2`` to ``2b+2`` and ``2b-1`` to
@@ -831,9 +831,12 @@ squares are picked by the window positions of column ``c`` into
 The coarse engine serves one level in each slot, and a level's window spans
 five of its own slots, up to 64 cycles apart, so one chain cannot hold the
 squares of every level. Each level keeps its four older squares in its own
-storage under its level clock, beside its band samples. The square of the
-newest sample is formed in P4 into the squarer's register, which every level
-shares. In P5, ``map_squares`` takes that register and the four stored
+storage under its level clock, beside its band samples. In P3 the sample
+that enters ``energy[0]`` of the token's level (the new band sample, or its
+mirrored copy at ``W_k`` and ``W_k + 1``) is also loaded into ``l_newest``,
+a single register beside the squarer. The square of that sample is formed in
+P4 from ``l_newest`` into the squarer's register, which every level shares.
+In P5, ``map_squares`` takes that register and the four stored
 squares of the token's level, with the same out-of-order left taps for the
 first two centres of a row that the samples had. In the same edge the
 register moves into the level's storage. The next token of a level is at
@@ -849,8 +852,76 @@ arrived by 7.7 ns, so the worst slack was 3.9 ns at ``SEGMENTS = 32`` with
 four bands, on the path from ``sample`` through ``|L|``, the compares and the
 count, with the multiplier and the squares within 0.2 ns of it. A squarer now
 runs from a band sample register to its own register, as it did inside the
-unit, except in the coarse engine, where the level select of the newest sample
-lies in front of it. That path has not been timed since the change.
+unit.
+
+The coarse engine first took its squarer's input from ``energy[0]`` of the
+P4 token's level, through a four-way mux selected by ``l_p4.level``. At the
+first placement of the merged RTL (run G2, density 0.50, placement
+parasitics, ss, ideal clocks) this was the worst setup path, at -3.96 ns. The
+decoded select was buffered across the coarse area and reached the mux at
+6.26 ns, and the 12 x 12 squarer took another 7 ns behind it. The select now
+acts one stage earlier, on the way into ``l_newest``, and nothing lies
+between that register and the squarer. For every valid token of a running
+pass, ``l_newest`` holds in P4 exactly the value of ``energy[0]`` of the
+token's level, so the result is bit-exact and the square is in its register
+at the end of P4 as before. ``l_newest`` loads only for valid tokens, so the
+squares formed for invalid tokens can differ from those of the old select.
+They never move into a level's storage, and the band map drops them with
+their token.
+
+The table gives the setup slack at ss_100C_1v60 with ideal clocks and the
+SDC's 0.375 ns uncertainty. The synthesis rows time the flow's netlist with no wires in
+OpenSTA. The placement rows time the run G2 database with the flow's scaled
+layer values, and the figure after the change is an estimate, because the new
+RTL has not been placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - netlist
+     - before
+     - after
+   * - into ``u_square`` (``l_p4`` or ``l_newest`` to ``square``)
+     - synthesis
+     - 3.07 ns
+     - 5.60 ns
+   * - into ``u_square``
+     - placement
+     - -3.82 ns
+     - about 2.9 ns
+   * - ``band_read`` to the P3 registers
+     - synthesis
+     - 5.39 ns (``energy[0]``)
+     - 5.22 ns (``l_newest``)
+   * - ``band_read`` to ``energy[0]``
+     - placement
+     - 0.31 ns
+     - not placed
+
+The before netlist for synthesis is the one of run G2 and the after netlist
+comes from ``make synth`` on this RTL. Neither has had fanout repair, so
+paths through large unbuffered nets (``advance``, the token flags) read far
+worse there than they will after placement, and the table leaves them out.
+Timed by the same script, run G2 gives -3.82 ns where its own report gives
+-3.96 ns. The placed estimate takes the 7.3 ns that the squarer needed in
+run G2 from its input to ``square`` and adds a clock-to-output delay of about
+0.9 ns. That arrival of 8.2 ns stands against 11.09 ns required at the
+sedfxtp register, before any wire from ``l_newest`` to the squarer.
+
+The P3 path into ``l_newest`` has the logic depth of the path into
+``energy[0]`` (level mux of ``gy_view``, subtraction, mirror mux), because
+the level select acts only on the mirrored copies. That path had 0.31 ns at
+placement in run G2, of which 1.3 ns went to wire buffers toward the four
+levels' registers. ``l_newest`` is a single register, but
+where it is placed between the subtractor and the squarer decides its slack,
+so it must be checked at the next placement.
+
+The change removes 62 cells from ``u_coarse`` in the flow's synthesis
+(32,973 in run G2, 32,911 now), and ``u_square`` stays at 1,022. Units whose
+RTL did not change moved by up to 112 cells between the two syntheses, which
+ran ABC on different core counts, so we claim no saving from the change.
+The size check gives 108,764 cells on the new synthesis.
 
 Cells from the flow's synthesis (``make synth`` at ``SEGMENTS`` = 8, buffers
 included, as Yosys reports each instance), of the RTL before and after the

@@ -1029,9 +1029,9 @@ module mce_coarse
   // ---------------------------------------------------------------------------
   // L PIPELINE
   // P0 moves the EXPAND window in the slot, P1 picks its taps, P2 forms the
-  // local mean, P3 the band sample, P4 loads the band map and squares the
-  // new sample, and P5 gives the band map the squares of the window. The
-  // result leaves four cycles after P4.
+  // local mean, P3 the band sample and its copy for the squarer, P4 loads
+  // the band map and squares the new sample, and P5 gives the band map the
+  // squares of the window. The result leaves four cycles after P4.
   // ---------------------------------------------------------------------------
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -1060,7 +1060,7 @@ module mce_coarse
 
   // Per-level L state views
   logic [3*17-1:0]          l_window_view [2:5];      // EXPAND window of G_k+1, newest in [16:0]
-  logic [BAND_BITS-1:0]     l_newest_view [2:5];      // newest band sample
+  logic [BAND_BITS-1:0]     l_mirror_view [2:5];      // band sample a mirror column repeats
   logic [BAND_BITS-1:0]     l_centre_view [2:5];      // band sample of the window centre
   logic [4*SQUARE_BITS-1:0] l_square_view [2:5];      // squares of the older four samples, newest in [23:0]
   logic [SAMPLE_BITS-1:0]   l_mean_view [2:5];        // local mean of the window centre
@@ -1102,9 +1102,20 @@ module mce_coarse
   end
 
   // P3: band sample
+  logic [2:0]           l_level_p3;
   logic [BAND_BITS-1:0] l_band;
+  logic [BAND_BITS-1:0] l_newest;
 
-  assign l_band = BAND_BITS'({1'b0, gy_view[(l_p3.level == 3'd6) ? 3'd5 : l_p3.level]}) - BAND_BITS'({1'b0, l_mean});
+  assign l_level_p3 = (l_p3.level == 3'd6) ? 3'd5 : l_p3.level;
+  assign l_band = BAND_BITS'({1'b0, gy_view[l_level_p3]}) - BAND_BITS'({1'b0, l_mean});
+
+  // The squarer runs from this copy of the value entering energy[0]. Picking
+  // energy[0] by the P4 level instead put a select net across the unit in
+  // front of the squarer, and the path missed the cycle.
+  always_ff @(posedge l_clk) begin
+    if (advance && l_p3.valid)
+      l_newest <= (l_p3.mirror_1 || l_p3.mirror_2) ? l_mirror_view[l_level_p3] : l_band;
+  end
 
   // P4: band map input, and the square of the sample that entered in P3
   logic                   map_in_valid;
@@ -1127,7 +1138,7 @@ module mce_coarse
   mce_band_square u_square (
     .clk    (l_clk),
     .enable (advance),
-    .sample (l_newest_view[l_level_p4]),
+    .sample (l_newest),
     .square (l_square_newest)
   );
 
@@ -1664,18 +1675,19 @@ module mce_coarse
       logic [BAND_BITS-1:0]   energy [4];
       logic [SQUARE_BITS-1:0] square [1:4];
       logic [SAMPLE_BITS-1:0] mean [3];
+      logic [BAND_BITS-1:0]   mirror_source;
       logic                   energy_move;
       logic                   square_move;
+
+      assign mirror_source = (l_p3.mirror_1 || width[k] == size_t'(2)) ? energy[1] : energy[3];
 
       assign energy_move = advance && l_p3.valid && (l_p3.level == 3'(k));
       assign square_move = advance && map_token && (map_level[0] == 3'(k));
 
       always_ff @(posedge level_clk[k]) begin
         if (energy_move) begin
-          if (l_p3.mirror_1)
-            energy[0] <= energy[1];
-          else if (l_p3.mirror_2)
-            energy[0] <= (width[k] == size_t'(2)) ? energy[1] : energy[3];
+          if (l_p3.mirror_1 || l_p3.mirror_2)
+            energy[0] <= mirror_source;
           else
             energy[0] <= l_band;
           for (int i = 1; i < 4; i++)
@@ -1691,7 +1703,7 @@ module mce_coarse
         end
       end
 
-      assign l_newest_view[k] = energy[0];
+      assign l_mirror_view[k] = mirror_source;
       assign l_centre_view[k] = energy[2];
       assign l_square_view[k] = {square[4], square[3], square[2], square[1]};
       assign l_mean_view[k] = mean[2];
