@@ -70,15 +70,14 @@ export REMOVE_ABC_BUFFERS = 1
 # at an overflow of 0.63, without reporting progress. The same repair after
 # plain global placement went through 12,000 nets in half a minute.
 #
-# At a target density of 0.50 the register file, the four band maps and
-# their curve buses packed into one patch (x = 1,000 to 1,500 um, y = 500 to
-# 1,000 um; 42% cells after the tree) while the west end of the core stayed
-# empty, and global routing did not converge there (468 overflows after 80
-# iterations). At 0.35 the same logic spreads west, global routing ends
-# without overflow after 34 iterations, and setup after the tree and its
-# repair reads -0.94 ns against -1.56 ns. 0.40 also routed, with worse
-# slack at global route (runs/placement-density.rst).
-export PLACE_DENSITY = 0.35
+# With the curves in mce_regs, a target density of 0.50 packed the register
+# file, the four band maps and their curve buses into one patch, and global
+# routing did not converge there (468 overflows after 80 iterations), so
+# run F placed at 0.35 (runs/placement-density.rst). With a curve bank
+# beside each band map the buses are gone: on the same closure RTL, 0.50
+# (run G2) and 0.35 (run G3) both route without overflow, after 48 and 26
+# extra iterations, and 0.50 needs 4% less wire (runs/closure-runs.rst).
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 
 # Wire estimates of the platform's layer values read low against the
