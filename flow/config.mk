@@ -76,7 +76,7 @@ export REMOVE_ABC_BUFFERS = 1
 # run F placed at 0.35 (runs/placement-density.rst). With a curve bank
 # beside each band map the buses are gone: on the same closure RTL, 0.50
 # (run G2) and 0.35 (run G3) both route without overflow, after 48 and 26
-# extra iterations, and 0.50 needs 4% less wire (runs/closure-runs.rst).
+# extra iterations, and 0.50 needs 3% less wire (runs/closure-runs.rst).
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 
