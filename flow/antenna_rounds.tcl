@@ -15,7 +15,15 @@ proc antenna_rounds { drt_args report_file } {
       break
     }
     utl::info FLW 972 "antenna round $round"
+    # dont_touch read-capture nets refuse a diode (route_repair.tcl)
+    set capture_nets [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+    foreach net $capture_nets {
+      $net setDoNotTouch 0
+    }
     repair_antennas -ratio_margin 30
+    foreach net $capture_nets {
+      $net setDoNotTouch 1
+    }
     detailed_route {*}$drt_args
   }
   check_antennas -report_file $report_file
