@@ -131,5 +131,3 @@ foreach macro [$block getInsts] {
 }
 utl::info FLW 963 [format "%d read-capture flops fixed beside their dout1 pins, the farthest %.1f um away" \
     $placed [expr {$farthest / double($dbu)}]]
-
-source $::env(FLOW_SCRIPTS)/fences.tcl
