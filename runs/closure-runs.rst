@@ -1,0 +1,132 @@
+Closure runs
+============
+
+These runs of 2026-12-26 judge the closure changes at placement and global
+route. The RTL changed three times after run F: one squarer per band sample
+(``be0c56c``), a curve bank beside each band map fed over a registered
+configuration bus (``c74ccbf``), and the ``advance`` decision made three
+cycles ahead through relay chains (``790c317``). The flow gained the
+read-capture anchors, the trunk diodes and the relay placement. No run here
+reached detailed routing on the closure RTL, and none was signed off. Slack
+is at ss with the flow's scaled layer values, from the stage logs.
+
+Anchors on run F's placement (t8)
+---------------------------------
+
+``flow/anchors.tcl`` fixes each SRAM read-capture flop under its ``dout1``
+pin before global placement. Run F's placement shows why: the repairs had
+put a buffer between ``dout1`` and its flop on 175 of the 288 used read
+bits, and the coarse memories' flops were up to 1.7 mm away. The floorplan
+check's new read-capture item fails on run F's placed database::
+
+    FAIL  288 read-capture flops, 233 dout1 pins that drive more than one pin,
+          a cell other than a flop, or a flop farther than 40 um ...
+    FAIL  68 read-capture flops not fixed ...
+
+The first placement with the anchors stopped in detailed placement::
+
+    u_coarse/u_ram_1/rd_data\[1\]$_DFF_P_ (sky130_fd_sc_hd__sdfxtp_4) overlaps TAP_TAPCELL_ROW_166_19533
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The repair had sized 18 fixed flops up in place from ``sdfxtp_1`` to
+``sdfxtp_4`` (9.66 to 11.04 um). Each anchor now keeps room for the widest
+drive of its cell, and its net is marked dont_touch. The second placement
+passed every floorplan check (288 flops, the farthest 28.2 um from its pin).
+Setup after the placement repair read -3.16 ns against run F's -2.00 ns, on
+the coarse band map's ``offset_2`` paths. The anchors pull the coarse logic
+east, away from the curve registers in the west region, which the curve
+banks then remove.
+
+Trunk diodes on run F's placement (t7)
+--------------------------------------
+
+The tree stage of run F's placement was run again with a ``diode_2`` beside
+every trunk, branch and tap buffer input. The tree builder moved the tap
+buffers up to 2.3 mm from their diodes, so the diodes are now brought back
+beside their buffers after the tree (``seat_trunk_diodes``). Global routing
+ended without overflow. The detailed route at four threads on a loaded
+machine had not converged when this record was written (43,955 violations
+after its second iteration), so its antenna report on the trunk's nets is not
+available.
+
+Closure RTL at two densities (G2, G3)
+-------------------------------------
+
+G2 and G3 ran ``make grt`` on the same commit (``70bb393``: squares, curve
+banks and relays, before the coarse squarer change) at placement densities
+of 0.50 and 0.35. The size check counts 108,581 cells for the squares and
+the banks alone (run G1, stopped at placement), against 110,240 for run F.
+
+The relay placement (``flow/relays.tcl``) moved 51 relay registers::
+
+    [INFO FLW-0966] u_advance_level0: 3 stages from (1539, 919) to (4190, 995) um
+    [INFO FLW-0966] u_advance_coarse: 3 stages from (1539, 919) to (4970, 479) um
+
+``scripts/advance_reach.tcl`` on G2's placed database still fails on two
+hops: 1,590 um from the last level-0 relay to the farthest of level 0's
+``advance`` copies, which span M0 to M3, and 1,830 um on the take notice's
+last hop. Every other hop is within 1.12 mm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - G2, density 0.50
+     - G3, density 0.35
+   * - setup after the placement repair
+     - -3.96 ns, TNS -250.8 ns
+     - -4.13 ns, TNS -268.6 ns
+   * - worst path there
+     - ``u_coarse/l_p4`` to ``u_coarse/u_square/square[17]``
+     - the same
+   * - setup after the tree and its repair
+     - -2.45 ns
+     - -2.28 ns
+   * - global route
+     - 0 overflows after 48 extra iterations
+     - 0 overflows after 26 extra iterations
+   * - wire length at global route
+     - 12,214,366 um
+     - 12,620,520 um
+
+Run F at 0.50 ended its global route with 468 overflows after 80
+iterations, in the patch of the curve buses. With the banks, 0.50 routes,
+needs 3% less wire, and the flow now places at 0.50.
+
+The worst path at placement ran from the coarse engine's level register
+through a select net buffered across the unit (6.26 ns of arrival) into the
+shared squarer. The squarer now takes its sample from a register loaded at
+P3 (``5215738``), which takes the select out of the path. Its synthesized
+slack went from +3.07 to +5.60 ns, and the placed figure is not measured yet.
+
+G3 then stopped in the global route stage's antenna repair::
+
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net u_level1/u_ram_1/read_word\[10\]
+
+The read-capture nets' dont_touch mark refuses a diode, so it is now lifted
+around each ``repair_antennas``. G2 was stopped and its global route stage
+run again with that change.
+
+Region for the coarse engine (G4)
+---------------------------------
+
+G2's placed picture still showed the coarse engine between the level-0 and
+level-1 macros, with the strip between M7 to M9 nearly empty. G4 held the
+coarse engine's 45,420 cells to an inclusive region over the east end of
+the strip (x = 4,808 to 6,636 um). Global placement honoured it, but
+detailed placement failed::
+
+    [INFO DPL-0035]  u_coarse/wire6859
+    [INFO DPL-0035] message limit (1000) reached. This message will no longer print.
+    [ERROR DPL-0036] Detailed placement failed.
+
+The design repair's buffers on the coarse engine's long nets could not be
+legalized. The region was taken out again, and the placement of the coarse
+engine is still open.
+
+Not run
+-------
+
+- Detailed routing, the post-route stage and sign-off on the closure RTL.
+- The clock tree restructure (``runs/clock-tree-closure.rst``) on the
+  closure RTL's placement.
