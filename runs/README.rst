@@ -345,6 +345,62 @@ far.
      -
      -
      - 45%
+   * - t8 (run F's floorplan)
+     - read-capture flops fixed beside their pins (``closure-runs.rst``)
+     - placement (the first attempt stopped on DPL-0033)
+     - -3.16 (placement parasitics)
+     - -440.3
+     -
+     -
+     -
+     - 44.3%
+   * - t7 (run F's placement)
+     - trunk diodes, the tree stage again (``closure-runs.rst``)
+     - detailed route, not converged when recorded
+     -
+     -
+     -
+     - 0
+     - 43,955 after the second iteration
+     -
+   * - G1 (``9ce15e9``, squares and banks)
+     - density 0.50, old ``advance``
+     - placement, stopped
+     - -5.65 (``u_level1/u_ram_2/advance``)
+     - -334.3
+     -
+     -
+     -
+     - 108,581 cells for the size check
+   * - G2 (``70bb393``)
+     - closure RTL with relays, density 0.50
+     - global route (0 overflows after 48 iterations, 12.21 m of wire);
+       its repair stage run again after G3's stop
+     - -3.96 placed, -2.45 after the tree
+     - -250.8 placed
+     -
+     - 0
+     -
+     -
+   * - G3 (``70bb393``)
+     - as G2, density 0.35
+     - global route (0 overflows after 26 iterations, 12.62 m of wire),
+       then stopped in antenna repair (ODB-0373)
+     - -4.13 placed, -2.28 after the tree, -3.81 after the route repair
+     - -340.2 after the route repair
+     - -0.20 (the flow's view)
+     - 0
+     -
+     -
+   * - G4 (``a953cd7``)
+     - G2's synthesis, an inclusive region for the coarse engine
+     - detailed placement stopped (DPL-0036)
+     - -2.42 after the placement repair
+     - -300.7
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -385,3 +441,6 @@ Records
 - ``clock-tree-closure.rst``: where run F's insertion delay went, the
   inverter trunk with a tap per stage, and the port registers counted as
   sign-off counts them
+- ``closure-runs.rst``: the read-capture anchors, the trunk diodes, the
+  closure RTL at densities of 0.50 and 0.35, and a region for the coarse
+  engine
