@@ -20,44 +20,38 @@ light grey (taps and fill left out), macros grey.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at `6dd91b8`, with
-the outline of the specification's Outline section (die 6646.54 x
-1476.96 um). The RTL matches the Python model on every test case and the
-bench passes.
+The design is not signed off. The last whole sign-off run is run F's
+(`runs/run-f.rst`), on the RTL of RTL freeze (`6dd91b8`), and the table
+below gives its figures. Since then the RTL has changed for closure, each
+change with its run as the reason (specification, design review rows C1 to
+C3):
 
-Run F is `make signoff` from a clean clone of `cd5474a` (2026-12-25,
-`runs/run-f.rst`, 11 threads): the flow reached GDS in 2 h 1 min with 0
-global-route overflows and 0 detailed-route violations, and the whole
-sign-off run and the four own checks followed (the first sign-off run
-was killed by the out-of-memory killer while trial sessions ran beside
-it; the same command in the same clone then ran only the sign-off and
-the own checks). Its routed database passed sign-off's routing check, but
-the post-route stage's antenna rounds left two nets of the clock trunk
-open, so routing, drc, lvs and parasitics failed and hold and the port
-spread were those of an open trunk.
+- each band sample is squared once, where it enters its window, and the
+  band maps sum five stored squares (size check 110,240 to 100,850 cells on
+  its own);
+- each band map has its own curve bank, written over a registered
+  configuration bus of four stages, so the curve buses across the block are
+  gone and the APB access times to curves and noise table are longer
+  (interface specification, APB registers);
+- the `advance` decision is made three cycles ahead and relayed to every
+  unit, and the coarse take path crosses two relays each way, with every
+  buffer threshold derived from its own push pattern;
+- the coarse engine's shared squarer takes its sample from a register.
 
-The clone was then moved to `584ea59`, which routes the trunk's nets
-again whole, with their double-width rule, after the antenna rounds, and
-`make signoff` redid the post-route stage and everything after it. That
-second pass is the source of the table: SIGNOFF FAIL with 22 checks
-passing, lvs and parasitics among them (no net open), and routing and drc
-failing on spacing between the re-routed trunk and the supply straps (181
-markers at drc, 233 at routing); slack, clocks, electrical and antenna stand
-under `signoff/pending`. Its figures are `runs/signoff.csv` (`--record`).
-
-Since run E the flow removes chains of three or more `rebuffer` cells
-after the placement and tree repairs (`7a4337f`: 32 and 134 cells in run
-F). The post-route stage (`flow/post_route.tcl`) now repairs slew,
-capacitance, setup and hold on the routed and extracted database, routes
-the changed nets again and then runs the antenna rounds, with the trunk's
-nets keeping their rule. It has not yet run in a `make signoff`. On run
-F's routed database (trial e7, `runs/post-route-repair.rst`) its repair and
-route gave setup -1.48 ns, hold -0.294 ns at ss and slew misses on 214 pins
-at sign-off, with no capacitance miss, but its antenna rounds stopped in the
-global router on the trunk's nets.
+The flow now fixes each SRAM read-capture flop beside its `dout1` pin
+before global placement, spreads the relay registers along their paths,
+places a diode at every trunk stage's input, builds the clock tree as an
+inverter trunk with a tap per sink group (`runs/clock-tree-closure.rst`),
+places at a density of 0.50 again, and has a post-route stage with timing
+repair (`flow/post_route.tcl`, `runs/post-route-repair.rst`). The closure
+RTL has been judged at placement and global route only
+(`runs/closure-runs.rst`): 0 overflows at 0.50 and 0.35, setup -2.45 ns
+after the tree at 0.50 on a path that the squarer change has since taken
+out. No run has taken it through detailed routing or sign-off.
 
 Figures of the flow rest on the SRAM's typical-only view and are estimates.
-The table gives the second pass of run F unless it names another run: sign-off's figures
+The table gives the second pass of run F (`cd5474a` moved to `584ea59`,
+with the RTL of RTL freeze) unless it names another run: sign-off's figures
 where the source says so, the flow's and the project's scripts elsewhere.
 
 | target | specification | measured | stage, source |
@@ -94,63 +88,50 @@ where the source says so, the flow's and the project's scripts elsewhere.
 because every setting gives far more than the planned 37,000 cells. At
 `SEGMENTS` = 8 a stock mapping gave 70,532 cells (yosys with ABC, run of
 18:27 UTC on 2026-12-23) and the flow's mapping 110,070, which the flow
-needs for timing (`runs/synthesis-mapping.rst`). The four band-map
-instances alone take about 38,600 cells; each computes five 12-bit
-squares per sample.
+needs for timing (`runs/synthesis-mapping.rst`). With one squarer per
+band sample, the curve banks and the relays, the closure RTL counts
+108,764 cells for the size check (synthesis of `5215738`).
 
 ## Open items
 
-- The post-route antenna rounds route nets of the trunk's routing rule
-  again in part and have left some open: three in run E with the rule on,
-  two in run F with the rule taken off first (`5bccfc4`), although the
-  routed database before the rounds had none open in either run.
-  `584ea59` routes those nets again whole, with the rule, after the
-  rounds: no net is open, but the double-width wires break met3 and met4
-  spacing to the supply straps in 181 places at drc, although the
-  detailed router counted none. The post-route stage now keeps the
-  trunk's rule and wires and routes none of its nets again, but the
-  detailed router still ripped up and re-routed all nine in trial e7, so
-  the trunk needs protecting before each detailed route. Two trunk nets
-  of run F break the antenna rule, and with the rule on, the first
-  antenna round stopped in the global router (GRT-0183); holding those
-  nets out of the repair stopped or crashed it three ways.
-- Setup misses by 2.07 ns at sign-off, on the coarse band map's
-  `offset_2` paths (a select register whose fan-out crosses the curve
-  registers' 800 um) and the coarse SRAM address paths. These are wires
-  across a 6.6 mm block; the repairs reach no further, and timing-driven
-  global placement stalls in its first repair on this block.
-- Hold misses at all three corners: 26 to 153 endpoints, worst -0.499
-  ns at ss into the write data of `u_level1/u_ram_0`, and scan inputs of
-  the register file at tt and ff. The flow has no post-route timing
-  repair in the run that gave these figures. The post-route stage now has
-  one: on run F's routed database (trial e7) hold read -0.294 ns at ss,
-  -0.242 ns at tt and -0.170 ns at ff at sign-off (62, 250 and 203
-  endpoints), although the flow's view read +0.100 ns after the hold
-  repair. The detailed router re-routed all nine trunk nets in that trial.
-  The stop of e4 on a diagonal wire at an SRAM pin (DRT-1010) came from
-  extracting in the session that then routed, and the stage now extracts
-  in a session of its own.
-- 1,355 pins miss the 0.75 ns slew limit at ss, and four SRAM read-data
-  pins drive up to 60.83 fF against 27.56 fF.
-- Port registers spread 0.849 ns about their mean at ss at sign-off, one
-  of 294 over its 0.5 ns (`u_coarse/u_band_map/segment_1[1]`), and 0.308
-  ns on the flow's extraction against the specification's 300 ps. 89
-  clock pins exceed sign-off's 150 ps slew at tt.
-- 7 nets break the antenna rule after the two rounds.
-- The IR check now feeds each met5 strap at its two ends only, where the
+- No `make signoff` has run on the closure RTL. Every sign-off figure in
+  the table is run F's, on the RTL of RTL freeze.
+- Setup: run F missed by 2.07 ns at sign-off on the coarse band map's
+  curve select. On the closure RTL the worst path after the tree was the
+  coarse squarer's select (-2.45 ns, run G2), which `5215738` takes out of
+  the path; the next worst paths have not been read.
+- The coarse engine still settles between the level-0 and level-1 macros.
+  A region over its own strip stopped detailed placement (DPL-0036, run
+  G4) and was taken out.
+- Relays: two hops still span more than 1.5 mm on run G2's placement
+  (1,590 um to the farthest level-0 `advance` copy, 1,830 um on the take
+  notice), by `make advance-reach`. The SRAM inputs are still driven
+  through logic; a flop on the macro's clock leaf in front of each needs a
+  schedule change in every unit (review rows C4 and Q2).
+- Clock tree: on run F's placement the restructured tree gives a mean
+  insertion of 7.34 ns and a skew of 0.786 ns at ss (targets 6 and 0.6 ns),
+  with the port registers within 0.116 ns at ss and 0.129 ns at ff. It has
+  not run on the closure RTL's placement.
+- Trunk: the diodes at every stage input should keep the antenna repair
+  off the trunk, but the detailed route of trial t7 did not finish, so
+  their effect after routing is not measured. In trial e7 the detailed
+  router ripped up and routed again all nine trunk nets on its own, and
+  left seven nets open, five of them on the trunk.
+- Post-route stage: on run F's routed database its repair and route gave
+  setup -1.48 ns, hold -0.294 ns at ss and 214 slew pins at sign-off, with
+  no capacitance miss; its antenna rounds stopped on the trunk's nets
+  (GRT-0183). It has not run in a `make signoff`.
+- Hold, slew, antenna and the port spread at sign-off are run F's, listed
+  in `signoff/pending`.
+- The IR check feeds each met5 strap at its two ends only, where the
   chip's straps enter the block (specification, Power grid). The chip's
   own drop to those ends is not in the figure.
 - The layer scale factors rest on one block-wide capacitance ratio from
   one routed database and on rule ratios from a small test block
-  (`runs/layer-parasitics.rst`). A slew margin in the design repair
-  strung `clkbuf_1` repeaters 20 um apart, for a reason not traced.
-- The design passes the size check by 0.7% only (110,240 of 111,000).
-- Mutants: 2 of 30 survive in the draw over all modules. Both look
-  unreachable by legal inputs (the APB slave re-latching a request that
-  APB4 holds stable, and a held tap of the level-5 window that no column
-  reads), which was argued from the specification and not proved.
-- The bench runs take about 47 s together, over the 40 s that sign-off
-  advises.
+  (`runs/layer-parasitics.rst`).
+- Mutants: five survivors are argued unreachable from the interface
+  specification (specification, Mutants), not proved. The RTL assertions
+  that would retire them are listed there and not added.
 - The flat-timing script of the requirements does not apply: the block has
   no hardened partition.
 - The hand-off views (`make -j3 handoff`) have been built and read back on
