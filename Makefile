@@ -17,7 +17,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all test model-check mutants four-state scan-shift clock-report check-final views synth floorplan place cts grt route eco eco-sizing final pin-order check-floorplan picture rc-rules \
-	ci-flow signoff-early bench signoff clean-flow FORCE
+	ci-flow signoff-early bench signoff clean-flow FORCE \
+	eco1 eco2 eco1-tree eco2-tree eco1-test eco2-test eco1-signoff eco2-signoff
 
 all: place
 
@@ -230,13 +231,79 @@ check-final:
 	ODB=$(FINAL) openroad -no_init -exit -threads $(NUM_CORES) \
 		-log $(LOGS)/check_final.log scripts/check_floorplan.tcl
 
+# FUNCTIONAL ECOS
+# Each ECO keeps its RTL, model, generator and bench changes as patches in
+# eco/NAME/. They are applied to a copy of the project in build/NAME/tree,
+# whose test cases are then generated again from the patched model, so the
+# base RTL and scripts stay as they are and the stages above still build
+# the base. build/NAME/design.json is the copy's design file with paths
+# from this folder, which the ECO's sign-off configuration reads.
+#
+# The ECO itself runs on the routed base database (5_route.odb): the
+# copy is synthesized with the base settings, flow/eco_functional.tcl
+# brings the changed registers' cones into the database and routes them,
+# and the final stages write the ECO's GDS in build/NAME.
+define ECO_RULES
+$(1)_WORK = $(CURDIR)/build/$(1)
+$(1)_RESULTS = $$($(1)_WORK)/results/sky130hd/mce/base
+# The flow runs inside the copy, from its real path, so that Yosys sees
+# the same relative source names as in the base. Most unchanged modules
+# then map exactly as in the base netlist, but the coarse engine does not,
+# so scripts/eco_cones.py matches the cones by function as well.
+$(1)_ORFS = cd build/$(1)/tree && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$$$$(pwd -P)/flow/config.mk WORK_HOME=$$($(1)_WORK) \
+	VIEWS_DIR=$(abspath $(VIEWS_DIR)) NUM_CORES=$(NUM_CORES)
+
+$(1)-tree: build/$(1)/design.json
+
+build/$(1)/design.json: $$(wildcard eco/$(1)/*.patch) $(RTL) $$(wildcard model/*.py tb/*.sv tests/cases/generate.py) design.json
+	rm -rf build/$(1)/tree
+	mkdir -p build/$(1)/tree
+	tar -c --exclude=./build --exclude=./.git --exclude=./eco . | tar -x -C build/$(1)/tree
+	for patch in eco/$(1)/*.patch; do \
+		patch -d build/$(1)/tree -p1 --no-backup-if-mismatch --forward < $$$$patch || exit 1; \
+	done
+	cd build/$(1)/tree && python3 tests/cases/generate.py
+	python3 scripts/eco_design.py build/$(1)/tree > $$@
+
+$(1)-test: build/$(1)/design.json
+	cd build/$(1)/tree && python3 model/check_model.py
+	signoff run signoff/mce_$(1).toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/mce_$(1).bench
+
+$$($(1)_RESULTS)/1_2_yosys.v: build/$(1)/design.json $(VIEWS)
+	$$($(1)_ORFS) clean_synth
+	$$($(1)_ORFS) $$@
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/1_2_yosys.v $(FINAL_GDS) flow/eco_functional.tcl scripts/eco_cones.py eco/$(1)/registers.txt
+	python3 scripts/eco_cones.py $(RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.v \
+		$(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib eco/$(1)/registers.txt \
+		$(RESULTS)/6_final.v > $$($(1)_RESULTS)/5_5_eco_cones.tcl
+	export ECO_BASE=$(abspath $(RESULTS)) ECO_CONES=$$($(1)_RESULTS)/5_5_eco_cones.tcl; \
+		$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_5_eco_functional
+
+$(1): $$($(1)_RESULTS)/6_final.gds
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$$($(1)_ORFS) do-gds
+
+$(1)-signoff: $$($(1)_RESULTS)/6_final.gds
+	signoff run signoff/mce_$(1).toml -j $(NUM_CORES) --out build/signoff/mce_$(1)
+endef
+
+$(eval $(call ECO_RULES,eco2))
+$(eval $(call ECO_RULES,eco1))
+
 # Runs the flow through GDS and the whole sign-off, which writes its main
 # figures to runs/signoff.csv (--record) for the record check of later
-# runs. The netlist simulations run even when sign-off fails.
+# runs, then both ECOs and their sign-off. The netlist simulations run even
+# when sign-off fails.
 signoff: $(FINAL_GDS)
 	signoff run signoff/mce.toml --record -j $(NUM_CORES); status=$$?; \
 	scripts/four_state_sim.sh $(FINAL) || status=1; \
 	scripts/scan_shift_sim.sh $(FINAL) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status

@@ -93,7 +93,8 @@ it. The status column says whether that test has run on the design.
      - Both ECOs start from the routed base database, and ECO 2's patch
        applies to the base RTL
      - ECO 2 built from a clean checkout without ECO 1
-     - open, no ECO yet
+     - ECO 2 built on run F's routed base database from its own patch, with
+       ECO 1 not applied (``runs/eco2.rst``)
    * - R10
      - The locked ``cells = 74000`` read as a ceiling above the size check
      - none

@@ -263,8 +263,8 @@ before ``pready`` rises. Writes honour ``pstrb``, ``paddr[1:0]`` is ignored
 and so are ``pprot`` and the timing of ``penable`` beyond the access phase.
 Addresses are byte addresses of 32-bit registers. An access outside the map
 (0x014 to 0x07C, 0x100 to 0x3FC, and 0xA00 upwards) returns ``pslverr`` and
-changes nothing. Reserved addresses inside the map (0x010 and curve words
-with ``i >= SEGMENTS``) read as zero and ignore writes.
+changes nothing. Reserved addresses inside the map (0x010 in the base and
+curve words with ``i >= SEGMENTS``) read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -298,10 +298,11 @@ with ``i >= SEGMENTS``) read as zero and ignore writes.
      - 0
      - [3b+2:3b] shift of band ``b``, ``b = 0..5``
    * - 0x010
-     - reserved
-     - rw0
-     -
-     - kept free for the coring threshold of a later revision
+     - reserved in the base, ``CORING_THRESHOLD`` in ECO 1
+     - rw0 in the base, rw in ECO 1
+     - 255 in ECO 1
+     - [7:0] coring threshold: samples of bands 0 and 2 to 5 whose local
+       mean has ``E >> 6`` above it get unity coring gain
    * - 0x080 + 4i
      - ``NOISE_TABLE[i]``
      - rw
@@ -335,6 +336,9 @@ Conflicts
      - takes effect at the next ``clk`` edge after the bridge carries it out;
        samples mapped before that edge use the old value, later ones the new.
        Software changes curves between frames for a clean result
+   * - APB write to ``CORING_THRESHOLD`` during a frame (ECO 1)
+     - as a curve write: samples that enter a band map before the edge use
+       the old value, later ones the new
    * - APB write to ``LINE_LENGTH`` during a frame
      - the running frame keeps the length sampled at its start
    * - ``STATUS`` flag set and cleared by software in one cycle

@@ -1112,3 +1112,101 @@ builder runs:
 Port registers must arrive within 300 ps of their mean at both corners.
 ``scripts/clock_report.tcl`` reports insertion delay, skew and the spread of
 the port registers for one corner per run (``runs/clock-tree.rst``).
+
+Revisions
+---------
+
+Two functional ECOs follow RTL freeze, as the requirements' Late changes
+section asks, and each is delivered as its own database next to the base.
+Both start from the routed base database, and each patch applies to the
+base RTL, so either revision stands whatever is decided about the other.
+The RTL, model, test-case and bench changes of each ECO are patches in
+``eco/eco1`` and ``eco/eco2``. ``make eco1-tree`` and ``make eco2-tree``
+apply them to a copy of the project under ``build/`` and generate that
+copy's test cases again from its model, so the base still builds from the
+tree as it is. The text below describes both revisions for the base
+documents.
+
+ECO 2: rounded output
+~~~~~~~~~~~~~~~~~~~~~
+
+The collapse output is rounded to the nearest integer in place of the
+truncation of the Collapse section::
+
+    out = clamp((Z + 2) >> 2, 0, 16383)                  round half up
+
+A halfway value (``Z mod 4 = 2``) rounds up, towards plus infinity, for a
+negative ``Z`` as for a positive one. So ``Z = -2`` gives 0, ``Z = 65530``
+gives 16383 where truncation gave 16382, and ``Z = 65534`` rounds to 16384
+and saturates at 16383. The largest sum that the collapse can form is
+``4 * 2047 + 65535 = 73723``, so ``Z + 2`` still fits in 18 bits. The bands,
+the band stream, the register map and the schedule stay as in the base.
+
+In ``mce_collapse`` the two quarters are added in the register stage that
+forms ``Z`` (``z_even``, ``z_odd``). The carry into bit 2 of ``Z`` now depends
+on bit 1 of the EXPAND result, which the base dropped, so each lane keeps
+one more flop (``expand_even[1]``, ``expand_odd[1]``). Both join the clock
+gate leaf and a scan chain of the collapse's existing registers.
+
+The test case ``rounding`` holds two 64 x 64 frames with a fine texture at
+each end of the sample range, under the reset curves. The generator checks
+that its sums ``Z`` include -3 to -1, 1 to 3 and 65529 to 65535, which
+cover the halfway values around zero, just below the ceiling and at it. The
+bench runs it in its ``widths`` run, and every other case, the workload
+among them, is generated again from the rounded model.
+
+ECO 1: coring threshold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An 8-bit register ``CORING_THRESHOLD`` on ``clk`` takes the APB address
+0x010, which the base keeps reserved. Where the top eight bits of a sample's
+local mean exceed it, the noise level of that sample is taken as zero, which
+gives unity coring gain (``c = 4``) in the Band mapping section::
+
+    Nz = 0                                   if b != 1 and (E >> 6) > CORING_THRESHOLD
+    Nz = NOISE_TABLE[E >> 9] >> NOISE_SHIFT[b]   otherwise
+
+The threshold acts on band 0 (both level-0 lanes) and on bands 2 to 5 (the
+coarse engine). Band 1, which level 1's band map forms, keeps its coring.
+The reset value is 255, above the top eight bits of every mean, so after
+``presetn`` the block maps as the base does. ``rst_n`` alone keeps the
+value. A write during a frame takes effect like a curve write: samples that
+enter stage 1 of a band map before the edge that carries the write use the
+old value, later ones the new.
+
+In ``mce_regs`` the register sits with ``LINE_LENGTH`` and ``NOISE_SHIFT``
+on the control group's gated clock, whose gate the base already opens for
+writes to 0x010. Each band map of level 0 and of the coarse engine compares
+in stage 1 and keeps the result in one flop (``bright_1``), which clears
+``noise_2`` in stage 2. Level 1's instance is built with the compare
+switched off (parameter ``THRESHOLD_ENABLE``), so its logic is that of the
+base. The eleven new flops join existing clock gate leaves and scan chains.
+
+The bench's ``threshold`` run reads the reset value, checks byte strobes,
+and then runs four 64 x 64 cases under register set B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - threshold
+     - started after
+   * - ``threshold_zero``
+     - 0
+     - both resets, then a write
+   * - ``threshold_between``
+     - 0x80
+     - ``rst_n`` alone, with the threshold read back as kept
+   * - ``threshold_reset``
+     - 255, not written
+     - ``presetn`` alone, with the threshold read back as 255
+   * - ``threshold_midframe``
+     - 255, then 0x40 written at line 32 of the first frame
+     - the case before
+
+The generator checks that each case is sensitive: some samples of bands 0
+and 2 to 5 change against a threshold of 255, and band 1 holds cored samples
+whose mean lies above the threshold, so a band map of level 1 that took the
+threshold would fail the band stream's comparison. The first frame of
+``threshold_midframe`` stays below 4096, so its result does not depend on
+the edge at which the write lands.

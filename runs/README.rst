@@ -301,6 +301,26 @@ far.
      -
      - 0
      -
+   * - ECO 2 (run F's routed database)
+     - rounded output; 129 cells added, 102 removed, none moved
+       (``eco2.rst``)
+     - GDS; sign-off in parts, equiv, rtl, frozen and routing pass
+     - not run
+     - not run
+     - not run
+     - incremental
+     - 0
+     - unchanged outline
+   * - ECO 1 (run F's routed database)
+     - coring threshold; 294 cells added, 140 removed, none moved
+       (``eco1.rst``)
+     - detailed route, stopped in its third pass (DRT-1231)
+     - not run
+     - not run
+     - not run
+     - incremental
+     - 3,791 after the second pass
+     - unchanged outline
 
 Records
 -------
@@ -335,3 +355,7 @@ Records
   second pass with the trunk routed again whole
 - ``post-route-repair.rst``: trials e1 to e4, slew and hold repair on the
   routed database and the estimate source for changed nets
+- ``eco2.rst``: ECO 2 (rounded output) on run F's routed database, how
+  its cones are found, and the antenna repair that crashed
+- ``eco1.rst``: ECO 1 (coring threshold), the kept nets that hold its
+  patch small, and the flops of the base that it builds again

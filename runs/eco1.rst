@@ -1,0 +1,97 @@
+ECO 1: coring threshold on run F's routed database
+==================================================
+
+Run: the steps of ``make eco1`` in the ECO worktree, 2026-12-26 from 02:30
+UTC, on the same copy of run F's routed database as ``eco2.rst``, beside
+ECO 2 with 2 threads. It did not reach a routed database, so of its
+sign-off configuration only lock, design and bench were run.
+
+The change is the specification's ECO 1 (Revisions section). Its RTL
+patch touches ``mce_regs`` (the register, its write and its read), the
+band map (the compare, the ``bright_1`` flop and the clear of
+``noise_2``, behind the parameter ``THRESHOLD_ENABLE``), and only the
+ports and connections of ``mce``, ``mce_level0``, ``mce_coarse`` and
+``mce_level1`` (level 1 ties its unused threshold input high). The
+hunks in ``mce_regs`` and the band map are the ones to rebase when the
+curve storage moves beside each band map and the squares are shared.
+
+Keeping the base's logic in place
+---------------------------------
+
+A first synthesis of the patch changed the noise-table lookup of all
+three band maps and the whole read multiplexer of ``mce_regs``, because
+ABC maps a changed module afresh. Its cones came to 4,345 new gates,
+1,194 after the proven matches of ``scripts/eco_cones.py``. The lookup
+result (``noise``) and the base's read word (``read_word``) are now
+declared ``(* keep *)`` in the patch, so synthesis leaves them as nets,
+which ABC proves equal to the base's. The clear of ``noise_2`` then
+reads an inverted base net through one inverter. That gave 210 gates,
+and 232 with the registers below.
+
+The flow had removed 51 flops of the base that nothing read (bits 6 to 8
+of the local means of level 0 and of the coarse engine's stores, whose
+top five bits alone fed the noise lookup), and ECO 1 reads them, so the
+script builds them again with their cones from the patched netlist. It
+takes the list of cells that the base keeps from the base's final
+netlist.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1
+   * - registers listed
+     - 56 (``rsp_rdata[7:0]``, ``noise_2`` of three band maps)
+   * - new flops (RTL), flops built again
+     - 11 (``cfg_coring_threshold[7:0]``, three ``bright_1``), 51
+   * - nets proven equal to base nets
+     - 2,539
+   * - cells added (232 gates, 62 flops)
+     - 294
+   * - dead cells removed
+     - 140
+   * - base cells moved
+     - 0
+   * - nets touched, unwired before the route
+     - 536, 191
+
+Route
+-----
+
+The edits, the sweep and the legalization went through (294 cells added,
+140 removed, no base cell moved). The first attempt beside ECO 2 was
+stopped by hand during pin access, when the machine's free memory fell
+to 1 GB. The second attempt reached the detailed router's third pass and
+stopped there::
+
+    [INFO DRT-0199]   Number of violations = 9979.
+    [INFO DRT-0199]   Number of violations = 3791.
+    [ERROR DRT-1231] Pin u_frame_ctrl/frame_width\[6\]$_DFFE_PN0P_/RESET_B does not have access point
+
+The pin belongs to a cell that the ECO did not touch. The likely remedy
+is to take the wires off that cell's nets as well and route again, but
+there was no time left for another route of about 40 minutes, so ECO 1
+has no routed database, no GDS and no sign-off of its layout. Its
+first pass left 9,979 violations against ECO 2's 1,278, 7,455 of them
+shorts. We take these to be new cells placed under wires that ran over
+the old fill, as in ECO 2, but this was not traced.
+
+Checks of the patch
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - patched copy: model self-check, ``make eco1-test``
+     - pass; bench 16 of 16 items, the ``threshold`` run among them
+   * - patched model self-check with the base model
+     - fails (no threshold register in the model)
+   * - patched bench on the base RTL
+     - fails: ``registers`` and ``threshold`` read 0 at 0x010 where 255 is due
+   * - patched bench with level 1's band map taking a threshold of 0
+     - fails in every run on band 1 of the band stream

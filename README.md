@@ -143,6 +143,27 @@ squares per sample.
 
 Every miss of a sign-off check stands in `signoff/pending` with its figure.
 
+## ECOs
+
+Both functional ECOs of the requirements' Late changes section are built
+from run F's routed database (second pass), each from the base and not
+from the other (the specification's Revisions section). Their RTL,
+model, test-case and bench changes are patches in `eco/`, and
+`flow/eco_functional.tcl` brings the changed registers' cones into the
+routed database and routes them incrementally (`runs/eco2.rst`,
+`runs/eco1.rst`). ECO 2 reached GDS and was signed off in parts; ECO 1
+stopped in its detailed route. Neither is signed off, and each carries
+the base's misses.
+
+| | ECO 2, rounded output | ECO 1, coring threshold |
+|---|---|---|
+| cells added, removed, base cells moved | 129, 102, 0 (sign-off `frozen`) | 294, 140, 0 (the ECO stage's count) |
+| bench of the patched copy | 15 of 15 | 16 of 16 |
+| equiv, rtl | pass, pass (918 of 53,424 points on random cycles) | not run |
+| frozen, goals (`eco_cells` at most 400) | pass, pass (129) | not run |
+| routing, antenna | pass, fail (15 nets: the base's 7 and 8 of the ECO) | the ECO's route stopped (DRT-1231) |
+| other checks | gatesim, coverage, mutants, structure, size, placement, lvs, parasitics pass; slack fails as the base (setup -2.067 ns, hold -0.577 ns at ss); drc, ir, clocks, electrical not run | not run |
+
 ## Tools
 
 The project needs these programs, all installed on the build machine:
@@ -167,7 +188,8 @@ The project needs these programs, all installed on the build machine:
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS configuration and the Tcl hooks (synthesis, pins, macros, grid, scan, layer values, placement, clock tree, repair) |
 | `scripts/` | floorplan and clock checks, picture, four-state and scan-shift simulations, extraction-rule comparison |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of the base and both ECOs, locked limits, pending list |
+| `eco/` | the RTL, model, test-case and bench patches of ECO 1 and ECO 2, and the registers whose cones each ECO rebuilds |
 | `runs/` | run table and run records |
 
 ## Commands
@@ -185,7 +207,11 @@ The project needs these programs, all installed on the build machine:
 | `make picture` | `doc/placed.png` from the placed database |
 | `make four-state`, `make scan-shift` | the netlist simulations on the final database |
 | `make clock-report`, `make check-final` | clock insertion, skew and port-register spread at ss and ff, and the floorplan check, on the final database |
-| `make signoff` | the flow through GDS, the whole `signoff run signoff/mce.toml --record` (which rewrites `runs/signoff.csv`), then the four checks above |
+| `make eco2-tree`, `make eco1-tree` | a copy of the project in `build/eco2/tree` or `build/eco1/tree` with the ECO's patches applied and its test cases generated again |
+| `make eco2-test`, `make eco1-test` | the copy's model self-check and its bench (`--only lock,design,bench` of the ECO's configuration) |
+| `make eco2`, `make eco1` | from the built base: synthesis of the copy, the ECO on the routed base database (`flow/eco_functional.tcl`), final report and GDS in `build/eco2` or `build/eco1` |
+| `make eco2-signoff`, `make eco1-signoff` | the whole `signoff run signoff/mce_eco2.toml` or `mce_eco1.toml` |
+| `make signoff` | the flow through GDS, the whole `signoff run signoff/mce.toml --record` (which rewrites `runs/signoff.csv`), the four checks above, then both ECOs and their sign-off |
 | `.ci/run` | what CI runs: lock, tests, mutants, flow through placement, early sign-off, floorplan check |
 
 `build/` holds every generated file and is not committed.
