@@ -301,6 +301,26 @@ far.
      -
      - 0
      -
+   * - ECO 2 (run F's routed database)
+     - rounded output; 129 cells added, 102 removed, none moved
+       (``eco2.rst``)
+     - GDS; sign-off in parts, equiv, rtl, frozen and routing pass
+     - not run
+     - not run
+     - not run
+     - incremental
+     - 0
+     - unchanged outline
+   * - ECO 1 (run F's routed database)
+     - coring threshold; 294 cells added, 140 removed, none moved
+       (``eco1.rst``)
+     - detailed route, stopped in its third pass (DRT-1231)
+     - not run
+     - not run
+     - not run
+     - incremental
+     - 3,791 after the second pass
+     - unchanged outline
 
    * - relays (uncommitted tree on ``e80d542``, 2026-12-26)
      - ``advance`` decided three cycles ahead through relay chains, coarse
@@ -444,3 +464,7 @@ Records
 - ``closure-runs.rst``: the read-capture anchors, the trunk diodes, the
   closure RTL at densities of 0.50 and 0.35, and a region for the coarse
   engine
+- ``eco2.rst``: ECO 2 (rounded output) on run F's routed database, how
+  its cones are found, and the antenna repair that crashed
+- ``eco1.rst``: ECO 1 (coring threshold), the kept nets that hold its
+  patch small, and the flops of the base that it builds again
