@@ -12,11 +12,13 @@ It is one flat block in sky130hd (`sky130_fd_sc_hd`) at 80 MHz with ten
 
 ![placed block](doc/placed.png)
 
-The picture is the placed database of run F (`runs/run-f.rst`, placement
-density 0.35), one colour per unit: level 0 red, level 1 blue, coarse
-engine green, register file orange, collapse purple, band output cyan,
-band return dark brown, frame control pink, APB light brown, other cells
-light grey (taps and fill left out), macros grey.
+The picture is the placed database of run G5 (`runs/closure-runs.rst`,
+`make place` in CI's clean clone of `4d6dbdf`, placement density 0.50),
+one colour per unit: level 0 red, level 1 blue, coarse engine green,
+register file orange, collapse purple, band output cyan, band return dark
+brown, frame control pink, APB light brown, other cells light grey (taps
+and fill left out), macros grey. The coarse engine still sits between the
+level-0 and level-1 macros rather than by its own macros at the east end.
 
 ## Status
 
