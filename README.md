@@ -74,14 +74,14 @@ where the source says so, the flow's and the project's scripts elsewhere.
 | antennas | none over the rule | 7 nets | sign-off `antenna` |
 | static IR drop | <= 3% per rail | 1.66% VPWR, 1.63% VGND (29.9 mV), fed at both ends of each met5 strap only; estimate (SRAMs at 4 mW, typical views) | sign-off `ir`, `--only power,ir` on run F's final database |
 | power | none given | 221.4 mW at tt on the workload | sign-off `power` |
-| throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | sign-off `goals` |
-| latency (`bench_latency_lines`) | <= 253 line times | 252.59 | as above |
-| bench | every run ends in BENCH PASS | 15 of 15 items | sign-off `bench` |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off `mutants` |
-| coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches | sign-off `coverage` |
+| throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 (run F); 528 on the closure RTL (CI of `4d6dbdf`) | sign-off `goals`, `bench` |
+| latency (`bench_latency_lines`) | <= 253 line times | 252.59 (run F); 252.6 on the closure RTL, three cycles more | as above |
+| bench | every run ends in BENCH PASS | 15 of 15 items (run F); 16 of 16 on the closure RTL (CI of `4d6dbdf`) | sign-off `bench` |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 17 of 20 (CI of `4d6dbdf`) | sign-off `mutants` |
+| coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches (CI of `4d6dbdf`) | sign-off `coverage` |
 | netlist simulations | scan shift and four-state on the final netlist | both pass | `make signoff` |
 | RTL against the final netlist | equal | 7 of 7 comparisons pass: 147 of 147 outputs and 590 of 590 macro inputs proved equal, 16,750 of 17,665 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off `rtl` |
-| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 110,240 (size check passes), 115,034 in all | sign-off `size` |
+| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 110,240 (run F); 108,764 on the closure RTL (synthesis of `5215738`) | sign-off `size` |
 | utilization | 45% of the core at RTL freeze | 44% placed, 46.4% final (cells, taps, diodes, macros; fillers left out) | `scripts/check_floorplan.tcl` |
 | outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; the locked goal on `die_area_um2` | sign-off `goals` |
 | signal layers | met1 to met4 | 0 wire shapes above met4 | `scripts/check_floorplan.tcl` |
