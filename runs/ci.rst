@@ -144,3 +144,20 @@ Later commits of the session change records and the post-route stage
 37 minutes: lock 0 s, ``make test`` 25 s, ``make mutants`` 263 s, ``make
 place`` 1,657 s, ``make signoff-early`` 290 s, ``make check-floorplan`` 12
 s. The commits after it change only the README and ``runs/`` text.
+
+Session of 2026-12-26 from 01:12 UTC
+------------------------------------
+
+``4d6dbdf`` (the closure RTL, the read-capture anchors, the relay
+placement, the trunk diodes, the clock tree restructure and density 0.50)
+passed ``.ci/run`` from 04:39 UTC in a fresh clone with an empty ``HOME``,
+on all 15 cores beside other runs, in 42 minutes: lock 0 s (no locked
+folder beside the clone), ``make test`` 32 s with 16 of 16 bench items,
+``make mutants`` 309 s (28 of 30 and 17 of 20 caught), ``make place``
+1,889 s, ``make signoff-early`` 306 s, ``make check-floorplan`` 12 s.
+
+An earlier start on ``31e36f9`` was stopped during its mutants step, once
+run G4 had shown that the coarse engine's region stops detailed
+placement. The commits after ``4d6dbdf`` add records, the README picture,
+the ECO patches and scripts and their make targets, which CI does not run
+beyond ``make test``.
