@@ -292,7 +292,9 @@ it. The status column says whether that test has run on the design.
        density set again from the global route
      - layout picture and global route of runs G2 (density 0.50) and G3
        (0.35), runs/closure-runs.rst
-     - see runs/closure-runs.rst; no fences yet
+     - fails: runs G2 and G5 place the coarse engine between the level-0 and
+       level-1 macros, and a region over its own strip stopped detailed
+       placement (DPL-0036, run G4)
    * - C6
      - The clock reached the registers 9.3 ns after the pin on average at
        ss, with 1.85 ns of skew and 3,514 hold buffers. Every group, however
@@ -303,7 +305,10 @@ it. The status column says whether that test has run on the design.
      - A mean insertion of at most 6 ns and a skew of at most 0.6 ns at ss
        over every ``clk`` register and SRAM clock pin
      - ``scripts/clock_report.tcl``, sign-off ``clocks``
-     - open, see runs/clock-tree-closure.rst
+     - fails: on run F's placement the restructured tree (trial t10) gives
+       7.34 ns mean insertion and 0.786 ns skew at ss, and the port
+       registers 0.116 ns at ss and 0.129 ns at ff, with placement
+       parasitics (runs/clock-tree-closure.rst)
    * - C7
      - After detailed routing, the trunk's nets ``clock_trunk_0_net`` and
        ``clock_trunk_2_net`` broke the met3 side-area rule at the next
@@ -317,7 +322,8 @@ it. The status column says whether that test has run on the design.
        and no antenna round needs to touch it
      - the detailed route of trial t7 (run F's placement, the tree with the
        diodes), checked for antenna violations on the trunk's nets
-     - see runs/closure-runs.rst, trial t7
+     - open: the detailed route of trial t7 was stopped unconverged, so the
+       diodes' effect after routing is not measured (runs/closure-runs.rst)
    * - C8
      - The flow has no repair on the routed database, so run F's sign-off
        kept 1,355 slew pins, four SRAM read-data loads, hold misses at every
@@ -326,7 +332,10 @@ it. The status column says whether that test has run on the design.
      - A post-route stage with sign-off's extraction per corner, design,
        hold and setup repair, incremental routing, antenna rounds and fill
      - the stage on run F's routed database, runs/post-route-repair.rst
-     - see runs/post-route-repair.rst
+     - fails: trial e7 reached setup -1.48 ns, hold -0.294 ns at ss, 214 slew
+       pins and no capacitance miss at sign-off, but the detailed router
+       routed the trunk's nets again and left seven nets open, and the
+       antenna rounds stopped on the trunk (GRT-0183)
    * - C9
      - Sign-off's IR check fed the grid over every met5 strap, which showed
        0.040% and little else
