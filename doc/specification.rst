@@ -2108,16 +2108,44 @@ value. A write during a frame takes effect like a curve write: samples that
 enter stage 1 of a band map before the edge that carries the write use the
 old value, later ones the new.
 
-In ``mce_regs`` the register sits with ``LINE_LENGTH`` and ``NOISE_SHIFT``
-on the control group's gated clock, whose gate the base already opens for
-writes to 0x010. Each band map of level 0 and of the coarse engine compares
-in stage 1 and keeps the result in one flop (``bright_1``), which clears
-``noise_2`` in stage 2. Level 1's instance is built with the compare
-switched off (parameter ``THRESHOLD_ENABLE``), so its logic is that of the
-base. The eleven new flops join existing clock gate leaves and scan chains.
+In ``mce_regs`` the register sits with ``LINE_LENGTH`` on the control
+group's gated clock, whose gate the base already opens for writes to 0x010,
+and a read of 0x010 is answered from it. The value travels to the band maps
+over the configuration bus, not as a register output. A write to 0x010 is
+sent on the bus like a curve write, and the curve banks of both level-0
+lanes and of the coarse engine each keep a copy of the register (parameter
+``THRESHOLD_ENABLE``). The copy is written from that bus write on the bank's
+noise-table gate and set to 255 by the configuration reset that the bus
+carries. We chose the bus for these reasons:
 
-The bench's ``threshold`` run reads the reset value, checks byte strobes,
-and then runs four 64 x 64 cases under register set B:
+- The bus has a register stage at least every 1.5 mm and reaches every bank
+  after the same number of cycles, so the copies change on one edge and no
+  new wire crosses the block. ``mce`` itself is unchanged.
+- A register output would be eight new wires from ``mce_regs`` to level 0
+  and to the coarse engine, several millimetres long. The ECO places and
+  routes its cells on the routed database without a timing repair, so such
+  wires would stay unbuffered and miss the slew limit and setup.
+- The copies cost 24 flops more than a register output, which the ECO's
+  limit of 400 cells allows.
+
+Because the banks are written over the bus, a write to 0x010 is acknowledged
+like a curve write and takes 9, 10 and 11 ``pclk`` cycles (isolated,
+back-to-back, first after ``presetn``), one more in each column when the
+clock edges coincide. A read of 0x010 keeps the 7, 8 and 9 cycles of the
+base. Every write still takes effect before ``pready`` rises.
+
+Each band map of level 0 and of the coarse engine compares the top eight
+bits of the mean in stage 1 and keeps the result in one flop (``bright_1``),
+which clears ``noise_2`` in stage 2. Level 1's band map and bank are built
+with ``THRESHOLD_ENABLE`` off, so their logic is that of the base. The 35
+new flops (eight in ``mce_regs``, eight in each of the three banks, three
+``bright_1``) join existing clock gate leaves and scan chains.
+
+The bench already has the twelve runs that sign-off allows, so the
+threshold test runs at the end of the ``registers`` run, and the
+``config_bus`` run times a write to 0x010 as a bus write. The test reads the
+reset value, checks byte strobes, and then runs four 64 x 64 cases under
+register set B:
 
 .. list-table::
    :header-rows: 1

@@ -95,3 +95,51 @@ Checks of the patch
      - fails: ``registers`` and ``threshold`` read 0 at 0x010 where 255 is due
    * - patched bench with level 1's band map taking a threshold of 0
      - fails in every run on band 1 of the band stream
+
+Rebase
+------
+
+The patches were rebased onto the closure RTL without a new flow run, so
+the figures above belong to the RTL-freeze patch. Since closure the band
+maps take their configuration from curve banks fed by the configuration
+bus, and the threshold now travels the same way, as the specification's
+Revisions section explains. A write to 0x010 is sent to the banks and
+acknowledged like a curve write, the register in ``mce_regs`` answers
+reads, and the banks of both level-0 lanes and of the coarse engine keep a
+copy. ``mce`` is no longer patched, and ``mce_level0``, ``mce_coarse`` and
+``mce_level1`` only connect the copy to the band map. The bench already has
+twelve runs, so the threshold test moved to the end of the ``registers``
+run (limit 280,000 cycles, done at cycle 171,301), the ``config_bus`` run
+times a write to 0x010 as a bus write, and ``design.json`` is no longer
+patched. ``registers.txt`` now also lists the rest of the ``mce_regs``
+response, bit 42 (write valid) of stage 0 of the three configuration buses
+and the three noise-table clock gates, whose next state a threshold write
+changes. These names come from a synthesized netlist of the closure RTL.
+The list has not been through ``scripts/eco_cones.py``, and the cell count
+of the rebased ECO was not measured, because the patched copy was not
+synthesized.
+
+``make eco1-tree eco1-test`` passes: the model check has 0 failures, and the
+bench passes 16 of 16 items (12 runs, about 22 s in all at one job). The
+patched bench was also run on changed copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - result
+   * - base RTL
+     - ``registers`` fails (0x010 reads 0 where 255 is due), ``config_bus``
+       fails (a write to 0x010 takes 7 ``pclk`` cycles, 9 expected),
+       ``workload`` passes
+   * - ``noise_2`` not cleared in the band maps
+     - ``registers`` fails in ``threshold_zero`` on band 0
+   * - level 1's bank and band map with the threshold
+     - ``registers`` fails in ``threshold_zero`` on band 1
+   * - the odd lane's bank without a copy
+     - ``registers`` fails in ``threshold_zero`` on the odd samples of band 0
+   * - ``mce_regs`` not sending threshold writes to the banks
+     - ``registers`` fails in ``threshold_zero``, ``config_bus`` fails on
+       the access time of 0x010
+   * - base model under the patched model check
+     - stops with an error (the model has no ``coring_threshold``)

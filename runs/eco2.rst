@@ -184,3 +184,20 @@ Checks of the patch
      - fails (output rounding table, unity bias)
    * - patched bench with the base ``mce_collapse``
      - fails in every run with a case, first beat 00ab60aae against 00ab70aae
+
+Rebase
+------
+
+The patches were rebased onto the closure RTL (curve banks on the
+configuration bus, shared band squares, relayed ``advance``) without a new
+flow run, so every database figure above still belongs to the RTL-freeze
+base. The RTL patch applies as it was, 17 lines lower in ``mce_collapse``.
+In the model and bench patch, ``rounding`` joins the ``widths`` run, which
+in the base now holds only ``wide512`` and ``wide766``. The model keeps a
+``collapse`` function (the rounded output of ``collapse_sum``), because the
+base's case generator calls it for ``high66``. ``registers.txt`` is
+unchanged. ``make eco2-tree eco2-test`` passes: the model check has 0
+failures, and the bench passes 16 of 16 items (12 runs, about 22 s in all at
+one job). The patched bench on the base ``mce_collapse`` fails in ``widths``
+(``wide512`` line 0 beat 1 gives ``010f51100`` against ``010f61100``) and in
+``workload``, and the patched model check on the base model fails 5 checks.

@@ -93,7 +93,7 @@
  # R rounds apart from four times the EXPAND of G by at most 2.5 quarters, so
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -121,6 +121,58 @@
+@@ -175,6 +175,58 @@
          registers.write(address, data)
  
  
@@ -152,7 +152,7 @@
  # MALFORMED STREAM
  
  def concatenate(parts):
-@@ -292,6 +344,8 @@
+@@ -412,6 +464,8 @@
      # Eight lines leave one row at levels 3 to 6, where every row is mirrored.
      write_case("short", [(register_set_edge(3, 64, 8), pattern_beats(3, 64, 8))])
  
@@ -180,7 +180,7 @@
    int unsigned seed = 1;
    real clk_period_ns = 12.5;
    real pclk_phase_ns = 0.0;
-@@ -811,6 +812,9 @@
+@@ -827,6 +828,9 @@
      register_address.push_back(ADDRESS_NOISE_SHIFT);
      register_mask.push_back(32'h0003_ffff);
      register_reset.push_back(32'd0);
@@ -190,7 +190,7 @@
      for (int i = 0; i < 32; i++) begin
        register_address.push_back(ADDRESS_NOISE_TABLE + 12'(4 * i));
        register_mask.push_back(32'h0000_ffff);
-@@ -881,7 +885,7 @@
+@@ -899,7 +903,7 @@
      string folder;
      int frame_seed;
      hex_queue_t words;
@@ -199,7 +199,7 @@
      clear_expectations();
      case_name = name;
      case_registers = load_hex({folder, "registers.hex"}, 0);
-@@ -1205,7 +1209,7 @@
+@@ -1226,7 +1230,7 @@
  
    // REGISTERS TEST
    function automatic bit inside_map(logic [11:0] address);
@@ -208,7 +208,7 @@
        return 1;
      if (address >= ADDRESS_NOISE_TABLE && address < 12'h100)
        return 1;
-@@ -1235,7 +1239,6 @@
+@@ -1256,7 +1260,6 @@
  
      // reset values
      apb_expect(ADDRESS_STATUS, 32'h0, "STATUS after reset");
@@ -216,7 +216,7 @@
      check_all_registers(register_reset, "reset value");
      for (int b = 0; b < 6; b++)
        for (int i = segments; i < 32; i++)
-@@ -1276,8 +1279,6 @@
+@@ -1297,8 +1300,6 @@
      // read-only and reserved addresses
      apb_write(ADDRESS_ID, draw(DRAW_MAIN, 32'hffff_ffff));
      apb_expect(ADDRESS_ID, id, "ID after a write");
@@ -225,8 +225,34 @@
      for (int b = 0; b < 6; b++) begin
        for (int i = segments; i < 32; i++) begin
          apb_write(curve_address(b, i, 0), 32'hffff_ffff);
-@@ -1801,10 +1802,68 @@
-     finish_reset_case("frame after a beat beyond the credits", status, 1'b1);
+@@ -1938,11 +1939,14 @@
+ 
+   // Access time as the interface specification gives it. Reads of the
+   // words on the configuration bus keep their time when the edges line up.
++  // A threshold write goes over the bus and takes the time of a bus write.
+   function automatic int access_cycles(logic [11:0] address, bit write, int kind, bit lined_up);
+     int cycles;
+-    cycles = !bus_word(address) ? 7 : write ? 9 : 12;
++    bit on_bus;
++    on_bus = bus_word(address) || (write && address == ADDRESS_THRESHOLD);
++    cycles = !on_bus ? 7 : write ? 9 : 12;
+     cycles += kind;
+-    if (lined_up && !(bus_word(address) && !write))
++    if (lined_up && !(on_bus && !write))
+       cycles++;
+     return cycles;
+   endfunction
+@@ -2098,7 +2102,7 @@
+     timed_access(1'b0, ADDRESS_LINE_LENGTH, '0, 4'h0, ACCESS_BACK_TO_BACK, lined_up, 1'b0, data);
+     expect_read(data, 32'd66, ADDRESS_LINE_LENGTH, "LINE_LENGTH");
+     timed_access(1'b0, ADDRESS_STATUS, '0, 4'h0, ACCESS_ISOLATED, lined_up, 1'b0, data);
+-    timed_access(1'b1, ADDRESS_RESERVED, 32'hffff_ffff, 4'hf, ACCESS_ISOLATED, lined_up, 1'b0, data);
++    timed_access(1'b1, ADDRESS_THRESHOLD, 32'hffff_ffff, 4'hf, ACCESS_ISOLATED, lined_up, 1'b0, data);
+     timed_access(1'b0, 12'h014, '0, 4'h0, ACCESS_BACK_TO_BACK, lined_up, 1'b1, data);
+     timed_access(1'b1, 12'ha00, 32'h1234_5678, 4'hf, ACCESS_ISOLATED, lined_up, 1'b1, data);
+   endtask
+@@ -2180,10 +2184,68 @@
+       $display("configuration bus: %0d x %s", access_misses[key], key);
    endtask
  
 +  // CORING THRESHOLD TEST
@@ -294,31 +320,24 @@
      void'($value$plusargs("seed=%d", seed));
      random_state[DRAW_MAIN] = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
      random_state[DRAW_SOURCE] = 32'h7F4A_7C15 ^ (seed * 32'hC2B2_AE35);
-@@ -1826,6 +1885,7 @@
-       "registers":   cycle_limit = 120000;
-       "defaults":    cycle_limit = 40000;
-       "pair":        cycle_limit = 80000;
-+      "threshold":   cycle_limit = 160000;
-       default:       cycle_limit = 1000000;
-     endcase
- 
-@@ -1840,6 +1900,7 @@
-       "registers":   test_registers();
+@@ -2202,7 +2264,7 @@
+       "malformed":   cycle_limit = 450000;
+       "resets":      cycle_limit = 320000;
+       "band_return": cycle_limit = 260000;
+-      "registers":   cycle_limit = 120000;
++      "registers":   cycle_limit = 280000;
+       "pair":        cycle_limit = 120000;
+       "holds":       cycle_limit = 200000;
+       "config_bus":  cycle_limit = 300000;
+@@ -2221,7 +2283,10 @@
+       "stalls":      plain_cases = '{"small66", "small64", "pair"};
+       "pair":        plain_cases = '{"defaults", "pair", "high66"};
+       "malformed":   test_malformed();
+-      "registers":   test_registers();
++      "registers":   begin
++        test_registers();
++        test_threshold();
++      end
        "resets":      test_resets();
        "band_return": test_band_return();
-+      "threshold":   test_threshold();
-       default:       fail({"unknown test ", test_name});
-     endcase
-     if (plain_cases.size() != 0)
---- a/design.json
-+++ b/design.json
-@@ -43,7 +43,8 @@
-       "+test=band_return +seed=1",
-       "+test=registers +seed=1",
-       "+test=defaults",
--      "+test=pair"
-+      "+test=pair",
-+      "+test=threshold"
-     ]
-   },
-   "spec": "doc/specification.rst",
+       "holds":       test_held_streams();

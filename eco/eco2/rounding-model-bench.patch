@@ -1,6 +1,6 @@
 --- a/model/mce_model.py
 +++ b/model/mce_model.py
-@@ -175,16 +175,16 @@
+@@ -175,16 +175,20 @@
  # COLLAPSE
  
  def collapse_output(total):
@@ -18,10 +18,14 @@
 -    total = 4 * mapped[0] + expand(reconstruction, *mapped[0].shape)
 -    return collapse_output(total)
 +    return 4 * mapped[0] + expand(reconstruction, *mapped[0].shape)
++
++
++def collapse(residual, mapped):
++    return collapse_output(collapse_sum(residual, mapped))
  
  
  # FRAME
-@@ -194,6 +194,7 @@
+@@ -194,6 +198,7 @@
      output: np.ndarray
      mapped: list      # L'_0 .. L'_5
      quarters: list    # coring gain of every band sample
@@ -29,7 +33,7 @@
  
  
  def process_frame(frame, registers):
-@@ -206,8 +207,8 @@
+@@ -206,8 +211,8 @@
          mapped.append(band_mapped)
          quarters.append(band_quarters)
  
@@ -83,7 +87,7 @@
  
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -162,6 +162,15 @@
+@@ -216,6 +216,15 @@
      return model.pack_pixels(16383 - detail if bright else detail)
  
  
@@ -99,7 +103,7 @@
  def malformed_stream():
      parts = [stray_beats(3, 30)]
  
-@@ -233,6 +242,7 @@
+@@ -277,6 +286,7 @@
      outputs = []
      bands = [[] for _ in range(model.STORED_BANDS)]
      quarters = np.zeros(5, dtype=np.int64)
@@ -107,7 +111,7 @@
      for index, frame in enumerate(stream.frames):
          result = model.process_frame(frame.samples, frame.registers)
          outputs.append(model.pack_pixels(result.output))
-@@ -240,18 +250,22 @@
+@@ -284,18 +294,22 @@
              bands[k].append(model.pack_band(result.mapped[k], model.frame_epoch(index)))
          for band_quarters in result.quarters:
              quarters += np.bincount(band_quarters.ravel(), minlength=5)
@@ -133,7 +137,7 @@
  
      for number, (writes, beats) in enumerate(segments):
          suffix = "" if number == 0 else str(number + 1)
-@@ -292,6 +306,11 @@
+@@ -412,6 +426,11 @@
      # Eight lines leave one row at levels 3 to 6, where every row is mirrored.
      write_case("short", [(register_set_edge(3, 64, 8), pattern_beats(3, 64, 8))])
  
@@ -155,7 +159,7 @@
    int unsigned seed = 1;
    real clk_period_ns = 12.5;
    real pclk_phase_ns = 0.0;
-@@ -881,7 +882,7 @@
+@@ -899,7 +900,7 @@
      string folder;
      int frame_seed;
      hex_queue_t words;
@@ -164,7 +168,7 @@
      clear_expectations();
      case_name = name;
      case_registers = load_hex({folder, "registers.hex"}, 0);
-@@ -1805,6 +1806,7 @@
+@@ -2184,6 +2185,7 @@
    initial begin
      string plain_cases [$];
      void'($value$plusargs("test=%s", test_name));
@@ -172,12 +176,12 @@
      void'($value$plusargs("seed=%d", seed));
      random_state[DRAW_MAIN] = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
      random_state[DRAW_SOURCE] = 32'h7F4A_7C15 ^ (seed * 32'hC2B2_AE35);
-@@ -1831,7 +1833,7 @@
- 
+@@ -2216,7 +2218,7 @@
+     // small64 and small66 are compared at full rate in resets.
      case (test_name)
        "workload":    plain_cases = '{"workload"};
--      "widths":      plain_cases = '{"small64", "small66", "wide512", "wide766"};
-+      "widths":      plain_cases = '{"small64", "small66", "wide512", "wide766", "rounding"};
+-      "widths":      plain_cases = '{"wide512", "wide766"};
++      "widths":      plain_cases = '{"wide512", "wide766", "rounding"};
        "tall":        plain_cases = '{"tall", "short"};
        "stalls":      plain_cases = '{"small66", "small64", "pair"};
-       "defaults":    plain_cases = '{"defaults"};
+       "pair":        plain_cases = '{"defaults", "pair", "high66"};

@@ -1,6 +1,6 @@
 --- a/rtl/mce_collapse.sv
 +++ b/rtl/mce_collapse.sv
-@@ -207,17 +207,20 @@
+@@ -224,17 +224,20 @@
      end
    end
  
