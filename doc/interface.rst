@@ -346,7 +346,9 @@ curve words with ``i >= SEGMENTS``) read as zero and ignore writes.
      - rw0 in the base, rw in ECO 1
      - 255 in ECO 1
      - [7:0] coring threshold: samples of bands 0 and 2 to 5 whose local
-       mean has ``E >> 6`` above it get unity coring gain
+       mean has ``E >> 6`` above it get unity coring gain. In ECO 1 a write
+       travels to the curve banks and takes the write time of a curve word
+       (9, 10 and 11 ``pclk`` cycles), and a read keeps the first row's times
    * - 0x080 + 4i
      - ``NOISE_TABLE[i]``
      - rw
