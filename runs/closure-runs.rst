@@ -44,10 +44,10 @@ The tree stage of run F's placement was run again with a ``diode_2`` beside
 every trunk, branch and tap buffer input. The tree builder moved the tap
 buffers up to 2.3 mm from their diodes, so the diodes are now brought back
 beside their buffers after the tree (``seat_trunk_diodes``). Global routing
-ended without overflow. The detailed route at four threads on a loaded
-machine had not converged when this record was written (43,955 violations
-after its second iteration), so its antenna report on the trunk's nets is not
-available.
+ended without overflow. The detailed route ran at four threads on a loaded
+machine and was stopped at 05:12 UTC in its third iteration, to free cores
+for run G5, with 43,955 violations after its second. Its antenna report on
+the trunk's nets is therefore not available.
 
 Closure RTL at two densities (G2, G3)
 -------------------------------------
@@ -104,8 +104,12 @@ G3 then stopped in the global route stage's antenna repair::
     [ERROR ODB-0373] Attempt to connect iterm to dont_touch net u_level1/u_ram_1/read_word\[10\]
 
 The read-capture nets' dont_touch mark refuses a diode, so it is now lifted
-around each ``repair_antennas``. G2 was stopped and its global route stage
-run again with that change.
+around each ``repair_antennas``. G2's global route stage was run again
+with that change. It passed the antenna repair (1,858 violations left after
+789 jumpers, then 5,518 diodes) and was stopped 30 minutes later in the
+incremental route after the diodes, once run G5 had superseded it. Its
+route repair had read setup -3.97 ns (TNS -379.6 ns) on global-route
+parasitics, still with the old squarer path.
 
 Region for the coarse engine (G4)
 ---------------------------------
@@ -124,9 +128,51 @@ The design repair's buffers on the coarse engine's long nets could not be
 legalized. The region was taken out again, and the placement of the coarse
 engine is still open.
 
+Closure RTL in CI's clone (G5)
+------------------------------
+
+G5 is CI's clean clone of ``4d6dbdf``, which holds every change above but
+the coarse region: the closure RTL with the squarer change, density 0.50,
+the anchors, the relays, the trunk diodes and the restructured clock tree.
+CI ran ``make place`` there on 15 cores (1,889 s), and ``make grt
+NUM_CORES=11`` followed in the same folder.
+
+At placement, with scan enable held low as sign-off's functional mode holds
+it, setup reads -2.31 ns and TNS -126.5 ns (run F: -2.00 ns, with the flow's
+free scan enable). The worst endpoints are spread over units, not one
+select: ``u_band_rx/rx_ok`` (-2.31 ns), ``u_level1/u_ram_2`` ``csb0`` (-2.15
+ns, an SRAM input driven through logic), the band maps' stage-2 registers
+(-2.0 ns) and ``u_coarse/u_ram_2`` ``addr0[8]`` (-1.96 ns). ``make
+advance-reach`` fails on one hop, the take notice's last, at 1,510 um.
+
+After the tree and its repair, ``scripts/clock_report.tcl`` with placement
+parasitics reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ss
+     - ff
+   * - ``clk`` insertion, min / mean / max
+     - 7.083 / 7.440 / 8.078 ns
+     - 2.621 / 2.719 / 2.962 ns
+   * - ``clk`` skew
+     - 0.995 ns
+     - 0.341 ns
+   * - port registers (295) about their mean
+     - 0.185 ns
+     - 0.061 ns
+   * - setup / hold slack
+     - -1.062 / +0.458 ns
+     - +4.081 / +0.107 ns
+
+Against run F's final 9.316 ns mean insertion and 1.845 ns skew at ss,
+the tree is 1.9 ns shorter, and the port registers are well within 300 ps.
+The targets of 6 ns and 0.6 ns are still missed. The tree carries 5,639
+buffers, 2,168 of them dummy loads, and 31 trunk diodes.
+
 Not run
 -------
 
 - Detailed routing, the post-route stage and sign-off on the closure RTL.
-- The clock tree restructure (``runs/clock-tree-closure.rst``) on the
-  closure RTL's placement.
