@@ -172,7 +172,32 @@ the tree is 1.9 ns shorter, and the port registers are well within 300 ps.
 The targets of 6 ns and 0.6 ns are still missed. The tree carries 5,639
 buffers, 2,168 of them dummy loads, and 31 trunk diodes.
 
+The global route of G5 did not converge. After 80 extra iterations it
+ended with 384 overflows (307 on met3, 77 on met4) and 12,219,520 um of
+wire::
+
+    met3           1225530        413576           33.75%             2 /  1 / 307
+    met4            775828        159795           20.60%             1 /  2 / 77
+
+The overflow fell to 16 congestion entries at iteration 50 and rose again
+to 160 at 60. Nearly all entries lie in the tile row at y = 455.4 to 462.3
+um, which the top edge of the south macros (456.2 um) cuts, on the
+``read_word`` nets from ``dout1`` to the anchored capture flops and on
+leaf nets of the gated clocks::
+
+    srcs: net:u_level1/u_ram_0/read_word\[13\] net:net10124
+    comment: capacity:1 usage:2 overflow:1
+    bbox = (3249.9000, 455.4000) - (3256.8000, 462.3000) on Layer -
+
+G2 had the same anchors and routed without overflow, so the difference is
+likely the restructured clock tree, whose leaves now reach the capture
+flops in that tile row. This is a reading of the congestion report and not
+traced further. The next trial places the capture flops one tile row
+higher and compares G2's and G5's leaf nets there.
+
 Not run
 -------
 
 - Detailed routing, the post-route stage and sign-off on the closure RTL.
+- G5's route repair after its global route, which was still running when
+  this record was written.
