@@ -47,9 +47,13 @@ inverter trunk with a tap per sink group (`runs/clock-tree-closure.rst`),
 places at a density of 0.50 again, and has a post-route stage with timing
 repair (`flow/post_route.tcl`, `runs/post-route-repair.rst`). The closure
 RTL has been judged at placement and global route only
-(`runs/closure-runs.rst`): 0 overflows at 0.50 and 0.35, setup -2.45 ns
-after the tree at 0.50 on a path that the squarer change has since taken
-out. No run has taken it through detailed routing or sign-off.
+(`runs/closure-runs.rst`). Before the clock tree restructure it routed
+globally without overflow at 0.50 and 0.35 (runs G2 and G3). With it, and
+with the squarer change, run G5 (CI's clone of `4d6dbdf`) reads setup
+-1.06 ns after the tree with a mean insertion of 7.44 ns and a skew of
+0.995 ns at ss, but its global route ended with 384 overflows at the
+south macros' read-port edge. No run has taken the closure RTL through
+detailed routing or sign-off.
 
 Figures of the flow rest on the SRAM's typical-only view and are estimates.
 The table gives the second pass of run F (`cd5474a` moved to `584ea59`,
@@ -98,6 +102,10 @@ band sample, the curve banks and the relays, the closure RTL counts
 
 - No `make signoff` has run on the closure RTL. Every sign-off figure in
   the table is run F's, on the RTL of RTL freeze.
+- Global route: run G5 ended with 384 overflows in the tile row that the
+  south macros' top edge cuts, on the read-data nets to the anchored
+  capture flops and on gated-clock leaves; run G2, with the same anchors
+  and the old tree, had none.
 - Setup: run F missed by 2.07 ns at sign-off on the coarse band map's
   curve select. On the closure RTL the worst path after the tree was the
   coarse squarer's select (-2.45 ns, run G2), which `5215738` takes out of
@@ -110,10 +118,10 @@ band sample, the curve banks and the relays, the closure RTL counts
   notice), by `make advance-reach`. The SRAM inputs are still driven
   through logic; a flop on the macro's clock leaf in front of each needs a
   schedule change in every unit (review rows C4 and Q2).
-- Clock tree: on run F's placement the restructured tree gives a mean
-  insertion of 7.34 ns and a skew of 0.786 ns at ss (targets 6 and 0.6 ns),
-  with the port registers within 0.116 ns at ss and 0.129 ns at ff. It has
-  not run on the closure RTL's placement.
+- Clock tree: on the closure RTL (run G5, placement parasitics) the
+  restructured tree gives a mean insertion of 7.44 ns and a skew of 0.995
+  ns at ss (targets 6 and 0.6 ns), with the port registers within 0.185 ns
+  at ss and 0.061 ns at ff.
 - Trunk: the diodes at every stage input should keep the antenna repair
   off the trunk, but the detailed route of trial t7 did not finish, so
   their effect after routing is not measured. In trial e7 the detailed
