@@ -48,7 +48,7 @@ Committed tree
 --------------
 
 Run: ``.ci/run`` at 21:45 UTC on commit ``b80593c``, in a fresh clone with
-an empty ``HOME``, 15 cores and no ``../shared`` (so ``signoff lock`` reads
+an empty ``HOME``, 15 cores and no locked folder beside it (so ``signoff lock`` reads
 N/A). It passed in 36 minutes::
 
     PASS  bench        15 of 15 items passed, 28 s
@@ -69,7 +69,7 @@ Routability-driven placement
 ----------------------------
 
 Run: ``.ci/run`` at 01:50 UTC on 2026-12-24 on commit ``c4cd7be``, in a
-fresh clone with an empty ``HOME`` and no ``../shared``, pinned to 4 cores
+fresh clone with an empty ``HOME`` and no locked folder beside it, pinned to 4 cores
 (``taskset``), so every step that takes ``nproc`` ran on 4 threads. It
 passed in 76 minutes::
 
@@ -89,7 +89,7 @@ Scaled layer values and the curve-bus blockage
 ----------------------------------------------
 
 Run: ``.ci/run`` from about 06:20 UTC on 2026-12-25 on commit ``86001c3``, in a
-fresh clone with an empty ``HOME`` and no ``../shared``, pinned to 6 cores
+fresh clone with an empty ``HOME`` and no locked folder beside it, pinned to 6 cores
 (``taskset``). It passed in 44 minutes::
 
     PASS  bench        15 of 15 items passed, 33 s
