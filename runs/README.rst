@@ -424,8 +424,8 @@ far.
    * - G5 (``4d6dbdf``, CI's clone)
      - closure RTL with the squarer change, density 0.50, restructured
        clock tree
-     - global route, 384 overflows after 80 iterations at the south
-       macros' read-port edge (12.22 m of wire)
+     - global route, stopped (GRT-0116) with 384 overflows after 80
+       iterations at the south macros' read-port edge (12.22 m of wire)
      - -2.31 placed (functional mode), -1.06 after the tree
      - -126.5 placed
      - +0.458 (ss), +0.107 (ff) after the tree

@@ -174,7 +174,8 @@ buffers, 2,168 of them dummy loads, and 31 trunk diodes.
 
 The global route of G5 did not converge. After 80 extra iterations it
 ended with 384 overflows (307 on met3, 77 on met4) and 12,219,520 um of
-wire::
+wire, and the stage stopped (GRT-0116, global routing finished with
+congestion)::
 
     met3           1225530        413576           33.75%             2 /  1 / 307
     met4            775828        159795           20.60%             1 /  2 / 77
@@ -199,5 +200,3 @@ Not run
 -------
 
 - Detailed routing, the post-route stage and sign-off on the closure RTL.
-- G5's route repair after its global route, which was still running when
-  this record was written.

@@ -51,8 +51,8 @@ RTL has been judged at placement and global route only
 globally without overflow at 0.50 and 0.35 (runs G2 and G3). With it, and
 with the squarer change, run G5 (CI's clone of `4d6dbdf`) reads setup
 -1.06 ns after the tree with a mean insertion of 7.44 ns and a skew of
-0.995 ns at ss, but its global route ended with 384 overflows at the
-south macros' read-port edge. No run has taken the closure RTL through
+0.995 ns at ss, but its global route stopped with 384 overflows at the
+south macros' read-port edge (GRT-0116). No run has taken the closure RTL through
 detailed routing or sign-off.
 
 Figures of the flow rest on the SRAM's typical-only view and are estimates.
