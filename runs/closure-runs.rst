@@ -190,11 +190,15 @@ leaf nets of the gated clocks::
     comment: capacity:1 usage:2 overflow:1
     bbox = (3249.9000, 455.4000) - (3256.8000, 462.3000) on Layer -
 
-G2 had the same anchors and routed without overflow, so the difference is
-likely the restructured clock tree, whose leaves now reach the capture
-flops in that tile row. This is a reading of the congestion report and not
-traced further. The next trial places the capture flops one tile row
-higher and compares G2's and G5's leaf nets there.
+G2 had the same anchors and routed without overflow. The cells in the
+three tile rows above the south macros (x = 2,940 to 5,870 um) are nearly
+the same in both runs after the tree (116 capture flops, about 255 buffers
+and 28 to 33 delay cells in the first row of cells), so the difference lies
+in the demand of nets that cross the row, such as the gated-clock leaf
+``clknet_1_0_0_u_coarse/level_clk[3]`` above M4, and not in the cells
+placed there. This was not traced further. The next trial places the
+capture flops one tile row higher, which frees the pin row's vertical
+tracks, and compares G2's and G5's routes through it.
 
 Not run
 -------
