@@ -161,3 +161,10 @@ run G4 had shown that the coarse engine's region stops detailed
 placement. The commits after ``4d6dbdf`` add records, the README picture,
 the ECO patches and scripts and their make targets, which CI does not run
 beyond ``make test``.
+
+``ec829a7`` (the ECO patches rebased, their make targets, the records and
+the README picture) passed ``.ci/run`` from 05:55 UTC in a fresh clone with
+an empty ``HOME``, on all 15 cores with nothing else running, in 41
+minutes: ``make test`` 35 s with 16 of 16 bench items, ``make mutants``
+281 s, ``make place`` 1,831 s, then ``make signoff-early`` and ``make
+check-floorplan``, which passed.
