@@ -1,10 +1,25 @@
 # ANTENNA ROUNDS ON A ROUTED DATABASE
+# The global route stage (flow/route_repair.tcl) uses the repair below too.
 # The route stage skips the stock antenna rounds (SKIP_ANTENNA_REPAIR_POST_DRT).
 # Each round here repairs with the global-route margin of 30% and routes
 # again; what is left after the last round stays in the report. Used by
 # the post-route stage (flow/post_route.tcl) and the post-route sizing trial
 # (flow/eco_sized_route.tcl).
-#
+
+# The read-capture nets are dont_touch (flow/anchors.tcl), which also
+# refuses an antenna diode (ODB-0373, run G3), so the mark is lifted
+# around each repair and set again after it.
+proc repair_antennas_past_captures { args } {
+  set capture_nets [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+  foreach net $capture_nets {
+    $net setDoNotTouch 0
+  }
+  repair_antennas {*}$args
+  foreach net $capture_nets {
+    $net setDoNotTouch 1
+  }
+}
+
 # Two rounds: in run E the third round stopped in the global router with a
 # heap underflow (GRT-0183) after it had taken the trunk's routing rule off
 # a branch net (GRT-0273), with 8 nets left over the rule
@@ -15,15 +30,7 @@ proc antenna_rounds { drt_args report_file } {
       break
     }
     utl::info FLW 972 "antenna round $round"
-    # dont_touch read-capture nets refuse a diode (route_repair.tcl)
-    set capture_nets [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
-    foreach net $capture_nets {
-      $net setDoNotTouch 0
-    }
-    repair_antennas -ratio_margin 30
-    foreach net $capture_nets {
-      $net setDoNotTouch 1
-    }
+    repair_antennas_past_captures -ratio_margin 30
     detailed_route {*}$drt_args
   }
   check_antennas -report_file $report_file

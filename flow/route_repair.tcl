@@ -25,16 +25,8 @@ report_worst_slack -min
 # Nets repaired to the rule's exact ratio broke it again once the detailed
 # router lengthened them, so the repair keeps a 30% margin. This pass
 # replaces the stock one.
-# The read-capture nets are dont_touch (flow/anchors.tcl), which also
-# refuses an antenna diode (ODB-0373, run G3), so the mark is lifted
-# around the repair and set again after it.
-set capture_nets [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
-foreach net $capture_nets {
-    $net setDoNotTouch 0
-}
-repair_antennas -iterations 5 -ratio_margin 30
-foreach net $capture_nets {
-    $net setDoNotTouch 1
-}
+# The read-capture nets are passed over as in the antenna rounds.
+source $::env(FLOW_SCRIPTS)/antenna_rounds.tcl
+repair_antennas_past_captures -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
