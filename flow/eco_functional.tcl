@@ -74,7 +74,7 @@ proc reference_net { reference near } {
     pin {
       set inst [$block findInst $first]
       if { $inst eq "NULL" } {
-        utl::error FLW 941 "cell $first of the base netlist is not in the database"
+        utl::error FLW 933 "cell $first of the base netlist is not in the database"
       }
       set iterm [$inst findITerm $second]
       set net [$iterm getNet]
@@ -101,7 +101,7 @@ proc reference_net { reference near } {
       return [tie_net $first $near]
     }
   }
-  utl::error FLW 942 "unknown reference $reference"
+  utl::error FLW 934 "unknown reference $reference"
 }
 
 proc connect_pins { inst pins name } {
@@ -117,7 +117,7 @@ proc eco_cell { name master pins } {
   global block db new_insts
   set inst [odb::dbInst_create $block [$db findMaster $master] [new_name $name]]
   if { $inst eq "NULL" } {
-    utl::error FLW 943 "cannot create $master for $name"
+    utl::error FLW 935 "cannot create $master for $name"
   }
   lappend new_insts $inst
   connect_pins $inst $pins $name
@@ -249,7 +249,7 @@ proc eco_rename { name new } {
   global block
   set inst [$block findInst $name]
   if { $inst eq "NULL" || ![$inst rename $new] } {
-    utl::error FLW 952 "cannot rename $name to $new"
+    utl::error FLW 936 "cannot rename $name to $new"
   }
 }
 

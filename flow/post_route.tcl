@@ -12,7 +12,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 proc report_repair { step } {
-  utl::info FLW 961 [format "%s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
+  utl::info FLW 986 [format "%s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
     $step [sta::worst_slack -max] [sta::worst_slack -min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
@@ -87,7 +87,7 @@ foreach net [$block getNets] {
     set trunk_wiring([$net getName]) [wiring $net]
   }
 }
-utl::info FLW 962 "[llength $trunk_nets] nets of the trunk's routing rule keep their rule and wires"
+utl::info FLW 987 "[llength $trunk_nets] nets of the trunk's routing rule keep their rule and wires"
 
 # PARASITICS
 # Nets that the repair changes take the global router's estimate, and
@@ -175,7 +175,7 @@ dict for {name net} $changed_nets {
     incr unwired
   }
 }
-utl::info FLW 963 "$new_cells new and $changed_cells resized or moved cells, [dict size $changed_nets] nets to route again ($unwired still had wires)"
+utl::info FLW 988 "$new_cells new and $changed_cells resized or moved cells, [dict size $changed_nets] nets to route again ($unwired still had wires)"
 
 # Every incremental route of these trials ended with congestion reported
 # (GRT-0115), and the detailed router then cleared it.
@@ -201,9 +201,9 @@ foreach net $trunk_nets {
   }
 }
 if { [llength $rerouted] } {
-  utl::warn FLW 964 "[llength $rerouted] of [llength $trunk_nets] trunk nets were routed again by the detailed router: $rerouted"
+  utl::warn FLW 989 "[llength $rerouted] of [llength $trunk_nets] trunk nets were routed again by the detailed router: $rerouted"
 } else {
-  utl::info FLW 964 "all [llength $trunk_nets] trunk nets keep the wiring they were routed with"
+  utl::info FLW 989 "all [llength $trunk_nets] trunk nets keep the wiring they were routed with"
 }
 
 # FILL AND SUPPLIES

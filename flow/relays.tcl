@@ -35,7 +35,7 @@ foreach chain $relay_chains {
         }
     }
     if {![dict size $flops]} {
-        utl::error FLW 964 "relay $chain has no registers"
+        utl::error FLW 978 "relay $chain has no registers"
     }
 
     # STAGE OF EACH FLOP
