@@ -1524,18 +1524,23 @@ met5 straps, so no macro is rotated.
    * - north
      - M0 to M3 (``u_level0/u_ram_0..3/u_sram``), M7 (``u_coarse/u_ram_0/u_sram``)
      - MX
-     - 978.06
+     - 1019.46
    * - south
      - M4 to M6 (``u_level1/u_ram_0..2/u_sram``), M8, M9 (``u_coarse/u_ram_1..2/u_sram``)
      - R0
-     - 39.66
+     - 39.46
 
 - Columns are 743.36 um apart on the 0.92 um met4 grid, which leaves
   channels of 60.26 um. The east column ends 40.0 um from the east die edge.
-- Each row's top edge lies 0.8 um above a line of the 6.9 um global-routing
-  tiles, nearest to 40 um from its die edge. The gaps to the die edges are
-  39.66 um (south) and 41.56 um (north), and the strip between the rows is
-  521.86 um high.
+- The north row's top edge lies 0.8 um above a line of the 6.9 um
+  global-routing tiles, nearest to 40 um from the die edge. The south row's
+  top edge, its read-port edge, lies 0.6 um above such a line, so that the
+  macros' met1 and met2 obstruction, which ends 0.62 um below that edge,
+  stays out of the tile row of the ``dout1`` pins: at 0.8 um, global routing
+  of the read-word nets alone overflowed met2 along that row (run G5's tree
+  database, ``runs/closure-runs.rst``). The gaps to the die edges are
+  39.46 um (south) and 40.96 um (north), and the strip between the rows is
+  563.46 um high.
 - The macro-free west region is 2766.4 um wide. It holds the port logic, the
   APB slave and bridge, the reset synchronizers, the frame controller, the
   band write and return logic and the collapse.

@@ -35,10 +35,17 @@ set column_grid 0.92 ;# met4 pitch, so every macro sees the same track offsets
 
 # Global routing tiles are 6.9 um. A macro whose top edge sits 0.8 um above a
 # tile boundary routed, while 2.5 and 3.6 um overflowed, so each row's top edge
-# goes to the nearest such line to 40 um from its die edge.
+# goes to the nearest such line to 40 um from its die edge. The south row's
+# top edge is its read-port edge, and there 0.8 um is too much: the macro's
+# met1 and met2 obstruction, which ends 0.62 um below that edge, then reaches
+# 0.18 um into the tile row of the dout1 pins. Global routing of the read-word
+# nets alone on run G5's tree database gave 64 met2 overflows along that row
+# at 0.8 um, and none there at 0.7, 0.6 or 0.5 um. The south row therefore
+# sits 0.6 um above the line, where the obstruction ends below it.
 set tile 6.9
 set tile_offset 0.8
-set south_top [expr {round(($edge_gap + $height - $tile_offset) / $tile) * $tile + $tile_offset}]
+set south_offset 0.6
+set south_top [expr {round(($edge_gap + $height - $south_offset) / $tile) * $tile + $south_offset}]
 set north_top [expr {round(($die_top - $edge_gap - $tile_offset) / $tile) * $tile + $tile_offset}]
 set south_y [expr {$south_top - $height}]
 set north_y [expr {$north_top - $height}]
