@@ -105,7 +105,7 @@ set ::buffer_count 0
 # and clock_trunk_2_net, run F). The antenna rounds after routing then
 # routed parts of the trunk again and opened two of its nets. Each stage's
 # input gets a diode beside it here, which raises the limit to about 2,770,
-# so the trunk is routed once, with its rule, and no later antenna repair
+# so the trunk is routed once, and no later antenna repair
 # has a reason to touch it.
 proc place_stage {name x y input_net} {
     set block [ord::get_db_block]
@@ -171,13 +171,16 @@ utl::info FLW 952 [format "clock trunk: %d stages to x = %.0f um, %d register an
     [llength $tree_nets] $::buffer_count]
 
 # ROUTING RULE
-# Only met3 and met4, where the trunk runs, are doubled. The lower layers
-# keep their own width and spacing for pin access.
-create_ndr -name clock_trunk -width {li1 *1 met1 *1 met2 *1 met3 *2 met4 *2 met5 *1} \
-    -spacing {li1 *1 met1 *1 met2 *1 met3 *2 met4 *2 met5 *1}
-foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# The trunk's nets route at the default width and spacing, like every other
+# clock net. A rule of double width and spacing on met3 and met4 was given
+# to them up to run G5, and every failure on the routed trunk came with it:
+# spacing markers between trunk nets and the supply straps at sign-off (run
+# F), the global router's heap underflow (GRT-0183) after the antenna repair
+# had taken the rule off trunk nets (GRT-0273; run E and trial e6), and the
+# detailed router ripping up all nine trunk nets in the post-route stage and
+# leaving five of them open (trial e7). At the default width a 600 um stage
+# on met3 has about 50 ohm more resistance, a few picoseconds of delay by
+# the Elmore estimate, which the tree balances.
 
 # TREE BUILDER ARGUMENTS
 # The tree builder builds only below the nets that it is given, so it

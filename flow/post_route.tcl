@@ -76,18 +76,18 @@ proc wiring { net } {
 }
 
 # TRUNK NETS
-# The nets of the trunk's routing rule keep their rule and their wires, and
-# their wiring is compared once the routes are done. Note that the detailed
-# router itself rips them up and routes them again unless they are
-# protected before it runs (runs/post-route-repair.rst, e7).
+# The trunk's stage nets (flow/clock_trunk.tcl) route at the default rule.
+# Their wiring is noted here and compared once the routes are done, since
+# the detailed router ripped up and routed again every trunk net in trial
+# e7, when they still had a rule of their own (runs/post-route-repair.rst).
 set trunk_nets {}
 foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
+  if { [string match clock_trunk_*_net [$net getName]] } {
     lappend trunk_nets $net
     set trunk_wiring([$net getName]) [wiring $net]
   }
 }
-utl::info FLW 987 "[llength $trunk_nets] nets of the trunk's routing rule keep their rule and wires"
+utl::info FLW 987 "[llength $trunk_nets] trunk nets noted"
 
 # PARASITICS
 # Nets that the repair changes take the global router's estimate, and
@@ -186,11 +186,8 @@ detailed_route {*}$drt_args
 write_db $results/5_4_post_route_routed.odb
 
 # ANTENNAS
-# A trunk net over the antenna rule stops these rounds: the repair takes
-# the routing rule off trunk nets (GRT-0273) and the global router then
-# fails (GRT-0183). Held out as dont_touch, special or supply nets, the
-# repair stopped or crashed, so the trunk must reach this stage within the
-# rule.
+# Each trunk stage's input has a diode (flow/clock_trunk.tcl). A trunk net
+# still over the rule is repaired like any other net.
 source $::env(FLOW_SCRIPTS)/antenna_rounds.tcl
 antenna_rounds $drt_args $reports/5_4_post_route_antennas.log
 

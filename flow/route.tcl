@@ -17,18 +17,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # CLOCK ROUTING RULES
 # The tree builder gives its root nets a non-default rule of its own, and
 # global routing stopped on one of them with a heap underflow (GRT-0183)
-# while it rerouted nets for antenna diodes. Only the nets of the trunk's
-# own rule (flow/clock_trunk.tcl) keep it.
-set kept_rules 0
+# while it rerouted nets for antenna diodes. Every clock net routes at the
+# default width and spacing (the trunk too, flow/clock_trunk.tcl says why).
+set removed_rules 0
 foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} {
-        continue
-    }
-    if {[$rule getName] eq "clock_trunk"} {
-        incr kept_rules
-    } else {
+    if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
+        incr removed_rules
     }
 }
-utl::info FLW 960 "$kept_rules trunk and branch nets keep their routing rule"
+utl::info FLW 960 "$removed_rules nets lose their non-default routing rule"
