@@ -398,6 +398,54 @@ foreach inst $new_insts {
     touch [$iterm getNet]
   }
 }
+
+# NEIGHBOURS
+# ECO 1's first route stopped with DRT-1231 at RESET_B of a flop that the
+# ECO had not touched (runs/eco1.rst). A new or moved cell beside an old one
+# changes where the old cell's pins can be reached, while the old wires
+# still end where they did, so the nets of every cell that stands in the
+# same row within 2 um of a new or moved cell are routed afresh too.
+set dbu [$block getDbUnitsPerMicron]
+set bucket_width [expr {20 * $dbu}]
+set reach [expr {2 * $dbu}]
+array set bucket {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend bucket([$box yMin],[expr {[$box xMin] / $bucket_width}]) $inst
+}
+set changed_insts $new_insts
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $new_names $name] && [info exists before($name)] && $before($name) ne [$inst getLocation] } {
+    lappend changed_insts $inst
+  }
+}
+set neighbours [dict create]
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bucket_width}]
+  foreach key [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+    if { ![info exists bucket([$box yMin],$key)] } {
+      continue
+    }
+    foreach other $bucket([$box yMin],$key) {
+      if { $other eq $inst || [dict exists $new_names [$other getName]] } {
+        continue
+      }
+      set other_box [$other getBBox]
+      if { [$other_box xMin] <= [$box xMax] + $reach && [$other_box xMax] >= [$box xMin] - $reach } {
+        dict set neighbours [$other getName] 1
+        foreach iterm [$other getITerms] {
+          touch [$iterm getNet]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 994 "[dict size $neighbours] old cells beside new or moved ones have their nets routed afresh"
 set unwired 0
 dict for {name _} $touched {
   set net [$block findNet $name]
