@@ -200,6 +200,60 @@ placed there. This was not traced further. The next trial places the
 capture flops one tile row higher, which frees the pin row's vertical
 tracks, and compares G2's and G5's routes through it.
 
+Read-port edge of the south row (probes on G5's tree database)
+----------------------------------------------------------------
+
+Run: OpenROAD sessions outside the flow on G5's ``4_cts.odb``, 2026-12-26
+from 07:25 UTC, with the global router's layer settings of
+``flow/fastroute.tcl`` and ``flow/route.tcl``. Scripts not committed.
+
+The final congestion report of G5 held two entries, and every report from
+iteration 10 on lay in the tile row at y = 455.4 to 462.3 um: vertical
+congestion, on read-word nets from ``dout1`` to the capture flops, with
+capacities of 0 and 1. The 80 iterations ended with overflow, and the
+incremental route after the power recovery step then stopped the stage
+(GRT-0116). G2's report at iteration 10 had 108 entries in the same row.
+
+A ``dout1`` pin is a met4 rectangle from 1.06 um below the macro's top
+edge to the edge (455.14 to 456.2 um), and the macro's met1 and met2
+obstruction ends 0.62 um below the edge (455.58 um), 0.18 um into the
+pins' tile row. Global routing of the 315 read-word nets alone
+(``grt::add_net_to_route``, no iterations) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - south row's top edge above the tile line
+     - met2 resources
+     - overflow
+   * - 0.8 um (as placed)
+     - 1,143,730
+     - 64, all met2, all in that row
+   * - 0.7, 0.6, 0.5 um (macros moved down by script)
+     - 1,147,920
+     - 1 (at a north macro's top edge)
+   * - 6.8 um
+     - 1,148,200
+     - 1 (the same)
+
+The whole design, with the south row moved down by 0.2 um and nothing
+else changed, then routed with no overflow after 9 extra iterations and
+12,045,254 um of wire (G5: 384 overflows after 80). The floorplan
+(``eda8419``) now puts the south row's top edge 0.6 um above a tile line,
+where the obstruction ends below it. ``grt::set_grid_origin`` was tried
+as well and left the origin at (0, 0).
+
+Run G6: G5 continued with the moved row
+---------------------------------------
+
+G6 continues G5's clone (``4d6dbdf``) from its tree database with the
+south row moved down by 0.2 um by script, and with ``flow/route.tcl`` and
+``flow/post_route.tcl`` of ``adbc95c`` copied in, so that the trunk routes
+at the default rule. ``make post-route NUM_CORES=7``, from 07:37 UTC.
+
+- Global route: no overflow after 22 extra iterations, 12,049,697 um;
+  124 nets lost their non-default rule, the trunk's among them.
+
 Not run
 -------
 

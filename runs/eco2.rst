@@ -201,3 +201,22 @@ failures, and the bench passes 16 of 16 items (12 runs, about 22 s in all at
 one job). The patched bench on the base ``mce_collapse`` fails in ``widths``
 (``wide512`` line 0 beat 1 gives ``010f51100`` against ``010f61100``) and in
 ``workload``, and the patched model check on the base model fails 5 checks.
+
+Antenna repair in a session of its own (trial, not committed)
+-------------------------------------------------------------
+
+Run: a second session after the ECO's own, through the flow's ``run``
+target with 2 threads, on a copy of ECO 2's ``5_route.odb`` above with
+the fill removed and the trunk's routing rule taken off, 2026-12-26 from
+07:38 UTC. Its script loaded the database, applied the list of cells not
+to use and ran the antenna rounds of the post-route stage
+(``flow/antenna_rounds.tcl``). ``check_antennas`` found the 15 nets, the
+global router counted 31 violations, and the repair stopped with a
+segmentation fault, both straight after loading and after an empty
+incremental global route. Under gdb the fault lies in
+``odb::dbInst::getBBox``, called from
+``grt::RepairAntennas::setDiodeLoc`` by ``insertDiode``. So the crash is
+not caused by the ECO session's swept cells alone, and the ECO stage
+still only checks antennas. A repair of the ECO's nets by hand (a diode
+beside each gate over the rule, then an incremental route) was not
+written.
