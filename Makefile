@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all test model-check mutants four-state scan-shift clock-report check-final advance-reach handoff views synth floorplan place cts grt route post-route eco-sizing final pin-order check-floorplan picture rc-rules \
-	ci-flow signoff-early bench signoff clean-flow FORCE \
+	ci-flow signoff-early bench signoff base-signoff clean-flow FORCE \
 	eco1 eco2 eco1-tree eco2-tree eco1-test eco2-test eco1-signoff eco2-signoff
 
 all: place
@@ -371,13 +371,17 @@ $(eval $(call ECO_RULES,eco1))
 # Runs the flow through GDS and the whole sign-off, which writes its main
 # figures to runs/signoff.csv (--record) for the record check of later
 # runs, then both ECOs and their sign-off. The netlist simulations run even
-# when sign-off fails.
+# when sign-off fails. The base's sign-off and the two ECOs depend only on
+# the base's GDS, so 'make -j3 signoff' runs them side by side (each
+# sign-off run then takes NUM_CORES cores of its own); -k lets each finish
+# when another fails.
 signoff: $(FINAL_GDS)
+	$(MAKE) --no-print-directory -k base-signoff eco2-signoff eco1-signoff
+
+base-signoff: $(FINAL_GDS)
 	signoff run signoff/mce.toml --record -j $(NUM_CORES); status=$$?; \
 	scripts/four_state_sim.sh $(FINAL) || status=1; \
 	scripts/scan_shift_sim.sh $(FINAL) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status

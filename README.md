@@ -219,7 +219,7 @@ The project needs these programs, all installed on the build machine:
 | `make eco2-test`, `make eco1-test` | the copy's model self-check and its bench (`--only lock,design,bench` of the ECO's configuration) |
 | `make eco2`, `make eco1` | from the built base: synthesis of the copy, the ECO on the routed base database (`flow/eco_functional.tcl`), final report and GDS in `build/eco2` or `build/eco1` |
 | `make eco2-signoff`, `make eco1-signoff` | the whole `signoff run signoff/mce_eco2.toml` or `mce_eco1.toml` |
-| `make signoff` | the flow through GDS, the whole `signoff run signoff/mce.toml --record` (which rewrites `runs/signoff.csv`), the four checks above, then both ECOs and their sign-off |
+| `make -j3 signoff` | the flow through GDS, then side by side: the whole `signoff run signoff/mce.toml --record` (which rewrites `runs/signoff.csv`) with the four checks above (`make base-signoff`), and each ECO with its sign-off |
 | `.ci/run` | what CI runs: lock, tests, mutants, flow through placement, early sign-off, floorplan check |
 
 `build/` holds every generated file and is not committed.
