@@ -1739,8 +1739,13 @@ builder runs:
   or south of the trunk. Each group has a tap beside its stage, held in
   place while the tree builder runs. A tap behind an odd number of
   inverting stages becomes an inverter too.
-- Trunk nets carry a non-default rule of double width and double spacing on
-  met3 and met4.
+- Trunk nets route at the default width and spacing. A rule of double
+  width and spacing on met3 and met4 came with every failure on the routed
+  trunk up to run G5 (spacing markers to the straps, a global-router crash
+  in the antenna repair, trunk nets ripped up and left open by the
+  post-route route), and was taken off (``flow/clock_trunk.tcl``).
+- Each trunk stage's input has a ``diode_2`` beside it, so that the
+  antenna repair after routing has no reason to touch the trunk.
 - The tree builder works below the register and port taps and below the
   gated nets (``-clk_nets``). The gate taps drive their few gates directly.
 - The SRAM clock pins are taken off before the tree is built, because the
