@@ -348,7 +348,7 @@ $$($(1)_RESULTS)/1_2_yosys.v: build/$(1)/design.json $(VIEWS)
 	$$($(1)_ORFS) clean_synth
 	$$($(1)_ORFS) $$@
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/1_2_yosys.v $(FINAL_GDS) flow/eco_functional.tcl scripts/eco_cones.py eco/$(1)/registers.txt
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/1_2_yosys.v $(FINAL_GDS) flow/eco_functional.tcl flow/eco_diodes.tcl scripts/eco_cones.py eco/$(1)/registers.txt
 	python3 scripts/eco_cones.py $(RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.v \
 		$(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib eco/$(1)/registers.txt \
 		$(RESULTS)/6_final.v > $$($(1)_RESULTS)/5_5_eco_cones.tcl

@@ -469,10 +469,19 @@ set drt_args [list -output_drc $eco_rpt/5_5_eco_functional_drc.rpt -droute_end_i
 detailed_route {*}$drt_args
 
 # ANTENNAS
-# Checked only. The repair in this session stopped ECO 2 with a
-# segmentation fault in the global router's diode placement
-# (RepairAntennas::setDiodeLoc), after the swept cells had been destroyed
-# under its incremental state.
+# The flow's repair crashed in this session on ECO 2 (a segmentation fault
+# in RepairAntennas::setDiodeLoc, after the swept cells had been destroyed
+# under the global router's incremental state) and in a session of its own
+# as well (runs/eco2.rst). Each gate pin over the rule gets a diode from
+# flow/eco_diodes.tcl instead, and its net is routed again.
+source [file join [file dirname [file normalize [info script]]] eco_diodes.tcl]
+check_antennas -report_file $eco_rpt/5_5_eco_functional_antennas_routed.log
+global_route -start_incremental
+set diode_nets [eco_diodes $eco_rpt/5_5_eco_functional_antennas_routed.log ${eco_name}]
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
+if { [llength $diode_nets] } {
+  detailed_route {*}$drt_args
+}
 check_antennas -report_file $eco_rpt/5_5_eco_functional_antennas.log
 
 # FILL AND SUPPLIES
