@@ -69,7 +69,7 @@ PLACE_INPUTS = flow/anchors.tcl flow/relays.tcl flow/place.tcl flow/resize.tcl f
 	flow/setRC.tcl
 CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl flow/port_registers.tcl flow/buffer_chains.tcl
 GRT_INPUTS = flow/route.tcl flow/fastroute.tcl flow/route_repair.tcl flow/antenna_rounds.tcl
-POST_ROUTE_INPUTS = flow/config.mk flow/post_route.tcl flow/antenna_rounds.tcl scripts/rc_rules.tcl
+POST_ROUTE_INPUTS = flow/config.mk flow/post_route.tcl flow/neighbours.tcl flow/antenna_rounds.tcl scripts/rc_rules.tcl
 
 $(STAMPS)/synth.md5: FORCE
 	@mkdir -p $(@D)
@@ -348,7 +348,7 @@ $$($(1)_RESULTS)/1_2_yosys.v: build/$(1)/design.json $(VIEWS)
 	$$($(1)_ORFS) clean_synth
 	$$($(1)_ORFS) $$@
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/1_2_yosys.v $(FINAL_GDS) flow/eco_functional.tcl flow/eco_diodes.tcl scripts/eco_cones.py eco/$(1)/registers.txt
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/1_2_yosys.v $(FINAL_GDS) flow/eco_functional.tcl flow/eco_diodes.tcl flow/neighbours.tcl scripts/eco_cones.py eco/$(1)/registers.txt
 	python3 scripts/eco_cones.py $(RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.v \
 		$(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib eco/$(1)/registers.txt \
 		$(RESULTS)/6_final.v > $$($(1)_RESULTS)/5_5_eco_cones.tcl

@@ -400,22 +400,9 @@ foreach inst $new_insts {
 }
 
 # NEIGHBOURS
-# ECO 1's first route stopped with DRT-1231 at RESET_B of a flop that the
-# ECO had not touched (runs/eco1.rst). A new or moved cell beside an old one
-# changes where the old cell's pins can be reached, while the old wires
-# still end where they did, so the nets of every cell that stands in the
-# same row within 2 um of a new or moved cell are routed afresh too.
-set dbu [$block getDbUnitsPerMicron]
-set bucket_width [expr {20 * $dbu}]
-set reach [expr {2 * $dbu}]
-array set bucket {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend bucket([$box yMin],[expr {[$box xMin] / $bucket_width}]) $inst
-}
+# The nets of old cells beside new or moved ones are routed afresh as well
+# (flow/neighbours.tcl says why).
+source [file join [file dirname [file normalize [info script]]] neighbours.tcl]
 set changed_insts $new_insts
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -423,29 +410,13 @@ foreach inst [$block getInsts] {
     lappend changed_insts $inst
   }
 }
-set neighbours [dict create]
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $bucket_width}]
-  foreach key [list [expr {$column - 1}] $column [expr {$column + 1}]] {
-    if { ![info exists bucket([$box yMin],$key)] } {
-      continue
-    }
-    foreach other $bucket([$box yMin],$key) {
-      if { $other eq $inst || [dict exists $new_names [$other getName]] } {
-        continue
-      }
-      set other_box [$other getBBox]
-      if { [$other_box xMin] <= [$box xMax] + $reach && [$other_box xMax] >= [$box xMin] - $reach } {
-        dict set neighbours [$other getName] 1
-        foreach iterm [$other getITerms] {
-          touch [$iterm getNet]
-        }
-      }
-    }
+set neighbours [neighbour_cells $changed_insts]
+foreach inst $neighbours {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
   }
 }
-utl::info FLW 994 "[dict size $neighbours] old cells beside new or moved ones have their nets routed afresh"
+utl::info FLW 994 "[llength $neighbours] old cells beside new or moved ones have their nets routed afresh"
 set unwired 0
 dict for {name _} $touched {
   set net [$block findNet $name]
@@ -466,7 +437,7 @@ utl::info FLW 951 "$moved base cells moved; [dict size $touched] nets touched, $
 
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 set drt_args [list -output_drc $eco_rpt/5_5_eco_functional_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$drt_args
+detailed_route_past_access $drt_args
 
 # ANTENNAS
 # The flow's repair crashed in this session on ECO 2 (a segmentation fault
@@ -480,7 +451,7 @@ global_route -start_incremental
 set diode_nets [eco_diodes $eco_rpt/5_5_eco_functional_antennas_routed.log ${eco_name}]
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 if { [llength $diode_nets] } {
-  detailed_route {*}$drt_args
+  detailed_route_past_access $drt_args
 }
 check_antennas -report_file $eco_rpt/5_5_eco_functional_antennas.log
 
