@@ -252,7 +252,28 @@ south row moved down by 0.2 um by script, and with ``flow/route.tcl`` and
 at the default rule. ``make post-route NUM_CORES=7``, from 07:37 UTC.
 
 - Global route: no overflow after 22 extra iterations, 12,049,697 um;
-  124 nets lost their non-default rule, the trunk's among them.
+  124 nets lost their non-default rule, the trunk's among them. After the
+  design repair there, setup read -1.82 ns (TNS -335.0 ns) and hold -0.17
+  ns on global-route parasitics.
+- Detailed route: 0 violations after 56 min on 7 threads (99,700 after
+  the first pass, 47,640 after the second).
+- Post-route stage, repair on the extraction: setup -1.066 ns on the
+  routed database, -1.117 ns after the design repair and -1.188 ns after
+  the setup repair, which moved the worst endpoint rather than mending it;
+  hold -0.102 ns, +0.101 ns after the hold repair; 971 slew pins, 145
+  after. 322 new and 252 resized or moved cells; the incremental route
+  ended with 0 violations. The first antenna round found 176 nets and
+  inserted 817 diodes. The run was stopped there at 09:58 UTC, once run
+  H1 had passed it, so G6 has no final database.
+
+The worst path on G6's routed database (the stage's own extraction, ss,
+``u_coarse/advance`` to ``u_coarse/expand_r2_sum[16]``, -1.055 ns) spends
+about 6 ns in wire buffers from the relay register at the coarse engine's
+end to its expand adders across the strip, and its launch clock arrives
+1.0 ns after its capture clock (0.27 ns of it given back as common path).
+The coarse engine's spread along the strip (``doc/placed.png``) and the
+clock skew both stand in this path.
+
 
 Not run
 -------

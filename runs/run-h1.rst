@@ -1,0 +1,74 @@
+Run H1: the closure RTL from a clean clone to sign-off
+======================================================
+
+Run: a clean clone of ``eda8419`` in a scratch folder, started with an
+empty ``HOME`` on 2026-12-26 at 07:34 UTC as ``make signoff
+NUM_CORES=8``. Commits that landed while it ran were pulled into the clone
+before the run reached the stage they change, so every stage ran with the
+scripts of the commit named below; nothing before a pulled commit's stage
+was redone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - scripts of
+     - what the pulled commit changed
+   * - synthesis to placement
+     - ``eda8419``
+     - the south macro row 0.6 um above a tile line
+   * - clock tree, global and detailed route
+     - ``adbc95c``
+     - the trunk at the default routing rule
+   * - post-route stage (second attempt) and later
+     - ``f85af30``
+     - neighbours of changed cells routed again; diodes for the ECOs
+
+Thread count 8 in every stage (``NUM_CORES=8``).
+
+Stage by stage
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - figures
+   * - synthesis
+     - 3 min
+     - the closure RTL (108,764 cells in the size check at ``5215738``)
+   * - floorplan
+     - 2 min
+     - south row at y = 39.46 um
+   * - placement
+     - 21 min
+     - ``make check-floorplan``: all checks pass (288 read-capture flops
+       fixed within 40 um of their pins); ``make advance-reach``: one hop
+       over 1.5 mm, the take notice's third (1,651 um)
+   * - clock tree
+     - 24 min
+     - group means 0.197 ns apart after balancing (642 buffers added);
+       setup -0.43 ns (``u_coarse/expand_r2_sum``) with placement
+       parasitics after the stage's repair
+   * - global route
+     - 23 min
+     - no overflow after 19 extra iterations, 12,051,512 um; after the
+       design repair on global-route parasitics, setup -2.06 ns (TNS
+       -313.8 ns), hold -0.52 ns, 764 slew pins; the antenna repair
+       inserted 8,463 diodes in five passes and left 2 nets
+   * - detailed route
+     - 57 min
+     - 0 violations after the last pass (101,665 after the first),
+       9,437,419 um and 1,185,850 vias
+   * - post-route stage, first attempt
+     - stopped
+     - on the extraction: setup -1.340 ns and hold -0.969 ns on the
+       routed database, 1,431 slew pins; after the repairs setup -1.232 ns,
+       hold +0.034 ns, 128 slew pins; 489 new and 323 resized or moved
+       cells. The incremental detailed route then stopped:
+       ``DRT-1231 Pin u_band_tx/g_band\[2\].filling$_DFFE_PN0P_/RESET_B
+       does not have access point``, a cell that the repair had not
+       changed. ``f85af30`` routes the nets of every cell within 5 um of a
+       changed one again, and the stage was run again from its
+       extraction with ``make final NUM_CORES=8`` at 09:59 UTC.
