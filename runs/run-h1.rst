@@ -72,3 +72,12 @@ Stage by stage
        changed. ``f85af30`` routes the nets of every cell within 5 um of a
        changed one again, and the stage was run again from its
        extraction with ``make final NUM_CORES=8`` at 09:59 UTC.
+   * - post-route stage, second attempt
+     - 
+     - the same repair figures; 1,857 cells beside new or changed ones had
+       their nets routed again, 5,464 nets in all. The incremental route
+       stopped with DRT-1231 at the same pin, so the neighbour rule did not
+       prevent it. The stage's fallback (``flow/neighbours.tcl``) then took
+       the wires off that flop's nets, ran the incremental global route
+       and the detailed route again, and the route went on past the point
+       where it had stopped.
