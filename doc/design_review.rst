@@ -346,3 +346,52 @@ it. The status column says whether that test has run on the design.
      - sign-off ``ir``
      - passes on run F's final database: 1.66% VPWR, 1.63% VGND, an
        estimate with the SRAMs at 4 mW each
+   * - C10
+     - Global routing of the closure RTL (run G5) ended with overflow in the
+       tile row that the south macros' top edge cuts, on the read-word nets
+       from ``dout1`` to the anchored capture flops. The macros' met1 and
+       met2 obstruction ended 0.18 um inside the pins' tile row
+     - high
+     - The south row's top edge, its read-port edge, 0.6 um above a tile
+       line instead of 0.8 um (specification, Floorplan)
+     - global routing of the read-word nets alone on G5's tree database
+       (64 met2 overflows at 0.8 um, none there at 0.5 to 0.7 um), and the
+       global route of run H1
+     - passes: run H1 routed globally with no overflow after 19 iterations
+       (runs/closure-runs.rst, runs/run-h1.rst)
+   * - C11
+     - The trunk's double-width routing rule came with every failure on
+       the routed trunk: spacing markers to the straps (run F), a global
+       router crash after the antenna repair took the rule off trunk nets
+       (GRT-0273, GRT-0183; run E, trial e6), and all nine trunk nets
+       ripped up and five left open by the post-route route (trial e7)
+     - high
+     - The trunk routes at the default width and spacing; each stage input
+       keeps its diode (C7)
+     - sign-off ``routing``, ``drc`` and ``antenna`` of run H1, and the
+       post-route stage's comparison of the trunk's wiring (FLW 989)
+     - see runs/run-h1.rst
+   * - C12
+     - An incremental detailed route on a routed database stopped with
+       DRT-1231 at a pin of a cell that the stage had not changed: ECO 1
+       on run F, and the post-route stage of run H1
+     - high
+     - The route runs again once the named cell's nets have lost their
+       wires, three times at most (``flow/neighbours.tcl``). The nets of
+       every cell within 5 um of a changed one are routed again as well;
+       in run H1 that alone did not prevent the stop
+     - the post-route stage of run H1, the ECO stages of run H1
+     - passes in the post-route stage of run H1 (one retry); see
+       runs/run-h1.rst for the ECOs
+   * - C13
+     - The flow's antenna repair crashed on ECO 2's routed database, in the
+       ECO's session and in a session of its own (segmentation fault in
+       ``RepairAntennas::setDiodeLoc``), so ECO 2 kept 15 antenna nets
+     - medium
+     - The ECO stage puts a ``diode_2`` beside every gate pin that the
+       antenna report marks over the rule, legalizes only the diodes and
+       routes those nets again (``flow/eco_diodes.tcl``)
+     - trial on ECO 2's database of run F (15 nets, 15 diodes, 0 antenna
+       nets and 0 router violations after), sign-off ``antenna`` of both
+       ECOs of run H1
+     - see runs/run-h1.rst
