@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan added three cases (S1 to S3). Rows C1 to C9 are results of run F
-that changed the architecture or the flow after RTL freeze, and Q1 to Q4
-come from a reading of those changes. Each row gives the failing case, its
+that changed the architecture or the flow after RTL freeze, Q1 to Q4
+come from a reading of those changes, and C10 to C13 are results of the
+closure runs on the new RTL (G5, G6 and H1). Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status column says whether that test has run on the design.
 
