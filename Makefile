@@ -150,7 +150,9 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
 
 # The post-route stage (flow/post_route.tcl) writes 5_route.odb and its
 # SDC in place of the flow's copy of the filled database. Its extraction
-# runs first, in a session of its own; the stage's script says why.
+# runs first, in a session of its own; the stage's script says why. A
+# route stopped by DRT-1231 notes the cell and stops the stage (FLW 938),
+# which then runs again from its input database (flow/neighbours.tcl).
 RC_KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 post-route: $(RESULTS)/5_route.odb
 
@@ -159,7 +161,11 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/post_route.md5
 	ODB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS) \
 		RULES="5_4_slow $(RC_KIT_RULES).max.calibre 5_4_fast $(RC_KIT_RULES).min.calibre" \
 		openroad -no_init -exit -threads $(NUM_CORES) -log $(LOGS)/5_4_extract.log scripts/rc_rules.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route.tcl RUN_LOG_NAME_STEM=5_4_post_route
+	rm -f $(RESULTS)/5_4_post_route.access
+	for attempt in 1 2 3 4; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route.tcl RUN_LOG_NAME_STEM=5_4_post_route && break; \
+		grep -q 'FLW-0938' $(LOGS)/5_4_post_route.log && [ $$attempt -lt 4 ] || exit 1; \
+	done
 
 # Post-route sizing trial: extraction, sizing and a route of the resized
 # cells' nets, on the routed database, into 5_4_sized.odb. It is not yet
@@ -352,8 +358,12 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/1_2_yosys.v $(FINAL_GDS) flow/eco
 	python3 scripts/eco_cones.py $(RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.v \
 		$(FLOW_HOME)/platforms/sky130hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib eco/$(1)/registers.txt \
 		$(RESULTS)/6_final.v > $$($(1)_RESULTS)/5_5_eco_cones.tcl
+	rm -f $$($(1)_RESULTS)/5_5_eco_functional.access
 	export ECO_BASE=$(abspath $(RESULTS)) ECO_CONES=$$($(1)_RESULTS)/5_5_eco_cones.tcl; \
-		$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_5_eco_functional
+	for attempt in 1 2 3 4; do \
+		( $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_5_eco_functional ) && break; \
+		grep -q 'FLW-0938' $$($(1)_WORK)/logs/sky130hd/mce/base/5_5_eco_functional.log && [ $$$$attempt -lt 4 ] || exit 1; \
+	done
 
 $(1): $$($(1)_RESULTS)/6_final.gds
 

@@ -399,24 +399,15 @@ foreach inst $new_insts {
   }
 }
 
-# NEIGHBOURS
-# The nets of old cells beside new or moved ones are routed afresh as well
-# (flow/neighbours.tcl says why).
+# CELLS WITHOUT PIN ACCESS
+# Cells at which an earlier attempt's route stopped with DRT-1231 have their
+# nets routed afresh (flow/neighbours.tcl says why).
 source [file join [file dirname [file normalize [info script]]] neighbours.tcl]
-set changed_insts $new_insts
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $new_names $name] && [info exists before($name)] && $before($name) ne [$inst getLocation] } {
-    lappend changed_insts $inst
-  }
-}
-set neighbours [neighbour_cells $changed_insts]
-foreach inst $neighbours {
+foreach inst [access_cells] {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
 }
-utl::info FLW 994 "[llength $neighbours] old cells beside new or moved ones have their nets routed afresh"
 set unwired 0
 dict for {name _} $touched {
   set net [$block findNet $name]
@@ -437,7 +428,7 @@ utl::info FLW 951 "$moved base cells moved; [dict size $touched] nets touched, $
 
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 set drt_args [list -output_drc $eco_rpt/5_5_eco_functional_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route_past_access $drt_args
+detailed_route_noting_access $drt_args
 
 # ANTENNAS
 # The flow's repair crashed in this session on ECO 2 (a segmentation fault
@@ -451,7 +442,7 @@ global_route -start_incremental
 set diode_nets [eco_diodes $eco_rpt/5_5_eco_functional_antennas_routed.log ${eco_name}]
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 if { [llength $diode_nets] } {
-  detailed_route_past_access $drt_args
+  detailed_route_noting_access $drt_args
 }
 check_antennas -report_file $eco_rpt/5_5_eco_functional_antennas.log
 

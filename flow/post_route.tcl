@@ -148,7 +148,6 @@ check_placement -verbose
 # ROUTE OF THE CHANGED NETS
 source $::env(FLOW_SCRIPTS)/neighbours.tcl
 set changed_nets [dict create]
-set changed_insts {}
 set new_cells 0
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -160,7 +159,6 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL" } {
@@ -169,8 +167,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set neighbours [neighbour_cells $changed_insts]
-foreach inst $neighbours {
+foreach inst [access_cells] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL" } {
@@ -178,7 +175,6 @@ foreach inst $neighbours {
     }
   }
 }
-utl::info FLW 964 "[llength $neighbours] cells beside new or changed ones have their nets routed again"
 
 # The resizer has already taken the wires off most of these nets.
 set unwired 0
@@ -196,7 +192,7 @@ utl::info FLW 988 "$new_cells new and $changed_cells resized or moved cells, [di
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $reports/congestion_post_route.rpt
 set drt_args [list -output_drc $reports/5_4_post_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route_past_access $drt_args
+detailed_route_noting_access $drt_args
 write_db $results/5_4_post_route_routed.odb
 
 # ANTENNAS
