@@ -69,7 +69,7 @@ PLACE_INPUTS = flow/anchors.tcl flow/relays.tcl flow/place.tcl flow/resize.tcl f
 	flow/setRC.tcl
 CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl flow/port_registers.tcl flow/buffer_chains.tcl
 GRT_INPUTS = flow/route.tcl flow/fastroute.tcl flow/route_repair.tcl flow/antenna_rounds.tcl
-POST_ROUTE_INPUTS = flow/config.mk flow/post_route.tcl flow/neighbours.tcl flow/antenna_rounds.tcl scripts/rc_rules.tcl
+POST_ROUTE_INPUTS = flow/config.mk flow/post_route.tcl flow/post_route_antennas.tcl flow/neighbours.tcl flow/eco_diodes.tcl scripts/rc_rules.tcl
 
 $(STAMPS)/synth.md5: FORCE
 	@mkdir -p $(@D)
@@ -153,6 +153,8 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
 # runs first, in a session of its own; the stage's script says why. A
 # route stopped by DRT-1231 notes the cell and stops the stage (FLW 938),
 # which then runs again from its input database (flow/neighbours.tcl).
+# Its second session (flow/post_route_antennas.tcl) repairs antennas with
+# diodes, fills and writes 5_route.odb.
 RC_KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 post-route: $(RESULTS)/5_route.odb
 
@@ -165,6 +167,11 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/post_route.md5
 	for attempt in 1 2 3 4; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route.tcl RUN_LOG_NAME_STEM=5_4_post_route && break; \
 		grep -q 'FLW-0938' $(LOGS)/5_4_post_route.log && [ $$attempt -lt 4 ] || exit 1; \
+	done
+	rm -f $(RESULTS)/5_4_post_route_antennas.access
+	for attempt in 1 2 3 4; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route_antennas.tcl RUN_LOG_NAME_STEM=5_4_post_route_antennas && break; \
+		grep -q 'FLW-0938' $(LOGS)/5_4_post_route_antennas.log && [ $$attempt -lt 4 ] || exit 1; \
 	done
 
 # Post-route sizing trial: extraction, sizing and a route of the resized

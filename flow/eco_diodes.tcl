@@ -1,8 +1,11 @@
-# ANTENNA DIODES FOR AN ECO
-# The flow's repair_antennas crashed in ECO 2's session and in a session of
-# its own on ECO 2's routed database (segmentation fault in
-# RepairAntennas::setDiodeLoc, runs/eco2.rst). An ECO's few nets over the
-# rule get a diode by this procedure instead: one sky130_fd_sc_hd__diode_2
+# ANTENNA DIODES ON A ROUTED DATABASE
+# Used by the ECO stage (flow/eco_functional.tcl) and the post-route stage
+# (flow/post_route_antennas.tcl). The flow's repair_antennas crashed in ECO
+# 2's session and in a session of its own on ECO 2's routed database
+# (segmentation fault in RepairAntennas::setDiodeLoc, runs/eco2.rst), and
+# on run H1's repaired database its diodes left a global route that the
+# detailed router refused (DRT-0352). Nets over the rule get a diode by
+# this procedure instead: one sky130_fd_sc_hd__diode_2
 # beside every gate pin that the report of check_antennas marks VIOLATED,
 # legalized with every other cell locked, and the net's wires taken off so
 # that the incremental route that follows routes it again with the diode.

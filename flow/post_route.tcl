@@ -193,14 +193,6 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $reports/congestion_post_route.rpt
 set drt_args [list -output_drc $reports/5_4_post_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route_noting_access $drt_args
-write_db $results/5_4_post_route_routed.odb
-
-# ANTENNAS
-# Each trunk stage's input has a diode (flow/clock_trunk.tcl). A trunk net
-# still over the rule is repaired like any other net.
-source $::env(FLOW_SCRIPTS)/antenna_rounds.tcl
-antenna_rounds $drt_args $reports/5_4_post_route_antennas.log
-
 set rerouted {}
 foreach net $trunk_nets {
   if { [wiring $net] ne $trunk_wiring([$net getName]) } {
@@ -213,10 +205,7 @@ if { [llength $rerouted] } {
   utl::info FLW 989 "all [llength $trunk_nets] trunk nets keep the wiring they were routed with"
 }
 
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $results/5_route.odb
-write_sdc -no_timestamp $results/5_route.sdc
+# The antenna repair, fill and supplies follow in a session of their own
+# (flow/post_route_antennas.tcl).
+write_db $results/5_4_post_route_routed.odb
+write_sdc -no_timestamp $results/5_4_post_route_routed.sdc
