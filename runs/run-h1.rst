@@ -81,3 +81,30 @@ Stage by stage
        the wires off that flop's nets, ran the incremental global route
        and the detailed route again, and the route went on past the point
        where it had stopped.
+   * - post-route stage, third attempt
+     - 
+     - ``fa4e030``: a stop on DRT-1231 notes the cell and the Makefile runs
+       the stage again from its input database with that cell's nets
+       unwired. The same-session retry of the second attempt had stalled at
+       about 11,900 violations from its eighth pass on, and was stopped.
+       The run was continued by hand from the noted cell
+       (``u_band_tx/g_band\[2\].filling$_DFFE_PN0P_``, written to
+       ``5_4_post_route.access`` as the stage's first attempt would have
+       written it), without the extraction, whose SPEF files of 09:59 UTC
+       were still those of the same routed database. The same repair
+       figures; 1,921 nets routed again; the incremental route passed the
+       flop and ended with 0 violations (24,604 after its first pass). The
+       trunk comparison was not reached. The first antenna round then found
+       169 nets, ``repair_antennas`` inserted 742 diodes, and the detailed
+       route refused its global route: ``DRT-0352 Input route guides are
+       congested``. ``5_4_post_route_routed.odb`` had been written before
+       the round.
+   * - post-route stage, antenna session
+     - 
+     - ``c964270`` moves the antenna repair, fill and write into a session
+       of its own (``flow/post_route_antennas.tcl``), with a diode beside
+       each pin over the rule in place of ``repair_antennas``. It ran by
+       hand from the routed database above, with the SDC that the stage
+       had read (``5_1_grt.sdc``) as ``5_4_post_route_routed.sdc``, since
+       the committed first session writes that file and the earlier one
+       did not. 169 nets, 199 pins, 199 diodes.
