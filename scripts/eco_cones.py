@@ -405,6 +405,7 @@ class Patch:
         self.registers = []
         self.connections = []
         self.made = {}
+        self.built = set()
         self.proven = {}
 
     def reference(self, net):
@@ -421,7 +422,9 @@ class Patch:
             self.made[net] = source_of(self.base, base_net)
             if inverted:
                 name = source_of(self.new, net)[1] + "_inverted"
-                self.cells.append((name, "sky130_fd_sc_hd__inv_1", [("A", self.made[net])], [("Y", ("new", f"{name}.Y"))]))
+                if name not in self.built:
+                    self.built.add(name)
+                    self.cells.append((name, "sky130_fd_sc_hd__inv_1", [("A", self.made[net])], [("Y", ("new", f"{name}.Y"))]))
                 self.made[net] = ("new", f"{name}.Y")
             return self.made[net]
         source = source_of(self.new, net)
@@ -429,6 +432,14 @@ class Patch:
             raise SystemExit(f"net {net} of the patched netlist has no driver in the base")
 
         _, name, pin = source
+        # Two nets can lead to one cell, for example its output and a
+        # buffer's output after it (source_of steps through buffers): the
+        # cell is built once (ECO 1 of run H1 stopped on a second nor2_1
+        # under the same name, FLW 935).
+        if name in self.built:
+            self.made[net] = ("new", f"{name}.{pin}")
+            return self.made[net]
+        self.built.add(name)
         master, pins = self.new.cells[name]
         outputs = [(output_pin, ("new", f"{name}.{output_pin}"))
                    for output_pin in sorted(pins) if output_pin.split("[")[0] in OUTPUT_PINS]
