@@ -108,3 +108,29 @@ Stage by stage
        had read (``5_1_grt.sdc``) as ``5_4_post_route_routed.sdc``, since
        the committed first session writes that file and the earlier one
        did not. 169 nets, 199 pins, 199 diodes.
+   * - antenna session, result
+     - 
+     - the route of the 169 nets ended with 0 violations (5,324 after its
+       first pass); 19 nets (21 pins) stay over the rule without the
+       repair's margin; 688,863 fill cells
+   * - final report and GDS (``make final``)
+     - 8 min
+     - the flow's own extraction: setup WNS -0.79 ns, TNS -16.32 ns
+       (``6_finish.rpt``)
+
+Sign-off and ECOs
+-----------------
+
+From 12:28 UTC, side by side in the clone: ``make base-signoff
+NUM_CORES=7`` (the base's part of ``make -j3 signoff``), and ``make eco2
+NUM_CORES=4`` and ``make eco1 NUM_CORES=4``. The ECOs thus ran at four
+threads, the base's stages at eight.
+
+ECO 1's first attempt stopped while its cones were read in: ``FLW-0935
+cannot create sky130_fd_sc_hd__nor2_1 for u_coarse/_29211_``.
+``scripts/eco_cones.py`` had written that gate twice, once for its output
+net and once for a net behind a buffer after it, and likewise an inverter
+for two proven nets (``u_regs/_370__inverted``). ``36033dd`` builds each
+once, and ECO 1 ran again from 12:33 UTC. Its cone file then lists 89
+registers, 35 of them added and 86 built anew, and 435 new gates, more
+than the 400 cells that the specification allows an ECO.
