@@ -131,6 +131,8 @@ cannot create sky130_fd_sc_hd__nor2_1 for u_coarse/_29211_``.
 ``scripts/eco_cones.py`` had written that gate twice, once for its output
 net and once for a net behind a buffer after it, and likewise an inverter
 for two proven nets (``u_regs/_370__inverted``). ``36033dd`` builds each
-once, and ECO 1 ran again from 12:33 UTC. Its cone file then lists 89
-registers, 35 of them added and 86 built anew, and 435 new gates, more
-than the 400 cells that the specification allows an ECO.
+once, and ECO 1 ran again from 12:33 UTC. Its cone file then names 89
+listed registers, 35 added ones, 86 registers to build (the 35 added
+and, by count, 51 that the base's flow had removed and a new cone reads)
+and 435 new gates: more than the 400 cells that the specification allows
+an ECO.
