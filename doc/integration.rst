@@ -9,9 +9,10 @@ one flat hard block of 6646.54 x 1476.96 um in sky130hd, with ten
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside, signals on met1 to met4
 and its supply pins on met5.
 
-The design is not signed off. The hand-off views described here were built
-from the final database of run F (second pass) and carry the misses listed
-under Sign-off state below.
+The design is not signed off. The misses of the last sign-off run, run
+H1's on the closure RTL, are listed under Sign-off state below; the
+hand-off views were built and read back on run F's final database, and
+@@HANDOFF_INTRO@@
 
 Ports
 -----
@@ -429,9 +430,10 @@ revision's GDS. Its views then come from the same target, for example::
 Sign-off state
 --------------
 
-The base is not signed off. The last whole sign-off run is that of run F's
-second pass, which ended in SIGNOFF FAIL with 22 checks passing. Every
-figure rests on the SRAMs' typical-only views and is an estimate.
+The base is not signed off. The last whole sign-off run is run H1's
+(``make base-signoff`` on a clean clone taken through the flow), which
+ended in @@VERDICT@@. Every figure rests on the SRAMs' typical-only views
+and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -440,36 +442,38 @@ figure rests on the SRAMs' typical-only views and is an estimate.
      - state
      - run
    * - function (bench, coverage, mutants, netlist simulation, equivalence)
-     - passes
-     - run F (second pass), sign-off
+     - @@FUNCTION@@
+     - run H1, sign-off
    * - size, structure, crossings, placement, macros, grid, power, static IR
-       drop, lvs, corners, parasitics, sdc, constraints, exceptions, goals
-     - passes
-     - run F (second pass), sign-off
+       drop, lvs, corners, parasitics, sdc, constraints, exceptions, routing
+     - pass
+     - run H1, sign-off
    * - setup at ss
-     - misses by 2.07 ns (113 endpoints)
-     - run F (second pass), sign-off ``slack``
+     - misses by 1.047 ns (78 endpoints)
+     - run H1, sign-off ``slack``
    * - hold
-     - misses by 0.499 ns at ss, 0.333 ns at tt, 0.233 ns at ff
-     - run F (second pass), sign-off ``slack``
+     - misses by 0.088 ns at ss and 0.012 ns at ff (one scan input); tt
+       passes
+     - run H1, sign-off ``slack``
    * - clocks
-     - port registers spread 0.849 ns at ss (one over), 89 clock pins over
-       150 ps slew at tt
-     - run F (second pass), sign-off ``clocks``
+     - port registers pass; 83 clock pins over 150 ps slew at tt
+     - run H1, sign-off ``clocks``
    * - electrical
-     - 1,355 pins over 0.75 ns slew at ss, four SRAM read-data pins over
-       their capacitance limit
-     - run F (second pass), sign-off ``electrical``
+     - 216 pins over 0.75 ns slew at ss, 25 at tt, 6 at ff; one capacitance
+       miss; the SRAM read-data pins pass
+     - run H1, sign-off ``electrical``
    * - antenna
-     - 7 nets over the rule
-     - run F (second pass), sign-off ``antenna``
-   * - routing and drc
-     - met3 and met4 spacing between the clock trunk and the supply straps
-       (181 markers at drc)
-     - run F (second pass), sign-off ``routing`` and ``drc``
+     - 19 nets over the rule
+     - run H1, sign-off ``antenna``
+   * - drc
+     - @@DRC@@
+     - run H1, sign-off ``drc``
    * - ECO 1 and ECO 2
-     - not yet run
-     -
+     - no routed database on the closure RTL: both ECO stages of run H1
+       were killed by the kernel for memory beside the base's sign-off;
+       ECO 1's patch needs 521 new cells, over the 400 allowed. Run F's ECO
+       2 is the last ECO database (``runs/eco2.rst``)
+     - run H1
    * - hand-off views of the base
-     - built and read back
-     - ``make -j3 handoff`` on run F's final database
+     - @@HANDOFF_STATE@@
+     - 

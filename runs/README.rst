@@ -432,6 +432,26 @@ far.
      - 384
      -
      -
+   * - G6 (G5's tree database, south row 0.2 um lower)
+     - G5 with the read-port edge of ``eda8419`` and the trunk at the
+       default rule
+     - post-route stage, stopped in its first antenna round
+     - -1.82 at global route, -1.188 after the post-route repair
+     - -335.0 at global route
+     - +0.101 after the post-route repair (its own view)
+     - 0
+     - 0
+     -
+   * - H1 (clean clone of ``eda8419``, see ``run-h1.rst``)
+     - closure RTL, read-port edge 0.6 um above a tile line, trunk at the
+       default rule, post-route stage of ``c964270``
+     - sign-off (SIGNOFF FAIL, 21 checks passed); ECOs killed for memory
+     - -0.43 after the tree, -2.06 at global route, -1.047 at sign-off
+     - -32.69 at sign-off
+     - -0.088 (ss), -0.012 (ff) at sign-off
+     - 0
+     - 0
+     - 46.9%
 
 Records
 -------
@@ -479,3 +499,6 @@ Records
   its cones are found, and the antenna repair that crashed
 - ``eco1.rst``: ECO 1 (coring threshold), the kept nets that hold its
   patch small, and the flops of the base that it builds again
+- ``run-h1.rst``: run H1, the closure RTL from a clean clone to sign-off;
+  the post-route stage's stops (DRT-1231, DRT-0352) and the ECO stages
+  killed for memory

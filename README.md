@@ -20,7 +20,93 @@ light brown, other cells light grey (taps and fill left out), macros grey.
 The coarse engine spreads along the strip between the macro rows rather
 than keeping to its own macros at the east end.
 
-@@STATUS@@
+## Status
+
+The design is not signed off. The last whole sign-off run is run H1's
+(`runs/run-h1.rst`): a clean clone of `eda8419` taken through the flow by
+`make`, with the commits named there pulled in before the stages they
+change, so that its stages ran with the scripts of `c964270`
+(post-route stage) and `36033dd` (ECO stages). The base's sign-off
+(`make base-signoff`, the base's part of `make -j3 signoff`) ended in
+SIGNOFF FAIL: 21 checks passed; `antenna`, `slack`, `clocks` and `electrical` were open (on `signoff/pending`); `routing` and `drc` failed only because their pending rows from run F found nothing left to cover, and the rows are now gone; `rtl` stopped on a `[[retimed]]` entry of two registers that the closure RTL no longer has (see the open list). Neither ECO has a routed database on the closure RTL: both
+ECO stages were killed by the kernel for memory while the base's sign-off
+ran beside them, ECO 2 twice in its last route, and ECO 1's patch needs
+more cells than an ECO may add (see ECOs below).
+
+Figures of the flow rest on the SRAM's typical-only view and are
+estimates. Every figure below is run H1's unless the row names another
+run; sign-off's figures are from its final database.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -1.047 ns, 78 of 57,329 endpoints, TNS -32.69 ns (`u_coarse/advance` to `u_coarse/expand_r2_sum[12]`) | sign-off `slack` |
+| | | -0.79 ns, TNS -16.32 ns | the flow's final report, its own extraction |
+| | | -1.232 ns after the post-route repair, -1.340 ns on the routed database | the post-route stage, sign-off's extraction rules |
+| hold | WNS >= 0 at ss, tt and ff | -0.088 ns at ss, -0.012 ns at ff (1 endpoint each, a scan input of `u_coarse/u_bank`); tt passes | sign-off `slack` |
+| port registers | within 300 ps of their mean at ss and ff | pass (sign-off's own bar) | sign-off `clocks` |
+| clock slew | sign-off's 150 ps | 83 of 20,602 pins over at tt (459.58 ps at `u_coarse/u_band_map/slope_2[10]`) | sign-off `clocks` |
+| maximum transition | 0.75 ns (constraints) | 216 pins over at ss (worst 2.039 ns), 25 at tt, 6 at ff; 1 capacitance miss (240.1 fF for 184); every SRAM read-data pin within its limit | sign-off `electrical` |
+| routing | no overflow, no router violation, no open | global route 0 overflows after 19 iterations; detailed route 0 violations, 9,437,419 um; sign-off: no open, no routing or drc marker (both checks found nothing); lvs 10 of 10; 9,427,486 um and 1,192,672 vias | flow logs; sign-off `routing`, `drc`, `lvs` |
+| antennas | none over the rule | 19 nets (a diode beside each of 169 nets' pins in the post-route stage, without margin) | sign-off `antenna` |
+| static IR drop | <= 3% per rail | passes, fed at both ends of each met5 strap only; 1.64% (29.6 mV); estimate (SRAMs at 4 mW, typical views) | sign-off `ir` |
+| power | none given | 219.2 mW at tt on the workload | sign-off `power` |
+| throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | sign-off `goals`, `bench` |
+| latency (`bench_latency_lines`) | <= 253 line times | 252.6 | as above |
+| bench | every run ends in BENCH PASS | 16 of 16 items | sign-off `bench` |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches | sign-off `coverage` |
+| netlist simulations | scan shift and four-state on the final netlist | @@SIMS@@ | `make base-signoff` |
+| RTL against the final netlist | equal | equiv 6 of 6; rtl @@RTL@@ | sign-off `equiv`, `rtl` |
+| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 108,764 (113,902 synthesized cells in all, 20,834 registers); 141,790 placed cells, 46.9% utilization | sign-off `size` |
+| outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; the locked goal on `die_area_um2` | sign-off `goals` |
+| signal layers | met1 to met4 | @@LAYERS@@ | `make check-final` |
+
+`SEGMENTS` is 8, the smallest setting that the specification allows,
+because every setting gives far more than the planned 37,000 cells
+(`runs/synthesis-mapping.rst`).
+
+## Closed and open
+
+Closed on run H1, against run F (the RTL of RTL freeze):
+
+- global route: no overflow, after the south row's read-port edge moved
+  (review row C10);
+- port registers within sign-off's bar; the SRAM read-data loads; the
+  detailed route with the trunk at the default rule (C11);
+- setup from -2.07 to -1.047 ns, hold from -0.499 to -0.088 ns at ss,
+  slew pins at ss from 1,355 to 216, antenna nets from 7 to 19 (worse).
+
+Open, each in `signoff/pending` with its figure:
+
+- Setup at ss misses by 1.047 ns on the coarse engine's `advance` fan-out
+  to its expand adders, which crosses the strip in wire buffers; the
+  coarse engine spreads along the strip and its launch clock arrives about
+  1 ns after the capture clock on that path (`runs/closure-runs.rst`, G6).
+- Hold misses by 0.088 ns at ss and 0.012 ns at ff on one scan input.
+- Clock slew at tt on 83 pins, slew at ss on 216 pins, one capacitance
+  pin, 19 antenna nets.
+- @@ROUTINGOPEN@@
+- Clock tree: mean insertion and skew against the closure targets of 6 ns
+  and 0.6 ns were measured only on run G5 (7.44 and 0.995 ns at ss, with
+  placement parasitics); `make clock-report` on run H1's final database
+  @@CLOCKREPORT@@.
+- Relays: the take notice's third hop spans 1,651 um on run H1's
+  placement (`make advance-reach`), over the plan's 1.5 mm.
+- The SRAM inputs are still driven through logic; a flop on the macro's
+  clock leaf in front of each needs a schedule change in every unit
+  (review rows C4 and Q2).
+- ECOs: no routed database on the closure RTL (see ECOs below).
+- Hand-off views: @@HANDOFF@@
+- Release 1.0 is not made: no `signoff run --release` ran on run H1's
+  build, and no `v1.0` tag was set, since the design is not signed off
+  and the ECOs are not built.
+- Mutants: five survivors are argued unreachable from the interface
+  specification (specification, Mutants), not proved.
+- The IR check feeds each met5 strap at its two ends only, where the
+  chip's straps enter the block (specification, Power grid).
+- The flat-timing script of the requirements does not apply: the block has
+  no hardened partition.
+
 
 ## ECOs
 
