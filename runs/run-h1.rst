@@ -136,3 +136,54 @@ listed registers, 35 added ones, 86 registers to build (the 35 added
 and, by count, 51 that the base's flow had removed and a new cone reads)
 and 435 new gates: more than the 400 cells that the specification allows
 an ECO.
+
+Base sign-off
+-------------
+
+``make base-signoff NUM_CORES=7`` (``signoff run signoff/mce.toml
+--record -j 7`` and the four checks after it), 12:28 to 13:41 UTC::
+
+    SIGNOFF FAIL mce (not signed off): 21 passed; failed: rtl, routing,
+    drc; open: antenna, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, size, bench, structure, equiv, coverage, placement,
+       gatesim, mutants, crossings, grid, power, macros, lvs, parasitics,
+       corners, ir, sdc, constrained, exceptions, goals
+     - pass; bench 16 of 16, lines 99.8% and branches 99.1%, mutants 28
+       of 30 and 17 of 20, 108,764 cells in the size check, IR drop 1.64%
+       (29.6 mV), 219.2 mW at tt, line cycles 528, latency 252.6 lines
+   * - routing, drc
+     - fail only on their pending rows of run F: ``nothing fails under the
+       pending row``. Both checks found no marker; the rows are removed
+   * - rtl
+     - error: ``[[retimed]] registers: 'u_level1.l_energy_position[1][0]'
+       matches no register of the RTL``. The squares change removed
+       ``l_energy_position``; the two entries are removed from the three
+       sign-off configurations, and the check ran again (below)
+   * - slack
+     - setup -1.047 ns at ss, 78 of 57,329 endpoints, TNS -32.69 ns,
+       ``u_coarse/advance`` to ``u_coarse/expand_r2_sum[12]``; hold
+       -0.0877 ns at ss and -0.0119 ns at ff, 1 endpoint each
+       (``u_coarse/g_store[4].g_upper.square[1][22]`` to a scan input of
+       ``u_coarse/u_bank``); tt passes
+   * - clocks
+     - the port registers pass; clock slew over 150 ps at tt on 83 of
+       20,602 pins (459.58 ps at ``u_coarse/u_band_map/slope_2[10]``)
+   * - electrical
+     - slew over 0.75 ns on 216 pins at ss (2.039 ns at
+       ``u_level1/g_stored[3][0]`` D, on a net that a post-route diode
+       joined), 25 at tt and 6 at ff (clock leaf inputs of
+       ``u_level1/r_clk``); one capacitance miss, ``u_level1/_20337_/Y``
+       240.1 fF against 184; every SRAM read-data pin within its limit
+   * - antenna
+     - 19 nets (for example net3401 on met2, ratio 710.78 against 400)
+
+The ECO stages beside it were killed by the kernel for memory (see
+below). Run F, for comparison: setup -2.07 ns, hold -0.499 ns at ss,
+1,355 slew pins, 4 SRAM read-data loads, 7 antenna nets, 233 routing and
+181 drc markers, port registers 0.849 ns.
