@@ -12,7 +12,8 @@ and its supply pins on met5.
 The design is not signed off. The misses of the last sign-off run, run
 H1's on the closure RTL, are listed under Sign-off state below; the
 hand-off views were built and read back on run F's final database, and
-@@HANDOFF_INTRO@@
+again on run H1's final database (``make -j3 handoff``), from which the
+figures below come.
 
 Ports
 -----
@@ -432,7 +433,10 @@ Sign-off state
 
 The base is not signed off. The last whole sign-off run is run H1's
 (``make base-signoff`` on a clean clone taken through the flow), which
-ended in @@VERDICT@@. Every figure rests on the SRAMs' typical-only views
+ended in SIGNOFF FAIL with 21 checks passing: four checks open on the
+pending list, ``routing`` and ``drc`` failing only on their stale
+pending rows of run F (no marker in either), and ``rtl`` stopped on two
+registers of its configuration that the closure RTL no longer has. Every figure rests on the SRAMs' typical-only views
 and is an estimate.
 
 .. list-table::
@@ -466,7 +470,7 @@ and is an estimate.
      - 19 nets over the rule
      - run H1, sign-off ``antenna``
    * - drc
-     - @@DRC@@
+     - passes: no marker
      - run H1, sign-off ``drc``
    * - ECO 1 and ECO 2
      - no routed database on the closure RTL: both ECO stages of run H1
@@ -475,5 +479,7 @@ and is an estimate.
        2 is the last ECO database (``runs/eco2.rst``)
      - run H1
    * - hand-off views of the base
-     - @@HANDOFF_STATE@@
-     - 
+     - built and read back on run H1's final database; the read-back's hold at
+       the outputs against the port budgets is -0.027 ns at ff and -0.001 ns
+       at tt
+     - ``make -j3 handoff``, run H1

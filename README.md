@@ -43,7 +43,9 @@ run; sign-off's figures are from its final database.
 | | | -0.79 ns, TNS -16.32 ns | the flow's final report, its own extraction |
 | | | -1.232 ns after the post-route repair, -1.340 ns on the routed database | the post-route stage, sign-off's extraction rules |
 | hold | WNS >= 0 at ss, tt and ff | -0.088 ns at ss, -0.012 ns at ff (1 endpoint each, a scan input of `u_coarse/u_bank`); tt passes | sign-off `slack` |
-| port registers | within 300 ps of their mean at ss and ff | pass (sign-off's own bar) | sign-off `clocks` |
+| port registers | within 300 ps of their mean at ss and ff | 0.370 ns at ss (missed), 0.173 ns at ff, 295 registers | `scripts/clock_report.tcl` on the flow's SPEF |
+| | | pass at sign-off's own bar | sign-off `clocks` |
+| clock `clk` tree | mean insertion <= 6 ns, skew <= 0.6 ns at ss (closure targets) | 6.786 ns mean (6.427 to 7.669 ns), skew 1.242 ns at ss; 2.673 ns and 0.846 ns at ff | `scripts/clock_report.tcl` |
 | clock slew | sign-off's 150 ps | 83 of 20,602 pins over at tt (459.58 ps at `u_coarse/u_band_map/slope_2[10]`) | sign-off `clocks` |
 | maximum transition | 0.75 ns (constraints) | 216 pins over at ss (worst 2.039 ns), 25 at tt, 6 at ff; 1 capacitance miss (240.1 fF for 184); every SRAM read-data pin within its limit | sign-off `electrical` |
 | routing | no overflow, no router violation, no open | global route 0 overflows after 19 iterations; detailed route 0 violations, 9,437,419 um; sign-off: no open, no routing or drc marker (both checks found nothing); lvs 10 of 10; 9,427,486 um and 1,192,672 vias | flow logs; sign-off `routing`, `drc`, `lvs` |
@@ -55,11 +57,11 @@ run; sign-off's figures are from its final database.
 | bench | every run ends in BENCH PASS | 16 of 16 items | sign-off `bench` |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches | sign-off `coverage` |
-| netlist simulations | scan shift and four-state on the final netlist | @@SIMS@@ | `make base-signoff` |
+| netlist simulations | scan shift and four-state on the final netlist | both pass (scan shift: 8 chains; four-state: 2,048 of 2,048 output beats equal to the model) | `make base-signoff` |
 | RTL against the final netlist | equal | equiv 6 of 6; rtl @@RTL@@ | sign-off `equiv`, `rtl` |
 | synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 108,764 (113,902 synthesized cells in all, 20,834 registers); 141,790 placed cells, 46.9% utilization | sign-off `size` |
 | outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; the locked goal on `die_area_um2` | sign-off `goals` |
-| signal layers | met1 to met4 | @@LAYERS@@ | `make check-final` |
+| signal layers | met1 to met4 | 0 wire shapes above met4; the same check fails on 39 read-capture flops that are no longer fixed after the post-route repair | `make check-final` |
 
 `SEGMENTS` is 8, the smallest setting that the specification allows,
 because every setting gives far more than the planned 37,000 cells
@@ -85,18 +87,18 @@ Open, each in `signoff/pending` with its figure:
 - Hold misses by 0.088 ns at ss and 0.012 ns at ff on one scan input.
 - Clock slew at tt on 83 pins, slew at ss on 216 pins, one capacitance
   pin, 19 antenna nets.
-- @@ROUTINGOPEN@@
+- The floorplan check on the final database fails: 39 of the 288 read-capture flops are no longer fixed after the post-route stage (`make check-final`); the cause was not traced.
 - Clock tree: mean insertion and skew against the closure targets of 6 ns
   and 0.6 ns were measured only on run G5 (7.44 and 0.995 ns at ss, with
   placement parasitics); `make clock-report` on run H1's final database
-  @@CLOCKREPORT@@.
+  reads a mean insertion of 6.786 ns and a skew of 1.242 ns at ss (6.427 to 7.669 ns), 2.673 and 0.846 ns at ff, and a spread of the 295 port registers of 0.370 ns at ss and 0.173 ns at ff about their mean (`scripts/clock_report.tcl` on the flow's SPEF), so the insertion, skew and port targets are missed, while sign-off's own port check passes.
 - Relays: the take notice's third hop spans 1,651 um on run H1's
   placement (`make advance-reach`), over the plan's 1.5 mm.
 - The SRAM inputs are still driven through logic; a flop on the macro's
   clock leaf in front of each needs a schedule change in every unit
   (review rows C4 and Q2).
 - ECOs: no routed database on the closure RTL (see ECOs below).
-- Hand-off views: @@HANDOFF@@
+- Hand-off views: built from run H1's final database and read back (`make -j3 handoff`); the read-back shows hold at the outputs against the port budgets of -0.027 ns at ff and -0.001 ns at tt. No ECO views.
 - Release 1.0 is not made: no `signoff run --release` ran on run H1's
   build, and no `v1.0` tag was set, since the design is not signed off
   and the ECOs are not built.
