@@ -187,3 +187,46 @@ The ECO stages beside it were killed by the kernel for memory (see
 below). Run F, for comparison: setup -2.07 ns, hold -0.499 ns at ss,
 1,355 slew pins, 4 SRAM read-data loads, 7 antenna nets, 233 routing and
 181 drc markers, port registers 0.849 ns.
+
+After the base's sign-off
+-------------------------
+
+- Netlist simulations: four-state PASS (2,048 of 2,048 output beats equal
+  to the model), scan shift PASS (8 chains, 4,020 shifts).
+- ``make clock-report`` (the flow's SPEF): ``clk`` insertion 6.427 /
+  6.786 / 7.669 ns at ss, skew 1.242 ns; 2.433 / 2.673 / 3.278 ns at ff,
+  skew 0.846 ns; 295 port registers spread 0.370 ns at ss and 0.173 ns at
+  ff about their mean. The closure targets of 6 ns and 0.6 ns at ss, and
+  the port target of 0.3 ns at ss, are missed.
+- ``make check-final``: fails, ``39 read-capture flops not fixed`` (for
+  example ``u_coarse/u_ram_0/rd_data[2]``) after the post-route stage;
+  not traced. Every other item passes.
+- ``make -j3 handoff``: every view built and read back; the read-back's
+  hold at the outputs against the port budgets is -0.027 ns at ff and
+  -0.001 ns at tt, its setup at the inputs 3.116 ns at tt and 4.208 ns at
+  ff.
+- ``rtl`` again with the two removed registers taken out of
+  ``[[retimed]]`` (``--only rtl``): 5 of 6 items, ``82 of 20949
+  registers' next states differ``, all behind registers without a
+  partner: ``u_level1.map_position[1][0]`` and ``[3][0]``, the closure
+  RTL's counterpart of the removed pair, as well as the three listed and
+  one more. They join ``[[retimed]]`` with the same reason, and the check
+  ran a third time (below).
+
+ECO stages
+----------
+
+Both ECO stages were killed by the kernel for memory beside the base's
+sign-off (``Out of memory: Killed process ... openroad.bin``): ECO 1 in
+its first route at 12:53 UTC, ECO 2 in its last route at 13:10 UTC and
+again at 13:31 UTC. ECO 2 ran a fourth time on 7 threads from 13:35 UTC,
+once the sign-off's largest checks had ended:
+
+- 141 cells added and 94 dead cells removed, 0 base cells moved, 346
+  nets touched; the route ended with 0 violations;
+- its antenna report named the base's 19 nets; a diode beside each of
+  their 21 pins and a second route left 9 nets;
+- 162 cells added in all (with the diodes), within the 400 allowed.
+
+ECO 1 was not run again: its cone file asks for 521 new cells, over the
+400 allowed (sign-off ``goals``), so its database would fail that goal.

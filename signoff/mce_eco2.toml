@@ -136,13 +136,14 @@ modes = ["shift"]
 reason = "in test mode the tester drives the reset ports straight to the flops, past their synchronizers, and holds them inactive while it shifts"
 
 # REGISTERS THAT SYNTHESIS REMOVED
-# Bit 0 of g_position[1] and g_position[3] is 1 after every write, since window_position
+# Bit 0 of g_position[1], g_position[3], map_position[1] and
+# map_position[3] is 1 after every write, since window_position
 # returns an odd difference for the odd offsets, and these flops have no
 # reset, so Yosys replaces each by the constant. row_outer[0] reaches only
 # bit 0 of the row sum, which the shift by 8 drops. What they feed is
 # compared over random runs.
 [[retimed]]
-registers = ["u_level1.g_position[1][0]", "u_level1.g_position[3][0]", "u_level0.row_outer[0]"]
+registers = ["u_level1.g_position[1][0]", "u_level1.g_position[3][0]", "u_level1.map_position[1][0]", "u_level1.map_position[3][0]", "u_level0.row_outer[0]"]
 reason = "synthesis replaced these flip-flops by the constant that they hold after their first write, or removed them as unread"
 
 # SCAN
