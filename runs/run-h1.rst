@@ -224,7 +224,7 @@ once the sign-off's largest checks had ended:
 
 - 141 cells added and 94 dead cells removed, 0 base cells moved, 346
   nets touched; the route ended with 0 violations;
-- its antenna report named the base's 19 nets; a diode beside each of
+- its antenna report named 19 nets (the base's final database has 19); a diode beside each of
   their 21 pins and a second route left 9 nets;
 - 162 cells added in all (with the diodes), within the 400 allowed.
 
