@@ -124,6 +124,15 @@ pin over the antenna rule (`flow/eco_diodes.tcl`) and routes the changed
 nets incrementally. Macros, pins, power grid and clock tree stay as they
 are; new flops join existing gated-clock leaves and scan chains.
 
+On run H1 (`runs/run-h1.rst`):
+
+| | ECO 2, rounded output | ECO 1, coring threshold |
+|---|---|---|
+| bench of the patched copy | @@ECO2BENCH@@ | 16 of 16 (`make eco1-test`, `runs/eco1.rst`) |
+| cells added, removed, base cells moved | 141 and 21 diodes, 94, 0 (the ECO stage's count) | 521 added, 169 removed (the ECO stage's count), over the 400 allowed |
+| routed database | built: 0 router violations, 9 antenna nets left (the base's database has 19) | none: the stage was killed for memory beside the base's sign-off, and not run again since its patch is over the cell limit |
+| sign-off | @@ECO2SIGNOFF@@ | not run |
+
 ## Tools
 
 The project needs these programs, all installed on the build machine:
