@@ -230,3 +230,24 @@ once the sign-off's largest checks had ended:
 
 ECO 1 was not run again: its cone file asks for 521 new cells, over the
 400 allowed (sign-off ``goals``), so its database would fail that goal.
+
+ECO 2's sign-off, in part
+-------------------------
+
+``signoff run signoff/mce_eco2.toml --only
+lock,design,bench,size,structure,equiv,frozen,goals,antenna -j 7`` on
+ECO 2's final database, 14:10 to 14:15 UTC; the rest was left out for
+lack of time::
+
+    SIGNOFF FAIL mce_eco2 (not signed off): 6 passed; failed: goals;
+    open: antenna
+
+- design, size, bench (16 of 16 on the patched copy), structure pass;
+  equiv 6 of 6 against the patched synthesis; frozen 8 of 8 (ports, pins,
+  pin order, outline, met5 and via4, clock tree with the two new flops
+  excepted).
+- goals: ``eco_cells`` 141 (at most 400), line cycles 528, latency 252.6
+  lines pass; ``die_area_um2`` is an error only because the partial run
+  measured no die area.
+- antenna: 9 nets, for example net4131 on met1 (ratio 526.01) and
+  ``u_coarse/u_band_map/net3190`` on met3 (701.80).

@@ -28,10 +28,10 @@ The design is not signed off. The last whole sign-off run is run H1's
 change, so that its stages ran with the scripts of `c964270`
 (post-route stage) and `36033dd` (ECO stages). The base's sign-off
 (`make base-signoff`, the base's part of `make -j3 signoff`) ended in
-SIGNOFF FAIL: 21 checks passed; `antenna`, `slack`, `clocks` and `electrical` were open (on `signoff/pending`); `routing` and `drc` failed only because their pending rows from run F found nothing left to cover, and the rows are now gone; `rtl` stopped on a `[[retimed]]` entry of two registers that the closure RTL no longer has (see the open list). Neither ECO has a routed database on the closure RTL: both
-ECO stages were killed by the kernel for memory while the base's sign-off
-ran beside them, ECO 2 twice in its last route, and ECO 1's patch needs
-more cells than an ECO may add (see ECOs below).
+SIGNOFF FAIL: 21 checks passed; `antenna`, `slack`, `clocks` and `electrical` were open (on `signoff/pending`); `routing` and `drc` failed only because their pending rows from run F found nothing left to cover, and the rows are now gone; `rtl` stopped on a `[[retimed]]` entry of two registers that the closure RTL no longer has (see the open list). ECO 2 has a routed database on the closure RTL and passed the part of
+its sign-off that ran; its whole sign-off did not run. ECO 1 has none: its
+stage was killed by the kernel for memory beside the base's sign-off, and
+its patch needs more cells than an ECO may add (see ECOs below).
 
 Figures of the flow rest on the SRAM's typical-only view and are
 estimates. Every figure below is run H1's unless the row names another
@@ -97,7 +97,8 @@ Open, each in `signoff/pending` with its figure:
 - The SRAM inputs are still driven through logic; a flop on the macro's
   clock leaf in front of each needs a schedule change in every unit
   (review rows C4 and Q2).
-- ECOs: no routed database on the closure RTL (see ECOs below).
+- ECOs: ECO 2's sign-off ran in part only (antenna open, 9 nets); ECO 1
+  has no routed database and needs 521 cells against 400 (see ECOs below).
 - Hand-off views: built from run H1's final database and read back (`make -j3 handoff`); the read-back shows hold at the outputs against the port budgets of -0.027 ns at ff and -0.001 ns at tt. No ECO views.
 - Release 1.0 is not made: no `signoff run --release` ran on run H1's
   build, and no `v1.0` tag was set, since the design is not signed off
@@ -128,10 +129,10 @@ On run H1 (`runs/run-h1.rst`):
 
 | | ECO 2, rounded output | ECO 1, coring threshold |
 |---|---|---|
-| bench of the patched copy | @@ECO2BENCH@@ | 16 of 16 (`make eco1-test`, `runs/eco1.rst`) |
+| bench of the patched copy | 16 of 16 (sign-off `bench` of the patched copy, run H1) | 16 of 16 (`make eco1-test`, `runs/eco1.rst`) |
 | cells added, removed, base cells moved | 141 and 21 diodes, 94, 0 (the ECO stage's count) | 521 added, 169 removed (the ECO stage's count), over the 400 allowed |
 | routed database | built: 0 router violations, 9 antenna nets left (the base's database has 19) | none: the stage was killed for memory beside the base's sign-off, and not run again since its patch is over the cell limit |
-| sign-off | @@ECO2SIGNOFF@@ | not run |
+| sign-off | in part only (`--only lock,design,bench,size,structure,equiv,frozen,goals,antenna`, no time for the rest): design, size, bench, structure pass; equiv 6 of 6 against the patched synthesis; frozen 8 of 8 (ports, pins, outline, met5, clock tree except the two new flops); goals: `eco_cells` 141 of at most 400, line cycles 528, latency 252.6, and `die_area_um2` unmeasured in a partial run; antenna open (9 nets) | not run |
 
 ## Tools
 
