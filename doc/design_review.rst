@@ -371,19 +371,23 @@ it. The status column says whether that test has run on the design.
        keeps its diode (C7)
      - sign-off ``routing``, ``drc`` and ``antenna`` of run H1, and the
        post-route stage's comparison of the trunk's wiring (FLW 989)
-     - see runs/run-h1.rst
+     - passes: run H1's ``routing`` and ``drc`` found no marker. The
+       trunk's wiring was not compared, since the stage's attempts that
+       held the comparison stopped before it (runs/run-h1.rst)
    * - C12
      - An incremental detailed route on a routed database stopped with
        DRT-1231 at a pin of a cell that the stage had not changed: ECO 1
        on run F, and the post-route stage of run H1
      - high
-     - The route runs again once the named cell's nets have lost their
-       wires, three times at most (``flow/neighbours.tcl``). The nets of
-       every cell within 5 um of a changed one are routed again as well;
-       in run H1 that alone did not prevent the stop
+     - The stage notes the named cell and stops (FLW 938), and the
+       Makefile runs it again from its input database with that cell's
+       nets unwired, four attempts at most (``flow/neighbours.tcl``). A
+       retry in the same session stalled at about 11,900 violations, and
+       routing the nets of every cell within 5 um of a changed one did not
+       prevent the stop; both were dropped
      - the post-route stage of run H1, the ECO stages of run H1
-     - passes in the post-route stage of run H1 (one retry); see
-       runs/run-h1.rst for the ECOs
+     - passes: run H1's post-route route passed the noted flop and ended
+       with 0 violations; ECO 2's routes did not stop (runs/run-h1.rst)
    * - C13
      - The flow's antenna repair crashed on ECO 2's routed database, in the
        ECO's session and in a session of its own (segmentation fault in
@@ -393,6 +397,9 @@ it. The status column says whether that test has run on the design.
        antenna report marks over the rule, legalizes only the diodes and
        routes those nets again (``flow/eco_diodes.tcl``)
      - trial on ECO 2's database of run F (15 nets, 15 diodes, 0 antenna
-       nets and 0 router violations after), sign-off ``antenna`` of both
-       ECOs of run H1
-     - see runs/run-h1.rst
+       nets and 0 router violations after), sign-off ``antenna`` of run H1
+       and of its ECO 2
+     - fails: the same procedure in the post-route stage of run H1 took
+       169 nets to 19 (``repair_antennas`` had stopped the detailed route,
+       DRT-0352), and ECO 2 of run H1 took those 19 to 9; one diode per
+       pin, without the repair's margin, leaves nets over the rule
