@@ -306,9 +306,12 @@ it. The status column says whether that test has run on the design.
      - A mean insertion of at most 6 ns and a skew of at most 0.6 ns at ss
        over every ``clk`` register and SRAM clock pin
      - ``scripts/clock_report.tcl``, sign-off ``clocks``
-     - fails: on run F's placement the restructured tree (trial t10) gives
-       7.34 ns mean insertion and 0.786 ns skew at ss, and the port
-       registers 0.116 ns at ss and 0.129 ns at ff, with placement
+     - fails: on run H1's final database (the flow's SPEF) the tree gives
+       6.786 ns mean insertion and 1.242 ns skew at ss, and the port
+       registers 0.370 ns at ss and 0.173 ns at ff; sign-off's port check
+       passes and 83 clock pins break its slew limit at tt
+       (runs/run-h1.rst). On run F's placement the restructured tree
+       (trial t10) gave 7.34 ns and 0.786 ns at ss with placement
        parasitics (runs/clock-tree-closure.rst)
    * - C7
      - After detailed routing, the trunk's nets ``clock_trunk_0_net`` and
