@@ -445,7 +445,8 @@ far.
    * - H1 (clean clone of ``eda8419``, see ``run-h1.rst``)
      - closure RTL, read-port edge 0.6 um above a tile line, trunk at the
        default rule, post-route stage of ``c964270``
-     - sign-off (SIGNOFF FAIL, 21 checks passed); ECOs killed for memory
+     - sign-off (SIGNOFF FAIL, 21 checks passed); ECO 2 built on its fourth
+       attempt and signed off in part; ECO 1 killed for memory
      - -0.43 after the tree, -2.06 at global route, -1.047 at sign-off
      - -32.69 at sign-off
      - -0.088 (ss), -0.012 (ff) at sign-off
