@@ -446,10 +446,12 @@ and is an estimate.
      - state
      - run
    * - function (bench, coverage, mutants, netlist simulation, equivalence)
-     - @@FUNCTION@@
+     - pass (``rtl`` once its retimed registers were brought to the closure
+       RTL, in a run of its own)
      - run H1, sign-off
    * - size, structure, crossings, placement, macros, grid, power, static IR
-       drop, lvs, corners, parasitics, sdc, constraints, exceptions, routing
+       drop (1.64%), lvs, corners, parasitics, sdc, constraints, exceptions,
+       routing, drc
      - pass
      - run H1, sign-off
    * - setup at ss

@@ -25,13 +25,26 @@ than keeping to its own macros at the east end.
 The design is not signed off. The last whole sign-off run is run H1's
 (`runs/run-h1.rst`): a clean clone of `eda8419` taken through the flow by
 `make`, with the commits named there pulled in before the stages they
-change, so that its stages ran with the scripts of `c964270`
-(post-route stage) and `36033dd` (ECO stages). The base's sign-off
-(`make base-signoff`, the base's part of `make -j3 signoff`) ended in
-SIGNOFF FAIL: 21 checks passed; `antenna`, `slack`, `clocks` and `electrical` were open (on `signoff/pending`); `routing` and `drc` failed only because their pending rows from run F found nothing left to cover, and the rows are now gone; `rtl` stopped on a `[[retimed]]` entry of two registers that the closure RTL no longer has (see the open list). ECO 2 has a routed database on the closure RTL and passed the part of
-its sign-off that ran; its whole sign-off did not run. ECO 1 has none: its
-stage was killed by the kernel for memory beside the base's sign-off, and
-its patch needs more cells than an ECO may add (see ECOs below).
+change, so that its stages ran with the scripts of `c964270` (post-route
+stage) and `36033dd` (ECO stages). Parts of its post-route stage were
+carried on by hand, as the record says. The base's sign-off (`make
+base-signoff`, the base's part of `make -j3 signoff`) ended in SIGNOFF
+FAIL with 21 checks passing:
+
+- `antenna`, `slack`, `clocks` and `electrical` were open, on
+  `signoff/pending`;
+- `routing` and `drc` failed only on their pending rows from run F, since
+  both found no marker; the rows are gone;
+- `rtl` stopped on two `[[retimed]]` registers that the closure RTL no
+  longer has. With the list brought to the closure RTL, `--only rtl`
+  passed 7 of 7 on the same database.
+
+A whole sign-off run with these configuration fixes was not repeated.
+ECO 2 has a routed database on the closure RTL, and a part of its
+sign-off ran: equivalence, frozen figures, bench and cell count pass, and
+9 antenna nets stay open. ECO 1 has no routed database: its stage was
+killed by the kernel for memory beside the base's sign-off, and its patch
+needs more cells than an ECO may add (see ECOs below).
 
 Figures of the flow rest on the SRAM's typical-only view and are
 estimates. Every figure below is run H1's unless the row names another
@@ -58,7 +71,7 @@ run; sign-off's figures are from its final database.
 | mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches | sign-off `coverage` |
 | netlist simulations | scan shift and four-state on the final netlist | both pass (scan shift: 8 chains; four-state: 2,048 of 2,048 output beats equal to the model) | `make base-signoff` |
-| RTL against the final netlist | equal | equiv 6 of 6; rtl @@RTL@@ | sign-off `equiv`, `rtl` |
+| RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 (`--only rtl`, after the retimed-register fix; 758 of 63,188 compare points rest on 20,000 random cycles) | sign-off `equiv`, `rtl` |
 | synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 108,764 (113,902 synthesized cells in all, 20,834 registers); 141,790 placed cells, 46.9% utilization | sign-off `size` |
 | outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; the locked goal on `die_area_um2` | sign-off `goals` |
 | signal layers | met1 to met4 | 0 wire shapes above met4; the same check fails on 39 read-capture flops that are no longer fixed after the post-route repair | `make check-final` |
@@ -71,45 +84,57 @@ because every setting gives far more than the planned 37,000 cells
 
 Closed on run H1, against run F (the RTL of RTL freeze):
 
-- global route: no overflow, after the south row's read-port edge moved
-  (review row C10);
-- port registers within sign-off's bar; the SRAM read-data loads; the
-  detailed route with the trunk at the default rule (C11);
-- setup from -2.07 to -1.047 ns, hold from -0.499 to -0.088 ns at ss,
-  slew pins at ss from 1,355 to 216, antenna nets from 7 to 19 (worse).
+- global route with no overflow, after the south row's read-port edge
+  moved (review row C10);
+- routing and drc with no marker, with the trunk at the default routing
+  rule (C11);
+- the port registers at sign-off's bar, and the SRAM read-data loads;
+- equivalence of RTL and final netlist (`rtl` 7 of 7 once its retimed
+  registers were brought to the closure RTL).
 
-Open, each in `signoff/pending` with its figure:
+Improved but open: setup from -2.07 to -1.047 ns and hold from -0.499 to
+-0.088 ns at ss, slew pins at ss from 1,355 to 216. Worse: antenna nets
+from 7 to 19.
+
+Open (the sign-off misses stand in `signoff/pending` with their
+figures):
 
 - Setup at ss misses by 1.047 ns on the coarse engine's `advance` fan-out
   to its expand adders, which crosses the strip in wire buffers; the
-  coarse engine spreads along the strip and its launch clock arrives about
-  1 ns after the capture clock on that path (`runs/closure-runs.rst`, G6).
+  coarse engine spreads along the strip, and its launch clock arrives
+  about 1 ns after the capture clock on that path (`runs/closure-runs.rst`,
+  G6).
 - Hold misses by 0.088 ns at ss and 0.012 ns at ff on one scan input.
 - Clock slew at tt on 83 pins, slew at ss on 216 pins, one capacitance
   pin, 19 antenna nets.
-- The floorplan check on the final database fails: 39 of the 288 read-capture flops are no longer fixed after the post-route stage (`make check-final`); the cause was not traced.
-- Clock tree: mean insertion and skew against the closure targets of 6 ns
-  and 0.6 ns were measured only on run G5 (7.44 and 0.995 ns at ss, with
-  placement parasitics); `make clock-report` on run H1's final database
-  reads a mean insertion of 6.786 ns and a skew of 1.242 ns at ss (6.427 to 7.669 ns), 2.673 and 0.846 ns at ff, and a spread of the 295 port registers of 0.370 ns at ss and 0.173 ns at ff about their mean (`scripts/clock_report.tcl` on the flow's SPEF), so the insertion, skew and port targets are missed, while sign-off's own port check passes.
+- Clock tree: `make clock-report` on run H1's final database reads a mean
+  insertion of 6.786 ns and a skew of 1.242 ns at ss, and the 295 port
+  registers spread 0.370 ns about their mean at ss (0.173 ns at ff), so
+  the closure targets of 6 ns, 0.6 ns and 0.3 ns are missed.
+- The floorplan check on the final database (`make check-final`) fails:
+  39 of the 288 read-capture flops are no longer fixed after the
+  post-route stage. The cause was not traced.
 - Relays: the take notice's third hop spans 1,651 um on run H1's
   placement (`make advance-reach`), over the plan's 1.5 mm.
 - The SRAM inputs are still driven through logic; a flop on the macro's
   clock leaf in front of each needs a schedule change in every unit
   (review rows C4 and Q2).
 - ECOs: ECO 2's sign-off ran in part only (antenna open, 9 nets); ECO 1
-  has no routed database and needs 521 cells against 400 (see ECOs below).
-- Hand-off views: built from run H1's final database and read back (`make -j3 handoff`); the read-back shows hold at the outputs against the port budgets of -0.027 ns at ff and -0.001 ns at tt. No ECO views.
-- Release 1.0 is not made: no `signoff run --release` ran on run H1's
-  build, and no `v1.0` tag was set, since the design is not signed off
-  and the ECOs are not built.
+  has no routed database and needs 521 cells against 400 (see ECOs
+  below).
+- Hand-off views: built from run H1's final database and read back (`make
+  -j3 handoff`). The read-back shows hold at the outputs of -0.027 ns at
+  ff and -0.001 ns at tt against the port budgets. No ECO views were
+  built.
+- Release 1.0 is not made. No `signoff run --release` ran on run H1's
+  build and no `v1.0` tag was set, because the design is not signed off
+  and ECO 1 is not built.
 - Mutants: five survivors are argued unreachable from the interface
   specification (specification, Mutants), not proved.
 - The IR check feeds each met5 strap at its two ends only, where the
   chip's straps enter the block (specification, Power grid).
-- The flat-timing script of the requirements does not apply: the block has
-  no hardened partition.
-
+- The flat-timing script of the requirements does not apply, since the
+  block has no hardened partition.
 
 ## ECOs
 
