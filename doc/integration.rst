@@ -471,15 +471,13 @@ and is an estimate.
    * - antenna
      - 19 nets over the rule
      - run H1, sign-off ``antenna``
-   * - drc
-     - passes: no marker
-     - run H1, sign-off ``drc``
    * - ECO 1 and ECO 2
-     - no routed database on the closure RTL: both ECO stages of run H1
-       were killed by the kernel for memory beside the base's sign-off;
-       ECO 1's patch needs 521 new cells, over the 400 allowed. Run F's ECO
-       2 is the last ECO database (``runs/eco2.rst``)
-     - run H1
+     - ECO 2: routed database built on run H1's base; equivalence, frozen
+       figures, bench and cell count (141) pass in a partial sign-off, 9
+       antenna nets open, the rest not run. ECO 1: no routed database (its
+       stage was killed for memory), and its patch needs 521 new cells,
+       over the 400 allowed
+     - run H1 (``runs/run-h1.rst``)
    * - hand-off views of the base
      - built and read back on run H1's final database; the read-back's hold at
        the outputs against the port budgets is -0.027 ns at ff and -0.001 ns
