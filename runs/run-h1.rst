@@ -251,3 +251,19 @@ lack of time::
   measured no die area.
 - antenna: 9 nets, for example net4131 on met1 (ratio 526.01) and
   ``u_coarse/u_band_map/net3190`` on met3 (701.80).
+
+The rtl check a third time
+--------------------------
+
+``signoff run signoff/mce.toml --only rtl -j 8`` with
+``u_level1.map_position[1][0]`` and ``[3][0]`` in ``[[retimed]]``, 14:02 to
+14:26 UTC::
+
+    PASS  rtl          7 of 7 items passed, 1440 s
+    note: not a full proof: 758 of 63188 compare points rest on 20000
+    random cycles
+
+With the sign-off configuration as committed, a whole run on run H1's
+database would therefore meet every check that passed above, plus rtl,
+routing and drc, with antenna, slack, clocks and electrical on the pending
+list. That whole run was not made.
