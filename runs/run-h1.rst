@@ -263,7 +263,6 @@ The rtl check a third time
     note: not a full proof: 758 of 63188 compare points rest on 20000
     random cycles
 
-With the sign-off configuration as committed, a whole run on run H1's
-database would therefore meet every check that passed above, plus rtl,
-routing and drc, with antenna, slack, clocks and electrical on the pending
-list. That whole run was not made.
+No whole sign-off run with the configuration as committed (retimed
+registers and pending rows brought to the closure RTL) was made, so its
+verdict is not known.
