@@ -3,8 +3,10 @@
 # The route stage skips the stock antenna rounds (SKIP_ANTENNA_REPAIR_POST_DRT).
 # Each round here repairs with the global-route margin of 30% and routes
 # again; what is left after the last round stays in the report. Used by
-# the post-route stage (flow/post_route.tcl) and the post-route sizing trial
-# (flow/eco_sized_route.tcl).
+# the post-route sizing trial (flow/eco_sized_route.tcl). The post-route
+# stage gives diodes by flow/eco_diodes.tcl instead, since the detailed
+# route after this repair's first round refused its global route in run H1
+# (DRT-0352).
 
 # The read-capture nets are dont_touch (flow/anchors.tcl), which also
 # refuses an antenna diode (ODB-0373, run G3), so the mark is lifted
