@@ -65,7 +65,7 @@ UPDATE_STAMP = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FLOORPLAN_INPUTS = flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/checks.tcl flow/fastroute.tcl
-PLACE_INPUTS = flow/anchors.tcl flow/relays.tcl flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl flow/checks.tcl flow/buffer_chains.tcl \
+PLACE_INPUTS = flow/anchors.tcl flow/coarse_region.tcl flow/relays.tcl flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl flow/checks.tcl flow/buffer_chains.tcl \
 	flow/setRC.tcl
 CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl flow/port_registers.tcl flow/buffer_chains.tcl
 GRT_INPUTS = flow/route.tcl flow/fastroute.tcl flow/route_repair.tcl flow/antenna_rounds.tcl

@@ -106,6 +106,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # delay cell (clkdlybuf4s15_1), which would spend the port budgets.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/anchors.tcl
+# The coarse engine is held by its macros during global placement only.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/coarse_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl

@@ -80,3 +80,37 @@ proc eco_diodes { report prefix } {
   }
   return [dict values $nets]
 }
+
+# Rounds of eco_diodes on a routed database, each followed by an
+# incremental route of the nets that got a diode. In run H1 one round took
+# the post-route stage's 169 nets over the rule to 19 (runs/run-h1.rst):
+# a net routed again with its diode can still break the rule at another
+# pin or layer, so the round repeats on the new report, up to `rounds`
+# times. Each round's check before its diodes is written to <stem>_N.log,
+# the last check to <stem>.log. `unwire` lists nets whose wires the first
+# round takes off as well (the cells that the router found without access,
+# flow/neighbours.tcl), so that they are routed again even when no net
+# breaks the rule. The caller has sourced flow/neighbours.tcl and has no
+# incremental global route open.
+proc diode_rounds { stem prefix drt_args rounds unwire } {
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    check_antennas -report_file ${stem}_$round.log
+    global_route -start_incremental
+    set changed 0
+    if { $round == 1 } {
+      foreach net $unwire {
+        if { [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          incr changed
+        }
+      }
+    }
+    set diode_nets [eco_diodes ${stem}_$round.log ${prefix}_r$round]
+    global_route -end_incremental -congestion_iterations 5 -allow_congestion
+    if { ![llength $diode_nets] && $changed == 0 } {
+      break
+    }
+    detailed_route_noting_access $drt_args
+  }
+  check_antennas -report_file $stem.log
+}

@@ -435,16 +435,10 @@ detailed_route_noting_access $drt_args
 # in RepairAntennas::setDiodeLoc, after the swept cells had been destroyed
 # under the global router's incremental state) and in a session of its own
 # as well (runs/eco2.rst). Each gate pin over the rule gets a diode from
-# flow/eco_diodes.tcl instead, and its net is routed again.
+# flow/eco_diodes.tcl instead, and its net is routed again, in up to three
+# rounds.
 source [file join [file dirname [file normalize [info script]]] eco_diodes.tcl]
-check_antennas -report_file $eco_rpt/5_5_eco_functional_antennas_routed.log
-global_route -start_incremental
-set diode_nets [eco_diodes $eco_rpt/5_5_eco_functional_antennas_routed.log ${eco_name}]
-global_route -end_incremental -congestion_iterations 5 -allow_congestion
-if { [llength $diode_nets] } {
-  detailed_route_noting_access $drt_args
-}
-check_antennas -report_file $eco_rpt/5_5_eco_functional_antennas.log
+diode_rounds $eco_rpt/5_5_eco_functional_antennas ${eco_name} $drt_args 3 {}
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

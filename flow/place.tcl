@@ -4,6 +4,20 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The coarse engine's region (flow/coarse_region.tcl) holds only global
+# placement. It is taken off here, before the repairs and legalization.
+set region [$block findRegion coarse_region]
+if {$region eq "NULL"} {
+    utl::error FLW 1003 "the coarse region of flow/coarse_region.tcl is missing after global placement"
+}
+foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+odb::dbRegion_destroy $region
+
 # Walks back from a clock pin through clock gates and buffers to the port.
 proc clock_source {iterm} {
     while {1} {
