@@ -109,8 +109,12 @@ report_repair "routed database"
 
 # DESIGN, SETUP AND HOLD REPAIR
 remove_fillers
+set firm_cells {}
 foreach inst [$block getInsts] {
   set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if { [$inst getPlacementStatus] eq "FIRM" } {
+    lappend firm_cells [$inst getName]
+  }
 }
 
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(POST_ROUTE_SLEW_MARGIN)
@@ -127,8 +131,14 @@ repair_timing -hold -hold_margin $::env(POST_ROUTE_HOLD_MARGIN)
 report_repair "after the hold repair"
 
 # LEGALIZATION
+# Cells that were FIRM before the repairs (the read-capture flops, the
+# clock taps) are FIRM again: run H1 lost that status on 39 capture flops
+# in the global-route stage's repairs (flow/route_repair.tcl).
 # Cells whose master did not change are locked, so that only new and
 # resized cells move.
+foreach name $firm_cells {
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
