@@ -9,11 +9,22 @@
 # that.
 #
 # Global placement therefore holds every cell of u_coarse in an exclusive
-# region at the east end of the strip, between the two macro rows. The
-# region is as wide as the unit's cell area needs at the placement density,
-# with a tenth more, counted west from the core's east edge. It is taken
-# off again after global placement (flow/place.tcl), so that the repairs,
-# the clock tree and legalization after it place their cells freely.
+# region at the east end of the strip, between the two macro rows, counted
+# west from the core's east edge as far as the unit's cell area needs at
+# COARSE_REGION_DENSITY. It is taken off again after global placement
+# (flow/place.tcl), so that the repairs, the clock tree and legalization
+# place their cells freely. An empty COARSE_REGION_DENSITY places the
+# block without the region.
+#
+# Run H2 sized the region for the placement density with a tenth more (a
+# cell density of 0.45): routability-driven placement then inflated the
+# unit's cells by 68% to a target density of 0.98 inside it, the clock
+# tree stage's legalization moved cells up to 143 um, and setup after the
+# tree read -4.05 ns in the coarse band map (runs/closure-runs.rst).
+if { ![info exists ::env(COARSE_REGION_DENSITY)] || $::env(COARSE_REGION_DENSITY) eq "" } {
+  utl::info FLW 1004 "no coarse region (COARSE_REGION_DENSITY is empty)"
+  return
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -45,7 +56,7 @@ if { $north_bottom eq "" || $south_top eq "" || ![llength $members] } {
 }
 
 set height [expr { $north_bottom - $south_top }]
-set needed [expr { 1.1 * $coarse_area / $::env(PLACE_DENSITY) }]
+set needed [expr { $coarse_area / $::env(COARSE_REGION_DENSITY) }]
 set x_max [$core xMax]
 set x_min [expr { $x_max - int(ceil($needed / $height)) }]
 

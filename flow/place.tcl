@@ -6,17 +6,19 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The coarse engine's region (flow/coarse_region.tcl) holds only global
 # placement. It is taken off here, before the repairs and legalization.
-set region [$block findRegion coarse_region]
-if {$region eq "NULL"} {
-    utl::error FLW 1003 "the coarse region of flow/coarse_region.tcl is missing after global placement"
-}
-foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-        $group removeInst $inst
+if {[info exists ::env(COARSE_REGION_DENSITY)] && $::env(COARSE_REGION_DENSITY) ne ""} {
+    set region [$block findRegion coarse_region]
+    if {$region eq "NULL"} {
+        utl::error FLW 1003 "the coarse region of flow/coarse_region.tcl is missing after global placement"
     }
-    odb::dbGroup_destroy $group
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
 }
-odb::dbRegion_destroy $region
 
 # Walks back from a clock pin through clock gates and buffers to the port.
 proc clock_source {iterm} {
