@@ -106,12 +106,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # delay cell (clkdlybuf4s15_1), which would spend the port budgets.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/anchors.tcl
-# The coarse engine is held by its macros during global placement only,
-# in a region sized for this cell density (flow/coarse_region.tcl). Run H2
-# sized it for 0.45 and lost 3.6 ns of setup after the tree to the
-# legalization of the packed unit; 0.30 leaves the inflated cells room at
-# the placement density.
-export COARSE_REGION_DENSITY = 0.30
+# The coarse engine can be held by its macros during global placement
+# only, in a region sized for a cell density (flow/coarse_region.tcl). Run
+# H2 sized it for 0.45 and lost 3.6 ns of setup after the tree to the
+# legalization of the packed unit (runs/closure-runs.rst). The block is
+# placed without it.
+export COARSE_REGION_DENSITY =
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/coarse_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize.tcl
