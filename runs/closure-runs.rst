@@ -274,6 +274,40 @@ end to its expand adders across the strip, and its launch clock arrives
 The coarse engine's spread along the strip (``doc/placed.png``) and the
 clock skew both stand in this path.
 
+Run H2: the coarse engine held by a region at 0.45
+---------------------------------------------------
+
+Run: a clean clone of ``c01eea5``, started with an empty ``HOME`` on
+2026-12-26 at 15:59 UTC as ``make final NUM_CORES=8``; ``75973a5``
+(capture flops kept FIRM in the route stages) was pulled in during
+placement. Stopped during global routing at 16:53 UTC.
+
+``flow/coarse_region.tcl`` held every ``u_coarse`` cell in an exclusive
+region between the macro rows during global placement, from the core's
+east edge to x = 4,854.6 um, sized for the placement density of 0.50 with
+a tenth more (45,353 cells of 456,115 um2, a cell density of 0.45 in the
+region). Global placement honoured it (GPL-0032, region
+``coarse_region``) and the picture after it showed the engine between its
+own macros and level 1 in the strip west of it. But:
+
+- Routability-driven placement inflated the region's cells to 764,518
+  um2 against 780,849 um2 of free area there (GPL-1002, GPL-1003) and
+  raised the region's target density to 0.98 (GPL-0053, GPL-0057).
+- After the placement repair, setup read -1.483 ns (8,598 endpoints)
+  against H1's -2.663 ns (2,854); the report after detailed placement,
+  -0.63 ns against -1.58 ns.
+- The tree stage's repair ended at -1.011 ns with 4 endpoints (H1:
+  -0.354 ns, 23), but the legalization after it moved cells up to
+  143.3 um (H1: 65.9 um), and on the tree database
+  ``u_coarse/u_band_map/variance_2[14]`` read -4.05 ns at ss with
+  placement parasitics (H1's tree database, same session script:
+  -0.43 ns). On the placed database the same endpoint already read
+  -1.488 ns with ideal clocks, behind 36 levels of unsized gates.
+
+The packed region left the repairs no room, so the region is now sized by
+``COARSE_REGION_DENSITY`` (``1189dc3``). Runs H3 (region at 0.30, from
+x = 3,937 um) and H4 (no region) were started side by side from clean
+clones at 16:53 UTC.
 
 Not run
 -------
