@@ -274,6 +274,39 @@ end to its expand adders across the strip, and its launch clock arrives
 The coarse engine's spread along the strip (``doc/placed.png``) and the
 clock skew both stand in this path.
 
+Diode rounds on run H1's routed database
+----------------------------------------
+
+Run: the post-route stage's second session (``flow/post_route_antennas.tcl``
+of ``c01eea5``) in a scratch copy, on run H1's
+``5_4_post_route_routed.odb``, 2026-12-26 from 15:59 to 17:04 UTC, 4
+threads, at a lowered priority for its last hour. ``diode_rounds`` gives
+each gate pin over the rule a diode and routes those nets again, up to
+three rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets over the rule before it
+     - diodes
+   * - 1
+     - 169
+     - 199
+   * - 2
+     - 19
+     - 21
+   * - 3
+     - 6
+     - 7
+   * - after round 3
+     - 3
+     -
+
+Every incremental route ended with 0 violations, at 9,424,737 um of wire.
+Each round took 18 to 23 minutes here. Run H1's stage, with one round,
+had left 19 nets.
+
 Run H2: the coarse engine held by a region at 0.45
 ---------------------------------------------------
 
