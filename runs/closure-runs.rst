@@ -339,8 +339,38 @@ own macros and level 1 in the strip west of it. But:
 
 The packed region left the repairs no room, so the region is now sized by
 ``COARSE_REGION_DENSITY`` (``1189dc3``). Runs H3 (region at 0.30, from
-x = 3,937 um) and H4 (no region) were started side by side from clean
-clones at 16:53 UTC.
+x = 3,937 um) and H4 (no region, ``b12c724``) were started side by side
+from clean clones at 16:53 UTC.
+
+Run H3: the region at 0.30
+--------------------------
+
+Run: a clean clone of ``1189dc3``, started with an empty ``HOME`` on
+2026-12-26 at 16:53 UTC as ``make final NUM_CORES=8``, beside run H4 (the
+same flow without the region, 7 threads). Stopped during global routing
+at 17:53 UTC.
+
+- The region ran from x = 3,937.2 um to the core's east edge (cell
+  density 0.30). Global placement kept its target density at 0.50 there
+  (626,333 um2 of inflated cells in 1,297,780 um2 of free area) and ended
+  after 2,507 iterations (H1: 1,432). The picture after it showed the
+  coarse engine filling the strip east of x = 3.9 mm and level 1 in the
+  strip west of it.
+- After the placement repair: -2.147 ns, 6,210 endpoints (H4, equal to
+  H1: -2.663 ns, 2,854).
+- After the tree stage's repair: -0.592 ns, 120 endpoints, TNS -18.3 ns
+  (H4: -0.354 ns, 23 endpoints, -3.2 ns). The legalization after it moved
+  cells at most 21.5 um. On the tree database (propagated clocks,
+  placement parasitics, ss) the worst endpoints were no longer in the
+  coarse engine's ``advance`` fan-out but in the band maps' own logic:
+  ``curve_3[17]`` and ``variance_2[13]`` of the coarse, level-1 and level-0
+  maps and the collapse buffer, all at -0.56 to -0.62 ns, TNS -21.25 ns
+  (H1's tree database: -0.43 ns at ``u_coarse/expand_r2_sum``).
+
+With the engine held by its macros, the next limit is the depth of the
+band maps' curve and variance logic (36 gate levels on the worst path
+after placement), which no placement change shortens. H3 was stopped and
+H4 carried on as the closure run (``runs/run-h4.rst``).
 
 Not run
 -------
