@@ -1547,15 +1547,14 @@ met5 straps, so no macro is rotated.
 - Soft blockages cover both mouths of each channel, from the core edge to
   10 um into the strip, so that global placement leaves the channels to the
   wires that feed the write ports.
-- During global placement only, every cell of ``u_coarse`` is held in an
-  exclusive region at the east end of the strip, between the two macro rows
-  and from the core's east edge westwards as far as the unit's cell area
-  needs at the placement density, with a tenth more (x = 4,854.6 to
-  6,635.5 um for the closure RTL). Run H1, placed without it, spread the
-  coarse engine along the strip west of its macros, and its worst setup
-  path ran through that spread (``runs/run-h1.rst``). The region is taken
-  off after global placement, so that the repairs, the clock tree and
-  legalization place their cells freely (``flow/coarse_region.tcl``).
+- The flow can hold every cell of ``u_coarse`` in an exclusive region at
+  the east end of the strip during global placement only, sized for the
+  cell density ``COARSE_REGION_DENSITY`` (``flow/coarse_region.tcl``), and
+  it takes the region off after global placement. The block is placed
+  without it: at a cell density of 0.45 (run H2) the unit was packed too
+  tightly for the repairs, and at 0.30 (run H3) setup after the tree was
+  0.24 ns worse than without the region, with the band maps' own logic on
+  the worst paths (``runs/closure-runs.rst``).
 - Taps keep a 5 um halo around each macro. Every driven address, mask and
   select pin of an SRAM gets its own buffer placed beside it after global
   placement, because the macro's 0.04 ns slew limit on those pins is met by
