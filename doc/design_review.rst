@@ -295,7 +295,14 @@ it. The status column says whether that test has run on the design.
        (0.35), runs/closure-runs.rst
      - fails: runs G2 and G5 place the coarse engine between the level-0 and
        level-1 macros, and a region over its own strip stopped detailed
-       placement (DPL-0036, run G4)
+       placement (DPL-0036, run G4). A region held during global placement
+       only (``flow/coarse_region.tcl``) placed the engine by its macros,
+       but at a cell density of 0.45 (run H2) the tree stage's
+       legalization moved cells up to 143 um and setup read -4.05 ns after
+       the tree, and at 0.30 (run H3) -0.592 ns against -0.354 ns without
+       the region, with the band maps' curve and variance logic on the
+       worst paths (runs/closure-runs.rst). The block is placed without
+       the region
    * - C6
      - The clock reached the registers 9.3 ns after the pin on average at
        ss, with 1.85 ns of skew and 3,514 hold buffers. Every group, however
@@ -405,4 +412,6 @@ it. The status column says whether that test has run on the design.
      - fails: the same procedure in the post-route stage of run H1 took
        169 nets to 19 (``repair_antennas`` had stopped the detailed route,
        DRT-0352), and ECO 2 of run H1 took those 19 to 9; one diode per
-       pin, without the repair's margin, leaves nets over the rule
+       pin, without the repair's margin, leaves nets over the rule. In
+       three rounds (``diode_rounds``) on H1's routed database the stage
+       took 169 nets to 3 (runs/closure-runs.rst)
