@@ -358,6 +358,63 @@ if { [dict size $placed] != [llength $new_insts] } {
   utl::error FLW 949 "[expr {[llength $new_insts] - [dict size $placed]}] new cells have no placed neighbour"
 }
 
+# REPAIR OF THE PATCH
+# ECO 1 on run H1, placed this way without a repair, drove nets of up to
+# 0.54 pF from unit-drive gates across the coarse engine, and the flow's
+# final report read -47.61 ns at ss (runs/eco1.rst). The new cells and
+# the signal nets that reach them are repaired with placement parasitics
+# (slew, capacitance and wire length), while every other cell and net is
+# held by dont_touch, so that the repair buffers and sizes the patch only.
+# The buffers that it inserts join the new cells.
+set new_set [dict create]
+foreach inst $new_insts {
+  dict set new_set [$inst getName] 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    continue
+  }
+  set reaches 0
+  if { [$net getSigType] ni {POWER GROUND CLOCK} } {
+    foreach iterm [$net getITerms] {
+      if { [dict exists $new_set [[$iterm getInst] getName]] } {
+        set reaches 1
+        break
+      }
+    }
+  }
+  if { !$reaches } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set held_insts {}
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+  if { ![dict exists $new_set [$inst getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+estimate_parasitics -placement
+repair_design_helper
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+set repair_cells 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $before_repair [$inst getName]] } {
+    lappend new_insts $inst
+    incr repair_cells
+  }
+}
+utl::info FLW 1005 "the patch's repair inserted $repair_cells cells"
+
 set new_names [dict create]
 foreach inst $new_insts {
   dict set new_names [$inst getName] 1
