@@ -363,14 +363,16 @@ if { [dict size $placed] != [llength $new_insts] } {
 # 0.54 pF from unit-drive gates across the coarse engine, and the flow's
 # final report read -47.61 ns at ss (runs/eco1.rst). The new cells and
 # the signal nets that reach them are repaired with placement parasitics
-# (slew, capacitance and wire length), while every other cell and net is
-# held by dont_touch, so that the repair buffers and sizes the patch only.
+# (slew, capacitance and wire length), while every other net, and every
+# cell on none of those nets, is held by dont_touch, so that the repair
+# buffers and sizes the patch and the base cells at its edge only.
 # The buffers that it inserts join the new cells.
 set new_set [dict create]
 foreach inst $new_insts {
   dict set new_set [$inst getName] 1
 }
 set held_nets {}
+set free_cells [dict create]
 foreach net [$block getNets] {
   if { [$net isDoNotTouch] } {
     continue
@@ -384,16 +386,22 @@ foreach net [$block getNets] {
       }
     }
   }
-  if { !$reaches } {
+  if { $reaches } {
+    foreach iterm [$net getITerms] {
+      dict set free_cells [[$iterm getInst] getName] 1
+    }
+  } else {
     $net setDoNotTouch 1
     lappend held_nets $net
   }
 }
+# A base cell on a net of the patch stays free, since the repair cannot
+# put a buffer in front of a held load (RSZ-3006).
 set held_insts {}
 set before_repair [dict create]
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1
-  if { ![dict exists $new_set [$inst getName]] && ![$inst isDoNotTouch] } {
+  if { ![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch] } {
     $inst setDoNotTouch 1
     lappend held_insts $inst
   }
