@@ -366,7 +366,8 @@ if { [dict size $placed] != [llength $new_insts] } {
 # (slew, capacitance and wire length), while every other net, and every
 # cell on none of those nets, is held by dont_touch, so that the repair
 # buffers and sizes the patch and the base cells at its edge only.
-# The buffers that it inserts join the new cells.
+# The buffers that it inserts join the new cells, and the base cells that
+# it resizes are legalized with them.
 set new_set [dict create]
 foreach inst $new_insts {
   dict set new_set [$inst getName] 1
@@ -400,7 +401,7 @@ foreach net [$block getNets] {
 set held_insts {}
 set before_repair [dict create]
 foreach inst [$block getInsts] {
-  dict set before_repair [$inst getName] 1
+  dict set before_repair [$inst getName] [[$inst getMaster] getName]
   if { ![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch] } {
     $inst setDoNotTouch 1
     lappend held_insts $inst
@@ -431,7 +432,8 @@ set locked {}
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [$inst getLocation]
-  if { ![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+  if { ![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+       && [dict get $before_repair [$inst getName]] eq [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -443,15 +445,16 @@ foreach inst $locked {
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-# Every net on a new cell, on a changed pin or on a cell that legalization
-# moved loses its wires and is routed afresh.
+# Every net on a new cell, on a changed pin, or on a cell that the repair
+# resized or legalization moved loses its wires and is routed afresh.
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $new_names $name] || ![info exists before($name)] } {
     continue
   }
-  if { $before($name) ne [$inst getLocation] } {
+  if { $before($name) ne [$inst getLocation]
+       || [dict get $before_repair $name] ne [[$inst getMaster] getName] } {
     incr moved
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
@@ -489,7 +492,7 @@ dict for {name _} $touched {
     incr unwired
   }
 }
-utl::info FLW 951 "$moved base cells moved; [dict size $touched] nets touched, $unwired of them unwired"
+utl::info FLW 951 "$moved base cells resized or moved; [dict size $touched] nets touched, $unwired of them unwired"
 
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 set drt_args [list -output_drc $eco_rpt/5_5_eco_functional_drc.rpt -droute_end_iter 64 -verbose 1]
