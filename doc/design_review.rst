@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan added three cases (S1 to S3). Rows C1 to C9 are results of run F
 that changed the architecture or the flow after RTL freeze, Q1 to Q4
-come from a reading of those changes, and C10 to C13 are results of the
-closure runs on the new RTL (G5, G6 and H1). Each row gives the failing case, its
+come from a reading of those changes, and C10 to C15 are results of the
+closure runs on the new RTL (G5, G6, H1 to H4). Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status column says whether that test has run on the design.
 
@@ -415,3 +415,26 @@ it. The status column says whether that test has run on the design.
        pin, without the repair's margin, leaves nets over the rule. In
        three rounds (``diode_rounds``) on H1's routed database the stage
        took 169 nets to 3 (runs/closure-runs.rst)
+   * - C14
+     - ``make check-final`` on run H1 found 39 of the 288 read-capture
+       flops PLACED instead of FIRM, with their masters and places
+       unchanged; the tree database had all 288 FIRM, the global-route
+       database 249
+     - low
+     - The global-route stage's repairs (``flow/route_repair.tcl``) and the
+       post-route stage (``flow/post_route.tcl``) record the FIRM cells
+       before their repairs and set them FIRM again after them
+     - ``make check-final`` on the final database of run H4
+     - open: not run on H4 at the time of this entry
+   * - C15
+     - ECO 1 on run H1's base, with its new cells placed at the mean of
+       their neighbours and no repair, drove nets of up to 0.54 pF from
+       unit-drive gates, and the flow's final report read -47.61 ns at ss
+     - high
+     - The ECO stage repairs slew, capacitance and wire length on the
+       patch's nets, with every other net and every cell away from the
+       patch held by dont_touch (``flow/eco_functional.tcl``)
+     - ECO 1 on run H1's base (scratch run), runs/eco1.rst
+     - open: the repair inserted 287 buffers and resized 305 cells; the
+       route and the final report of that run were not in at the time of
+       this entry

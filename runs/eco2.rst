@@ -220,3 +220,31 @@ not caused by the ECO session's swept cells alone, and the ECO stage
 still only checks antennas. A repair of the ECO's nets by hand (a diode
 beside each gate over the rule, then an incremental route) was not
 written.
+
+Whole sign-off on run H1 (stopped for memory)
+---------------------------------------------
+
+Run: ``signoff run signoff/mce_eco2.toml -j 5`` in run H1's clone, on its
+ECO 2 database (``runs/run-h1.rst``), 2026-12-26 from 17:54 UTC, beside
+run H4's detailed route and the ECO 1 trial of ``runs/eco1.rst``. The
+kernel killed it for memory after about 38 minutes (its Python process
+held 16.8 GB), so it wrote no report and no verdict. The checks that had
+ended, from its log:
+
+- pass: design, size, structure, bench 16 of 16, equiv 6 of 6, coverage,
+  frozen 8 of 8 (the clock tree with its two allowed changes), placement,
+  crossings, gatesim 24 of 24, mutants, power, rtl 7 of 7, grid, parasitics,
+  corners, ir;
+- open (on ECO 2's pending rows): slack, setup -1.0449 ns at ss on the
+  base's path (``u_coarse/advance`` to ``u_coarse/expand_r2_sum[12]``, 78
+  endpoints, TNS -33.28 ns) and hold -0.0897 ns at ss and -0.0126 ns at ff
+  on one scan input of ``u_coarse/u_bank``, all within 3 ps of the base's
+  figures; antenna, 9 nets;
+- fail: electrical, 212 slew pins at ss (worst 2.039 ns at
+  ``u_level1/g_stored[3][0]`` D, a net with a post-route diode), 46 at tt
+  and 6 at ff (clock leaf inputs of ``u_level1/r_clk``) and one
+  capacitance pin (``u_level1/_20337_/Y``, 240.1 fF), the base's misses,
+  which have no pending row for ECO 2.
+
+Not judged: drc, lvs, routing, layout, antenna's report beyond the count,
+goals and the rest of the checks that had not ended.
