@@ -143,3 +143,35 @@ patched bench was also run on changed copies:
        the access time of 0x010
    * - base model under the patched model check
      - stops with an error (the model has no ``coring_threshold``)
+
+ECO 1 on run H1's base (scratch runs)
+-------------------------------------
+
+Run: ``make eco1 NUM_CORES=3`` (then 4) in a scratch clone whose base
+folder held hard links to run H1's results, with make told that the base's
+GDS was up to date (``-o``), 2026-12-26. The first run used ``c01eea5``,
+the second the ECO stage with the patch's repair
+(``fadc1b8`` and its two follow-ups, review row C15). Neither base nor
+scripts of the base were rebuilt. Run at a lowered priority beside runs
+H2 to H4 for part of the time.
+
+- Cones: 89 registers listed, 35 added, 1,607 nets proven equal to base
+  nets, 435 new gates; the stage added 521 cells and swept 169 dead ones
+  (FLW 948), against the 400 cells that ECO 1 may add or move. By unit:
+  ``u_regs`` 157 (the register file's response, whose load cycles a
+  threshold write changes), ``u_coarse/u_band_map`` 60, each level-0 band
+  map 54, the banks 23 to 32.
+- First run, no repair: 0 router violations; diode rounds took 114
+  antenna nets to 16, 6 and 3. The flow's final report read -47.61 ns at
+  ss: the new compare logic in ``u_coarse/u_band_map`` drove nets of 0.44
+  to 0.54 pF from unit-drive gates (slews up to 28 ns).
+- Second run, with the repair: it inserted 287 buffers and resized 305
+  cells, 58 of them base cells, so the patch came to 808 cells and 100,
+  8 and 3 diodes; 0 router violations after each route; 3 antenna nets
+  left. The final report read -5.18 ns at ss (TNS -32.54 ns). The worst
+  path runs through ``u_coarse/u_band_map/eco1_10552`` (``nand2_1``),
+  whose output net to ``eco1_10607`` carries 0.49 pF although the two
+  cells stand 155 um apart: the incremental route laid that net with a
+  long detour. Not mended.
+
+No sign-off of ECO 1 ran on these databases.
