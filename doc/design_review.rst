@@ -435,6 +435,8 @@ it. The status column says whether that test has run on the design.
        patch's nets, with every other net and every cell away from the
        patch held by dont_touch (``flow/eco_functional.tcl``)
      - ECO 1 on run H1's base (scratch run), runs/eco1.rst
-     - open: the repair inserted 287 buffers and resized 305 cells; the
-       route and the final report of that run were not in at the time of
-       this entry
+     - fails: with the repair the final report read -5.18 ns instead of
+       -47.61 ns, but the repair inserted 287 buffers and resized 305
+       cells (808 cells in the patch against 400), and the worst path runs
+       through a new net that the incremental route laid at 0.49 pF between
+       cells 155 um apart
