@@ -43,7 +43,13 @@ start = "build/mce/results/sky130hd/mce/base/5_route.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
 except = [
-  "u_regs.cfg_coring_threshold[*",
+  "u_regs.coring_threshold[*",
+  "u_level0.u_bank_even.coring_threshold[*",
+  "u_level0.u_bank_odd.coring_threshold[*",
+  "u_coarse.u_bank.coring_threshold[*",
+  "u_level0.u_map_even.noise_2[*",
+  "u_level0.u_map_odd.noise_2[*",
+  "u_coarse.u_band_map.noise_2[*",
   "u_level0.u_map_even.bright_1*",
   "u_level0.u_map_odd.bright_1*",
   "u_coarse.u_band_map.bright_1*",
@@ -66,7 +72,7 @@ except = [
   "u_coarse.g_store[*].g_upper.mean[*][7]*",
   "u_coarse.g_store[*].g_upper.mean[*][8]*",
 ]
-reason = "ECO 1 adds the threshold register and one compare flop in each band map that takes the threshold, and builds again the flops of the local means' bits 6 to 8, which the base flow had removed as unread; each joins a clock leaf of its own register group"
+reason = "ECO 1 adds the threshold register in mce_regs and its copy in each bank that takes it (both level-0 lanes and the coarse engine), one compare flop in each band map that takes the threshold, and builds again the flops of the local means' bits 6 to 8, which the base flow had removed as unread. The noise_2 flops of those band maps gain a synchronous clear, so synthesis gives them another flop type and name and the ECO replaces them. Each joins a clock leaf of its own register group"
 
 [[goal]]
 figure = "eco_cells"
