@@ -174,4 +174,21 @@ H2 to H4 for part of the time.
   cells stand 155 um apart: the incremental route laid that net with a
   long detour. Not mended.
 
-No sign-off of ECO 1 ran on these databases.
+Sign-off of the second database, in part (``signoff run
+signoff/mce_eco1.toml --only
+lock,design,bench,size,structure,equiv,frozen,goals,antenna,slack -j 6``,
+20:17 to 20:39 UTC): SIGNOFF FAIL, 5 passed.
+
+- pass: design, size, bench 16 of 16, structure, equiv 6 of 6 (the routed
+  ECO netlist against the patched RTL);
+- lock: not applicable in the scratch folder, which has no locked limits
+  beside it;
+- frozen: ports, pins, pin order, outline, met5 and via4 unchanged; the
+  clock tree failed on 104 changes, 50 of them outside the list of
+  ``signoff/mce_eco1.toml`` (the threshold copies in the banks and the
+  ``noise_2`` flops that the patch replaces; the list named the threshold
+  register by an old name). The list is corrected since; the check was
+  not run again;
+- goals: ``eco_cells`` 923 against at most 400 (844 added, 21 moved, 58
+  resized); ``die_area_um2`` not measured in a partial run;
+- antenna: 3 nets; slack: setup -6.014 ns at ss, hold -0.089 ns.
