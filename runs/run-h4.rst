@@ -48,3 +48,22 @@ Stage by stage
      - 25 min
      - no overflow after 19 extra iterations, 12,051,512 um (as H1); the
        design repair took 6,902 slew and 14 capacitance misses to 764 and 1
+   * - detailed route
+     - 67 min
+     - 0 violations after the last pass, with the same counts per pass as
+       H1 (101,665 after the first); 9,437,419 um and 1,185,850 vias
+   * - post-route stage, first session
+     - 40 min, two attempts
+     - the first attempt's incremental route stopped with DRT-1231 at
+       ``u_band_tx/g_band\[2\].filling$_DFFE_PN0P_/RESET_B``, as in H1; the
+       stage noted the cell (FLW 938) and the Makefile ran it again from its
+       input database. Second attempt: setup -1.340 ns and hold -0.969 ns
+       on the routed database with sign-off's extraction rules, 1,431 slew
+       pins; after the repairs setup -1.232 ns, hold +0.034 ns, 128 slew
+       pins; 489 new and 323 resized or moved cells, 1,921 nets routed again
+       with the noted cell's; 0 router violations. All 9 trunk nets kept
+       the wiring they were routed with (FLW 989)
+   * - post-route stage, antenna session
+     - 36 min
+     - three diode rounds: 169 nets (199 diodes), 19 (21), 6 (7); 3 nets
+       left over the rule; 0 router violations after each round
