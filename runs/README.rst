@@ -453,6 +453,38 @@ far.
      - 0
      - 0
      - 46.9%
+   * - H2 (clean clone of ``c01eea5``, see ``closure-runs.rst``)
+     - H1 with the coarse engine in a region at the strip's east end
+       during global placement (cell density 0.45), three diode rounds
+     - global route, stopped by hand
+     - -1.483 placed (after repair), -1.011 after the tree's repair,
+       -4.05 on the tree database
+     - -219.17 on the tree database (before the tree's repair)
+     -
+     -
+     -
+     -
+   * - H3 (clean clone of ``1189dc3``)
+     - the region at a cell density of 0.30 (x from 3,937 um)
+     - global route, stopped by hand
+     - -2.147 placed (after repair), -0.592 after the tree's repair,
+       -0.62 on the tree database
+     - -21.25 on the tree database
+     -
+     -
+     -
+     -
+   * - H4 (clean clone of ``b12c724``, see ``run-h4.rst``)
+     - H1's flow without the region, three diode rounds, FIRM cells kept
+       through the repairs, 7 threads
+     - base sign-off; ECO 2 built
+     - -0.354 after the tree, -1.232 after the post-route repair, -0.78
+       in the flow's final report
+     - -16.45 in the flow's final report
+     - +0.034 after the post-route repair (its own view)
+     - 0
+     - 0
+     -
 
 Records
 -------
@@ -494,8 +526,9 @@ Records
   inverter trunk with a tap per stage, and the port registers counted as
   sign-off counts them
 - ``closure-runs.rst``: the read-capture anchors, the trunk diodes, the
-  closure RTL at densities of 0.50 and 0.35, and a region for the coarse
-  engine
+  closure RTL at densities of 0.50 and 0.35, the south row's read-port
+  edge, diode rounds on H1's database, and the coarse region in runs H2
+  and H3
 - ``eco2.rst``: ECO 2 (rounded output) on run F's routed database, how
   its cones are found, and the antenna repair that crashed
 - ``eco1.rst``: ECO 1 (coring threshold), the kept nets that hold its
@@ -503,3 +536,5 @@ Records
 - ``run-h1.rst``: run H1, the closure RTL from a clean clone to sign-off;
   the post-route stage's stops (DRT-1231, DRT-0352) and the ECO stages
   killed for memory
+- ``run-h4.rst``: run H4, the closure run from a clean clone with no step
+  by hand, its sign-off, and ECO 2 on its base
