@@ -67,3 +67,70 @@ Stage by stage
      - 36 min
      - three diode rounds: 169 nets (199 diodes), 19 (21), 6 (7); 3 nets
        left over the rule; 0 router violations after each round
+   * - final report and GDS
+     - 7 min
+     - setup -0.78 ns, TNS -16.45 ns (the flow's own extraction; H1: -0.79
+       ns, -16.32 ns)
+
+Sign-off
+--------
+
+``make base-signoff NUM_CORES=10`` from 20:48 UTC (``signoff run
+signoff/mce.toml --record -j 10``, 65 minutes, then the four own checks),
+beside ECO 2's stage until the kernel killed that. Verdict: SIGNOFF OPEN
+mce (not signed off), 24 checks passed, the four open checks all on
+``signoff/pending``; not applicable: lock (the scratch folder has no
+locked limits beside it; ``signoff lock`` in the project passes), frozen,
+rebuilt, levels, faults, record. ``runs/signoff.csv`` is this run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack (open)
+     - setup -1.0457 ns at ss, 79 of 57,329 endpoints, TNS -33.29 ns, on
+       ``u_coarse/advance`` to ``u_coarse/expand_r2_sum[12]`` (H1:
+       -1.047 ns, 78); hold -0.0876 ns at ss and -0.0120 ns at ff, one scan
+       input of ``u_coarse/u_bank`` (``g_curve[2].point[4][6]`` SCD); tt
+       passes (setup +2.924 ns, hold +0.013 ns)
+   * - antenna (open)
+     - 3 nets (H1: 19): ``u_coarse/u_bank/_1290_`` on met3 at
+       ``_5397_/A``, ratio 635.02 against 400; ``net11562`` on met1 at an
+       SRAM address buffer of ``u_level0/u_ram_3``, 3,252 against 3,122;
+       ``u_level1/net12495`` on met3 at the SCE pin of
+       ``u_level1/u_gate_l``, 3,729 against 3,296
+   * - electrical (open)
+     - slew over 0.75 ns on 180 pins at ss (H1: 216; worst 2.039 ns at
+       ``u_level1/g_stored[3][0]`` D beside ``post_route_r1_diode_63``),
+       10 at tt (H1: 25) and 6 at ff (clock leaf inputs of
+       ``u_level1/r_clk``); one capacitance miss at ss
+       (``u_level1/_20337_/Y``, 240.1 fF against 184)
+   * - clocks (open)
+     - clock slew over 150 ps at tt on 83 of 20,602 pins (459.52 ps at
+       ``u_coarse/u_band_map/slope_2[10]``); port skew 0.298 ns at ss;
+       clock skew 1.527 ns and mean arrival 6.927 ns at ss as sign-off
+       counts them
+   * - routing, drc, lvs
+     - pass: 0 opens of 131,702 signal nets, 0 router violations, nothing
+       above met4; 236 KLayout rules, 0 markers (SRAMs as black boxes,
+       density not checked); 920,231 instances, 134,029 nets and 333
+       ports compared, no open, short or port fault
+   * - ir (estimate, SRAMs at 4 mW)
+     - pass: 1.64% on VPWR (29.5 mV), 1.60% on VGND, fed at the
+       ``power.sources`` points where the chip's straps enter
+   * - power (estimate)
+     - pass: 219.2 mW at tt on the workload (SRAMs 84.4 mW)
+   * - rtl, equiv
+     - pass: 7 of 7 (147 of 147 outputs and 20,191 of 20,949 registers'
+       next states proved, the rest within 64 random runs of 20,000
+       cycles), 6 of 6
+   * - bench, mutants, coverage
+     - pass: 16 of 16; 28 of 30 and 17 of 20; 99.79% of lines and 99.14%
+       of branches
+   * - size, goals
+     - pass: 108,764 cells (at most 111,000); line cycles 528, latency
+       252.6 line times, die area 9,816,673.7 um2 (the locked goal)
+   * - design, structure, placement, gatesim, crossings, macros, grid,
+       parasitics, corners, sdc, constrained, exceptions
+     - pass
