@@ -381,9 +381,10 @@ it. The status column says whether that test has run on the design.
        keeps its diode (C7)
      - sign-off ``routing``, ``drc`` and ``antenna`` of run H1, and the
        post-route stage's comparison of the trunk's wiring (FLW 989)
-     - passes: run H1's ``routing`` and ``drc`` found no marker. The
-       trunk's wiring was not compared, since the stage's attempts that
-       held the comparison stopped before it (runs/run-h1.rst)
+     - passes: run H1's ``routing`` and ``drc`` found no marker. On run
+       H4 all nine trunk nets kept the wiring they were routed with
+       through the post-route stage (FLW 989), and ``routing``, ``drc``
+       and ``lvs`` found no marker (runs/run-h4.rst)
    * - C12
      - An incremental detailed route on a routed database stopped with
        DRT-1231 at a pin of a cell that the stage had not changed: ECO 1
@@ -397,7 +398,10 @@ it. The status column says whether that test has run on the design.
        prevent the stop; both were dropped
      - the post-route stage of run H1, the ECO stages of run H1
      - passes: run H1's post-route route passed the noted flop and ended
-       with 0 violations; ECO 2's routes did not stop (runs/run-h1.rst)
+       with 0 violations; ECO 2's routes did not stop (runs/run-h1.rst).
+       On run H4 the first attempt stopped at the same pin and the
+       Makefile's second attempt routed to 0 violations with no step by
+       hand (runs/run-h4.rst)
    * - C13
      - The flow's antenna repair crashed on ECO 2's routed database, in the
        ECO's session and in a session of its own (segmentation fault in
@@ -405,7 +409,8 @@ it. The status column says whether that test has run on the design.
      - medium
      - The ECO stage puts a ``diode_2`` beside every gate pin that the
        antenna report marks over the rule, legalizes only the diodes and
-       routes those nets again (``flow/eco_diodes.tcl``)
+       routes those nets again, in up to three rounds
+       (``flow/eco_diodes.tcl``)
      - trial on ECO 2's database of run F (15 nets, 15 diodes, 0 antenna
        nets and 0 router violations after), sign-off ``antenna`` of run H1
        and of its ECO 2
@@ -414,7 +419,10 @@ it. The status column says whether that test has run on the design.
        DRT-0352), and ECO 2 of run H1 took those 19 to 9; one diode per
        pin, without the repair's margin, leaves nets over the rule. In
        three rounds (``diode_rounds``) on H1's routed database the stage
-       took 169 nets to 3 (runs/closure-runs.rst)
+       took 169 nets to 3 (runs/closure-runs.rst), and so it did in run
+       H4, whose sign-off ``antenna`` reports those 3 nets (one at ratio
+       635 against 400, two a little over the limits that their diodes
+       raise)
    * - C14
      - ``make check-final`` on run H1 found 39 of the 288 read-capture
        flops PLACED instead of FIRM, with their masters and places

@@ -10,10 +10,12 @@ one flat hard block of 6646.54 x 1476.96 um in sky130hd, with ten
 and its supply pins on met5.
 
 The design is not signed off. The misses of the last sign-off run, run
-H1's on the closure RTL, are listed under Sign-off state below; the
+H4's on the closure RTL, are listed under Sign-off state below; the
 hand-off views were built and read back on run F's final database, and
 again on run H1's final database (``make -j3 handoff``), from which the
-figures below come.
+figures below come. Run H4's flow differs from run H1's only after
+detailed routing (the post-route stage's diode rounds), and its views
+were not built.
 
 Ports
 -----
@@ -431,13 +433,11 @@ revision's GDS. Its views then come from the same target, for example::
 Sign-off state
 --------------
 
-The base is not signed off. The last whole sign-off run is run H1's
-(``make base-signoff`` on a clean clone taken through the flow), which
-ended in SIGNOFF FAIL with 21 checks passing: four checks open on the
-pending list, ``routing`` and ``drc`` failing only on their stale
-pending rows of run F (no marker in either), and ``rtl`` stopped on two
-registers of its configuration that the closure RTL no longer has. Every figure rests on the SRAMs' typical-only views
-and is an estimate.
+The base is not signed off. The last whole sign-off run is run H4's
+(``make base-signoff`` on a clean clone of ``b12c724`` taken through the
+flow by ``make`` with no step by hand, ``runs/run-h4.rst``), which ended
+in SIGNOFF OPEN with 24 checks passing and four open on the pending list.
+Every figure rests on the SRAMs' typical-only views and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -446,38 +446,41 @@ and is an estimate.
      - state
      - run
    * - function (bench, coverage, mutants, netlist simulation, equivalence)
-     - pass (``rtl`` once its retimed registers were brought to the closure
-       RTL, in a run of its own)
-     - run H1, sign-off
+     - pass (``rtl`` 7 of 7, ``equiv`` 6 of 6)
+     - run H4, sign-off
    * - size, structure, crossings, placement, macros, grid, power, static IR
        drop (1.64%), lvs, corners, parasitics, sdc, constraints, exceptions,
-       routing, drc
+       routing, drc, the locked outline goal
      - pass
-     - run H1, sign-off
+     - run H4, sign-off
    * - setup at ss
-     - misses by 1.047 ns (78 endpoints)
-     - run H1, sign-off ``slack``
+     - misses by 1.046 ns (79 endpoints)
+     - run H4, sign-off ``slack``
    * - hold
      - misses by 0.088 ns at ss and 0.012 ns at ff (one scan input); tt
        passes
-     - run H1, sign-off ``slack``
+     - run H4, sign-off ``slack``
    * - clocks
      - port registers pass; 83 clock pins over 150 ps slew at tt
-     - run H1, sign-off ``clocks``
+     - run H4, sign-off ``clocks``
    * - electrical
-     - 216 pins over 0.75 ns slew at ss, 25 at tt, 6 at ff; one capacitance
+     - 180 pins over 0.75 ns slew at ss, 10 at tt, 6 at ff; one capacitance
        miss; the SRAM read-data pins pass
-     - run H1, sign-off ``electrical``
+     - run H4, sign-off ``electrical``
    * - antenna
-     - 19 nets over the rule
-     - run H1, sign-off ``antenna``
-   * - ECO 1 and ECO 2
-     - ECO 2: routed database built on run H1's base; equivalence, frozen
-       figures, bench and cell count (141) pass in a partial sign-off, 9
-       antenna nets open, the rest not run. ECO 1: no routed database (its
-       stage was killed for memory), and its patch needs 521 new cells,
-       over the 400 allowed
-     - run H1 (``runs/run-h1.rst``)
+     - 3 nets over the rule
+     - run H4, sign-off ``antenna``
+   * - ECO 2
+     - on run H1's base: routed database, whole sign-off killed for memory
+       after its timing checks (slack within 3 ps of the base's,
+       electrical the base's misses, 9 antenna nets; equiv, frozen, rtl,
+       bench pass). On run H4's base: see ``runs/run-h4.rst``
+     - runs H1 and H4 (``runs/eco2.rst``, ``runs/run-h4.rst``)
+   * - ECO 1
+     - routed database on run H1's base in a scratch run only; 923 cells
+       added, moved or resized against 400, setup -6.014 ns at ss;
+       equivalence to the patched RTL passes
+     - ``runs/eco1.rst``
    * - hand-off views of the base
      - built and read back on run H1's final database; the read-back's hold at
        the outputs against the port budgets is -0.027 ns at ff and -0.001 ns
