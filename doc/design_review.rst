@@ -433,7 +433,8 @@ it. The status column says whether that test has run on the design.
        post-route stage (``flow/post_route.tcl``) record the FIRM cells
        before their repairs and set them FIRM again after them
      - ``make check-final`` on the final database of run H4
-     - open: not run on H4 at the time of this entry
+     - passes: all 288 read-capture flops fixed, every floorplan item
+       passes on run H4's final database (runs/run-h4.rst)
    * - C15
      - ECO 1 on run H1's base, with its new cells placed at the mean of
        their neighbours and no repair, drove nets of up to 0.54 pF from

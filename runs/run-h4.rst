@@ -134,3 +134,23 @@ rebuilt, levels, faults, record. ``runs/signoff.csv`` is this run's.
    * - design, structure, placement, gatesim, crossings, macros, grid,
        parasitics, corners, sdc, constrained, exceptions
      - pass
+
+Own checks of ``make base-signoff``
+-----------------------------------
+
+- four-state: PASS, no unknown control output in 18,383 ``clk`` cycles
+  after reset, 2,048 of 2,048 output beats known and equal to the model.
+- scan shift: PASS, 8 chains shifted 1,024 bits through in 4,020 shifts
+  (chains of 2,931 to 2,932 flops and one of 82 on ``pclk``).
+- clock report (the flow's SPEF): ``clk`` at ss 20,540 sinks, insertion
+  6.427 / 6.785 / 7.671 ns (min / mean / max), skew 1.244 ns; 295 port
+  registers spread 0.366 ns about their mean; at ff 2.672 ns mean, skew
+  0.841 ns, ports 0.172 ns. ``pclk`` 1.933 ns mean and 0.028 ns skew at
+  ss. The closure targets (6 ns, 0.6 ns, 0.3 ns) are missed, as in H1.
+- floorplan check on the final database (``make check-final``): all
+  checks passed (H1: 39 read-capture flops not fixed).
+
+The subshell that was to write the make's exit status was ended by hand
+together with its launcher script, so the exit status of ``make
+base-signoff`` was not recorded; its log shows each step above ending as
+quoted.

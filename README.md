@@ -12,69 +12,67 @@ It is one flat block in sky130hd (`sky130_fd_sc_hd`) at 80 MHz with ten
 
 ![placed block](doc/placed.png)
 
-The picture is the placed database of run H1 (`runs/run-h1.rst`, a clean
-clone of `eda8419`, placement density 0.50), one colour per unit: level 0
-red, level 1 blue, coarse engine green, register file orange, collapse
-purple, band output cyan, band return dark brown, frame control pink, APB
-light brown, other cells light grey (taps and fill left out), macros grey.
-The coarse engine spreads along the strip between the macro rows rather
-than keeping to its own macros at the east end.
+The picture is the placed database of run H4 (`runs/run-h4.rst`, a clean
+clone of `b12c724`, placement density 0.50; its placement is the same as
+run H1's), one colour per unit: level 0 red, level 1 blue, coarse engine
+green, register file orange, collapse purple, band output cyan, band
+return dark brown, frame control pink, APB light brown, other cells light
+grey (taps and fill left out), macros grey. The coarse engine spreads
+along the strip between the macro rows rather than keeping to its own
+macros at the east end; holding it there by a region made setup worse
+(runs H2 and H3, `runs/closure-runs.rst`).
 
 ## Status
 
-The design is not signed off. The last whole sign-off run is run H1's
-(`runs/run-h1.rst`): a clean clone of `eda8419` taken through the flow by
-`make`, with the commits named there pulled in before the stages they
-change, so that its stages ran with the scripts of `c964270` (post-route
-stage) and `36033dd` (ECO stages). Parts of its post-route stage were
-carried on by hand, as the record says. The base's sign-off (`make
-base-signoff`, the base's part of `make -j3 signoff`) ended in SIGNOFF
-FAIL with 21 checks passing:
+The design is not signed off. The last whole sign-off run is run H4's
+(`runs/run-h4.rst`): a clean clone of `b12c724` taken through the flow by
+`make final NUM_CORES=7`, with no commit pulled in and no step by hand,
+then `make base-signoff NUM_CORES=10` (the base's part of `make -j3
+signoff`). It ended in SIGNOFF OPEN with 24 checks passing.
 
-- `antenna`, `slack`, `clocks` and `electrical` were open, on
-  `signoff/pending`;
-- `routing` and `drc` failed only on their pending rows from run F, since
-  both found no marker; the rows are gone;
-- `rtl` stopped on two `[[retimed]]` registers that the closure RTL no
-  longer has. With the list brought to the closure RTL, `--only rtl`
-  passed 7 of 7 on the same database.
+- `antenna`, `slack`, `clocks` and `electrical` are open, each on
+  `signoff/pending` with run H4's figure;
+- every other check passed, among them routing, drc and lvs with no
+  marker, `rtl` 7 of 7 and `equiv` 6 of 6, and the locked goal on the
+  outline; `lock`, `frozen`, `rebuilt`, `levels`, `faults` and `record`
+  had nothing to judge (the scratch folder has no locked limits beside
+  it; `signoff lock` in the project passes).
 
-A whole sign-off run with these configuration fixes was not repeated.
-ECO 2 has a routed database on the closure RTL, and a part of its
-sign-off ran: equivalence, frozen figures, bench and cell count pass, and
-9 antenna nets stay open. ECO 1 has no routed database: its stage was
-killed by the kernel for memory beside the base's sign-off, and its patch
-needs more cells than an ECO may add (see ECOs below).
+ECO 2 has a routed database on run H4's base, built by `make eco2` with
+the ECO stage of `1e9092b` (the patch's repair, review row C15), and a
+part of its sign-off ran (see ECOs below). ECO 1 was built on run H1's
+base in a scratch run: its patch needs 808 cells against the 400 an ECO
+may add or move, and its final report reads -5.18 ns (`runs/eco1.rst`).
 
 Figures of the flow rest on the SRAM's typical-only view and are
-estimates. Every figure below is run H1's unless the row names another
+estimates. Every figure below is run H4's unless the row names another
 run; sign-off's figures are from its final database.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -1.047 ns, 78 of 57,329 endpoints, TNS -32.69 ns (`u_coarse/advance` to `u_coarse/expand_r2_sum[12]`) | sign-off `slack` |
-| | | -0.79 ns, TNS -16.32 ns | the flow's final report, its own extraction |
+| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -1.046 ns, 79 of 57,329 endpoints, TNS -33.29 ns (`u_coarse/advance` to `u_coarse/expand_r2_sum[12]`) | sign-off `slack` |
+| | | -0.78 ns, TNS -16.45 ns | the flow's final report, its own extraction |
 | | | -1.232 ns after the post-route repair, -1.340 ns on the routed database | the post-route stage, sign-off's extraction rules |
 | hold | WNS >= 0 at ss, tt and ff | -0.088 ns at ss, -0.012 ns at ff (1 endpoint each, a scan input of `u_coarse/u_bank`); tt passes | sign-off `slack` |
-| port registers | within 300 ps of their mean at ss and ff | 0.370 ns at ss (missed), 0.173 ns at ff, 295 registers | `scripts/clock_report.tcl` on the flow's SPEF |
-| | | pass at sign-off's own bar | sign-off `clocks` |
-| clock `clk` tree | mean insertion <= 6 ns, skew <= 0.6 ns at ss (closure targets) | 6.786 ns mean (6.427 to 7.669 ns), skew 1.242 ns at ss; 2.673 ns and 0.846 ns at ff | `scripts/clock_report.tcl` |
-| clock slew | sign-off's 150 ps | 83 of 20,602 pins over at tt (459.58 ps at `u_coarse/u_band_map/slope_2[10]`) | sign-off `clocks` |
-| maximum transition | 0.75 ns (constraints) | 216 pins over at ss (worst 2.039 ns), 25 at tt, 6 at ff; 1 capacitance miss (240.1 fF for 184); every SRAM read-data pin within its limit | sign-off `electrical` |
-| routing | no overflow, no router violation, no open | global route 0 overflows after 19 iterations; detailed route 0 violations, 9,437,419 um; sign-off: no open, no routing or drc marker (both checks found nothing); lvs 10 of 10; 9,427,486 um and 1,192,672 vias | flow logs; sign-off `routing`, `drc`, `lvs` |
-| antennas | none over the rule | 19 nets (a diode beside each of 169 nets' pins in the post-route stage, without margin) | sign-off `antenna` |
-| static IR drop | <= 3% per rail | passes, fed at both ends of each met5 strap only; 1.64% (29.6 mV); estimate (SRAMs at 4 mW, typical views) | sign-off `ir` |
-| power | none given | 219.2 mW at tt on the workload | sign-off `power` |
+| port registers | within 300 ps of their mean at ss and ff | 0.366 ns at ss (missed), 0.172 ns at ff, 295 registers | `scripts/clock_report.tcl` on the flow's SPEF |
+| | | 0.298 ns at ss, within sign-off's own bar | sign-off `clocks` |
+| clock `clk` tree | mean insertion <= 6 ns, skew <= 0.6 ns at ss (closure targets) | 6.785 ns mean (6.427 to 7.671 ns), skew 1.244 ns at ss; 2.672 ns and 0.841 ns at ff | `scripts/clock_report.tcl` |
+| clock slew | sign-off's 150 ps | 83 of 20,602 pins over at tt (459.52 ps at `u_coarse/u_band_map/slope_2[10]`) | sign-off `clocks` |
+| maximum transition | 0.75 ns (constraints) | 180 pins over at ss (worst 2.039 ns), 10 at tt, 6 at ff; 1 capacitance miss (240.1 fF for 184); every SRAM read-data pin within its limit | sign-off `electrical` |
+| routing | no overflow, no router violation, no open | global route 0 overflows after 19 iterations; detailed route 0 violations, 9,437,419 um; sign-off: no open of 131,702 signal nets, no routing or drc marker; lvs: 920,231 instances and 134,029 nets compared, no fault; 9,424,738 um and 1,192,678 vias | flow logs; sign-off `routing`, `drc`, `lvs` |
+| antennas | none over the rule | 3 nets (three diode rounds in the post-route stage: 169, 19 and 6 nets) | sign-off `antenna` |
+| static IR drop | <= 3% per rail | passes, fed where the chip's straps enter the block; 1.64% (29.5 mV) on VPWR, 1.60% on VGND; estimate (SRAMs at 4 mW, typical views) | sign-off `ir` |
+| power | none given | 219.2 mW at tt on the workload (estimate) | sign-off `power` |
 | throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | sign-off `goals`, `bench` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.6 | as above |
 | bench | every run ends in BENCH PASS | 16 of 16 items | sign-off `bench` |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches | sign-off `coverage` |
-| netlist simulations | scan shift and four-state on the final netlist | both pass (scan shift: 8 chains; four-state: 2,048 of 2,048 output beats equal to the model) | `make base-signoff` |
-| RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 (`--only rtl`, after the retimed-register fix; 758 of 63,188 compare points rest on 20,000 random cycles) | sign-off `equiv`, `rtl` |
-| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 108,764 (113,902 synthesized cells in all, 20,834 registers); 141,790 placed cells, 46.9% utilization | sign-off `size` |
-| outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; the locked goal on `die_area_um2` | sign-off `goals` |
-| signal layers | met1 to met4 | 0 wire shapes above met4; the same check fails on 39 read-capture flops that are no longer fixed after the post-route repair | `make check-final` |
+| netlist simulations | scan shift and four-state on the final netlist | both pass (scan shift: 8 chains, 1,024 bits through in 4,020 shifts; four-state: 2,048 of 2,048 output beats equal to the model) | `make base-signoff` |
+| RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 (758 of 20,949 registers' next states rest on 64 random runs of 20,000 cycles) | sign-off `equiv`, `rtl` |
+| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 108,764 (113,902 synthesized cells in all, 20,834 registers); 141,818 placed cells, 46.9% utilization | sign-off `size` |
+| outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; the locked goal on `die_area_um2` passes | sign-off `goals` |
+| signal layers | met1 to met4 | no net above met4 (sign-off `routing`); the floorplan check on the final database passes every item, the 288 read-capture flops fixed among them (review row C14) | `make check-final` |
 
 `SEGMENTS` is 8, the smallest setting that the specification allows,
 because every setting gives far more than the planned 37,000 cells
@@ -82,53 +80,63 @@ because every setting gives far more than the planned 37,000 cells
 
 ## Closed and open
 
-Closed on run H1, against run F (the RTL of RTL freeze):
+Closed on runs H1 and H4, against run F (the RTL of RTL freeze):
 
 - global route with no overflow, after the south row's read-port edge
   moved (review row C10);
-- routing and drc with no marker, with the trunk at the default routing
-  rule (C11);
+- routing, drc and lvs with no marker, with the trunk at the default
+  routing rule (C11); on run H4 all nine trunk nets kept their first
+  wiring through the post-route stage;
 - the port registers at sign-off's bar, and the SRAM read-data loads;
-- equivalence of RTL and final netlist (`rtl` 7 of 7 once its retimed
-  registers were brought to the closure RTL).
+- equivalence of RTL and final netlist (`rtl` 7 of 7, `equiv` 6 of 6);
+- a clean clone built to GDS by `make` with no step by hand (run H4): the
+  post-route stage's retry after DRT-1231 (C12) and its diode rounds
+  (C13) ran as scripted.
 
-Improved but open: setup from -2.07 to -1.047 ns and hold from -0.499 to
--0.088 ns at ss, slew pins at ss from 1,355 to 216. Worse: antenna nets
-from 7 to 19.
+Improved but open: setup from -2.07 to -1.046 ns and hold from -0.499 to
+-0.088 ns at ss, slew pins at ss from 1,355 to 180, antenna nets from 7
+(run F) and 19 (run H1) to 3.
 
 Open (the sign-off misses stand in `signoff/pending` with their
 figures):
 
-- Setup at ss misses by 1.047 ns on the coarse engine's `advance` fan-out
-  to its expand adders, which crosses the strip in wire buffers; the
-  coarse engine spreads along the strip, and its launch clock arrives
-  about 1 ns after the capture clock on that path (`runs/closure-runs.rst`,
-  G6).
+- Setup at ss misses by 1.046 ns on the coarse engine's `advance` fan-out
+  to its expand adders, which crosses the strip in wire buffers, with its
+  launch clock about 1 ns after the capture clock. Holding the coarse
+  engine by its macros during global placement made it worse: at a cell
+  density of 0.45 (run H2) the packed unit lost 3.6 ns after the tree,
+  and at 0.30 (run H3) setup after the tree read -0.592 ns against
+  -0.354 ns without the region, with the band maps' own curve and
+  variance logic (36 gate levels) on the worst paths
+  (`runs/closure-runs.rst`). The next step is RTL: a pipeline stage in
+  that logic and a local copy of `advance` in the coarse engine.
 - Hold misses by 0.088 ns at ss and 0.012 ns at ff on one scan input.
-- Clock slew at tt on 83 pins, slew at ss on 216 pins, one capacitance
-  pin, 19 antenna nets.
-- Clock tree: `make clock-report` on run H1's final database reads a mean
-  insertion of 6.786 ns and a skew of 1.242 ns at ss, and the 295 port
-  registers spread 0.370 ns about their mean at ss (0.173 ns at ff), so
+- Clock slew at tt on 83 pins, slew at ss on 180 pins, one capacitance
+  pin, 3 antenna nets.
+- Clock tree: `make clock-report` on run H4's final database reads a mean
+  insertion of 6.785 ns and a skew of 1.244 ns at ss, and the 295 port
+  registers spread 0.366 ns about their mean at ss (0.172 ns at ff), so
   the closure targets of 6 ns, 0.6 ns and 0.3 ns are missed.
-- The floorplan check on the final database (`make check-final`) fails:
-  39 of the 288 read-capture flops are no longer fixed after the
-  post-route stage. The cause was not traced.
 - Relays: the take notice's third hop spans 1,651 um on run H1's
-  placement (`make advance-reach`), over the plan's 1.5 mm.
+  placement (`make advance-reach`), over the plan's 1.5 mm. Run H4's
+  placement gave the same repair figures and the same picture; the
+  report was not run on it.
 - The SRAM inputs are still driven through logic; a flop on the macro's
   clock leaf in front of each needs a schedule change in every unit
   (review rows C4 and Q2).
-- ECOs: ECO 2's sign-off ran in part only (antenna open, 9 nets); ECO 1
-  has no routed database and needs 521 cells against 400 (see ECOs
-  below).
+- ECOs: ECO 2 on run H4's base was killed for memory beside the base's
+  sign-off in its first diode round and started again after it
+  (`runs/run-h4.rst`); its whole sign-off ran on run H1's ECO 2 up to the
+  timing checks. ECO 1 needs 808 cells against 400 and misses setup by
+  6 ns in its trial on run H1's base (see ECOs below).
 - Hand-off views: built from run H1's final database and read back (`make
-  -j3 handoff`). The read-back shows hold at the outputs of -0.027 ns at
-  ff and -0.001 ns at tt against the port budgets. No ECO views were
-  built.
-- Release 1.0 is not made. No `signoff run --release` ran on run H1's
-  build and no `v1.0` tag was set, because the design is not signed off
-  and ECO 1 is not built.
+  -j3 handoff`), not from run H4's. The read-back shows hold at the
+  outputs of -0.027 ns at ff and -0.001 ns at tt against the port
+  budgets. No ECO views were built.
+- Release 1.0 is not made. No `signoff run --release` ran, no `v1.0` tag
+  was set, and no `make signoff` ran whole (the ECOs' sign-off was not
+  reached), because the design is not signed off and ECO 1 is over its
+  cell limit.
 - Mutants: five survivors are argued unreachable from the interface
   specification (specification, Mutants), not proved.
 - The IR check feeds each met5 strap at its two ends only, where the
@@ -144,20 +152,21 @@ specification's Revisions section). Their RTL, model, test-case and bench
 changes are patches in `eco/`. `flow/eco_functional.tcl` synthesizes
 nothing itself: the patched copy is synthesized with the base settings,
 `scripts/eco_cones.py` writes the changed registers' fan-in cones as
-edits, and the stage brings them into the routed database, places only
-the new cells with every other cell locked, puts a diode beside every gate
-pin over the antenna rule (`flow/eco_diodes.tcl`) and routes the changed
-nets incrementally. Macros, pins, power grid and clock tree stay as they
-are; new flops join existing gated-clock leaves and scan chains.
-
-On run H1 (`runs/run-h1.rst`):
+edits, and the stage brings them into the routed database, places the new
+cells beside their neighbours, repairs slew, capacitance and wire length
+on the patch's nets with every other net held (review row C15),
+legalizes only the new and resized cells, routes the changed nets
+incrementally and gives diodes in up to three rounds
+(`flow/eco_diodes.tcl`). Macros, pins, power grid and clock tree stay as
+they are; new flops join existing gated-clock leaves and scan chains.
 
 | | ECO 2, rounded output | ECO 1, coring threshold |
 |---|---|---|
-| bench of the patched copy | 16 of 16 (sign-off `bench` of the patched copy, run H1) | 16 of 16 (`make eco1-test`, `runs/eco1.rst`) |
-| cells added, removed, base cells moved | 141 and 21 diodes, 94, 0 (the ECO stage's count) | 521 added, 169 removed (the ECO stage's count), over the 400 allowed |
-| routed database | built: 0 router violations, 9 antenna nets left (the base's database has 19) | none: the stage was killed for memory beside the base's sign-off, and not run again since its patch is over the cell limit |
-| sign-off | in part only (`--only lock,design,bench,size,structure,equiv,frozen,goals,antenna`, no time for the rest): design, size, bench, structure pass; equiv 6 of 6 against the patched synthesis; frozen 8 of 8 (ports, pins, outline, met5, clock tree except the two new flops); goals: `eco_cells` 141 of at most 400, line cycles 528, latency 252.6, and `die_area_um2` unmeasured in a partial run; antenna open (9 nets) | not run |
+| bench of the patched copy | 16 of 16 (sign-off `bench` of the patched copy) | 16 of 16 (sign-off `bench` of the patched copy) |
+| base database | run H1 (4th attempt, no repair); run H4: @ECO2H4@ | run H1, scratch runs (`runs/eco1.rst`) |
+| cells | run H1: 141 added and 21 diodes, 94 removed, 0 moved | 521 from the cones and 287 from the repair, 169 removed; `eco_cells` 923 (844 added, 21 moved, 58 resized) against at most 400 |
+| routed database | run H1: 0 router violations, 9 antenna nets | 0 router violations, 3 antenna nets; the final report reads -5.18 ns at ss (-47.61 ns without the repair) |
+| sign-off | run H1: the whole run was killed for memory after 38 minutes; of what had ended, equiv 6 of 6, frozen 8 of 8, rtl 7 of 7, bench, gatesim, mutants, crossings, power and ir pass; slack within 3 ps of the base's (setup -1.045 ns); electrical fails on the base's slew pins; antenna 9 nets (`runs/eco2.rst`) | in part: equiv 6 of 6, bench, design, size, structure pass; frozen failed on the clock-tree exceptions, corrected since and not run again; setup -6.014 ns; antenna 3 nets |
 
 ## Tools
 
