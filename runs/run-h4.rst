@@ -154,3 +154,18 @@ The subshell that was to write the make's exit status was ended by hand
 together with its launcher script, so the exit status of ``make
 base-signoff`` was not recorded; its log shows each step above ending as
 quoted.
+
+ECO 2 on run H4's base
+----------------------
+
+``make eco2 NUM_CORES=4`` with the ECO stage of ``1e9092b`` (the patch's
+repair, review row C15; pulled into the clone after the base's GDS, and
+changing no input of the base's stages), from 20:48 UTC beside the base's
+sign-off: 141 cells added and 94 swept (FLW 948), the repair inserted 3
+buffers and resized 1 base cell, 353 nets touched and 113 unwired, 0
+router violations, 3 antenna nets found and given 3 diodes. The kernel
+then killed the stage for memory (12.4 GB) in the first diode round's
+route, beside the sign-off's Python process.
+
+It was started again alone at 21:56 UTC, after the base's sign-off, as
+``make eco2 NUM_CORES=8``.
