@@ -4,8 +4,11 @@ Run H4: the closure run from a clean clone
 Run: a clean clone of ``b12c724`` in a scratch folder, started with an
 empty ``HOME`` on 2026-12-26 at 16:53 UTC as ``make final NUM_CORES=7``,
 beside run H3 (the coarse region at 0.30, ``runs/closure-runs.rst``) until
-17:53 UTC. Nothing was pulled into the clone and no stage was carried on
-by hand. Thread count 7 in every stage of the flow.
+17:53 UTC. No stage was carried on by hand. One later commit,
+``1e9092b``, was merged into the clone at about 20:03 UTC, during the
+post-route stage's antenna session, for the ECO stage below; it changed
+only ``flow/eco_functional.tcl`` and records, no input of the base's
+stages or of its sign-off. Thread count 7 in every stage of the flow.
 
 ``b12c724`` is run H1's flow (``runs/run-h1.rst``) with these changes:
 
@@ -159,8 +162,7 @@ ECO 2 on run H4's base
 ----------------------
 
 ``make eco2 NUM_CORES=4`` with the ECO stage of ``1e9092b`` (the patch's
-repair, review row C15; pulled into the clone after the base's GDS, and
-changing no input of the base's stages), from 20:48 UTC beside the base's
+repair, review row C15), from 20:48 UTC beside the base's
 sign-off: 141 cells added and 94 swept (FLW 948), the repair inserted 3
 buffers and resized 1 base cell, 353 nets touched and 113 unwired, 0
 router violations, 3 antenna nets found and given 3 diodes. The kernel

@@ -26,9 +26,10 @@ macros at the east end; holding it there by a region made setup worse
 
 The design is not signed off. The last whole sign-off run is run H4's
 (`runs/run-h4.rst`): a clean clone of `b12c724` taken through the flow by
-`make final NUM_CORES=7`, with no commit pulled in and no step by hand,
-then `make base-signoff NUM_CORES=10` (the base's part of `make -j3
-signoff`). It ended in SIGNOFF OPEN with 24 checks passing.
+`make final NUM_CORES=7` with no step by hand, then `make base-signoff
+NUM_CORES=10` (the base's part of `make -j3 signoff`). One later commit,
+`1e9092b`, was pulled into the clone during the post-route stage for the
+ECO stage; it changed no input of the base's stages or sign-off. It ended in SIGNOFF OPEN with 24 checks passing.
 
 - `antenna`, `slack`, `clocks` and `electrical` are open, each on
   `signoff/pending` with run H4's figure;
@@ -38,9 +39,9 @@ signoff`). It ended in SIGNOFF OPEN with 24 checks passing.
   had nothing to judge (the scratch folder has no locked limits beside
   it; `signoff lock` in the project passes).
 
-ECO 2 has a routed database on run H4's base, built by `make eco2` with
-the ECO stage of `1e9092b` (the patch's repair, review row C15), and a
-part of its sign-off ran (see ECOs below). ECO 1 was built on run H1's
+ECO 2 on run H4's base (`make eco2` with the ECO stage of `1e9092b`, the
+patch's repair of review row C15) was killed for memory beside the base's
+sign-off and started again after it (see ECOs below). ECO 1 was built on run H1's
 base in a scratch run: its patch needs 808 cells against the 400 an ECO
 may add or move, and its final report reads -5.18 ns (`runs/eco1.rst`).
 
