@@ -170,4 +170,8 @@ then killed the stage for memory (12.4 GB) in the first diode round's
 route, beside the sign-off's Python process.
 
 It was started again alone at 21:56 UTC, after the base's sign-off, as
-``make eco2 NUM_CORES=8``.
+``make eco2 NUM_CORES=8``, and built ECO 2's GDS at 22:40 UTC: the same
+141 cells, 3 repair buffers and 1 resized base cell; 0 router violations
+after every route; diode rounds of 3, 2 and 1 nets, 1 net left over the
+rule by the stage's own check. The flow's final report reads -0.78 ns,
+TNS -16.45 ns, the base's figures.

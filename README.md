@@ -39,9 +39,10 @@ ECO stage; it changed no input of the base's stages or sign-off. It ended in SIG
   had nothing to judge (the scratch folder has no locked limits beside
   it; `signoff lock` in the project passes).
 
-ECO 2 on run H4's base (`make eco2` with the ECO stage of `1e9092b`, the
-patch's repair of review row C15) was killed for memory beside the base's
-sign-off and started again after it (see ECOs below). ECO 1 was built on run H1's
+ECO 2 has a routed database and GDS on run H4's base (`make eco2` with
+the ECO stage of `1e9092b`, the patch's repair of review row C15), built
+on a second attempt after the first was killed for memory beside the
+base's sign-off (see ECOs below). ECO 1 was built on run H1's
 base in a scratch run: its patch needs 808 cells against the 400 an ECO
 may add or move, and its final report reads -5.18 ns (`runs/eco1.rst`).
 
@@ -125,10 +126,9 @@ figures):
 - The SRAM inputs are still driven through logic; a flop on the macro's
   clock leaf in front of each needs a schedule change in every unit
   (review rows C4 and Q2).
-- ECOs: ECO 2 on run H4's base was killed for memory beside the base's
-  sign-off in its first diode round and started again after it
-  (`runs/run-h4.rst`); its whole sign-off ran on run H1's ECO 2 up to the
-  timing checks. ECO 1 needs 808 cells against 400 and misses setup by
+- ECOs: ECO 2 is built on run H4's base, and its sign-off there ran in
+  part only (`runs/run-h4.rst`); its whole sign-off ran on run H1's ECO 2
+  up to the timing checks and was then killed for memory. ECO 1 needs 808 cells against 400 and misses setup by
   6 ns in its trial on run H1's base (see ECOs below).
 - Hand-off views: built from run H1's final database and read back (`make
   -j3 handoff`), not from run H4's. The read-back shows hold at the
@@ -164,7 +164,7 @@ they are; new flops join existing gated-clock leaves and scan chains.
 | | ECO 2, rounded output | ECO 1, coring threshold |
 |---|---|---|
 | bench of the patched copy | 16 of 16 (sign-off `bench` of the patched copy) | 16 of 16 (sign-off `bench` of the patched copy) |
-| base database | run H1 (4th attempt, no repair); run H4: `make eco2` killed for memory beside the base's sign-off in its first diode round, then started again alone (`runs/run-h4.rst`) | run H1, scratch runs (`runs/eco1.rst`) |
+| base database | run H1 (4th attempt, no repair); run H4: built on a second `make eco2` (the first was killed for memory beside the base's sign-off); 141 cells, 3 repair buffers, 1 resized base cell, 1 antenna net left by the stage's check, the flow's final report -0.78 ns as the base (`runs/run-h4.rst`) | run H1, scratch runs (`runs/eco1.rst`) |
 | cells | run H1: 141 added and 21 diodes, 94 removed, 0 moved | 521 from the cones and 287 from the repair, 169 removed; `eco_cells` 923 (844 added, 21 moved, 58 resized) against at most 400 |
 | routed database | run H1: 0 router violations, 9 antenna nets | 0 router violations, 3 antenna nets; the final report reads -5.18 ns at ss (-47.61 ns without the repair) |
 | sign-off | run H1: the whole run was killed for memory after 38 minutes; of what had ended, equiv 6 of 6, frozen 8 of 8, rtl 7 of 7, bench, gatesim, mutants, crossings, power and ir pass; slack within 3 ps of the base's (setup -1.045 ns); electrical fails on the base's slew pins; antenna 9 nets (`runs/eco2.rst`) | in part: equiv 6 of 6, bench, design, size, structure pass; frozen failed on the clock-tree exceptions, corrected since and not run again; setup -6.014 ns; antenna 3 nets |
