@@ -175,3 +175,14 @@ It was started again alone at 21:56 UTC, after the base's sign-off, as
 after every route; diode rounds of 3, 2 and 1 nets, 1 net left over the
 rule by the stage's own check. The flow's final report reads -0.78 ns,
 TNS -16.45 ns, the base's figures.
+
+Its sign-off in part (``signoff run signoff/mce_eco2.toml --only
+design,bench,size,structure,equiv,frozen,goals,antenna -j 14``, 22:40 to
+22:47 UTC): SIGNOFF FAIL, 6 passed. design, size, bench 16 of 16,
+structure, equiv 6 of 6 (the routed ECO netlist against the patched RTL)
+and frozen 8 of 8 (ports, pins, pin order, outline, met5, via4, clock tree
+with its two allowed new flops) pass; ``eco_cells`` 145 of at most 400;
+antenna open, 1 net (``u_level1/net12495`` at the SCE pin of
+``u_level1/u_gate_l``, ratio 5,696 against 3,817); goals ended in an error
+only because a partial run measures no ``die_area_um2``. Not run: slack,
+electrical, clocks, routing, drc, lvs and the rest.
