@@ -29,7 +29,8 @@ The design is not signed off. The last whole sign-off run is run H4's
 `make final NUM_CORES=7` with no step by hand, then `make base-signoff
 NUM_CORES=10` (the base's part of `make -j3 signoff`). One later commit,
 `1e9092b`, was pulled into the clone during the post-route stage for the
-ECO stage; it changed no input of the base's stages or sign-off. It ended in SIGNOFF OPEN with 24 checks passing.
+ECO stage; it changed no input of the base's stages or sign-off. The
+sign-off ended in SIGNOFF OPEN with 24 checks passing.
 
 - `antenna`, `slack`, `clocks` and `electrical` are open, each on
   `signoff/pending` with run H4's figure;
@@ -42,8 +43,8 @@ ECO stage; it changed no input of the base's stages or sign-off. It ended in SIG
 ECO 2 has a routed database and GDS on run H4's base (`make eco2` with
 the ECO stage of `1e9092b`, the patch's repair of review row C15), built
 on a second attempt after the first was killed for memory beside the
-base's sign-off (see ECOs below). ECO 1 was built on run H1's
-base in a scratch run: its patch needs 808 cells against the 400 an ECO
+base's sign-off (see ECOs below). ECO 1 was built on run H1's base in a
+scratch run: its patch needs 808 cells against the 400 an ECO
 may add or move, and its final report reads -5.18 ns (`runs/eco1.rst`).
 
 Figures of the flow rest on the SRAM's typical-only view and are
@@ -128,8 +129,9 @@ figures):
   (review rows C4 and Q2).
 - ECOs: ECO 2 is built on run H4's base, and its sign-off there ran in
   part only (`runs/run-h4.rst`); its whole sign-off ran on run H1's ECO 2
-  up to the timing checks and was then killed for memory. ECO 1 needs 808 cells against 400 and misses setup by
-  6 ns in its trial on run H1's base (see ECOs below).
+  up to the timing checks and was then killed for memory. ECO 1 needs
+  808 cells against 400 and misses setup by 6 ns in its trial on run H1's
+  base (see ECOs below).
 - Hand-off views: built from run H1's final database and read back (`make
   -j3 handoff`), not from run H4's. The read-back shows hold at the
   outputs of -0.027 ns at ff and -0.001 ns at tt against the port
