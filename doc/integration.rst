@@ -13,9 +13,9 @@ The design is not signed off. The misses of the last sign-off run, run
 H4's on the closure RTL, are listed under Sign-off state below; the
 hand-off views were built and read back on run F's final database, and
 again on run H1's final database (``make -j3 handoff``), from which the
-figures below come. Run H4's flow differs from run H1's only after
-detailed routing (the post-route stage's diode rounds), and its views
-were not built.
+figures below come. Run H4's flow gave run H1's figures up to
+detailed routing and differs after it (the post-route stage's diode
+rounds); its views were not built.
 
 Ports
 -----

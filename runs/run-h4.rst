@@ -18,9 +18,11 @@ stages or of its sign-off. Thread count 7 in every stage of the flow.
   are FIRM again after them (H1's ``make check-final`` had found 39
   read-capture flops no longer fixed);
 - the coarse-engine region of ``flow/coarse_region.tcl`` exists but is
-  off (``COARSE_REGION_DENSITY`` empty), so placement is H1's;
-- the ECO stage repairs its patch (``fadc1b8`` and later; the ECO stages
-  below ran with the scripts of the commit they name).
+  off (``COARSE_REGION_DENSITY`` empty), so placement is H1's.
+
+The ECO stage's repair of its patch (``fadc1b8`` and two follow-ups) came
+after ``b12c724``; the ECO stages below ran with the scripts of
+``1e9092b``, which holds it.
 
 Stage by stage
 --------------
