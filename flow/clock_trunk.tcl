@@ -203,7 +203,12 @@ foreach net $tree_nets {
 
 lappend tree_nets [[$block findBTerm pclk] getNet]
 set ::clock_tree_roots [lmap net $tree_nets {$net getName}]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $::clock_tree_roots]]
+# CTS_ARGS replaces the flow's own arguments, so -repair_clock_nets, which
+# the stock script passes, is repeated here. Without it the tree's upper
+# nets went unbuffered: in run H4 a clkbuf_16 of u_level1/r_clk drove 14
+# pins over 920 um, and its leaf inputs read 1.72 ns of slew at ss; sign-off
+# found 83 clock pins over 150 ps at tt.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $::clock_tree_roots]]
 
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM clock pin joins the nearest leaf net below its own gated net.

@@ -198,6 +198,58 @@ module mce_coarse
     end
   end
 
+  // LOCAL ADVANCE COPIES
+  // The G, L and R pipelines, the band mapping with its band pushes, and
+  // each level's storage take the decision from flops of their own, which
+  // register advance_next as advance does and so always equal it. The
+  // stage control above keeps advance. With one flop for the whole engine,
+  // 58 of the 79 setup misses at sign-off of run H4 started at
+  // u_coarse/advance: it drove loads from x = 1,839 to 4,603 um, and the
+  // worst path crossed the strip three times in wire buffers. keep stops
+  // synthesis from merging the copies, as in mce_line_ram.
+  logic       advance_g;
+  logic       advance_l;
+  logic       advance_map;
+  logic       advance_r;
+  logic [6:2] advance_level;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      advance_g <= 1'b0;
+    else
+      advance_g <= advance_next;
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      advance_l <= 1'b0;
+    else
+      advance_l <= advance_next;
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      advance_map <= 1'b0;
+    else
+      advance_map <= advance_next;
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      advance_r <= 1'b0;
+    else
+      advance_r <= advance_next;
+  end
+
+  for (genvar k = 2; k <= 6; k++) begin : g_advance_level
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        advance_level[k] <= 1'b0;
+      else
+        advance_level[k] <= advance_next;
+    end
+  end
+
   // FRAME GEOMETRY
   size_t width [1:6];
   size_t height [1:6];
@@ -833,7 +885,7 @@ module mce_coarse
     if (!rst_n) begin
       g2_relay_valid <= 1'b0;
       g2_relay <= '0;
-    end else if (advance) begin
+    end else if (advance_g) begin
       g2_relay_valid <= g2_valid;
       if (g2_valid)
         g2_relay <= g2_sample;
@@ -875,7 +927,7 @@ module mce_coarse
       ram_rd_en[1] <= 1'b0;
       ram_rd_addr[0] <= '0;
       ram_rd_addr[1] <= '0;
-    end else if (advance) begin
+    end else if (advance_g) begin
       ram_rd_en[0] <= g_next.valid && (g_next.column >= column_t'(-1)) && (g_read_word < words[g_next.level])
                       && (g_next.column[0] || (g_next.level != 3'd6));
       ram_rd_en[1] <= g_next.valid && (g_next.column >= column_t'(-1)) && (g_read_word < words[g_next.level])
@@ -906,7 +958,7 @@ module mce_coarse
   logic [SAMPLE_BITS-1:0] g_new;
 
   always_ff @(posedge g_clk) begin
-    if (advance && g_p0.valid) begin
+    if (advance_g && g_p0.valid) begin
       g_new <= g_new_view[g_p0.level];
       if (g_p0.column[0]) begin
         for (int i = 0; i < 4; i++)
@@ -939,7 +991,7 @@ module mce_coarse
   assign g_stored_packed = {g_stored[3], g_stored[2], g_stored[1], g_stored[0]};
 
   always_ff @(posedge g_clk) begin
-    if (advance && g_p1.valid) begin
+    if (advance_g && g_p1.valid) begin
       for (int i = 0; i < 5; i++)
         g_reduce_tap[i] <= pick(g_reduce_source[g_p1.level][i], g_stored_packed, g_new);
       for (int i = 0; i < 3; i++)
@@ -976,13 +1028,13 @@ module mce_coarse
                         ? 17'(g_expand_tap[0]) + 17'(g_expand_tap[2])
                           + (17'(g_expand_tap[1]) << 2) + (17'(g_expand_tap[1]) << 1)
                         : (17'(g_expand_tap[0]) << 2) + (17'(g_expand_tap[1]) << 2);
-  assign g_expand_push = advance && g_p2.valid && g_p2.real_column && g_expand[g_p2.level];
+  assign g_expand_push = advance_g && g_p2.valid && g_p2.real_column && g_expand[g_p2.level];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expand_g2_valid <= 1'b0;
       expand_g2_sum <= '0;
-    end else if (advance) begin
+    end else if (advance_g) begin
       expand_g2_valid <= g_expand_push && (g_p2.level == 3'd2);
       if (g_expand_push && (g_p2.level == 3'd2))
         expand_g2_sum <= g_expand_sum;
@@ -999,7 +1051,7 @@ module mce_coarse
   assign g_window = g_window_view[(g_p3.level == 3'd6) ? 3'd5 : g_p3.level];
 
   always_ff @(posedge g_clk) begin
-    if (advance && g_p3.valid) begin
+    if (advance_g && g_p3.valid) begin
       g_reduce_term[0] <= g_p3.edge_0 ? g_window[0 +: 18] : g_window[4*18 +: 18];
       g_reduce_term[1] <= g_p3.edge_0 ? g_window[18 +: 18] : g_window[3*18 +: 18];
       g_reduce_term[2] <= g_window[2*18 +: 18];
@@ -1011,7 +1063,7 @@ module mce_coarse
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       g_reduce_p4 <= 1'b0;
-    else if (advance)
+    else if (advance_g)
       g_reduce_p4 <= g_p3.valid && g_reduce[g_p3.level] && !g_p3.column[0] && g_p3.output_column;
   end
 
@@ -1049,7 +1101,7 @@ module mce_coarse
       l_p2 <= '0;
       l_p3 <= '0;
       l_p4 <= '0;
-    end else if (advance) begin
+    end else if (advance_l) begin
       l_p0 <= l_next;
       l_p1 <= l_p0;
       l_p2 <= l_p1;
@@ -1073,7 +1125,7 @@ module mce_coarse
   assign l_window = l_window_view[(l_p1.level == 3'd6) ? 3'd5 : l_p1.level];
 
   always_ff @(posedge l_clk) begin
-    if (advance && l_p1.valid) begin
+    if (advance_l && l_p1.valid) begin
       if (l_p1.column[0]) begin
         l_tap[0] <= l_window[17 +: 17];
         l_tap[1] <= l_window[0 +: 17];
@@ -1097,7 +1149,7 @@ module mce_coarse
                    : 20'(l_tap[0]) + 20'(l_tap[2]) + (20'(l_tap[1]) << 2) + (20'(l_tap[1]) << 1) + 20'd32;
 
   always_ff @(posedge l_clk) begin
-    if (advance && l_p2.valid)
+    if (advance_l && l_p2.valid)
       l_mean <= l_total[6 +: SAMPLE_BITS];
   end
 
@@ -1113,7 +1165,7 @@ module mce_coarse
   // energy[0] by the P4 level instead put a select net across the unit in
   // front of the squarer, and the path missed the cycle.
   always_ff @(posedge l_clk) begin
-    if (advance && l_p3.valid)
+    if (advance_l && l_p3.valid)
       l_newest <= (l_p3.mirror_1 || l_p3.mirror_2) ? l_mirror_view[l_level_p3] : l_band;
   end
 
@@ -1137,7 +1189,7 @@ module mce_coarse
 
   mce_band_square u_square (
     .clk    (l_clk),
-    .enable (advance),
+    .enable (advance_l),
     .sample (l_newest),
     .square (l_square_newest)
   );
@@ -1153,7 +1205,7 @@ module mce_coarse
       map_last <= '0;
       for (int i = 0; i < 5; i++)
         map_level[i] <= '0;
-    end else if (advance) begin
+    end else if (advance_l) begin
       map_in_valid <= l_p4.valid && l_p4.output_column;
       map_token <= l_p4.valid;
       map_select <= 2'(l_level_p4 - 3'd2);
@@ -1168,7 +1220,7 @@ module mce_coarse
   end
 
   always_ff @(posedge l_clk) begin
-    if (advance && l_p4.valid) begin
+    if (advance_l && l_p4.valid) begin
       map_sample <= l_centre_view[l_level_p4];
       map_mean <= l_mean_view[l_level_p4];
     end
@@ -1183,7 +1235,7 @@ module mce_coarse
   assign l_square = {l_square_view[map_level[0]], l_square_newest};
 
   always_ff @(posedge l_clk) begin
-    if (advance) begin
+    if (advance_l) begin
       map_squares[0 +: SQUARE_BITS] <= map_edge_0 ? l_square[0 +: SQUARE_BITS]
                                        : map_edge_1 ? l_square[2*SQUARE_BITS +: SQUARE_BITS]
                                        : l_square[4*SQUARE_BITS +: SQUARE_BITS];
@@ -1226,7 +1278,7 @@ module mce_coarse
   ) u_band_map (
     .clk         (l_clk),
     .rst_n       (rst_n),
-    .advance     (advance),
+    .advance     (advance_map),
     .in_valid    (map_in_valid),
     .band_select (map_select),
     .sample      (map_sample),
@@ -1257,7 +1309,7 @@ module mce_coarse
       band_samples <= '0;
       band_first <= '0;
       band_last <= '0;
-    end else if (advance) begin
+    end else if (advance_map) begin
       for (int k = 2; k <= 4; k++)
         push_valid[k] <= map_out_valid && (map_level[4] == 3'(k));
       if (map_out_valid) begin
@@ -1283,7 +1335,7 @@ module mce_coarse
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .advance      (advance),
+    .advance      (advance_map),
     .write_valid  (map_out_valid && (map_level[4] == 3'd5)),
     .write_sample (map_out),
     .read_take    (band5_take),
@@ -1321,7 +1373,7 @@ module mce_coarse
       r_p6 <= '0;
       take_issue <= '0;
       take_notice <= '0;
-    end else if (advance) begin
+    end else if (advance_r) begin
       for (int k = 2; k <= 4; k++) begin
         take_issue[k] <= (level_next == 3'(k)) && r_next.valid && r_made[k]
                          && (r_next.column >= column_t'(-3))
@@ -1354,7 +1406,7 @@ module mce_coarse
     if (!rst_n)
       take_request <= '0;
     else
-      take_request <= advance ? take_issue : '0;
+      take_request <= advance_r ? take_issue : '0;
   end
 
   // Per-level R state views
@@ -1374,7 +1426,7 @@ module mce_coarse
   assign r_window = r_window_view[r_level_p1];
 
   always_ff @(posedge r_clk) begin
-    if (advance && r_p1.valid) begin
+    if (advance_r && r_p1.valid) begin
       if (r_p1.column[0]) begin
         r_outer <= {r_window[19 +: 19], 2'b00};
         r_centre <= r_window[0 +: 19];
@@ -1396,12 +1448,12 @@ module mce_coarse
   logic                   r_take;
 
   assign r_level_p2 = (r_p2.level == 3'd6) ? 3'd5 : r_p2.level;
-  assign r_take = advance && r_p2.valid && r_p2.real_column && r_made[r_level_p2];
+  assign r_take = advance_r && r_p2.valid && r_p2.real_column && r_made[r_level_p2];
   assign band5_take = r_take && (r_p2.level == 3'd5);
   assign r_total = 22'(r_outer) + (22'(r_centre) << 2) + (r_p2.column[0] ? 22'd0 : 22'(r_centre) << 1) + 22'd32;
 
   always_ff @(posedge r_clk) begin
-    if (advance && r_p2.valid) begin
+    if (advance_r && r_p2.valid) begin
       r_expanded <= r_total[6 +: RECON_BITS];
       case (r_p2.level)
         3'd2:    r_band <= take_view[2];
@@ -1419,7 +1471,7 @@ module mce_coarse
   assign r_sum = (18'(signed'(r_band)) <<< 2) + 18'(signed'({1'b0, r_expanded}));
 
   always_ff @(posedge r_clk) begin
-    if (advance && r_p3.valid) begin
+    if (advance_r && r_p3.valid) begin
       if (r_sum[17])
         r_value <= '0;
       else if (r_sum[16])
@@ -1438,7 +1490,7 @@ module mce_coarse
   assign r_level_p4 = (r_p4.level == 3'd6) ? 3'd5 : r_p4.level;
 
   always_ff @(posedge r_clk) begin
-    if (advance && r_p4.valid) begin
+    if (advance_r && r_p4.valid) begin
       r_new <= r_value;
       if (r_p4.column[0]) begin
         r_stored[0] <= r_odd_view[r_level_p4][0 +: RECON_BITS];
@@ -1465,7 +1517,7 @@ module mce_coarse
     if (!rst_n) begin
       ram_rd_en[2] <= 1'b0;
       ram_rd_addr[2] <= '0;
-    end else if (advance) begin
+    end else if (advance_r) begin
       ram_rd_en[2] <= r_p1.valid && r_expand[r_level_p1] && (r_p1.column >= column_t'(-1))
                       && (r_read_word < words[r_level_p1]);
       ram_rd_addr[2] <= region_base(r_level_p1) + (r_p1.column[0] ? 9'd0 : slot_words(r_level_p1))
@@ -1480,7 +1532,7 @@ module mce_coarse
   assign r_level_p5 = (r_p5.level == 3'd6) ? 3'd5 : r_p5.level;
 
   always_ff @(posedge r_clk) begin
-    if (advance && r_p5.valid) begin
+    if (advance_r && r_p5.valid) begin
       for (int i = 0; i < 3; i++)
         r_expand_tap[i] <= r_expand_source[r_level_p5][i][2] ? r_new : r_stored[r_expand_source[r_level_p5][i][0]];
     end
@@ -1496,13 +1548,13 @@ module mce_coarse
                         ? 19'(r_expand_tap[0]) + 19'(r_expand_tap[2])
                           + (19'(r_expand_tap[1]) << 2) + (19'(r_expand_tap[1]) << 1)
                         : (19'(r_expand_tap[0]) << 2) + (19'(r_expand_tap[1]) << 2);
-  assign r_expand_push = advance && r_p6.valid && r_p6.real_column && r_expand[r_level_p6];
+  assign r_expand_push = advance_r && r_p6.valid && r_p6.real_column && r_expand[r_level_p6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expand_r2_valid <= 1'b0;
       expand_r2_sum <= '0;
-    end else if (advance) begin
+    end else if (advance_r) begin
       expand_r2_valid <= r_expand_push && (r_p6.level == 3'd2);
       if (r_expand_push && (r_p6.level == 3'd2))
         expand_r2_sum <= r_expand_sum;
@@ -1524,7 +1576,7 @@ module mce_coarse
     logic [SAMPLE_BITS-1:0] new_even;
 
     always_ff @(posedge level_clk[k]) begin
-      if (advance && g_p0.valid && (g_p0.level == 3'(k))) begin
+      if (advance_level[k] && g_p0.valid && (g_p0.level == 3'(k))) begin
         if (g_p0.column[0]) begin
           pending[0] <= ram_rd_data[0];
           pending[1] <= ram_rd_data[1];
@@ -1535,7 +1587,7 @@ module mce_coarse
           stored_odd[3] <= ram_rd_data[1][16 +: SAMPLE_BITS];
         end
       end
-      if (advance && g_p1.valid && (g_p1.level == 3'(k)) && !g_p1.column[0])
+      if (advance_level[k] && g_p1.valid && (g_p1.level == 3'(k)) && !g_p1.column[0])
         new_even <= g_new;
     end
 
@@ -1550,9 +1602,9 @@ module mce_coarse
     logic                   new_push;
     logic                   new_pop;
 
-    assign new_push = (k == 2) ? advance && g2_relay_valid
-                               : advance && g_reduce_p4 && (g_p4.level == 3'(k - 1));
-    assign new_pop = advance && g_p0.valid && g_p0.real_column && (g_p0.level == 3'(k)) && g_made[k];
+    assign new_push = (k == 2) ? advance_level[k] && g2_relay_valid
+                               : advance_level[k] && g_reduce_p4 && (g_p4.level == 3'(k - 1));
+    assign new_pop = advance_level[k] && g_p0.valid && g_p0.real_column && (g_p0.level == 3'(k)) && g_made[k];
     assign g_new_view[k] = new_entry[new_read];
 
     always_ff @(posedge level_clk[k]) begin
@@ -1578,7 +1630,7 @@ module mce_coarse
       logic [17:0] window [5];
       logic        window_move;
 
-      assign window_move = advance && g_p2.valid && (g_p2.level == 3'(k));
+      assign window_move = advance_level[k] && g_p2.valid && (g_p2.level == 3'(k));
 
       always_ff @(posedge level_clk[k]) begin
         if (window_move) begin
@@ -1604,8 +1656,8 @@ module mce_coarse
       logic                   band_push;
       logic                   band_pop;
 
-      assign band_push = advance && g_p2.valid && g_p2.real_column && (g_p2.level == 3'(k)) && g_band[k];
-      assign band_pop = advance && l_p3.valid && l_p3.real_column && (l_p3.level == 3'(k));
+      assign band_push = advance_level[k] && g_p2.valid && g_p2.real_column && (g_p2.level == 3'(k)) && g_band[k];
+      assign band_pop = advance_level[k] && l_p3.valid && l_p3.real_column && (l_p3.level == 3'(k));
       assign gy_view[k] = band_entry[band_read];
 
       always_ff @(posedge level_clk[k]) begin
@@ -1635,7 +1687,7 @@ module mce_coarse
       logic        l_move;
 
       assign sum_push = g_expand_push && (g_p2.level == 3'(k + 1));
-      assign l_move = advance && l_p0.valid && l_p0.shift && (l_p0.level == 3'(k));
+      assign l_move = advance_level[k] && l_p0.valid && l_p0.shift && (l_p0.level == 3'(k));
       assign sum_pop = l_move && l_p0.sum_real;
 
       always_ff @(posedge level_clk[k]) begin
@@ -1681,8 +1733,8 @@ module mce_coarse
 
       assign mirror_source = (l_p3.mirror_1 || width[k] == size_t'(2)) ? energy[1] : energy[3];
 
-      assign energy_move = advance && l_p3.valid && (l_p3.level == 3'(k));
-      assign square_move = advance && map_token && (map_level[0] == 3'(k));
+      assign energy_move = advance_level[k] && l_p3.valid && (l_p3.level == 3'(k));
+      assign square_move = advance_level[k] && map_token && (map_level[0] == 3'(k));
 
       always_ff @(posedge level_clk[k]) begin
         if (energy_move) begin
@@ -1729,7 +1781,7 @@ module mce_coarse
         assign recon_value = r_expand_sum;
       end
 
-      assign r_move = advance && r_p0.valid && r_p0.shift && r_made[k] && (r_p0.level == 3'(k));
+      assign r_move = advance_level[k] && r_p0.valid && r_p0.shift && r_made[k] && (r_p0.level == 3'(k));
       assign recon_pop = r_move && r_p0.sum_real;
 
       always_ff @(posedge level_clk[k]) begin
@@ -1767,7 +1819,7 @@ module mce_coarse
       logic [RECON_BITS-1:0] r_value_even;
 
       always_ff @(posedge level_clk[k]) begin
-        if (advance && r_p4.valid && (r_p4.level == 3'(k))) begin
+        if (advance_level[k] && r_p4.valid && (r_p4.level == 3'(k))) begin
           if (r_p4.column[0]) begin
             r_pending <= ram_rd_data[2];
           end else begin
@@ -1816,6 +1868,13 @@ module mce_coarse
   always_ff @(posedge clk) begin
     if (rst_n && advance && pass_start && frame_first_pass)
       frame_idle: assert (history == '0);
+  end
+
+  // The local copies of advance equal it in every cycle.
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      advance_copies: assert ({advance_g, advance_l, advance_map, advance_r, advance_level}
+                              == {9{advance}});
   end
 
   for (genvar k = 2; k <= 6; k++) begin : g_check
