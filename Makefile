@@ -67,7 +67,7 @@ FLOORPLAN_INPUTS = flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl 
 	flow/pdn.tcl flow/checks.tcl flow/fastroute.tcl
 PLACE_INPUTS = flow/anchors.tcl flow/coarse_region.tcl flow/relays.tcl flow/place.tcl flow/resize.tcl flow/repair.tcl flow/legalize.tcl flow/checks.tcl flow/buffer_chains.tcl \
 	flow/setRC.tcl
-CTS_INPUTS = flow/cts.tcl flow/clock_trunk.tcl flow/legalize.tcl flow/port_registers.tcl flow/buffer_chains.tcl
+CTS_INPUTS = flow/cts.tcl flow/sram_skew.tcl flow/clock_trunk.tcl flow/legalize.tcl flow/port_registers.tcl flow/buffer_chains.tcl
 GRT_INPUTS = flow/route.tcl flow/fastroute.tcl flow/route_repair.tcl flow/antenna_rounds.tcl
 POST_ROUTE_INPUTS = flow/config.mk flow/post_route.tcl flow/post_route_antennas.tcl flow/neighbours.tcl flow/eco_diodes.tcl scripts/rc_rules.tcl
 

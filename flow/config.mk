@@ -126,6 +126,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the taps only.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+# An SRAM whose write inputs have less than this setup slack (ns) after
+# the tree gets its clk0 delayed by about the difference, at most the
+# maximum (flow/sram_skew.tcl). The routed paths of run H4 read up to
+# 0.9 ns worse than after its tree.
+export SRAM_WRITE_SLACK_TARGET = 1.0
+export SRAM_WRITE_DELAY_MAX = 1.2
 export HOLD_SLACK_MARGIN = 0.15
 # With the platform's layer values, the datapath read up to 2 ns worse at
 # global route than the placement estimates that this repair uses (run of

@@ -18,6 +18,13 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
+# SRAM WRITE CLOCKS
+# clk0 of each SRAM whose write inputs are short of setup slack is delayed
+# by a chain of clock buffers (flow/sram_skew.tcl), ahead of the repairs,
+# so that the hold repair sees the later clock.
+source $::env(FLOW_SCRIPTS)/sram_skew.tcl
+delay_sram_write_clocks $::env(SRAM_WRITE_SLACK_TARGET) $::env(SRAM_WRITE_DELAY_MAX)
+
 # REPAIR
 # The tree's buffers and the legalization after it change loads, so the
 # design repair runs again here, with its margin, ahead of the timing

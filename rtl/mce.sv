@@ -357,6 +357,20 @@ module mce
                 height_known, frame_first_pass, epoch, in_samples})
   );
 
+  // The return buffers register their line ends from the frame width one
+  // cycle ahead of the descriptor relay (mce_band_rx).
+  logic [WIDTH_BITS-1:0] frame_width_ahead;
+
+  mce_relay #(
+    .WIDTH  (WIDTH_BITS),
+    .STAGES (ADVANCE_STAGES - 1)
+  ) u_width_ahead (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .data_in  (frame_width_early),
+    .data_out (frame_width_ahead)
+  );
+
   // LEVEL 0
   logic                     g1_valid;
   logic [SAMPLE_BITS-1:0]   g1_sample;
@@ -505,6 +519,7 @@ module mce
     .advance_next  (advance_band_rx),
     .epoch         (epoch),
     .frame_width   (frame_width),
+    .frame_width_ahead (frame_width_ahead),
     .s_band_tdata  (s_band_tdata),
     .s_band_tvalid (s_band_tvalid),
     .s_band_tready (s_band_tready),

@@ -7,6 +7,7 @@ module mce_band_rx
   input  logic                     advance_next,
   input  logic [1:0]               epoch,
   input  logic [WIDTH_BITS-1:0]    frame_width,
+  input  logic [WIDTH_BITS-1:0]    frame_width_ahead,   // frame_width one cycle early
 
   // Bits [61:60] and tlast carry nothing the unpacking needs, because line
   // ends follow from the frame width.
@@ -137,15 +138,33 @@ module mce_band_rx
   // LAST POSITION OF A LINE
   // Band 0 is read in pairs and the others in samples. W is even, so the last
   // pair of band 0 and the last sample of band k are both at (W - 1) >> k.
+  // The positions are registered from the descriptor's frame width one cycle
+  // ahead (frame_width_ahead, a relay one stage shorter than the
+  // descriptor's), so that in every cycle they equal what frame_width gives.
+  // Formed from frame_width in the same cycle, the subtraction and the wire
+  // from the descriptor relay began the worst path into rx_ok, which missed
+  // setup by 0.476 ns at sign-off of run H4.
 
-  logic [WIDTH_BITS-1:0]    width_less_one;
+  function automatic logic [POSITION_BITS-1:0] last_of(input logic [WIDTH_BITS-1:0] width, input int k);
+    logic [WIDTH_BITS-1:0] width_less_one;
+    width_less_one = width - WIDTH_BITS'(1);
+    return POSITION_BITS'(width_less_one >> ((k == 0) ? 1 : k));
+  endfunction
+
   logic [POSITION_BITS-1:0] last_position [BANDS];
 
-  assign width_less_one = frame_width - WIDTH_BITS'(1);
-  assign last_position[0] = POSITION_BITS'(width_less_one >> 1);
+  for (genvar k = 0; k < BANDS; k++) begin : g_last
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        last_position[k] <= last_of('0, k);
+      else
+        last_position[k] <= last_of(frame_width_ahead, k);
+    end
 
-  for (genvar k = 1; k < BANDS; k++) begin : g_last
-    assign last_position[k] = POSITION_BITS'(width_less_one >> k);
+    always_ff @(posedge clk) begin
+      if (rst_n)
+        last_ahead: assert (last_position[k] == last_of(frame_width, k));
+    end
   end
 
   // RETURN BUFFERS
