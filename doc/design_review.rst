@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan added three cases (S1 to S3). Rows C1 to C9 are results of run F
 that changed the architecture or the flow after RTL freeze, Q1 to Q4
-come from a reading of those changes, and C10 to C15 are results of the
-closure runs on the new RTL (G5, G6, H1 to H4). Each row gives the failing case, its
+come from a reading of those changes, and C10 to C19 are results of the
+closure runs on the new RTL (G5, G6, H1 to H6). Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status column says whether that test has run on the design.
 
@@ -449,3 +449,58 @@ it. The status column says whether that test has run on the design.
        cells (808 cells in the patch against 400), and the worst path runs
        through a new net that the incremental route laid at 0.49 pF between
        cells 155 um apart
+   * - C16
+     - In run H4's sign-off 58 of the 79 setup misses at ss started at
+       ``u_coarse/advance``, the engine's one copy of the decision. The
+       flop stood at x = 4,580 um and its loads spread from x = 1,839 to
+       4,603 um, so the worst path (-1.046 ns) crossed the strip three
+       times in wire buffers
+     - high
+     - The coarse engine's G, L and R pipelines, its band mapping and each
+       level's storage take the decision from kept flops of their own, all
+       fed by ``advance_next``; the stage control keeps ``advance``. The
+       assertion ``advance_copies`` holds every copy equal to ``advance``
+     - bench (16 of 16 items, the same line cycles and latency as before);
+       the assertion fails the bench when one copy is fed a cycle late;
+       runs H5 and H6
+     - bench passes; layout runs H5 and H6 under way
+   * - C17
+     - In run H4's sign-off the return buffers' ``rx_ok`` missed setup by
+       0.476 ns: the path began at the descriptor relay's frame width, took
+       2.3 ns of wire to ``mce_band_rx`` and a subtraction before the line
+       end compare
+     - medium
+     - The last positions of a line are registered from the frame width
+       one cycle ahead, out of a relay one stage shorter than the
+       descriptor's (``u_width_ahead``). The assertion ``last_ahead``
+       holds them equal to the positions that ``frame_width`` gives in
+       the same cycle
+     - bench (16 of 16 items, same figures); the assertion fails the
+       bench with a relay as long as the descriptor's; run H6
+     - bench passes; layout run H6 under way
+   * - C18
+     - In run H4's sign-off the write enables of ``u_level1/u_ram_2`` and
+       ``u_coarse/u_ram_2`` missed setup by 0.591 and 0.449 ns. Each came
+       through long logic and a long wire from a register that the tree
+       clocked about 0.8 ns after the macro, while the same macros' read
+       paths had 4.9 ns to spare
+     - medium
+     - After the tree, clk0 (port 0 writes only) of each SRAM whose write
+       inputs have less than 1.0 ns of setup slack is delayed by a chain of
+       ``clkbuf_2``, at most 1.2 ns (``flow/sram_skew.tcl``). clk1, which
+       launches ``dout1``, stays on the tree, and the hold repair after it
+       buffers the write inputs
+     - trial on run H4's tree database: three macros delayed, the write
+       slack of ``u_level1/u_ram_2`` from -0.368 to 0.539 ns with 6
+       buffers; run H6
+     - layout run H6 under way
+   * - C19
+     - In run H4 a ``clkbuf_16`` of ``u_level1/r_clk`` drove 14 pins over
+       920 um, and its leaf inputs read 1.72 ns of slew at ss; sign-off
+       found 83 clock pins over 150 ps at tt. The flow's ``CTS_ARGS``
+       replace the stock arguments and had dropped ``-repair_clock_nets``
+     - medium
+     - ``flow/clock_trunk.tcl`` passes ``-repair_clock_nets`` with the
+       other tree arguments
+     - runs H5 and H6, sign-off ``clocks`` and ``electrical``
+     - layout runs H5 and H6 under way

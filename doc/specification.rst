@@ -204,6 +204,12 @@ cycle. Every other unit gets the decision through its own chain of
 ``ADVANCE_STAGES`` = 3 free-running relay registers and registers it once
 more, as does each line-memory wrapper beside its clock gate, so all units
 freeze and resume in the same cycle, three cycles after the frame controller.
+The coarse engine registers it in nine kept flops, all fed by the relay: one
+for its stage control, one each for its G, L and R pipelines and its band
+mapping, and one for each level's storage. With one flop for the whole
+engine, 58 of the 79 setup misses at ss in run H4's sign-off started there,
+on loads spread over 2.8 mm of the strip. The assertion ``advance_copies``
+holds the copies equal.
 The pass descriptor and the input pair pass through as many free-running
 registers on their way to the units, so every unit sees exactly the sequence
 of descriptors and advancing cycles that it would see beside the frame
@@ -409,6 +415,14 @@ cycle's writes and takes (``count`` beats, the head at ``offset``), and raise
 line, whichever is smaller. The last beat of a line may be padded, but its
 padding lies beyond the rest of the line, so it is never counted as needed.
 An assertion (``take_held``) checks that every take finds its sample.
+
+The last position of a line in each band follows from the frame width.
+``mce_band_rx`` registers it from the width one cycle ahead of the
+descriptor relay (``u_width_ahead``, one relay stage fewer), so that in
+every cycle it equals what the relay's ``frame_width`` gives, as the
+assertion ``last_ahead`` checks. Formed in the same cycle, the subtraction
+and the wire from the relay began the worst path into ``rx_ok``, which
+missed setup by 0.476 ns at ss in run H4's sign-off.
 
 Take notices
 ^^^^^^^^^^^^
@@ -1764,6 +1778,23 @@ builder runs:
 - Registers that the tree builder left on an inner net of its tree move to
   the nearest leaf. The groups are then balanced at ss with chains of
   ``clkbuf_4``, legalized before each measurement.
+- The tree builder gets ``-repair_clock_nets``, which the stock flow passes
+  and the trunk script's own arguments had left out. Without it a
+  ``clkbuf_16`` of ``u_level1/r_clk`` drove 14 pins over 920 um in run H4,
+  with 1.72 ns of slew at its loads at ss.
+
+Port 0 of each SRAM only writes. After the tree, ``flow/sram_skew.tcl``
+delays ``clk0`` of each macro whose write inputs have less than 1.0 ns of
+setup slack by a chain of ``clkbuf_2`` worth about the difference, at most
+1.2 ns, ahead of the repairs. ``clk1``, which launches ``dout1`` into the
+read-capture flops, stays where the tree puts it. The hold repair then
+buffers the write inputs, whose setup has room. In run H4's sign-off the
+write enables of ``u_level1/u_ram_2`` and ``u_coarse/u_ram_2`` missed setup
+by 0.591 and 0.449 ns, through long logic from registers clocked about
+0.8 ns after the macro, while those macros' read paths had 4.9 ns to spare.
+This is deliberate skew between the two ports of a macro; a read and a
+write never meet on one address in a cycle (Line memories), so it changes
+no access.
 
 The gated groups set the insertion delay, since they pass a gate and a
 tree of their own. Each group therefore takes its clock from the trunk at
