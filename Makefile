@@ -389,9 +389,11 @@ $(eval $(call ECO_RULES,eco1))
 # figures to runs/signoff.csv (--record) for the record check of later
 # runs, then both ECOs and their sign-off. The netlist simulations run even
 # when sign-off fails. The base's sign-off and the two ECOs depend only on
-# the base's GDS, so 'make -j3 signoff' runs them side by side (each
-# sign-off run then takes NUM_CORES cores of its own); -k lets each finish
-# when another fails.
+# the base's GDS, so 'make -j3 signoff' could run them side by side (each
+# sign-off run then takes NUM_CORES cores of its own), but not within
+# 47 GB: beside run H4's sign-off at 10 threads, an ECO stage at 4 threads
+# was killed for memory (runs/run-h4.rst). Without -j they run one after
+# another. -k lets each finish when another fails.
 signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory -k base-signoff eco2-signoff eco1-signoff
 
