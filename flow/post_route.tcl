@@ -113,8 +113,18 @@ utl::info FLW 987 "[llength $trunk_nets] trunk nets noted"
 # bend is followed by an extended end: it drops the bend point and stops
 # on the diagonal it makes (DRT-1010), which is the case at SRAM and port
 # pins. The database routed here keeps the router's own encoding.
+#
+# Round 5_5 reads a database whose global route no longer covers every net
+# (the diode rounds of round 5_4 routed theirs again), and its repair
+# stopped with EST-0104 (inconsistent parasitics state) on the global
+# router's estimate in run H6b. Its changed nets take the placement's
+# estimate, with the layer values of flow/setRC.tcl, instead.
 global_route -start_incremental
-estimate_parasitics -global_routing
+if { $round eq "5_4" } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $results/${round}_$corner.spef
 }
