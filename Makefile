@@ -148,48 +148,31 @@ route: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
-# The post-route stage (flow/post_route.tcl) repairs the routed database on
-# its extraction and routes the changed nets again; its extraction runs
-# first, in a session of its own, and the stage's script says why. A route
-# stopped by DRT-1231 notes the cell and stops the session (FLW 938), which
-# then runs again from its input database (flow/neighbours.tcl). The second
-# session (flow/post_route_antennas.tcl) repairs antennas with diodes in up
-# to three rounds and fills. The stage runs twice: round 5_4 from the
-# filled database of the detailed route into 5_4_route.odb, and round 5_5
-# from that into 5_route.odb. In run H6 round 5_4 left setup at -0.090 ns
-# and 31 slew pins, but the routes of its diode rounds, which come after the
-# repair, took sign-off to -0.806 ns and 183 slew pins (runs/run-h6.rst);
-# round 5_5 repairs what they changed.
+# The post-route stage (flow/post_route.tcl) writes 5_route.odb and its
+# SDC in place of the flow's copy of the filled database. Its extraction
+# runs first, in a session of its own; the stage's script says why. A
+# route stopped by DRT-1231 notes the cell and stops the stage (FLW 938),
+# which then runs again from its input database (flow/neighbours.tcl).
+# Its second session (flow/post_route_antennas.tcl) repairs antennas with
+# diodes, fills and writes 5_route.odb.
 RC_KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-
-# $(1) input database, $(2) its SDC, $(3) round, $(4) output database,
-# all in the results folder and without their suffix where one is given.
-define post_route_round
-	mkdir -p $(LOGS)
-	ODB=$(RESULTS)/$(1).odb OUT=$(RESULTS) \
-		RULES="$(3)_slow $(RC_KIT_RULES).max.calibre $(3)_fast $(RC_KIT_RULES).min.calibre" \
-		openroad -no_init -exit -threads $(NUM_CORES) -log $(LOGS)/$(3)_extract.log scripts/rc_rules.tcl
-	rm -f $(RESULTS)/$(3)_post_route.access
-	for attempt in 1 2 3 4; do \
-		POST_ROUTE_ROUND=$(3) POST_ROUTE_INPUT=$(1).odb POST_ROUTE_INPUT_SDC=$(2) \
-			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route.tcl RUN_LOG_NAME_STEM=$(3)_post_route && break; \
-		grep -q 'FLW-0938' $(LOGS)/$(3)_post_route.log && [ $$attempt -lt 4 ] || exit 1; \
-	done
-	rm -f $(RESULTS)/$(3)_post_route_antennas.access
-	for attempt in 1 2 3 4; do \
-		POST_ROUTE_ROUND=$(3) POST_ROUTE_OUTPUT=$(4) \
-			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route_antennas.tcl RUN_LOG_NAME_STEM=$(3)_post_route_antennas && break; \
-		grep -q 'FLW-0938' $(LOGS)/$(3)_post_route_antennas.log && [ $$attempt -lt 4 ] || exit 1; \
-	done
-endef
-
 post-route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_4_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/post_route.md5
-	$(call post_route_round,5_3_fillcell,5_1_grt.sdc,5_4,5_4_route)
-
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_route.odb
-	$(call post_route_round,5_4_route,5_4_route.sdc,5_5,5_route)
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/post_route.md5
+	mkdir -p $(LOGS)
+	ODB=$(RESULTS)/5_3_fillcell.odb OUT=$(RESULTS) \
+		RULES="5_4_slow $(RC_KIT_RULES).max.calibre 5_4_fast $(RC_KIT_RULES).min.calibre" \
+		openroad -no_init -exit -threads $(NUM_CORES) -log $(LOGS)/5_4_extract.log scripts/rc_rules.tcl
+	rm -f $(RESULTS)/5_4_post_route.access
+	for attempt in 1 2 3 4; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route.tcl RUN_LOG_NAME_STEM=5_4_post_route && break; \
+		grep -q 'FLW-0938' $(LOGS)/5_4_post_route.log && [ $$attempt -lt 4 ] || exit 1; \
+	done
+	rm -f $(RESULTS)/5_4_post_route_antennas.access
+	for attempt in 1 2 3 4; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route_antennas.tcl RUN_LOG_NAME_STEM=5_4_post_route_antennas && break; \
+		grep -q 'FLW-0938' $(LOGS)/5_4_post_route_antennas.log && [ $$attempt -lt 4 ] || exit 1; \
+	done
 
 # Post-route sizing trial: extraction, sizing and a route of the resized
 # cells' nets, on the routed database, into 5_4_sized.odb. It is not yet
@@ -386,7 +369,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/1_2_yosys.v $(FINAL_GDS) flow/eco
 	export ECO_BASE=$(abspath $(RESULTS)) ECO_CONES=$$($(1)_RESULTS)/5_5_eco_cones.tcl; \
 	for attempt in 1 2 3 4; do \
 		( $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_5_eco_functional ) && break; \
-		grep -q 'FLW-0938' $$($(1)_WORK)/logs/sky130hd/mce/base/5_5_eco_functional.log && [ $$attempt -lt 4 ] || exit 1; \
+		grep -q 'FLW-0938' $$($(1)_WORK)/logs/sky130hd/mce/base/5_5_eco_functional.log && [ $$$$attempt -lt 4 ] || exit 1; \
 	done
 
 $(1): $$($(1)_RESULTS)/6_final.gds

@@ -1,18 +1,5 @@
-# One round of the post-route stage. The Makefile runs two (flow/config.mk
-# says why): round 5_4 on the filled database of the detailed route, and
-# round 5_5 on the database that round 5_4's antenna session wrote. It
-# names the round and its input in POST_ROUTE_ROUND, POST_ROUTE_INPUT and
-# POST_ROUTE_INPUT_SDC; the names below are those of round 5_4.
-proc post_route_setting { name default } {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    return $::env($name)
-  }
-  return $default
-}
-set round [post_route_setting POST_ROUTE_ROUND 5_4]
-
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [post_route_setting POST_ROUTE_INPUT 5_3_fillcell.odb] [post_route_setting POST_ROUTE_INPUT_SDC 5_1_grt.sdc]
+load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # load_design leaves out the platform's list of cells not to use. Without
@@ -113,20 +100,10 @@ utl::info FLW 987 "[llength $trunk_nets] trunk nets noted"
 # bend is followed by an extended end: it drops the bend point and stops
 # on the diagonal it makes (DRT-1010), which is the case at SRAM and port
 # pins. The database routed here keeps the router's own encoding.
-#
-# Round 5_5 reads a database whose global route no longer covers every net
-# (the diode rounds of round 5_4 routed theirs again), and its repair
-# stopped with EST-0104 (inconsistent parasitics state) on the global
-# router's estimate in run H6b. Its changed nets take the placement's
-# estimate, with the layer values of flow/setRC.tcl, instead.
 global_route -start_incremental
-if { $round eq "5_4" } {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/${round}_$corner.spef
+  read_spef -corner $corner $results/5_4_$corner.spef
 }
 report_repair "routed database"
 
@@ -223,8 +200,8 @@ utl::info FLW 988 "$new_cells new and $changed_cells resized or moved cells, [di
 # Every incremental route of these trials ended with congestion reported
 # (GRT-0115), and the detailed router then cleared it.
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-  -congestion_report_file $reports/congestion_${round}_post_route.rpt
-set drt_args [list -output_drc $reports/${round}_post_route_drc.rpt -droute_end_iter 64 -verbose 1]
+  -congestion_report_file $reports/congestion_post_route.rpt
+set drt_args [list -output_drc $reports/5_4_post_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route_noting_access $drt_args
 set rerouted {}
 foreach net $trunk_nets {
@@ -240,5 +217,5 @@ if { [llength $rerouted] } {
 
 # The antenna repair, fill and supplies follow in a session of their own
 # (flow/post_route_antennas.tcl).
-write_db $results/${round}_post_route_routed.odb
-write_sdc -no_timestamp $results/${round}_post_route_routed.sdc
+write_db $results/5_4_post_route_routed.odb
+write_sdc -no_timestamp $results/5_4_post_route_routed.sdc

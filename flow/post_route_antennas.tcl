@@ -1,8 +1,8 @@
 # POST-ROUTE STAGE, SECOND SESSION: ANTENNAS, FILL AND SUPPLIES
 # Reads the database that flow/post_route.tcl repaired and routed, gives
 # every gate pin over the antenna rule a diode (flow/eco_diodes.tcl), routes
-# those nets again, repeats that up to three rounds, fills and writes the
-# round's output database (5_4_route.odb, then 5_route.odb).
+# those nets again, repeats that up to three rounds, fills and writes
+# 5_route.odb.
 #
 # The flow's repair_antennas is not used here. In run H1 its first round
 # on this database inserted 742 diodes for 169 nets, and the detailed route
@@ -12,22 +12,8 @@
 # route small in the ECO trial of runs/eco2.rst. In run H1 one round left
 # 19 of the 169 nets over the rule, so the rounds repeat. What is left over
 # the rule after the third stays in the report.
-#
-# POST_ROUTE_ROUND names the round (flow/post_route.tcl) and
-# POST_ROUTE_OUTPUT the database written. Round 5_4's diodes keep the
-# prefix post_route, so that its instance names stay those of earlier runs.
-proc post_route_setting { name default } {
-  if { [info exists ::env($name)] && $::env($name) ne "" } {
-    return $::env($name)
-  }
-  return $default
-}
-set round [post_route_setting POST_ROUTE_ROUND 5_4]
-set output [post_route_setting POST_ROUTE_OUTPUT 5_route]
-set prefix [expr { $round eq "5_4" ? "post_route" : "post_route_$round" }]
-
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ${round}_post_route_routed.odb ${round}_post_route_routed.sdc
+load_design 5_4_post_route_routed.odb 5_4_post_route_routed.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -45,13 +31,13 @@ foreach inst [access_cells] {
     }
   }
 }
-set drt_args [list -output_drc $reports/${round}_post_route_antennas_drc.rpt -droute_end_iter 64 -verbose 1]
-diode_rounds $reports/${round}_post_route_antennas $prefix $drt_args 3 [lsort -unique $unwire]
+set drt_args [list -output_drc $reports/5_4_post_route_antennas_drc.rpt -droute_end_iter 64 -verbose 1]
+diode_rounds $reports/5_4_post_route_antennas post_route $drt_args 3 [lsort -unique $unwire]
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db $results/$output.odb
-write_sdc -no_timestamp $results/$output.sdc
+write_db $results/5_route.odb
+write_sdc -no_timestamp $results/5_route.sdc
