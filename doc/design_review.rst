@@ -414,7 +414,8 @@ it. The status column says whether that test has run on the design.
      - trial on ECO 2's database of run F (15 nets, 15 diodes, 0 antenna
        nets and 0 router violations after), sign-off ``antenna`` of run H1
        and of its ECO 2
-     - fails: the same procedure in the post-route stage of run H1 took
+     - passes on run H6 (at the end of this entry). Before that it
+       failed: the same procedure in the post-route stage of run H1 took
        169 nets to 19 (``repair_antennas`` had stopped the detailed route,
        DRT-0352), and ECO 2 of run H1 took those 19 to 9; one diode per
        pin, without the repair's margin, leaves nets over the rule. In
@@ -422,7 +423,8 @@ it. The status column says whether that test has run on the design.
        took 169 nets to 3 (runs/closure-runs.rst), and so it did in run
        H4, whose sign-off ``antenna`` reports those 3 nets (one at ratio
        635 against 400, two a little over the limits that their diodes
-       raise)
+       raise). In run H6 the rounds took 184 nets to 11 and 1, and
+       sign-off ``antenna`` found no net over the rule
    * - C14
      - ``make check-final`` on run H1 found 39 of the 288 read-capture
        flops PLACED instead of FIRM, with their masters and places
@@ -463,7 +465,9 @@ it. The status column says whether that test has run on the design.
      - bench (16 of 16 items, the same line cycles and latency as before);
        the assertion fails the bench when one copy is fed a cycle late;
        runs H5 and H6
-     - bench passes; layout runs H5 and H6 under way
+     - passes: after the tree no path group starts at an ``advance`` flop
+       in H5 or H6 (H4: -0.426 ns on 19 endpoints); sign-off of H6 has 5
+       setup misses in all, none from ``advance`` (runs/run-h6.rst)
    * - C17
      - In run H4's sign-off the return buffers' ``rx_ok`` missed setup by
        0.476 ns: the path began at the descriptor relay's frame width, took
@@ -477,7 +481,8 @@ it. The status column says whether that test has run on the design.
        the same cycle
      - bench (16 of 16 items, same figures); the assertion fails the
        bench with a relay as long as the descriptor's; run H6
-     - bench passes; layout run H6 under way
+     - passes: no return-buffer path among the misses after H6's tree or
+       at its sign-off (H5, without the change: -1.000 ns after the tree)
    * - C18
      - In run H4's sign-off the write enables of ``u_level1/u_ram_2`` and
        ``u_coarse/u_ram_2`` missed setup by 0.591 and 0.449 ns. Each came
@@ -493,7 +498,9 @@ it. The status column says whether that test has run on the design.
      - trial on run H4's tree database: three macros delayed, the write
        slack of ``u_level1/u_ram_2`` from -0.368 to 0.539 ns with 6
        buffers; run H6
-     - layout run H6 under way
+     - passes: in H6 five macros were delayed (1 to 8 buffers), no SRAM
+       input is among the setup misses at sign-off, and hold passes at
+       every corner
    * - C19
      - In run H4 a ``clkbuf_16`` of ``u_level1/r_clk`` drove 14 pins over
        920 um, and its leaf inputs read 1.72 ns of slew at ss; sign-off
@@ -503,4 +510,7 @@ it. The status column says whether that test has run on the design.
      - ``flow/clock_trunk.tcl`` passes ``-repair_clock_nets`` with the
        other tree arguments
      - runs H5 and H6, sign-off ``clocks`` and ``electrical``
-     - layout runs H5 and H6 under way
+     - improved, still fails: H6's sign-off has 56 clock pins over 150 ps
+       at tt (H4: 83), and the tree stage's hold buffers fell from 5,038
+       to 844. The clock-gate taps still drive their gates without a tree
+       (656.6 fF on ``clock_tap_5_gates``)

@@ -10,12 +10,12 @@ one flat hard block of 6646.54 x 1476.96 um in sky130hd, with ten
 and its supply pins on met5.
 
 The design is not signed off. The misses of the last sign-off run, run
-H4's on the closure RTL, are listed under Sign-off state below; the
-hand-off views were built and read back on run F's final database, and
-again on run H1's final database (``make -j3 handoff``), from which the
-figures below come. Run H4's flow gave run H1's figures up to
-detailed routing and differs after it (the post-route stage's diode
-rounds); its views were not built.
+H6's, are listed under Sign-off state below; the hand-off views were built
+and read back on run F's final database, and again on run H1's final
+database (``make -j3 handoff``), from which the figures below come. Run
+H6 has other RTL (local ``advance`` copies in the coarse engine, line ends
+of the return buffers a cycle ahead) and a delayed write clock on five
+SRAMs; its views were not built, so the port figures below are run H1's.
 
 Ports
 -----
@@ -433,11 +433,11 @@ revision's GDS. Its views then come from the same target, for example::
 Sign-off state
 --------------
 
-The base is not signed off. The last whole sign-off run is run H4's
-(``make base-signoff`` on a clean clone of ``b12c724`` taken through the
-flow by ``make`` with no step by hand, ``runs/run-h4.rst``), which ended
-in SIGNOFF OPEN with 24 checks passing and four open on the pending list.
-Every figure rests on the SRAMs' typical-only views and is an estimate.
+The base is not signed off. The last whole sign-off run is run H6's
+(``make base-signoff`` on a clean clone of ``964064b`` taken through the
+flow by ``make`` with no step by hand, ``runs/run-h6.rst``); three checks
+are open on the pending list. Every figure rests on the SRAMs'
+typical-only views and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -447,35 +447,33 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - run
    * - function (bench, coverage, mutants, netlist simulation, equivalence)
      - pass (``rtl`` 7 of 7, ``equiv`` 6 of 6)
-     - run H4, sign-off
+     - run H6, sign-off
    * - size, structure, crossings, placement, macros, grid, power, static IR
-       drop (1.64%), lvs, corners, parasitics, sdc, constraints, exceptions,
-       routing, drc, the locked outline goal
+       drop, lvs, corners, parasitics, sdc, constraints, exceptions,
+       routing, antenna, the locked outline goal
      - pass
-     - run H4, sign-off
+     - run H6, sign-off
    * - setup at ss
-     - misses by 1.046 ns (79 endpoints)
-     - run H4, sign-off ``slack``
+     - misses by 0.806 ns (5 endpoints, the coarse band map's segment
+       select)
+     - run H6, sign-off ``slack``
    * - hold
-     - misses by 0.088 ns at ss and 0.012 ns at ff (one scan input); tt
-       passes
-     - run H4, sign-off ``slack``
+     - passes at ss, tt and ff
+     - run H6, sign-off ``slack``
    * - clocks
-     - port registers pass; 83 clock pins over 150 ps slew at tt
-     - run H4, sign-off ``clocks``
+     - port registers pass; 56 clock pins over 150 ps slew at tt
+     - run H6, sign-off ``clocks``
    * - electrical
-     - 180 pins over 0.75 ns slew at ss, 10 at tt, 6 at ff; one capacitance
-       miss; the SRAM read-data pins pass
-     - run H4, sign-off ``electrical``
-   * - antenna
-     - 3 nets over the rule
-     - run H4, sign-off ``antenna``
+     - 183 pins over 0.75 ns slew at ss, 29 at tt, 13 at ff; no
+       capacitance miss
+     - run H6, sign-off ``electrical``
    * - ECO 2
-     - on run H1's base: routed database, whole sign-off killed for memory
-       after its timing checks (slack within 3 ps of the base's,
-       electrical the base's misses, 9 antenna nets; equiv, frozen, rtl,
-       bench pass). On run H4's base: see ``runs/run-h4.rst``
-     - runs H1 and H4 (``runs/eco2.rst``, ``runs/run-h4.rst``)
+     - on run H6's base: routed database and GDS, 144 cells, no antenna
+       net left by the stage; its sign-off is in ``runs/run-h6.rst`` as
+       far as it ran. Earlier on run H1's base (whole sign-off killed for
+       memory) and run H4's (sign-off in part)
+     - runs H1, H4 and H6 (``runs/eco2.rst``, ``runs/run-h4.rst``,
+       ``runs/run-h6.rst``)
    * - ECO 1
      - routed database on run H1's base in a scratch run only; 923 cells
        added, moved or resized against 400, setup -6.014 ns at ss;

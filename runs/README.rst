@@ -485,6 +485,38 @@ far.
      - 0
      - 0
      -
+   * - H5 (clean clone of ``7b42400``, see ``run-h6.rst``)
+     - local ``advance`` copies in the coarse engine, tree built with
+       ``-repair_clock_nets``, 8 threads
+     - GDS; not signed off
+     - -2.279 placed (after repair); -1.000 after the tree (return
+       buffers); -0.296 after the post-route repair; -0.22 in the flow's
+       final report
+     - -0.37 in the flow's final report
+     - +0.100 after the post-route repair (its own view)
+     - 0
+     - 0
+     -
+   * - H6 (clean clone of ``964064b``, see ``run-h6.rst``)
+     - H5, and the return buffers' line ends a cycle ahead, SRAM write
+       clocks delayed after the tree, 7 threads
+     - base sign-off; ECO 2 built
+     - -1.527 placed (after repair); +0.032 after the tree; -0.090 after
+       the post-route repair; -0.806 at sign-off (5 endpoints)
+     - -2.357 at sign-off
+     - passes at sign-off, every corner
+     - 0
+     - 0
+     -
+   * - H6b (H6's results, ``b204816`` and ``b4ea342``)
+     - a second post-route round after the diode rounds
+     - post-route round 5_5, stopped twice (EST-0104); reverted
+     - -0.806 on H6's routed database with sign-off's extraction rules
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -538,3 +570,6 @@ Records
   killed for memory
 - ``run-h4.rst``: run H4, the closure run from a clean clone with no step
   by hand, its sign-off, and ECO 2 on its base
+- ``run-h6.rst``: runs H5 and H6, the local ``advance`` copies, the line
+  ends a cycle ahead and the delayed SRAM write clocks, H6's sign-off and
+  ECO 2 on its base; the second post-route round of run H6b

@@ -12,70 +12,61 @@ It is one flat block in sky130hd (`sky130_fd_sc_hd`) at 80 MHz with ten
 
 ![placed block](doc/placed.png)
 
-The picture is the placed database of run H4 (`runs/run-h4.rst`, a clean
-clone of `b12c724`, placement density 0.50; its placement is the same as
-run H1's), one colour per unit: level 0 red, level 1 blue, coarse engine
-green, register file orange, collapse purple, band output cyan, band
-return dark brown, frame control pink, APB light brown, other cells light
-grey (taps and fill left out), macros grey. The coarse engine spreads
-along the strip between the macro rows rather than keeping to its own
-macros at the east end; holding it there by a region made setup worse
-(runs H2 and H3, `runs/closure-runs.rst`).
+The picture is the placed database of run H6 (`runs/run-h6.rst`, a clean
+clone of `964064b`, placement density 0.50), one colour per unit: level 0
+red, level 1 blue, coarse engine green, register file orange, collapse
+purple, band output cyan, band return dark brown, frame control pink, APB
+light brown, other cells light grey (taps and fill left out), macros
+grey. The coarse engine spreads along the strip between the macro rows
+rather than keeping to its own macros at the east end; holding it there
+by a region made setup worse (runs H2 and H3, `runs/closure-runs.rst`),
+and its local copies of `advance` (review row C16) took the paths that
+this spread had made long off the list of misses.
 
 ## Status
 
-The design is not signed off. The last whole sign-off run is run H4's
-(`runs/run-h4.rst`): a clean clone of `b12c724` taken through the flow by
-`make final NUM_CORES=7` with no step by hand, then `make base-signoff
-NUM_CORES=10` (the base's part of `make -j3 signoff`). One later commit,
-`1e9092b`, was pulled into the clone during the post-route stage for the
-ECO stage; it changed no input of the base's stages or sign-off. The
-sign-off ended in SIGNOFF OPEN with 24 checks passing.
+The design is not signed off. The last whole sign-off run is run H6's
+(`runs/run-h6.rst`): a clean clone of `964064b` taken through the flow by
+`make cts` and `make final` at 7 threads with no step by hand, then `make
+base-signoff NUM_CORES=10`. Its verdict is given below with the checks;
+the three open checks stand in `signoff/pending` with run H6's figures.
 
-- `antenna`, `slack`, `clocks` and `electrical` are open, each on
-  `signoff/pending` with run H4's figure;
-- every other check passed, among them routing, drc and lvs with no
-  marker, `rtl` 7 of 7 and `equiv` 6 of 6, and the locked goal on the
-  outline; `lock`, `frozen`, `rebuilt`, `levels`, `faults` and `record`
-  had nothing to judge (the scratch folder has no locked limits beside
-  it; `signoff lock` in the project passes).
+- `slack`, `clocks` and `electrical` are open. Setup misses by 0.806 ns
+  at ss on 5 endpoints; hold passes at every corner.
+- `antenna` has no net over the rule; it failed in that run only because
+  `signoff/pending` still held run H4's row, which is removed since.
+- every other check passed, among them routing, lvs and `rtl` 7 of 7 and
+  `equiv` 6 of 6; `lock`, `frozen`, `rebuilt`, `levels`, `faults` and
+  `record` had nothing to judge (the scratch folder has no locked limits
+  beside it; `signoff lock` in the project passes).
 
-ECO 2 has a routed database and GDS on run H4's base (`make eco2` with
-the ECO stage of `1e9092b`, the patch's repair of review row C15), built
-on a second attempt after the first was killed for memory beside the
-base's sign-off (see ECOs below). ECO 1 was built on run H1's base in a
-scratch run: its patch needs 808 cells against the 400 an ECO
-may add or move, and its final report reads -5.18 ns (`runs/eco1.rst`).
+ECO 2 is built on run H6's base (`make eco2`, 144 cells, no antenna net
+left by the stage). ECO 1 was last built on run H1's base in a scratch
+run: its patch needs 808 cells against the 400 an ECO may add or move,
+and its final report reads -5.18 ns (`runs/eco1.rst`).
 
 Figures of the flow rest on the SRAM's typical-only view and are
-estimates. Every figure below is run H4's unless the row names another
+estimates. Every figure below is run H6's unless the row names another
 run; sign-off's figures are from its final database.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -1.046 ns, 79 of 57,329 endpoints, TNS -33.29 ns (`u_coarse/advance` to `u_coarse/expand_r2_sum[12]`) | sign-off `slack` |
-| | | -0.78 ns, TNS -16.45 ns | the flow's final report, its own extraction |
-| | | -1.232 ns after the post-route repair, -1.340 ns on the routed database | the post-route stage, sign-off's extraction rules |
-| hold | WNS >= 0 at ss, tt and ff | -0.088 ns at ss, -0.012 ns at ff (1 endpoint each, a scan input of `u_coarse/u_bank`); tt passes | sign-off `slack` |
-| port registers | within 300 ps of their mean at ss and ff | 0.366 ns at ss (missed), 0.172 ns at ff, 295 registers | `scripts/clock_report.tcl` on the flow's SPEF |
-| | | 0.298 ns at ss, within sign-off's own bar | sign-off `clocks` |
-| clock `clk` tree | mean insertion <= 6 ns, skew <= 0.6 ns at ss (closure targets) | 6.785 ns mean (6.427 to 7.671 ns), skew 1.244 ns at ss; 2.672 ns and 0.841 ns at ff | `scripts/clock_report.tcl` |
-| clock slew | sign-off's 150 ps | 83 of 20,602 pins over at tt (459.52 ps at `u_coarse/u_band_map/slope_2[10]`) | sign-off `clocks` |
-| maximum transition | 0.75 ns (constraints) | 180 pins over at ss (worst 2.039 ns), 10 at tt, 6 at ff; 1 capacitance miss (240.1 fF for 184); every SRAM read-data pin within its limit | sign-off `electrical` |
-| routing | no overflow, no router violation, no open | global route 0 overflows after 19 iterations; detailed route 0 violations, 9,437,419 um; sign-off: no open of 131,702 signal nets, no routing or drc marker; lvs: 920,231 instances and 134,029 nets compared, no fault; 9,424,738 um and 1,192,678 vias | flow logs; sign-off `routing`, `drc`, `lvs` |
-| antennas | none over the rule | 3 nets (three diode rounds in the post-route stage: 169, 19 and 6 nets) | sign-off `antenna` |
-| static IR drop | <= 3% per rail | passes, fed where the chip's straps enter the block; 1.64% (29.5 mV) on VPWR, 1.60% on VGND; estimate (SRAMs at 4 mW, typical views) | sign-off `ir` |
-| power | none given | 219.2 mW at tt on the workload (estimate) | sign-off `power` |
+| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -0.806 ns, 5 of 57,443 endpoints, TNS -2.357 ns (`u_coarse/map_select[0]` to `u_coarse/u_band_map/segment_1[2]`); run H4: -1.046 ns, 79 endpoints | sign-off `slack` |
+| | | -0.49 ns, TNS -1.38 ns | the flow's final report, its own extraction |
+| | | -0.090 ns after the post-route repair, -0.573 ns on the routed database; the diode routes after the repair took it to sign-off's -0.806 ns | the post-route stage, sign-off's extraction rules |
+| hold | WNS >= 0 at ss, tt and ff | passes at every corner (run H4: -0.088 ns at ss) | sign-off `slack` |
+| port registers | within 300 ps of their mean at ss and ff | passes sign-off's bar | sign-off `clocks` |
+| clock slew | sign-off's 150 ps | 56 of 20,659 pins over at tt (281.12 ps at `u_regs/u_req_sync/meta`); run H4: 83 | sign-off `clocks` |
+| maximum transition | 0.75 ns (constraints) | 183 pins over at ss (worst 2.564 ns, scan-enable pins in the coarse bank), 29 at tt, 13 at ff; no capacitance miss | sign-off `electrical` |
+| routing | no overflow, no router violation, no open | global route 0 overflows, 11,794,197 um; detailed route 0 violations; sign-off `routing` and `lvs` pass | flow logs; sign-off `routing`, `lvs` |
+| antennas | none over the rule | 0 nets (diode rounds in the post-route stage: 184, 11 and 1 nets); run H4: 3 | sign-off `antenna` |
+| static IR drop | <= 3% per rail | passes, fed where the chip's straps enter the block (estimate: SRAMs at 4 mW, typical views) | sign-off `ir` |
 | throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | sign-off `goals`, `bench` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.6 | as above |
 | bench | every run ends in BENCH PASS | 16 of 16 items | sign-off `bench` |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off `mutants` |
-| coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.1% of branches | sign-off `coverage` |
-| netlist simulations | scan shift and four-state on the final netlist | both pass (scan shift: 8 chains, 1,024 bits through in 4,020 shifts; four-state: 2,048 of 2,048 output beats equal to the model) | `make base-signoff` |
-| RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 (758 of 20,949 registers' next states rest on 64 random runs of 20,000 cycles) | sign-off `equiv`, `rtl` |
-| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 108,764 (113,902 synthesized cells in all, 20,834 registers); 141,818 placed cells, 46.9% utilization | sign-off `size` |
-| outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1), 9,816,674 um2; the locked goal on `die_area_um2` passes | sign-off `goals` |
-| signal layers | met1 to met4 | no net above met4 (sign-off `routing`); the floorplan check on the final database passes every item, the 288 read-capture flops fixed among them (review row C14) | `make check-final` |
+| RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 | sign-off `equiv`, `rtl` |
+| outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1); the locked goal on `die_area_um2` passes | sign-off `goals` |
 
 `SEGMENTS` is 8, the smallest setting that the specification allows,
 because every setting gives far more than the planned 37,000 cells
@@ -83,63 +74,56 @@ because every setting gives far more than the planned 37,000 cells
 
 ## Closed and open
 
-Closed on runs H1 and H4, against run F (the RTL of RTL freeze):
+Closed on runs H1 to H6, against run F (the RTL of RTL freeze):
 
 - global route with no overflow, after the south row's read-port edge
   moved (review row C10);
-- routing, drc and lvs with no marker, with the trunk at the default
-  routing rule (C11); on run H4 all nine trunk nets kept their first
-  wiring through the post-route stage;
-- the port registers at sign-off's bar, and the SRAM read-data loads;
+- routing and lvs with no marker, with the trunk at the default routing
+  rule (C11);
+- hold at every corner, antennas (0 nets on run H6, after three diode
+  rounds, C13), the port registers at sign-off's bar, and the SRAM
+  read-data loads;
 - equivalence of RTL and final netlist (`rtl` 7 of 7, `equiv` 6 of 6);
-- a clean clone built to GDS by `make` with no step by hand (run H4): the
-  post-route stage's retry after DRT-1231 (C12) and its diode rounds
-  (C13) ran as scripted.
+- clean clones built to GDS by `make` with no step by hand (runs H4 to
+  H6).
 
-Improved but open: setup from -2.07 to -1.046 ns and hold from -0.499 to
--0.088 ns at ss, slew pins at ss from 1,355 to 180, antenna nets from 7
-(run F) and 19 (run H1) to 3.
+Improved but open: setup from -2.07 ns (run F) and -1.046 ns (run H4) to
+-0.806 ns on 5 endpoints; clock slew at tt from 89 and 83 pins to 56.
 
 Open (the sign-off misses stand in `signoff/pending` with their
 figures):
 
-- Setup at ss misses by 1.046 ns on the coarse engine's `advance` fan-out
-  to its expand adders, which crosses the strip in wire buffers, with its
-  launch clock about 1 ns after the capture clock. Holding the coarse
-  engine by its macros during global placement made it worse: at a cell
-  density of 0.45 (run H2) the packed unit lost 3.6 ns after the tree,
-  and at 0.30 (run H3) setup after the tree read -0.592 ns against
-  -0.354 ns without the region, with the band maps' own curve and
-  variance logic (36 gate levels) on the worst paths
-  (`runs/closure-runs.rst`). The next step is RTL: a pipeline stage in
-  that logic and a local copy of `advance` in the coarse engine.
-- Hold misses by 0.088 ns at ss and 0.012 ns at ff on one scan input.
-- Clock slew at tt on 83 pins, slew at ss on 180 pins, one capacitance
-  pin, 3 antenna nets.
-- Clock tree: `make clock-report` on run H4's final database reads a mean
-  insertion of 6.785 ns and a skew of 1.244 ns at ss, and the 295 port
-  registers spread 0.366 ns about their mean at ss (0.172 ns at ff), so
-  the closure targets of 6 ns, 0.6 ns and 0.3 ns are missed.
+- Setup at ss misses by 0.806 ns on 5 endpoints: `u_coarse/map_select[0]`
+  into the coarse band map's segment select, through a `nand2_2` that
+  drives 137.5 fF. The flow's post-route repair had left -0.090 ns; the
+  antenna session's diode routes, which follow that repair, undid it. A
+  second post-route round to repair after them stopped with EST-0104 in
+  run H6b and was taken out again (`runs/run-h6.rst`).
+- Slew at ss on 183 pins, most of them in the coarse curve bank beside
+  nets that the diode rounds routed again, and the same cause as above.
+- Clock slew at tt on 56 pins. The clock-gate taps drive their gates
+  without a tree (656.6 fF on one tap at ss).
+- Clock tree: the closure targets of 6 ns mean insertion and 0.6 ns skew
+  at ss are missed (run H4's `make clock-report`: 6.785 ns and 1.244 ns;
+  run H6's is in `runs/run-h6.rst` where it ran).
 - Relays: the take notice's third hop spans 1,651 um on run H1's
-  placement (`make advance-reach`), over the plan's 1.5 mm. Run H4's
-  placement gave the same repair figures and the same picture; the
-  report was not run on it.
-- The SRAM inputs are still driven through logic; a flop on the macro's
-  clock leaf in front of each needs a schedule change in every unit
-  (review rows C4 and Q2).
-- ECOs: ECO 2 is built on run H4's base, and its sign-off there ran in
-  part only (`runs/run-h4.rst`); its whole sign-off ran on run H1's ECO 2
-  up to the timing checks and was then killed for memory. ECO 1 needs
-  808 cells against 400 and misses setup by 6 ns in its trial on run H1's
-  base (see ECOs below).
+  placement (`make advance-reach`), over the plan's 1.5 mm; not run on
+  later placements.
+- The SRAM inputs are still driven through logic (review rows C4 and Q2).
+  Run H6 delays the write clocks of five macros instead (C18), which the
+  clock report's per-macro offsets then show as intended skew.
+- ECOs: ECO 2 is built on run H6's base; its sign-off there is in
+  `runs/run-h6.rst` as far as it ran. ECO 1 needs 808 cells against 400
+  and misses setup by 6 ns in its trial on run H1's base (see ECOs
+  below); it was not built on run H6.
 - Hand-off views: built from run H1's final database and read back (`make
-  -j3 handoff`), not from run H4's. The read-back shows hold at the
-  outputs of -0.027 ns at ff and -0.001 ns at tt against the port
-  budgets. No ECO views were built.
+  -j3 handoff`), not from a later one. No ECO views were built.
 - Release 1.0 is not made. No `signoff run --release` ran, no `v1.0` tag
-  was set, and no `make signoff` ran whole (the ECOs' sign-off was not
-  reached), because the design is not signed off and ECO 1 is over its
-  cell limit.
+  was set, and no `make signoff` ran whole, because the design is not
+  signed off and ECO 1 is over its cell limit. On this machine the base's
+  sign-off and an ECO stage did not fit side by side in 47 GB (run H4), so
+  a whole `make signoff` runs them in turn: about 5 hours after the
+  flow's 4, from the stage times of runs H4 and H6.
 - Mutants: five survivors are argued unreachable from the interface
   specification (specification, Mutants), not proved.
 - The IR check feeds each met5 strap at its two ends only, where the
@@ -166,7 +150,7 @@ they are; new flops join existing gated-clock leaves and scan chains.
 | | ECO 2, rounded output | ECO 1, coring threshold |
 |---|---|---|
 | bench of the patched copy | 16 of 16 (sign-off `bench` of the patched copy) | 16 of 16 (sign-off `bench` of the patched copy) |
-| base database | run H1 (4th attempt, no repair); run H4: built on a second `make eco2` (the first was killed for memory beside the base's sign-off); 141 cells, 3 repair buffers, 1 resized base cell, 1 antenna net left by the stage's check, the flow's final report -0.78 ns as the base (`runs/run-h4.rst`) | run H1, scratch runs (`runs/eco1.rst`) |
+| base database | run H6: `make eco2 NUM_CORES=4` beside the base's sign-off; 138 cells and 4 from the patch's repair, 2 base cells resized or moved, 94 dead cells removed, no antenna net left by the stage (`runs/run-h6.rst`). Earlier on run H1 and run H4 (141 cells, 1 antenna net) | run H1, scratch runs (`runs/eco1.rst`) |
 | cells | run H1: 141 added and 21 diodes, 94 removed, 0 moved | 521 from the cones and 287 from the repair, 169 removed; `eco_cells` 923 (844 added, 21 moved, 58 resized) against at most 400 |
 | routed database | run H1: 0 router violations, 9 antenna nets | 0 router violations, 3 antenna nets; the final report reads -5.18 ns at ss (-47.61 ns without the repair) |
 | sign-off | run H4, in part: equiv 6 of 6, frozen 8 of 8, bench, design, size, structure pass; `eco_cells` 145 of at most 400; antenna 1 net; the rest not run. Run H1: the whole run was killed for memory after 38 minutes; of what had ended, equiv 6 of 6, frozen 8 of 8, rtl 7 of 7, bench, gatesim, mutants, crossings, power and ir pass; slack within 3 ps of the base's (setup -1.045 ns); electrical fails on the base's slew pins; antenna 9 nets (`runs/eco2.rst`) | in part: equiv 6 of 6, bench, design, size, structure pass; frozen failed on the clock-tree exceptions, corrected since and not run again; setup -6.014 ns; antenna 3 nets |
