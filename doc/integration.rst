@@ -435,8 +435,10 @@ Sign-off state
 
 The base is not signed off. The last whole sign-off run is run H6's
 (``make base-signoff`` on a clean clone of ``964064b`` taken through the
-flow by ``make`` with no step by hand, ``runs/run-h6.rst``); three checks
-are open on the pending list. Every figure rests on the SRAMs'
+flow by ``make`` with no step by hand, ``runs/run-h6.rst``). It ended in
+SIGNOFF FAIL with 24 checks passing: three checks are open on the pending
+list, and ``antenna`` failed only on a pending row of run H4 under which
+nothing failed any more (removed since). Every figure rests on the SRAMs'
 typical-only views and is an estimate.
 
 .. list-table::
@@ -449,9 +451,12 @@ typical-only views and is an estimate.
      - pass (``rtl`` 7 of 7, ``equiv`` 6 of 6)
      - run H6, sign-off
    * - size, structure, crossings, placement, macros, grid, power, static IR
-       drop, lvs, corners, parasitics, sdc, constraints, exceptions,
-       routing, antenna, the locked outline goal
+       drop (1.65%), lvs, corners, parasitics, sdc, constraints,
+       exceptions, routing, drc, the locked outline goal
      - pass
+     - run H6, sign-off
+   * - antenna
+     - no net over the rule; the check failed on the stale pending row
      - run H6, sign-off
    * - setup at ss
      - misses by 0.806 ns (5 endpoints, the coarse band map's segment

@@ -107,7 +107,10 @@ Sign-off of H6
 --------------
 
 ``make base-signoff NUM_CORES=10`` in the clone from 04:25 UTC, with
-ECO 2's stage beside it from 04:36 UTC at 4 threads.
+ECO 2's stage beside it from 04:36 UTC at 4 threads, and ECO 2's sign-off
+from 05:42 UTC. Sign-off's run ended at 06:01 UTC in SIGNOFF FAIL, 24
+checks passed: ``antenna`` failed on the pending row alone, and slack,
+clocks and electrical were open. ``runs/signoff.csv`` is its record.
 
 .. list-table::
    :header-rows: 1
@@ -136,10 +139,12 @@ ECO 2's stage beside it from 04:36 UTC at 4 threads.
        ``signoff/pending`` still had H4's row, which is removed since
      - 3 nets
    * - the rest
-     - design, size, bench 16 of 16, structure, equiv 6 of 6, crossings,
-       coverage, placement, gatesim 24 of 24, mutants, rtl 7 of 7, power,
-       parasitics, grid, corners, macros, exceptions, constrained, sdc,
-       ir, lvs, routing pass
+     - design, size (109,589 cells), bench 16 of 16, structure, equiv 6 of
+       6, crossings, coverage (99.8% of lines, 99.2% of branches),
+       placement, gatesim 24 of 24, mutants (28 of 30, 17 of 20), rtl 7
+       of 7, power (219.9 mW), parasitics, grid, corners, macros,
+       exceptions, constrained, sdc, ir (1.65%), lvs, routing, drc and
+       goals pass
      - as H6
 
 The worst path: ``map_select[0]`` drives 31 loads through ``gain4545`` and

@@ -28,17 +28,21 @@ this spread had made long off the list of misses.
 The design is not signed off. The last whole sign-off run is run H6's
 (`runs/run-h6.rst`): a clean clone of `964064b` taken through the flow by
 `make cts` and `make final` at 7 threads with no step by hand, then `make
-base-signoff NUM_CORES=10`. Its verdict is given below with the checks;
-the three open checks stand in `signoff/pending` with run H6's figures.
+base-signoff NUM_CORES=10`. Its verdict was SIGNOFF FAIL with 24 checks
+passing:
 
-- `slack`, `clocks` and `electrical` are open. Setup misses by 0.806 ns
-  at ss on 5 endpoints; hold passes at every corner.
-- `antenna` has no net over the rule; it failed in that run only because
-  `signoff/pending` still held run H4's row, which is removed since.
-- every other check passed, among them routing, lvs and `rtl` 7 of 7 and
-  `equiv` 6 of 6; `lock`, `frozen`, `rebuilt`, `levels`, `faults` and
-  `record` had nothing to judge (the scratch folder has no locked limits
-  beside it; `signoff lock` in the project passes).
+- `slack`, `clocks` and `electrical` are open, each on `signoff/pending`
+  with run H6's figure. Setup misses by 0.806 ns at ss on 5 endpoints;
+  hold passes at every corner.
+- `antenna` failed only because `signoff/pending` still held run H4's
+  row: no net is over the rule, and sign-off asked for the row's
+  removal. The row is removed since, so that database would now read
+  SIGNOFF OPEN; that was not run again.
+- every other check passed, among them routing, drc and lvs with no
+  marker, `rtl` 7 of 7 and `equiv` 6 of 6; `lock`, `frozen`, `rebuilt`,
+  `levels`, `faults` and `record` had nothing to judge (the scratch
+  folder has no locked limits beside it; `signoff lock` in the project
+  passes).
 
 ECO 2 is built on run H6's base (`make eco2`, 144 cells, no antenna net
 left by the stage). ECO 1 was last built on run H1's base in a scratch
@@ -58,14 +62,17 @@ run; sign-off's figures are from its final database.
 | port registers | within 300 ps of their mean at ss and ff | passes sign-off's bar | sign-off `clocks` |
 | clock slew | sign-off's 150 ps | 56 of 20,659 pins over at tt (281.12 ps at `u_regs/u_req_sync/meta`); run H4: 83 | sign-off `clocks` |
 | maximum transition | 0.75 ns (constraints) | 183 pins over at ss (worst 2.564 ns, scan-enable pins in the coarse bank), 29 at tt, 13 at ff; no capacitance miss | sign-off `electrical` |
-| routing | no overflow, no router violation, no open | global route 0 overflows, 11,794,197 um; detailed route 0 violations; sign-off `routing` and `lvs` pass | flow logs; sign-off `routing`, `lvs` |
+| routing | no overflow, no router violation, no open | global route 0 overflows, 11,794,197 um; detailed route 0 violations; sign-off: no routing or drc marker, lvs passes; 9,237,160 um and 1,184,598 vias | flow logs; sign-off `routing`, `drc`, `lvs` |
 | antennas | none over the rule | 0 nets (diode rounds in the post-route stage: 184, 11 and 1 nets); run H4: 3 | sign-off `antenna` |
-| static IR drop | <= 3% per rail | passes, fed where the chip's straps enter the block (estimate: SRAMs at 4 mW, typical views) | sign-off `ir` |
+| static IR drop | <= 3% per rail | passes, fed where the chip's straps enter the block; 1.65% (29.7 mV), an estimate (SRAMs at 4 mW, typical views) | sign-off `ir` |
+| power | none given | 219.9 mW at tt on the workload (estimate) | sign-off `power` |
 | throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | sign-off `goals`, `bench` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.6 | as above |
 | bench | every run ends in BENCH PASS | 16 of 16 items | sign-off `bench` |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.2% of branches | sign-off `coverage` |
 | RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 | sign-off `equiv`, `rtl` |
+| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 109,589 (114,835 synthesized cells in all, 20,891 registers); 141,167 placed cells, 46.7% utilization | sign-off `size` |
 | outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1); the locked goal on `die_area_um2` passes | sign-off `goals` |
 
 `SEGMENTS` is 8, the smallest setting that the specification allows,
