@@ -147,6 +147,23 @@ clocks and electrical were open. ``runs/signoff.csv`` is its record.
        goals pass
      - as H6
 
+The own checks of ``make base-signoff`` on H6's final database:
+
+- four-state simulation: PASS, 2,048 of 2,048 output beats known and equal
+  to the model, no unknown control output in 18,383 cycles after reset;
+- scan shift: PASS, 8 chains, 1,024 bits through in 4,028 shifts, all
+  20,659 scan flops on the chains;
+- ``make clock-report``: ``clk`` at ss 6.161 ns mean insertion (5.698 to
+  7.474 ns), skew 1.776 ns over 20,597 sinks; at ff 2.445 ns and
+  0.864 ns. The sinks include the five delayed SRAM write clocks. The 295
+  port registers spread 0.231 ns about their mean at ss and 0.093 ns at
+  ff (H4: 0.366 ns at ss). The closure targets of 6 ns and 0.6 ns are
+  missed;
+- ``make check-final``: every floorplan item passes.
+
+``make base-signoff`` exits with an error because sign-off's verdict was
+FAIL; the four checks above ran all the same.
+
 The worst path: ``map_select[0]`` drives 31 loads through ``gain4545`` and
 then the band map's segment select. Inside the band map, ``_07390_``
 (``nand2_2``) drives 137.5 fF with a 1.10 ns edge into an ``o21ai_0``

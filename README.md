@@ -59,7 +59,9 @@ run; sign-off's figures are from its final database.
 | | | -0.49 ns, TNS -1.38 ns | the flow's final report, its own extraction |
 | | | -0.090 ns after the post-route repair, -0.573 ns on the routed database; the diode routes after the repair took it to sign-off's -0.806 ns | the post-route stage, sign-off's extraction rules |
 | hold | WNS >= 0 at ss, tt and ff | passes at every corner (run H4: -0.088 ns at ss) | sign-off `slack` |
-| port registers | within 300 ps of their mean at ss and ff | passes sign-off's bar | sign-off `clocks` |
+| port registers | within 300 ps of their mean at ss and ff | 0.231 ns at ss, 0.093 ns at ff, 295 registers (run H4: 0.366 ns at ss) | `scripts/clock_report.tcl` on the flow's SPEF |
+| | | 0.225 ns at ss, within sign-off's own bar | sign-off `clocks` |
+| clock `clk` tree | mean insertion <= 6 ns, skew <= 0.6 ns at ss (closure targets) | 6.161 ns mean (5.698 to 7.474 ns), skew 1.776 ns at ss, the five delayed SRAM write clocks among the sinks; 2.445 ns and 0.864 ns at ff (run H4: 6.785 ns and 1.244 ns at ss) | `scripts/clock_report.tcl` |
 | clock slew | sign-off's 150 ps | 56 of 20,659 pins over at tt (281.12 ps at `u_regs/u_req_sync/meta`); run H4: 83 | sign-off `clocks` |
 | maximum transition | 0.75 ns (constraints) | 183 pins over at ss (worst 2.564 ns, scan-enable pins in the coarse bank), 29 at tt, 13 at ff; no capacitance miss | sign-off `electrical` |
 | routing | no overflow, no router violation, no open | global route 0 overflows, 11,794,197 um; detailed route 0 violations; sign-off: no routing or drc marker, lvs passes; 9,237,160 um and 1,184,598 vias | flow logs; sign-off `routing`, `drc`, `lvs` |
@@ -71,6 +73,8 @@ run; sign-off's figures are from its final database.
 | bench | every run ends in BENCH PASS | 16 of 16 items | sign-off `bench` |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.2% of branches | sign-off `coverage` |
+| netlist simulations | scan shift and four-state on the final netlist | both pass (scan shift: 8 chains, 1,024 bits through in 4,028 shifts; four-state: 2,048 of 2,048 output beats equal to the model) | `make base-signoff` |
+| floorplan on the final database | the floorplan check's items | all pass | `make check-final` |
 | RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 | sign-off `equiv`, `rtl` |
 | synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 109,589 (114,835 synthesized cells in all, 20,891 registers); 141,167 placed cells, 46.7% utilization | sign-off `size` |
 | outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1); the locked goal on `die_area_um2` passes | sign-off `goals` |
@@ -111,8 +115,9 @@ figures):
 - Clock slew at tt on 56 pins. The clock-gate taps drive their gates
   without a tree (656.6 fF on one tap at ss).
 - Clock tree: the closure targets of 6 ns mean insertion and 0.6 ns skew
-  at ss are missed (run H4's `make clock-report`: 6.785 ns and 1.244 ns;
-  run H6's is in `runs/run-h6.rst` where it ran).
+  at ss are missed (run H6's `make clock-report`: 6.161 ns and 1.776 ns,
+  the delayed SRAM write clocks among the sinks; run H4: 6.785 ns and
+  1.244 ns). The port registers now spread 0.231 ns at ss, within 300 ps.
 - Relays: the take notice's third hop spans 1,651 um on run H1's
   placement (`make advance-reach`), over the plan's 1.5 mm; not run on
   later placements.
