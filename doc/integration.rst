@@ -11,11 +11,8 @@ and its supply pins on met5.
 
 The design is not signed off. The misses of the last sign-off run, run
 H6's, are listed under Sign-off state below; the hand-off views were built
-and read back on run F's final database, and again on run H1's final
-database (``make -j3 handoff``), from which the figures below come. Run
-H6 has other RTL (local ``advance`` copies in the coarse engine, line ends
-of the return buffers a cycle ahead) and a delayed write clock on five
-SRAMs; its views were not built, so the port figures below are run H1's.
+and read back on run F's and run H1's final databases, and again on run
+H6's (``make -j3 handoff``), from which the figures below come.
 
 Ports
 -----
@@ -243,21 +240,21 @@ Timing views and parasitics
    * - ss_100C_1v60
      - ``sky130_fd_sc_hd__ss_100C_1v60``
      - maximum
-     - 8.716, 10.789
-     - 0.727, 0.788
-     - 10.777
+     - 5.406, 7.228
+     - 0.709, 0.741
+     - 7.043
    * - tt_025C_1v80
      - ``sky130_fd_sc_hd__tt_025C_1v80``
      - nominal
-     - 4.850, 5.954
-     - 0.417, 0.455
-     - 5.859
+     - 2.973, 4.052
+     - 0.410, 0.432
+     - 3.794
    * - ff_n40C_1v95
      - ``sky130_fd_sc_hd__ff_n40C_1v95``
      - minimum
-     - 3.156, 3.847
-     - 0.285, 0.311
-     - 3.814
+     - 1.989, 2.697
+     - 0.283, 0.297
+     - 2.483
 
 The SPEF of each corner is sign-off's own extraction when it is newer than
 the database, and otherwise an extraction in the hand-off session with the
@@ -325,18 +322,18 @@ case analysis on the test inputs and the reset and crossing bounds of
    * - clock
      - mean arrival at ss, tt, ff (ns)
    * - ``clk``
-     - 9.661, 5.351, 3.491
+     - 6.289, 3.505, 2.326
    * - ``pclk``
-     - 1.475, 0.819, 0.542
+     - 1.824, 1.019, 0.659
 
-So at ss the pixel inputs read ``set_input_delay -max 14.661`` and the pixel
-outputs ``set_output_delay -max -4.061``. Hold budgets are 0 ns from the mean.
+So at ss the pixel inputs read ``set_input_delay -max 11.289`` and the pixel
+outputs ``set_output_delay -max -0.689``. Hold budgets are 0 ns from the mean.
 
 Note that ``func.sdc`` ties each budget to the register nearest the mean,
 and OpenSTA applies that register's late arrival to maximum delays and its
-early arrival to minimum delays (10.144 and 9.178 ns at ss, against a mean of
-9.661 ns). The hand-off SDC uses the mean itself. At ss it therefore asks up
-to 0.48 ns more of the chip's paths into the block, and of the block's own
+early arrival to minimum delays (6.603 and 5.974 ns at ss, against a mean of
+6.289 ns). The hand-off SDC uses the mean itself. At ss it therefore asks up
+to 0.31 ns more of the chip's paths into the block, and of the block's own
 output paths, than sign-off timed. The block still meets it at every corner,
 as the read-back below shows.
 
@@ -358,9 +355,12 @@ never takes its final name:
 - across the three timing views, clock latency and clock-to-output must fall
   from ss to tt to ff.
 
-On run F's final database the read-back gives sign-off's own slack, which
-shows that the netlist, the SPEF and the standalone SDC agree with what
-sign-off timed. The port paths meet the hand-off budgets at every corner.
+On run H6's final database (``make -j3 handoff`` in its clone after its
+sign-off) the read-back gives sign-off's own slack, as it did on runs F and
+H1, which shows that the netlist, the SPEF and the standalone SDC agree
+with what sign-off timed. The port paths meet the hand-off budgets at
+every corner, with 4 ps of hold to spare at the outputs at ff (run H1:
+-0.027 ns).
 
 .. list-table::
    :header-rows: 1
@@ -371,23 +371,23 @@ sign-off timed. The port paths meet the hand-off budgets at every corner.
      - input paths, setup and hold slack (ns)
      - output paths, setup and hold slack (ns)
    * - ss_100C_1v60
-     - -2.069, -80.23
-     - -0.499
-     - 1.425, 0.418
-     - 3.445, 0.308
+     - -0.806, -2.36
+     - 0.336
+     - 0.857, 0.664
+     - 3.464, 0.336
    * - tt_025C_1v80
-     - 2.125, 0
-     - -0.333
-     - 3.577, 0.134
-     - 4.883, 0.060
+     - 3.082, 0
+     - 0.057
+     - 3.082, 0.424
+     - 5.076, 0.057
    * - ff_n40C_1v95
-     - 3.207, 0
-     - -0.233
-     - 4.477, 0.060
-     - 5.260, 0.027
+     - 4.230, 0
+     - 0.004
+     - 4.230, 0.258
+     - 5.389, 0.004
 
-The setup and hold misses are those of sign-off (Sign-off state below) and lie
-on internal paths.
+The setup misses at ss are those of sign-off (Sign-off state below) and
+lie on internal paths.
 
 Revisions
 ---------
@@ -485,7 +485,7 @@ typical-only views and is an estimate.
        equivalence to the patched RTL passes
      - ``runs/eco1.rst``
    * - hand-off views of the base
-     - built and read back on run H1's final database; the read-back's hold at
-       the outputs against the port budgets is -0.027 ns at ff and -0.001 ns
-       at tt
-     - ``make -j3 handoff``, run H1
+     - built and read back on run H6's final database; the port paths meet
+       the hand-off budgets at every corner (hold at the outputs 0.004 ns
+       at ff)
+     - ``make -j3 handoff``, run H6

@@ -193,6 +193,21 @@ commits were reverted (``f7c6807``), so the stage runs one round as in
 H6. The cause was not found; the first round's database lacks a global
 route for the nets of its diode rounds, but that was not shown.
 
+Hand-off views of H6
+--------------------
+
+``make -j3 handoff`` in the clone once the base's sign-off and its own
+checks had ended (06:21 UTC), with sign-off's SPEF of each corner. Every
+view was written and read back: the abstract (6646.54 x 1476.96 um, 331
+signal pins, supplies on met5), the GDS (top cell ``mce``), both netlists,
+and per corner a SPEF that annotates every loaded net, a timing view with
+the netlist's 331 ports and a standalone SDC. Read back in OpenSTA on
+``mce.v``: setup WNS -0.806 ns (TNS -2.36 ns) at ss, 3.082 ns at tt and
+4.230 ns at ff, sign-off's figures; hold WNS 0.336, 0.057 and 0.004 ns;
+the port paths meet their budgets at every corner, the outputs' hold at ff
+by 4 ps. The integration notes give the views' latencies and the mean
+arrivals.
+
 ECO 2 on H6
 -----------
 

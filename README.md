@@ -128,8 +128,9 @@ figures):
   `runs/run-h6.rst` as far as it ran. ECO 1 needs 808 cells against 400
   and misses setup by 6 ns in its trial on run H1's base (see ECOs
   below); it was not built on run H6.
-- Hand-off views: built from run H1's final database and read back (`make
-  -j3 handoff`), not from a later one. No ECO views were built.
+- Hand-off views: built from run H6's final database and read back (`make
+  -j3 handoff`); the port paths meet the hand-off budgets at every corner
+  (`doc/integration.rst`). No ECO views were built.
 - Release 1.0 is not made. No `signoff run --release` ran, no `v1.0` tag
   was set, and no `make signoff` ran whole, because the design is not
   signed off and ECO 1 is over its cell limit. On this machine the base's
