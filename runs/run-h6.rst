@@ -197,7 +197,7 @@ Hand-off views of H6
 --------------------
 
 ``make -j3 handoff`` in the clone once the base's sign-off and its own
-checks had ended (06:21 UTC), with sign-off's SPEF of each corner. Every
+checks had ended, 06:19 to 06:25 UTC, with sign-off's SPEF of each corner. Every
 view was written and read back: the abstract (6646.54 x 1476.96 um, 331
 signal pins, supplies on met5), the GDS (top cell ``mce``), both netlists,
 and per corner a SPEF that annotates every loaded net, a timing view with
