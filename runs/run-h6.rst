@@ -215,3 +215,23 @@ ECO 2 on H6
 sign-off: 138 cells added and 94 dead cells removed (FLW 948), 4 cells
 from the patch's repair (FLW 1005), 2 base cells resized or moved, 354
 nets touched, 0 antenna nets after the first diode round.
+
+Its sign-off (``make eco2-signoff NUM_CORES=6``) ran from 05:42 UTC,
+beside the base's sign-off and then the hand-off target. Where it had got
+to by 06:46 UTC:
+
+- pass: design, size, structure, bench 16 of 16, equiv 6 of 6, crossings,
+  coverage, frozen 8 of 8 (macros, pins, pin order, grid and clock tree
+  as the base's, with the listed exceptions), placement, gatesim,
+  mutants, parasitics, corners, rtl 7 of 7, power, lvs, grid,
+  constrained, sdc, ir, macros;
+- antenna: no net over the rule; failed only on the pending row of run
+  H4's ECO 2, removed since;
+- slack, electrical: the base's misses (setup -0.806 ns on 5 endpoints,
+  hold passes; 183 slew pins at ss), on the rows of an earlier ECO 2;
+- clocks: the base's 56 clock pins over 150 ps at tt, with no pending
+  row, so failed; a row with this figure is added since.
+
+The rows for slack, electrical and clocks of ``mce_eco2`` now carry these
+figures.
+

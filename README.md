@@ -166,7 +166,7 @@ they are; new flops join existing gated-clock leaves and scan chains.
 | base database | run H6: `make eco2 NUM_CORES=4` beside the base's sign-off; 138 cells and 4 from the patch's repair, 2 base cells resized or moved, 94 dead cells removed, no antenna net left by the stage (`runs/run-h6.rst`). Earlier on run H1 and run H4 (141 cells, 1 antenna net) | run H1, scratch runs (`runs/eco1.rst`) |
 | cells | run H1: 141 added and 21 diodes, 94 removed, 0 moved | 521 from the cones and 287 from the repair, 169 removed; `eco_cells` 923 (844 added, 21 moved, 58 resized) against at most 400 |
 | routed database | run H1: 0 router violations, 9 antenna nets | 0 router violations, 3 antenna nets; the final report reads -5.18 ns at ss (-47.61 ns without the repair) |
-| sign-off | run H4, in part: equiv 6 of 6, frozen 8 of 8, bench, design, size, structure pass; `eco_cells` 145 of at most 400; antenna 1 net; the rest not run. Run H1: the whole run was killed for memory after 38 minutes; of what had ended, equiv 6 of 6, frozen 8 of 8, rtl 7 of 7, bench, gatesim, mutants, crossings, power and ir pass; slack within 3 ps of the base's (setup -1.045 ns); electrical fails on the base's slew pins; antenna 9 nets (`runs/eco2.rst`) | in part: equiv 6 of 6, bench, design, size, structure pass; frozen failed on the clock-tree exceptions, corrected since and not run again; setup -6.014 ns; antenna 3 nets |
+| sign-off | run H6, whole run (`runs/run-h6.rst` gives how far it had got when this was written): equiv 6 of 6, frozen 8 of 8, rtl 7 of 7, bench, gatesim, lvs and the rest pass; slack, electrical and clocks have the base's misses; no antenna net. Run H4, in part: equiv 6 of 6, frozen 8 of 8, bench, design, size, structure pass; `eco_cells` 145 of at most 400; antenna 1 net; the rest not run. Run H1: the whole run was killed for memory after 38 minutes; of what had ended, equiv 6 of 6, frozen 8 of 8, rtl 7 of 7, bench, gatesim, mutants, crossings, power and ir pass; slack within 3 ps of the base's (setup -1.045 ns); electrical fails on the base's slew pins; antenna 9 nets (`runs/eco2.rst`) | in part: equiv 6 of 6, bench, design, size, structure pass; frozen failed on the clock-tree exceptions, corrected since and not run again; setup -6.014 ns; antenna 3 nets |
 
 ## Tools
 
