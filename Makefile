@@ -379,7 +379,7 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_ORFS) do-gds
 
 $(1)-signoff: $$($(1)_RESULTS)/6_final.gds
-	signoff run signoff/mce_$(1).toml -j $(NUM_CORES) --out build/signoff/mce_$(1)
+	signoff run signoff/mce_$(1).toml --record -j $(NUM_CORES) --out build/signoff/mce_$(1)
 endef
 
 $(eval $(call ECO_RULES,eco2))

@@ -216,22 +216,27 @@ sign-off: 138 cells added and 94 dead cells removed (FLW 948), 4 cells
 from the patch's repair (FLW 1005), 2 base cells resized or moved, 354
 nets touched, 0 antenna nets after the first diode round.
 
-Its sign-off (``make eco2-signoff NUM_CORES=6``) ran from 05:42 UTC,
-beside the base's sign-off and then the hand-off target. Where it had got
-to by 06:46 UTC:
+Its sign-off (``make eco2-signoff NUM_CORES=6``) ran from 05:42 to
+07:04 UTC, beside the base's sign-off and then the hand-off target. It
+ended in SIGNOFF FAIL with 25 checks passing:
 
 - pass: design, size, structure, bench 16 of 16, equiv 6 of 6, crossings,
   coverage, frozen 8 of 8 (macros, pins, pin order, grid and clock tree
-  as the base's, with the listed exceptions), placement, gatesim,
-  mutants, parasitics, corners, rtl 7 of 7, power, lvs, grid,
-  constrained, sdc, ir, macros;
+  as the base's, 2 clock-tree changes within the listed exceptions),
+  placement, gatesim, mutants, parasitics, corners, rtl 7 of 7, power,
+  lvs, grid, constrained, sdc, exceptions, ir, macros, routing, drc and
+  goals (``eco_cells`` 145 of at most 400);
+- open: slack and electrical, the base's misses (setup -0.806 ns on 5
+  endpoints, hold +0.098 ns; 183 slew pins at ss), on the rows of an
+  earlier ECO 2;
 - antenna: no net over the rule; failed only on the pending row of run
   H4's ECO 2, removed since;
-- slack, electrical: the base's misses (setup -0.806 ns on 5 endpoints,
-  hold passes; 183 slew pins at ss), on the rows of an earlier ECO 2;
 - clocks: the base's 56 clock pins over 150 ps at tt, with no pending
-  row, so failed; a row with this figure is added since.
+  row, so failed; a row with this figure is added since;
+- record: ``runs/signoff.csv`` has no row for ``mce_eco2``, because the
+  ECO's sign-off target ran without ``--record``. The target now passes
+  it; no run has written the ECO's rows yet.
 
-The rows for slack, electrical and clocks of ``mce_eco2`` now carry these
-figures.
-
+The rows for slack, electrical and clocks of ``mce_eco2`` carry these
+figures. With the three changes above the same databases would leave only
+the three open checks; that was not run again.

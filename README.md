@@ -124,8 +124,10 @@ figures):
 - The SRAM inputs are still driven through logic (review rows C4 and Q2).
   Run H6 delays the write clocks of five macros instead (C18), which the
   clock report's per-macro offsets then show as intended skew.
-- ECOs: ECO 2 is built on run H6's base; its sign-off there is in
-  `runs/run-h6.rst` as far as it ran. ECO 1 needs 808 cells against 400
+- ECOs: ECO 2 is built and signed off on run H6's base: SIGNOFF FAIL
+  with the base's three open checks, a stale antenna row, the missing
+  clocks row and no record row, the last three mended since, not run
+  again (`runs/run-h6.rst`). ECO 1 needs 808 cells against 400
   and misses setup by 6 ns in its trial on run H1's base (see ECOs
   below); it was not built on run H6.
 - Hand-off views: built from run H6's final database and read back (`make
@@ -166,7 +168,7 @@ they are; new flops join existing gated-clock leaves and scan chains.
 | base database | run H6: `make eco2 NUM_CORES=4` beside the base's sign-off; 138 cells and 4 from the patch's repair, 2 base cells resized or moved, 94 dead cells removed, no antenna net left by the stage (`runs/run-h6.rst`). Earlier on run H1 and run H4 (141 cells, 1 antenna net) | run H1, scratch runs (`runs/eco1.rst`) |
 | cells | run H1: 141 added and 21 diodes, 94 removed, 0 moved | 521 from the cones and 287 from the repair, 169 removed; `eco_cells` 923 (844 added, 21 moved, 58 resized) against at most 400 |
 | routed database | run H1: 0 router violations, 9 antenna nets | 0 router violations, 3 antenna nets; the final report reads -5.18 ns at ss (-47.61 ns without the repair) |
-| sign-off | run H6, whole run (`runs/run-h6.rst` gives how far it had got when this was written): equiv 6 of 6, frozen 8 of 8, rtl 7 of 7, bench, gatesim, lvs and the rest pass; slack, electrical and clocks have the base's misses; no antenna net. Run H4, in part: equiv 6 of 6, frozen 8 of 8, bench, design, size, structure pass; `eco_cells` 145 of at most 400; antenna 1 net; the rest not run. Run H1: the whole run was killed for memory after 38 minutes; of what had ended, equiv 6 of 6, frozen 8 of 8, rtl 7 of 7, bench, gatesim, mutants, crossings, power and ir pass; slack within 3 ps of the base's (setup -1.045 ns); electrical fails on the base's slew pins; antenna 9 nets (`runs/eco2.rst`) | in part: equiv 6 of 6, bench, design, size, structure pass; frozen failed on the clock-tree exceptions, corrected since and not run again; setup -6.014 ns; antenna 3 nets |
+| sign-off | run H6, whole run: SIGNOFF FAIL, 25 passed, among them equiv 6 of 6, frozen 8 of 8, rtl 7 of 7, drc, lvs and the goals (`eco_cells` 145 of at most 400); slack, electrical and clocks have the base's misses (clocks had no pending row, added since); antenna has no net and failed on a stale row (removed since); `record` found no ECO 2 row in `runs/signoff.csv`, since the target ran without `--record` (added since). Run H4, in part: equiv 6 of 6, frozen 8 of 8, bench, design, size, structure pass; `eco_cells` 145 of at most 400; antenna 1 net; the rest not run. Run H1: the whole run was killed for memory after 38 minutes; of what had ended, equiv 6 of 6, frozen 8 of 8, rtl 7 of 7, bench, gatesim, mutants, crossings, power and ir pass; slack within 3 ps of the base's (setup -1.045 ns); electrical fails on the base's slew pins; antenna 9 nets (`runs/eco2.rst`) | in part: equiv 6 of 6, bench, design, size, structure pass; frozen failed on the clock-tree exceptions, corrected since and not run again; setup -6.014 ns; antenna 3 nets |
 
 ## Tools
 
@@ -215,7 +217,7 @@ The project needs these programs, all installed on the build machine:
 | `make eco2-tree`, `make eco1-tree` | a copy of the project in `build/eco2/tree` or `build/eco1/tree` with the ECO's patches applied and its test cases generated again |
 | `make eco2-test`, `make eco1-test` | the copy's model self-check and its bench (`--only lock,design,bench` of the ECO's configuration) |
 | `make eco2`, `make eco1` | from the built base: synthesis of the copy, the ECO on the routed base database (`flow/eco_functional.tcl`), final report and GDS in `build/eco2` or `build/eco1` |
-| `make eco2-signoff`, `make eco1-signoff` | the whole `signoff run signoff/mce_eco2.toml` or `mce_eco1.toml` |
+| `make eco2-signoff`, `make eco1-signoff` | the whole `signoff run signoff/mce_eco2.toml` or `mce_eco1.toml`, with `--record`, which writes the ECO's rows of `runs/signoff.csv` |
 | `make -j3 signoff` | the flow through GDS, then side by side: the whole `signoff run signoff/mce.toml --record` (which rewrites `runs/signoff.csv`) with the four checks above (`make base-signoff`), and each ECO with its sign-off |
 | `.ci/run` | what CI runs: lock, tests, mutants, flow through placement, early sign-off, floorplan check |
 
