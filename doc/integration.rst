@@ -473,10 +473,13 @@ typical-only views and is an estimate.
        capacitance miss
      - run H6, sign-off ``electrical``
    * - ECO 2
-     - on run H6's base: routed database and GDS, 144 cells, no antenna
-       net left by the stage; its sign-off is in ``runs/run-h6.rst`` as
-       far as it ran. Earlier on run H1's base (whole sign-off killed for
-       memory) and run H4's (sign-off in part)
+     - on run H6's base: routed database and GDS, ``eco_cells`` 145 of at
+       most 400, no antenna net; whole sign-off SIGNOFF FAIL with 25
+       checks passing (equiv, frozen, rtl, drc, lvs among them), the
+       base's open misses, and three failures of the project's pending
+       list and record that are mended since (``runs/run-h6.rst``).
+       Earlier on run H1's base (whole sign-off killed for memory) and
+       run H4's (sign-off in part)
      - runs H1, H4 and H6 (``runs/eco2.rst``, ``runs/run-h4.rst``,
        ``runs/run-h6.rst``)
    * - ECO 1
