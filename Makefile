@@ -16,17 +16,31 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model-check mutants four-state scan-shift clock-report check-final advance-reach handoff views synth floorplan place cts grt route post-route eco-sizing final pin-order check-floorplan picture rc-rules \
+.PHONY: all test model-check reset-crossings mutants four-state scan-shift clock-report check-final advance-reach handoff views synth floorplan place cts grt route post-route eco-sizing final pin-order check-floorplan picture rc-rules \
 	ci-flow signoff-early bench signoff base-signoff clean-flow FORCE \
 	eco1 eco2 eco1-tree eco2-tree eco1-test eco2-test eco1-signoff eco2-signoff
 
 all: place
 
 # TESTS
-test: model-check bench
+test: model-check reset-crossings bench
 
 model-check:
 	python3 model/check_model.py
+
+# No flop on the configuration or APB reset may take a flop on the core
+# reset through logic (scripts/reset_crossings.py). The RTL is read with
+# its memories mapped to flops, so that the curve banks' registers count.
+SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+RESET_OUT ?= build/reset-crossings
+
+reset-crossings:
+	mkdir -p $(RESET_OUT)
+	yosys -q -l $(RESET_OUT)/yosys.log -p "read_liberty -lib $(SRAM_LIB); read_liberty -lib $(CELL_LIB); \
+		read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top mce $(RTL); hierarchy -top mce; \
+		proc; flatten; opt_clean; memory; opt_clean; opt_dff; opt_clean; write_json $(RESET_OUT)/mce.json"
+	python3 scripts/reset_crossings.py $(RESET_OUT)/mce.json
 
 bench:
 	signoff run signoff/mce.toml --only lock,design,bench --out $(BENCH_OUT)

@@ -13,8 +13,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST INPUTS
-# shift mode: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode and timed as an input on clk below, so
+# that its paths to the SCE pins of the scan flops and the clock gates have
+# setup and hold checks: they give the time that the tester waits after
+# switching scan_en before the next clock edge. test_mode is static while
+# the tester runs, high in this mode and low in the functional one, so it
+# starts no timed path.
 # shift mode: the reset ports reach the flops directly, past their synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
@@ -51,6 +55,12 @@ set clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan
     s_band_tready s_band_credit[*] m_band_tdata[*] m_band_tvalid m_band_tlast m_band_tdest[*] m_band_tuser}]
 set_input_delay {*}$clk_arrival -max 10.0 $clk_inputs
 set_input_delay {*}$clk_arrival -min 0.0 $clk_inputs
+
+# The tester switches scan_en on the clk side, like the flow's functional
+# SDC. Its paths into the pclk flops (chain 7 and the APB bridge) fall
+# under the bound of the clock crossings below.
+set_input_delay {*}$clk_arrival -max 10.0 [get_ports scan_en]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports scan_en]
 set_output_delay {*}$clk_arrival -max 10.0 $clk_outputs
 set_output_delay {*}$clk_arrival -min 0.0 $clk_outputs
 

@@ -8,11 +8,13 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 
 # TEST INPUTS
-# The flow leaves scan_en and test_mode free only so that the shift paths
-# (Q to SCD) get hold repair. Paths that start at these ports are timed for
-# setup in the shift mode, at 40 ns, where sign-off reads shift.sdc, and the
-# functional mode holds both ports low. Their setup here, against clk at
-# 12.5 ns and across to pclk, is no path of either mode and is left out.
+# The flow leaves scan_en and test_mode free so that the shift paths (Q to
+# SCD) and the paths from scan_en get hold repair. Sign-off times scan_en
+# for setup and hold only in the shift mode, at 40 ns with a 10 ns input
+# budget (shift.sdc), and holds it low in the functional mode. test_mode
+# is held in both modes (high in shift, low in func) and is timed in
+# neither. Their setup here, against clk at 12.5 ns and across to pclk, is
+# no path of either mode and is left out.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format end

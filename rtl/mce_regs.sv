@@ -151,13 +151,27 @@ module mce_regs
   end
 
   // STATUS
-  // A flag raised in the cycle of its clear stays set.
+  // The status inputs come from flops on the core reset, which rst_n clears
+  // at once, also inside the setup window of a clk edge. Each passes one
+  // flop without a reset before the counter, the flags and the read data,
+  // so that only that flop can go metastable, and it settles to the old or
+  // the new value. The configuration reset keeps the counter and the flags
+  // through a core reset. A flag raised in the cycle of its clear stays set.
+  logic        status_busy;
+  logic        status_frame_done;
+  logic [4:1]  status_flags;
   logic [4:1]  flags;
   logic [4:1]  flag_set;
   logic [4:1]  flag_clear;
   logic [15:0] frames_done;
 
-  assign flag_set = {stat_epoch_discard, stat_band_error, stat_frame_error, stat_line_error};
+  always_ff @(posedge clk) begin
+    status_busy <= stat_busy;
+    status_frame_done <= stat_frame_done;
+    status_flags <= {stat_epoch_discard, stat_band_error, stat_frame_error, stat_line_error};
+  end
+
+  assign flag_set = status_flags;
   assign flag_clear = access_valid && access_write && is_control && control_word == WORD_STATUS && access_strb[0]
                     ? access_wdata[4:1]
                     : '0;
@@ -168,7 +182,7 @@ module mce_regs
       frames_done <= '0;
     end else begin
       flags <= (flags & ~flag_clear) | flag_set;
-      frames_done <= frames_done + 16'(stat_frame_done);
+      frames_done <= frames_done + 16'(status_frame_done);
     end
   end
 
@@ -181,7 +195,7 @@ module mce_regs
       case (control_word)
         WORD_ID: read_word = ID_VALUE;
         WORD_LINE_LENGTH: read_word = 32'(cfg_line_length);
-        WORD_STATUS: read_word = {frames_done, 11'b0, flags, stat_busy};
+        WORD_STATUS: read_word = {frames_done, 11'b0, flags, status_busy};
         default: read_word = '0;
       endcase
     end

@@ -113,6 +113,12 @@ modes = ["func"]
 reason = "APB reset, asserted at once and released through its synchronizer on pclk"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the tester switches scan_en only between shift and capture, on the clk side; its paths into the pclk flops (chain 7 and the APB bridge) are bounded by the 40 ns maximum delay between the clocks"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
