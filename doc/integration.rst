@@ -146,8 +146,10 @@ the interface specification's Band streams section defines:
   credit.
 - The block pulses ``s_band_credit[k]`` once for every band-k beat that
   leaves its return buffer, used or discarded.
-- These depths cover a credit round trip of 20 ``clk`` cycles at full rate.
-  A longer round trip slows the block down but never overflows a buffer.
+- These depths cover a credit round trip of 19 ``clk`` cycles at full rate:
+  a beat on ``s_band_tdata`` at most 19 cycles after the cycle in which its
+  credit pulse is on ``s_band_credit``. A longer round trip slows the block
+  down but never overflows a buffer.
 - ``s_band_tready`` rises at the third ``clk`` edge after ``rst_n`` rises and
   stays high until the next reset, so the shared return stream never waits
   on one band.
@@ -155,6 +157,12 @@ the interface specification's Band streams section defines:
 The frame memory's band side must share ``rst_n`` with the block, so that
 credits and rings restart together. The two-bit frame epoch in bits [63:62]
 of every beat lets the block discard, and credit, beats of an older frame.
+The epoch steps when the block starts a frame, at the earliest for beats on
+``s_band_tdata`` in the fifth cycle after the start of frame is taken, and
+after the end-of-frame passes for one that waits; returned beats are compared
+with the epoch of the last frame started. The frame memory must send only
+beats that it holds: a beat of the running epoch that it does not hold is
+kept as band data.
 
 Power
 -----

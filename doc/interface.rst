@@ -46,7 +46,7 @@ Ports
      - in, out
      - 1, 1
      - clk
-     - handshake
+     - handshake; ``tready`` is high from the third ``clk`` edge after ``rst_n`` rises, as on ``s_band``
    * - ``s_pix_tlast``
      - in
      - 1
@@ -137,10 +137,16 @@ frame and ``tuser[1]`` on its last beat. ``W`` is sampled from ``LINE_LENGTH``
 at each start of frame. The output stream carries the enhanced frame with the
 same geometry and flags. Output line ``y`` follows input line ``y + 252``, so
 the last 252 output lines leave during the end-of-frame passes, while
-``s_pix_tready`` is low.
+``s_pix_tready`` is low (after at most four beats for a frame that does not
+end with ``tuser[1]``).
 
-At full rate a line of ``W`` samples is taken in ``W/2`` cycles and the next
-line can start 16 cycles later, so a 1024-sample line takes 528 cycles.
+At full rate a line starts every ``W/2 + 16`` cycles, so a 1024-sample line
+takes 528 cycles. The input buffer holds four beats and takes them as soon as
+they are offered. A source that leaves 16 cycles between lines has each line
+taken in ``W/2`` cycles. A line offered at once has its first four beats
+taken at once, 17 cycles earlier than the offsets in the specification's
+Schedule section, and the rest after ``tready`` has been low until its pass
+starts.
 
 Malformed input is handled as follows, and sets a sticky flag in ``STATUS``:
 
@@ -163,12 +169,15 @@ Malformed input is handled as follows, and sets a sticky flag in ``STATUS``:
      - the beat ends the line and the frame
      - ``LINE_ERROR``
    * - ``tuser[0]`` inside a frame
-     - a line in progress is completed by repeating its last sample, the
-       running frame ends after it, and the beat waits (``tready`` low) until
-       that frame's end-of-frame passes are done, then starts the next frame
-     - ``FRAME_ERROR``
+     - a line in progress is completed by repeating its last sample, and the
+       running frame ends after it. The beat and at most three beats after it
+       are taken and wait in the input buffer, with ``tready`` low, until that
+       frame's end-of-frame passes are done, and then start the next frame. A
+       core reset before then drops them with the running frame
+     - ``FRAME_ERROR``, and ``LINE_ERROR`` when it cuts a line in progress
    * - 1024 lines without ``tuser[1]``
-     - the frame ends after line 1024, later beats are dropped up to the next
+     - the frame ends after line 1024. At most four later beats are taken at
+       once and wait as above, and later beats are dropped up to the next
        start of frame
      - ``FRAME_ERROR``
 
@@ -182,10 +191,13 @@ Bands 0 to 4 leave on ``m_band`` and come back on ``s_band``. A band line of
 ``W_k`` 12-bit samples is packed five samples a beat, sample ``i`` in bits
 ``[12(i mod 5) + 11 : 12(i mod 5)]`` of beat ``floor(i / 5)``. The last beat
 of a line is padded with zeros. Bits [61:60] are zero and bits [63:62] carry
-the frame epoch, a two-bit count that ``rst_n`` clears and that steps at every
-start of frame (the first frame after reset has epoch 1). ``tdest`` is the
-band, ``tlast`` marks the last beat of a band line, and ``tuser`` marks the
-first beat of row 0 of each band in a frame. The order between bands is free,
+the frame epoch, a two-bit count that ``rst_n`` clears and that steps when
+the block starts a frame (the first frame after reset has epoch 1), at the
+earliest for beats on ``s_band_tdata`` in the fifth cycle after the start of
+frame is taken, and after the end-of-frame passes for one that waits.
+Returned beats are compared with the epoch of the last frame started.
+``tdest`` is the band, ``tlast`` marks the last beat of a band line, and
+``tuser`` marks the first beat of row 0 of each band in a frame. The order between bands is free,
 and each band's rows leave in order.
 
 The frame memory keeps one FIFO ring per band, returns each band's beats in the
@@ -193,7 +205,9 @@ order written, and restarts a band's ring when it sees that band's ``tuser``.
 It may send a band-``k`` beat only while it holds a band-``k`` credit. Its
 counters start at the return buffer depths, and the block pulses
 ``s_band_credit[k]`` once for every band-``k`` beat that leaves its return
-buffer, used or discarded.
+buffer, used or discarded. The frame memory sends only beats that it holds;
+a beat of the running epoch that it does not hold is forbidden, and is kept
+as band data.
 
 .. list-table::
    :header-rows: 1
@@ -211,13 +225,14 @@ buffer, used or discarded.
      - 6
      - 0.1
 
-These depths cover a round trip of 20 cycles at full rate, counted from the
-cycle a credit pulse is on ``s_band_credit`` to the cycle the beat it releases
-is on ``s_band_tdata``. A longer round trip only slows the block down and never
-overflows a buffer. In a simulation of the return unit alone, with every band
-taken at its full rate, a 20-cycle round trip held the block only at the start
-of rows, 24 cycles held it in 5 to 6% of the cycles, and depths of 8 and 4
-held it in about a quarter of the cycles at 20.
+These depths cover a round trip of 19 cycles at full rate: the beat that a
+credit pulse releases is on ``s_band_tdata`` at most 19 cycles after the
+cycle in which the pulse is on ``s_band_credit``. A longer round trip only
+slows the block down and never overflows a buffer. In the bench's workload
+run (a 1024 x 260 frame at full rate) with the frame-memory model's read
+latency fixed, every line took 528 cycles with every beat at most 19 cycles
+after its pulse (``+return_latency=16``), and lines from 255 on took up to
+535 cycles with beats up to 20 cycles after it (``+return_latency=17``).
 
 The pulse for a beat comes in the cycle after the beat leaves its buffer. A
 band can free two beats in one cycle (a band-0 pair that ends a line, or a take
@@ -228,7 +243,7 @@ so pulses are delayed but never merged or lost.
 third ``clk`` edge after ``rst_n`` rises (two edges in the reset synchronizer
 and one in the port register). It stays high until the next reset, so the
 shared return stream never waits on one band. Returned beats are discarded as
-follows:
+follows. The first row that matches applies.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +251,10 @@ follows:
    * - returned beat
      - credit
      - flag
-   * - epoch in bits [63:62] is not the running frame's
+   * - ``tdest`` above 4, whatever the epoch
+     - none
+     - ``BAND_ERROR``
+   * - epoch in bits [63:62] is not that of the last frame started
      - yes
      - ``EPOCH_DISCARD``
    * - band not yet aligned since ``rst_n``, and ``tuser`` low
@@ -245,12 +263,9 @@ follows:
    * - its band's return buffer is full
      - yes
      - ``BAND_ERROR``
-   * - ``tdest`` above 4
-     - none
-     - ``BAND_ERROR``
 
-A band is aligned by its first beat with ``tuser`` and the running epoch after
-``rst_n``, and that beat is kept.
+A band is aligned once after ``rst_n``, by its first beat with ``tuser`` and
+the epoch of the last frame started, and that beat is kept.
 
 APB registers
 -------------
@@ -261,7 +276,8 @@ carried out and is acknowledged. The gain curves, the noise table and
 over the configuration bus and back, so it takes longer than an access to the
 other registers. At 40 MHz against 80 MHz the access times are as follows,
 counted in ``pclk`` cycles from the setup phase to the cycle in which
-``pready`` is high, both included. Back-to-back means that the next setup
+``pready`` is high, both included. An isolated access has at least one idle
+``pclk`` cycle before its setup phase. Back-to-back means that the next setup
 phase follows in the cycle after ``pready``.
 
 .. list-table::
@@ -283,6 +299,11 @@ phase follows in the cycle after ``pready``.
      - 12
      - 13
      - 14
+
+The first-after-``presetn`` column times an access whose setup phase is
+sampled at the first rising ``pclk`` edge after ``presetn`` rises. One that
+starts later takes between that and the isolated time (one cycle later: 8,
+10 and 13).
 
 When a rising ``clk`` edge coincides exactly with every rising ``pclk``
 edge, the first two rows take one cycle more in every column, and the reads
@@ -320,7 +341,7 @@ curve words with ``i >= SEGMENTS``) read as zero and ignore writes.
      - fields
    * - 0x000
      - ``ID``
-     - ro
+     - ro; a write is ignored without ``pslverr``
      - 0x4D43_0100 + ``SEGMENTS``
      - constant
    * - 0x004
@@ -331,11 +352,12 @@ curve words with ``i >= SEGMENTS``) read as zero and ignore writes.
        when sampled
    * - 0x008
      - ``STATUS``
-     - ro, w1c
+     - ro, w1c; a write to the read-only bits is ignored without ``pslverr``
      - 0
      - [0] ``BUSY`` (a frame or its end-of-frame passes run), [1] ``LINE_ERROR``,
        [2] ``FRAME_ERROR``, [3] ``BAND_ERROR``, [4] ``EPOCH_DISCARD``; [31:16]
-       frames completed, modulo 65536. Writing 1 clears a flag bit
+       frames completed, each counted when ``BUSY`` falls at its close, modulo
+       65536. Writing 1 clears a flag bit
    * - 0x00C
      - ``NOISE_SHIFT``
      - rw

@@ -120,7 +120,8 @@ Schedule
 We use one wavefront schedule. The block runs *passes* ``t = 0, 1, ...`` for
 each frame, one for each input line (``t < H``) followed by 252 passes on
 extended lines (``H <= t < H + 252``) that run from the block's own memories
-and hold ``s_pix_tready`` low. In pass ``t`` every level does the work whose
+and hold ``s_pix_tready`` low, after at most four beats for a frame that does
+not end with ``tuser[1]``. In pass ``t`` every level does the work whose
 window completes on input line ``t``:
 
 .. list-table::
@@ -1240,11 +1241,13 @@ and they do not depend on the width. Samples of level 0 move as pairs
      - ``307 + b``
      -
 
-A stream runs for ``W/2`` cycles and may end in a later pass. At full rate the
-input beat of pair ``b`` is taken at the port 5 to 7 cycles before cycle ``b``
-(the frame controller runs ``ADVANCE_STAGES`` cycles ahead of the units), and
-the output beat of pair ``b`` leaves the port in cycle ``309 + b`` to
-``311 + b``. The right-edge delay ``P_end`` is therefore 314 to 318 cycles,
+A stream runs for ``W/2`` cycles and may end in a later pass. At full rate,
+from a source that leaves 16 cycles between lines, the input beat of pair
+``b`` is taken at the port 5 to 7 cycles before cycle ``b`` (the frame
+controller runs ``ADVANCE_STAGES`` cycles ahead of the units). A line
+offered at once has its first four beats taken 17 cycles earlier, and the
+rest after ``s_pix_tready`` has been low until its pass starts. The output
+beat of pair ``b`` leaves the port in cycle ``309 + b`` to ``311 + b``. The right-edge delay ``P_end`` is therefore 314 to 318 cycles,
 inside the budget of 400. The bench's latency figures grew by exactly three
 cycles at every width when the decision moved ahead. After the last
 end-of-frame pass ``mce_frame_ctrl`` waits until cycle ``W/2 + 430`` of that

@@ -1122,8 +1122,13 @@ module mce_tb;
 
   // STIMULUS SETTINGS
   // At full rate the frame memory answers close to the longest round trip
-  // that the return buffers cover (20 cycles). A fixed latency of 14 gives
-  // 17 cycles from edge to edge plus up to 3 behind other bands' bursts.
+  // that the return buffers cover: a beat at most 19 cycles after the cycle
+  // of its credit pulse, which the model counts as 20, both end cycles
+  // included. A fixed latency of 14 gives 17 cycles from edge to edge plus
+  // up to 3 behind other bands' bursts. +return_latency=N fixes the latency
+  // at N instead, so that the covered round trip can be measured: at 16 the
+  // model's longest trip is 20 and every line of the workload takes
+  // W/2 + 16 cycles, at 17 it is 21 and the pace check fails.
   localparam int ROUND_TRIP_CYCLES = 20;
 
   task automatic full_rate();
@@ -1142,6 +1147,8 @@ module mce_tb;
     frame_memory.data_stages = 0;
     frame_memory.latency_min = 14;
     frame_memory.latency_max = 14;
+    if ($value$plusargs("return_latency=%d", frame_memory.latency_min))
+      frame_memory.latency_max = frame_memory.latency_min;
   endtask
 
   // Short reads, so that no beat read before a reset arrives after it.
@@ -1873,7 +1880,7 @@ module mce_tb;
     // buffer, so a stall that starts on the pulse is the cycle right after
     // that take. Stall lengths step from 1 to 16 cycles on m_band and from 1
     // to 8 on m_pix, where band 0 takes come every cycle. Returns take longer
-    // than the 20-cycle round trip that the buffers cover, so the return
+    // than the 19-cycle round trip that the buffers cover, so the return
     // buffers also run low and stop the block beside the held stream.
     full_rate();
     frame_memory.latency_min = 18;
