@@ -314,7 +314,7 @@ case analysis on the test inputs and the reset and crossing bounds of
    * - band streams
      - ``clk``
      - 6.2, 6.2
-   * - ``scan_en``, ``test_mode``, chains 0 to 6
+   * - chains 0 to 6 (``scan_en`` and ``test_mode`` are held low)
      - ``clk``
      - 5.0, 5.0
    * - APB
@@ -323,6 +323,11 @@ case analysis on the test inputs and the reset and crossing bounds of
    * - chain 7
      - ``pclk``
      - 5.0, 5.0
+
+In scan shift (sign-off's ``shift`` mode, not in the hand-off SDC) every
+port but the clocks, resets and ``test_mode`` has 10.0 ns at 25 MHz.
+``scan_en`` is timed there as an input on ``clk``, up to the ``SCE`` pins of
+the scan flops and clock gates; ``test_mode`` is held and timed in no mode.
 
 .. list-table::
    :header-rows: 1

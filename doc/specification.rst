@@ -1441,7 +1441,14 @@ held stable beside them, and the two resets.
      - APB slave (at once), and through a two-flop synchronizer of both edges on ``clk`` the bridge's core side and the control registers, which reset synchronously, and four ``clk`` edges later the curve banks
      - 50 ns, and 2 cycles of each clock
 
-A core reset alone keeps the configuration and lets APB accesses complete. An
+A core reset alone keeps the configuration and ``STATUS`` and lets APB
+accesses complete. ``STATUS`` takes ``BUSY``, the flag events and the frame
+close from flops on the core reset, which can clear inside the setup window
+of a ``clk`` edge, so each passes one flop without a reset first: only that
+flop can go metastable, and it settles to the old or the new value, so the
+frame count and each flag hold or take exactly the one event that the reset
+meets. No flop on the configuration or APB reset takes a flop on the core
+reset through logic (``make reset-crossings``). An
 APB reset alone restores the register defaults (curves and noise table
 mid-frame too) but never changes the geometry of a running frame, because the
 line length is sampled at each start of frame. Because ``presetn`` reaches the
@@ -1673,10 +1680,14 @@ Clocks and modes
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` hold one mode each.
 Both are timed at ss_100C_1v60 and ff_n40C_1v95 with 5% derates on cells and
 nets, early and late, and 10% on the SRAMs, whose only view is typical. In
-``shift`` the SDC holds ``scan_en`` and ``test_mode`` high. In ``func``
-sign-off holds them low, while the flow leaves them free and times them as
-inputs on ``clk``, so that the shift paths get their hold repair with the
-functional ones.
+``shift`` the SDC holds ``test_mode`` high and times ``scan_en`` as an input
+on ``clk`` with the mode's 10 ns budget, so that its paths to the ``SCE``
+pins of the scan flops and clock gates have setup and hold checks at 40 ns:
+they give the time that the tester waits after switching ``scan_en``. In
+``func`` sign-off holds both low, while the flow leaves them free and times
+them as inputs on ``clk``, so that the shift paths and the ``scan_en`` paths
+get their hold repair with the functional ones. ``test_mode`` is static while
+the tester runs either mode and is timed in neither.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1704,7 +1715,8 @@ Every input is driven by ``sky130_fd_sc_hd__buf_2``, every output carries
      - ``pclk``
      - 10.0, 10.0
    * - ``func``
-     - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``scan_in[6:0]``, ``scan_out[6:0]``; ``scan_en`` and ``test_mode`` in
+       the flow only (sign-off holds them low)
      - ``clk``
      - 5.0, 5.0
    * - ``func``
@@ -1712,7 +1724,8 @@ Every input is driven by ``sky130_fd_sc_hd__buf_2``, every output carries
      - ``pclk``
      - 5.0, 5.0
    * - ``shift``
-     - every port but the clocks, resets and held test inputs
+     - every port but the clocks, resets and ``test_mode``, ``scan_en``
+       included
      - ``clk``, or ``pclk`` for APB and chain 7
      - 10.0, 10.0
 
@@ -1738,11 +1751,13 @@ Exceptions
        stable beside them
 
 No clock groups are declared. The sign-off SDCs have no path that is false
-for setup. The flow alone, after the clock tree, makes paths that start at
-``scan_en`` and ``test_mode`` false for setup (``flow/cts.tcl``). It leaves
-both ports free so that the shift paths get hold repair, and no mode times
-those ports for setup at 12.5 ns: ``func`` holds them low, and ``shift``
-times them at 40 ns.
+for setup. In ``shift`` the paths from ``scan_en`` into the ``pclk`` flops
+fall under the 40 ns bound between the clocks. The flow alone, after the
+clock tree, makes paths that start at ``scan_en`` and ``test_mode`` false
+for setup (``flow/cts.tcl``). It leaves both ports free so that their paths
+and the shift paths get hold repair, and no mode times those ports for setup
+at 12.5 ns: ``func`` holds both low, and ``shift`` holds ``test_mode`` high
+and times ``scan_en`` at 40 ns.
 
 Clock gates and tree
 ~~~~~~~~~~~~~~~~~~~~
