@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model-check reset-crossings mutants four-state scan-shift clock-report check-final advance-reach handoff views synth floorplan place cts grt route post-route eco-sizing final pin-order check-floorplan picture rc-rules \
+.PHONY: all test model-check reset-crossings mutants four-state scan-shift clock-report scan-en-paths check-final advance-reach handoff views synth floorplan place cts grt route post-route eco-sizing final pin-order check-floorplan picture rc-rules \
 	ci-flow signoff-early bench signoff base-signoff clean-flow FORCE \
 	eco1 eco2 eco1-tree eco2-tree eco1-test eco2-test eco1-signoff eco2-signoff
 
@@ -262,6 +262,16 @@ clock-report:
 			openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl || exit 1; \
 	done
 
+# Paths from scan_en in the shift mode at ss and ff, on sign-off's
+# extraction, one corner per session.
+SIGNOFF_PARASITICS ?= build/signoff/mce/parasitics
+
+scan-en-paths:
+	ODB=$(FINAL) SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef VIEWS_DIR=$(VIEWS_DIR) CORNER=slow \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/scan_en_paths.tcl
+	ODB=$(FINAL) SPEF=$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef VIEWS_DIR=$(VIEWS_DIR) CORNER=fast \
+		openroad -no_init -exit -threads $(NUM_CORES) scripts/scan_en_paths.tcl
+
 check-final:
 	mkdir -p $(LOGS)
 	ODB=$(FINAL) openroad -no_init -exit -threads $(NUM_CORES) \
@@ -416,5 +426,6 @@ base-signoff: $(FINAL_GDS)
 	scripts/four_state_sim.sh $(FINAL) || status=1; \
 	scripts/scan_shift_sim.sh $(FINAL) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-en-paths || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	exit $$status
