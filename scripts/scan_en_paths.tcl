@@ -19,27 +19,14 @@ proc fail {message} {
     incr ::failures
 }
 
-set cell_libraries {
-    slow sky130_fd_sc_hd__ss_100C_1v60.lib
-    fast sky130_fd_sc_hd__ff_n40C_1v95.lib
-}
-if {![dict exists $cell_libraries $corner]} {
-    puts "FAIL  unknown corner '$corner', expected slow or fast"
-    exit 1
-}
 # SPEF=placement estimates the wires from the placement instead, for a
 # trial on a database with a clock tree (4_cts.odb).
 if {![info exists ::env(SPEF)] || ($::env(SPEF) ne "placement" && ![file exists $::env(SPEF)])} {
     puts "FAIL  no SPEF of the corner (SPEF)"
     exit 1
 }
-define_corners $corner
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[dict get $cell_libraries $corner]
-read_liberty $views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-read_db $::env(ODB)
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+source $project/scripts/corner_session.tcl
+load_corner $corner $views $::env(ODB) $sdc
 if {$::env(SPEF) eq "placement"} {
     set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/sky130hd
     source $project/flow/setRC.tcl
