@@ -262,14 +262,14 @@ clock-report:
 			openroad -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl || exit 1; \
 	done
 
-# Paths from scan_en in the shift mode at ss and ff, on sign-off's
-# extraction, one corner per session.
-SIGNOFF_PARASITICS ?= build/signoff/mce/parasitics
+# Paths from scan_en in the shift mode at ss and ff, on sign-off's copy of
+# the final database and its extraction, one corner per session.
+SIGNOFF_OUT ?= build/signoff/mce
 
 scan-en-paths:
-	ODB=$(FINAL) SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef VIEWS_DIR=$(VIEWS_DIR) CORNER=slow \
+	ODB=$(SIGNOFF_OUT)/layout/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef VIEWS_DIR=$(VIEWS_DIR) CORNER=slow \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/scan_en_paths.tcl
-	ODB=$(FINAL) SPEF=$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef VIEWS_DIR=$(VIEWS_DIR) CORNER=fast \
+	ODB=$(SIGNOFF_OUT)/layout/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef VIEWS_DIR=$(VIEWS_DIR) CORNER=fast \
 		openroad -no_init -exit -threads $(NUM_CORES) scripts/scan_en_paths.tcl
 
 check-final:

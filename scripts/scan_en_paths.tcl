@@ -1,10 +1,11 @@
 # Paths from scan_en in the shift mode, at one corner per session.
 #
-#   ODB=.../6_final.odb SPEF=.../ss_100C_1v60.spef CORNER=slow \
+#   ODB=build/signoff/mce/layout/final.odb \
+#   SPEF=build/signoff/mce/parasitics/ss_100C_1v60.spef CORNER=slow \
 #       openroad -no_init -exit scripts/scan_en_paths.tcl
 #
-# Reads the final database with the shift mode's SDC and the given SPEF
-# (sign-off's extraction of that corner), and prints the worst setup and
+# Reads sign-off's copy of the final database with the shift mode's SDC and
+# sign-off's extraction of that corner, and prints the worst setup and
 # hold slack of the paths that start at scan_en, with their endpoint
 # counts. It fails when scan_en starts no timed path (a constant port, as
 # under case analysis), when a figure can't be read, or on negative slack.
@@ -26,22 +27,13 @@ if {![info exists ::env(SPEF)] || ($::env(SPEF) ne "placement" && ![file exists 
     exit 1
 }
 source $project/scripts/corner_session.tcl
-load_corner $corner $views $::env(ODB) $sdc
 if {$::env(SPEF) eq "placement"} {
+    load_corner $corner $views $::env(ODB) $sdc
     set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/sky130hd
     source $project/flow/setRC.tcl
     estimate_parasitics -placement
 } else {
-    # The database keeps flat names with plain slashes, so the SPEF is read
-    # with its own divider, as the hand-off scripts do.
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(SPEF)] 1]
-    if {$divider eq ""} {
-        puts "FAIL  $::env(SPEF) has no DIVIDER line"
-        exit 1
-    }
-    sta::set_path_divider $divider
-    read_spef $::env(SPEF)
-    sta::set_path_divider /
+    load_corner $corner $views $::env(ODB) $sdc $::env(SPEF)
 }
 
 foreach {side name} {max setup min hold} {
