@@ -6,7 +6,8 @@ requirements and working concrete cases through it. A second reading of the
 plan added three cases (S1 to S3). Rows C1 to C9 are results of run F
 that changed the architecture or the flow after RTL freeze, Q1 to Q4
 come from a reading of those changes, and C10 to C19 are results of the
-closure runs on the new RTL (G5, G6, H1 to H6). Each row gives the failing case, its
+closure runs on the new RTL (G5, G6, H1 to H6); C20 and C21 came from a
+reading of the reset and test constraints and went into run H7. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status column says whether that test has run on the design.
 
@@ -514,3 +515,35 @@ it. The status column says whether that test has run on the design.
        at tt (H4: 83), and the tree stage's hold buffers fell from 5,038
        to 844. The clock-gate taps still drive their gates without a tree
        (656.6 fF on ``clock_tap_5_gates``)
+   * - C20
+     - ``STATUS[31:16]`` and the sticky flags are on the configuration reset
+       and took ``stat_frame_done``, the error flags and ``frame_open``
+       through logic from flops that ``rst_n`` clears at once. A core reset
+       about 0.2 ns before the edge that counts frame 256 swings the
+       counter's input from 0x0100 back to 0x00FF inside its setup window,
+       so ``STATUS[31:16]`` could read any mix of the two (0x01FF, 0x0000);
+       the flags and ``BUSY`` had the same exposure, one bit each
+     - high
+     - ``mce_regs`` takes each status signal through one flop without a
+       reset (``status_busy``, ``status_frame_done``, ``status_flags``)
+       before the counter, the flags and the read data, so only that flop
+       can go metastable and it settles to the old or the new value
+     - ``make reset-crossings`` (in ``make test`` and CI): no flop on the
+       configuration or APB reset takes a flop on ``core_rst_n`` through
+       logic; it failed on ``u_regs.flags`` and ``u_regs.frames_done``
+       before the change. Bench 16 of 16 items; run H7
+     - passes: ``make reset-crossings`` in CI; run H7 laid out and signed
+       off with it (``rtl`` 7 of 7, ``equiv`` 6 of 6)
+   * - C21
+     - ``scan_en`` was timed in no sign-off mode: ``shift.sdc`` held it at 1
+       and the functional mode at 0, so its paths to the ``SCE`` pins of
+       the scan flops and the 37 clock gates had no setup or hold check,
+       and the tester's wait after switching it had no figure
+     - medium
+     - ``shift.sdc`` times ``scan_en`` as an input on ``clk`` with the
+       mode's 10 ns budget; ``test_mode`` stays held in both modes
+     - sign-off ``slack`` in the shift mode at ss and ff; the early
+       sign-off (sdc, constrained, exceptions) on run H7's placement passes
+     - passes: run H7's shift mode times 20,702 setup and 20,620 hold
+       endpoints from ``scan_en``, worst 14.864 and 2.329 ns at ss, 23.818
+       and 0.882 ns at ff (``make scan-en-paths``)

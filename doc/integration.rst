@@ -10,9 +10,10 @@ one flat hard block of 6646.54 x 1476.96 um in sky130hd, with ten
 and its supply pins on met5.
 
 The design is not signed off. The misses of the last sign-off run, run
-H6's, are listed under Sign-off state below; the hand-off views were built
+H7's, are listed under Sign-off state below. The hand-off views were built
 and read back on run F's and run H1's final databases, and again on run
-H6's (``make -j3 handoff``), from which the figures below come.
+H6's (``make -j3 handoff``), from which the hand-off figures below come;
+they were not built on run H7, whose layout differs from H6's.
 
 Ports
 -----
@@ -446,13 +447,13 @@ revision's GDS. Its views then come from the same target, for example::
 Sign-off state
 --------------
 
-The base is not signed off. The last whole sign-off run is run H6's
-(``make base-signoff`` on a clean clone of ``964064b`` taken through the
-flow by ``make`` with no step by hand, ``runs/run-h6.rst``). It ended in
-SIGNOFF FAIL with 24 checks passing: three checks are open on the pending
-list, and ``antenna`` failed only on a pending row of run H4 under which
-nothing failed any more (removed since). Every figure rests on the SRAMs'
-typical-only views and is an estimate.
+The base is not signed off. The last whole sign-off run is run H7's
+(``signoff run signoff/mce.toml --record`` and the own checks of ``make
+base-signoff`` on a clean clone of ``62b8cb2`` taken through the flow by
+``make`` with no step by hand, ``runs/run-h7.rst``). It ended in
+SIGNOFF FAIL with 26 checks passing: ``slack``, ``clocks`` and
+``electrical`` failed, and their items stand in the pending list. Every figure rests on the SRAMs' typical-only views and
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -462,29 +463,29 @@ typical-only views and is an estimate.
      - run
    * - function (bench, coverage, mutants, netlist simulation, equivalence)
      - pass (``rtl`` 7 of 7, ``equiv`` 6 of 6)
-     - run H6, sign-off
-   * - size, structure, crossings, placement, macros, grid, power, static IR
-       drop (1.65%), lvs, corners, parasitics, sdc, constraints,
+     - run H7, sign-off
+   * - size, structure, crossings, placement, macros, grid, antenna, power,
+       static IR drop, lvs, corners, parasitics, sdc, constraints,
        exceptions, routing, drc, the locked outline goal
-     - pass
-     - run H6, sign-off
-   * - antenna
-     - no net over the rule; the check failed on the stale pending row
-     - run H6, sign-off
+     - pass (static IR drop 1.62%, power 219.7 mW, estimates)
+     - run H7, sign-off
    * - setup at ss
-     - misses by 0.806 ns (5 endpoints, the coarse band map's segment
-       select)
-     - run H6, sign-off ``slack``
+     - misses by 0.534 ns (21 endpoints in the coarse engine)
+     - run H7, sign-off ``slack``
    * - hold
-     - passes at ss, tt and ff
-     - run H6, sign-off ``slack``
+     - passes at ss, tt and ff in both modes
+     - run H7, sign-off ``slack``
+   * - ``scan_en`` in the shift mode
+     - setup and hold met at ss and ff (worst 14.864 and 2.329 ns at ss,
+       23.818 and 0.882 ns at ff)
+     - run H7, ``make scan-en-paths``
    * - clocks
-     - port registers pass; 56 clock pins over 150 ps slew at tt
-     - run H6, sign-off ``clocks``
+     - port registers pass; 45 clock pins over 150 ps slew at tt
+     - run H7, sign-off ``clocks``
    * - electrical
-     - 183 pins over 0.75 ns slew at ss, 29 at tt, 13 at ff; no
+     - 102 pins over 0.75 ns slew at ss, 2 at tt, none at ff; no
        capacitance miss
-     - run H6, sign-off ``electrical``
+     - run H7, sign-off ``electrical``
    * - ECO 2
      - on run H6's base: routed database and GDS, ``eco_cells`` 145 of at
        most 400, no antenna net; whole sign-off SIGNOFF FAIL with 25
@@ -503,5 +504,5 @@ typical-only views and is an estimate.
    * - hand-off views of the base
      - built and read back on run H6's final database; the port paths meet
        the hand-off budgets at every corner (hold at the outputs 0.004 ns
-       at ff)
+       at ff). Not built on run H7
      - ``make -j3 handoff``, run H6

@@ -517,6 +517,18 @@ far.
      -
      -
      -
+   * - H7 (clean clone of ``62b8cb2``, see ``run-h7.rst``)
+     - H6, and ``STATUS`` through a flop without a reset, ``scan_en``
+       timed in the shift mode, 12 threads
+     - base sign-off
+     - -1.033 placed (after repair); -0.17 after the tree; -2.10 at global
+       route; -0.657 after the post-route repair; -0.534 at sign-off (21
+       endpoints)
+     - -4.973 at sign-off
+     - passes at sign-off, every corner, both modes
+     - 0
+     - 0
+     -
 
 Records
 -------
@@ -573,3 +585,6 @@ Records
 - ``run-h6.rst``: runs H5 and H6, the local ``advance`` copies, the line
   ends a cycle ahead and the delayed SRAM write clocks, H6's sign-off and
   ECO 2 on its base; the second post-route round of run H6b
+- ``run-h7.rst``: run H7, ``STATUS`` across the core reset and ``scan_en``
+  timed in the shift mode, its sign-off and the read-back of the pending
+  rows keyed by item

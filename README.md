@@ -12,8 +12,8 @@ It is one flat block in sky130hd (`sky130_fd_sc_hd`) at 80 MHz with ten
 
 ![placed block](doc/placed.png)
 
-The picture is the placed database of run H6 (`runs/run-h6.rst`, a clean
-clone of `964064b`, placement density 0.50), one colour per unit: level 0
+The picture is the placed database of run H7 (`runs/run-h7.rst`, a clean
+clone of `62b8cb2`, placement density 0.50, `make picture`), one colour per unit: level 0
 red, level 1 blue, coarse engine green, register file orange, collapse
 purple, band output cyan, band return dark brown, frame control pink, APB
 light brown, other cells light grey (taps and fill left out), macros
@@ -25,58 +25,68 @@ this spread had made long off the list of misses.
 
 ## Status
 
-The design is not signed off. The last whole sign-off run is run H6's
-(`runs/run-h6.rst`): a clean clone of `964064b` taken through the flow by
-`make cts` and `make final` at 7 threads with no step by hand, then `make
-base-signoff NUM_CORES=10`. Its verdict was SIGNOFF FAIL with 24 checks
-passing:
+The design is not signed off. The last whole sign-off run is run H7's
+(`runs/run-h7.rst`): a clean clone of `62b8cb2` taken through the flow by
+`make final NUM_CORES=12` with no step by hand, then signed off by
+`signoff run signoff/mce.toml --record -j 14` and the own checks of `make
+base-signoff`, run from the project with run H7's build folder. Its
+verdict was SIGNOFF FAIL with 26 checks passing.
 
-- `slack`, `clocks` and `electrical` are open, each on `signoff/pending`
-  with run H6's figure. Setup misses by 0.806 ns at ss on 5 endpoints;
-  hold passes at every corner.
-- `antenna` failed only because `signoff/pending` still held run H4's
-  row: no net is over the rule, and sign-off asked for the row's
-  removal. The row is removed since, so that database would now read
-  SIGNOFF OPEN; that was not run again.
-- every other check passed, among them routing, drc and lvs with no
-  marker, `rtl` 7 of 7 and `equiv` 6 of 6; `lock`, `frozen`, `rebuilt`,
-  `levels`, `faults` and `record` had nothing to judge (the scratch
-  folder has no locked limits beside it; `signoff lock` in the project
-  passes).
+- `slack`, `clocks` and `electrical` failed, each on items that the
+  pending rows of that run did not name, since they gave the corners as
+  `ss`, `tt` and `ff` where sign-off's items carry the full names. The
+  rows now name the items with run H7's figures, and a run of those three
+  checks on the same database read them back: `slack` and `electrical`
+  OPEN, every failing item under the row that names it; `clocks` had not
+  ended when this was written, so its two rows are not read back.
+- every other check passed, among them drc, lvs and routing with no
+  marker, antenna with no net, `rtl` 7 of 7, `equiv` 6 of 6, `crossings`
+  13 of 13 and `lock`; `frozen`, `rebuilt`, `levels`, `faults` and
+  `record` had nothing to judge (`record` wrote `runs/signoff.csv`).
 
-ECO 2 is built on run H6's base (`make eco2`, 144 cells, no antenna net
-left by the stage). ECO 1 was last built on run H1's base in a scratch
-run: its patch needs 808 cells against the 400 an ECO may add or move,
-and its final report reads -5.18 ns (`runs/eco1.rst`).
+Run H7 carries two repairs against run H6 (review rows C20 and C21):
+`STATUS` takes the core reset's status signals through one flop without
+a reset, so that a core reset inside the setup window of the frame counter
+or a flag leaves it at the old or the new value, and the shift mode times
+`scan_en`. ECO 2 was built and signed off on run H6's base at `42d208d`
+and was not built on run H7; its RTL patch still applies to the
+repaired RTL (`git apply --check`). ECO 1 was last built on run H1's base
+in scratch runs at `fadc1b8` and its two follow-ups (`runs/eco1.rst`): its
+patch needs 808 cells against the 400 an ECO may add or move. Its RTL
+patch, which changes `mce_regs`, still applies to the repaired RTL. The post-route sizing trial (`make
+eco-sizing`, `runs/post-route-sizing.rst`) ran once, at `90c3312` on the
+freeze run's routed database, and is no stage of the flow.
 
 Figures of the flow rest on the SRAM's typical-only view and are
-estimates. Every figure below is run H6's unless the row names another
+estimates. Every figure below is run H7's unless the row names another
 run; sign-off's figures are from its final database.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -0.806 ns, 5 of 57,443 endpoints, TNS -2.357 ns (`u_coarse/map_select[0]` to `u_coarse/u_band_map/segment_1[2]`); run H4: -1.046 ns, 79 endpoints | sign-off `slack` |
-| | | -0.49 ns, TNS -1.38 ns | the flow's final report, its own extraction |
-| | | -0.090 ns after the post-route repair, -0.573 ns on the routed database; the diode routes after the repair took it to sign-off's -0.806 ns | the post-route stage, sign-off's extraction rules |
-| hold | WNS >= 0 at ss, tt and ff | passes at every corner (run H4: -0.088 ns at ss) | sign-off `slack` |
-| port registers | within 300 ps of their mean at ss and ff | 0.231 ns at ss, 0.093 ns at ff, 295 registers (run H4: 0.366 ns at ss) | `scripts/clock_report.tcl` on the flow's SPEF |
-| | | 0.225 ns at ss, within sign-off's own bar | sign-off `clocks` |
-| clock `clk` tree | mean insertion <= 6 ns, skew <= 0.6 ns at ss (closure targets) | 6.161 ns mean (5.698 to 7.474 ns), skew 1.776 ns at ss, the five delayed SRAM write clocks among the sinks; 2.445 ns and 0.864 ns at ff (run H4: 6.785 ns and 1.244 ns at ss) | `scripts/clock_report.tcl` |
-| clock slew | sign-off's 150 ps | 56 of 20,659 pins over at tt (281.12 ps at `u_regs/u_req_sync/meta`); run H4: 83 | sign-off `clocks` |
-| maximum transition | 0.75 ns (constraints) | 183 pins over at ss (worst 2.564 ns, scan-enable pins in the coarse bank), 29 at tt, 13 at ff; no capacitance miss | sign-off `electrical` |
-| routing | no overflow, no router violation, no open | global route 0 overflows, 11,794,197 um; detailed route 0 violations; sign-off: no routing or drc marker, lvs passes; 9,237,160 um and 1,184,598 vias | flow logs; sign-off `routing`, `drc`, `lvs` |
-| antennas | none over the rule | 0 nets (diode rounds in the post-route stage: 184, 11 and 1 nets); run H4: 3 | sign-off `antenna` |
-| static IR drop | <= 3% per rail | passes, fed where the chip's straps enter the block; 1.65% (29.7 mV), an estimate (SRAMs at 4 mW, typical views) | sign-off `ir` |
-| power | none given | 219.9 mW at tt on the workload (estimate) | sign-off `power` |
+| clock `clk`, setup at ss_100C_1v60 | 12.5 ns, WNS >= 0 | -0.534 ns, 21 of 57,455 endpoints, TNS -4.973 ns (`u_coarse/r_p2[23]` to `u_coarse/r_band[2]`); run H6: -0.806 ns on 5 | sign-off `slack` |
+| | | -0.29 ns, TNS -1.22 ns | the flow's final report, its own extraction |
+| | | -0.657 ns after the post-route repair, -1.074 ns on the routed database | the post-route stage, sign-off's extraction rules |
+| hold | WNS >= 0 at ss, tt and ff | passes at every corner in both modes | sign-off `slack` |
+| `scan_en` in the shift mode | timed at 40 ns, 10 ns input budget | setup 14.864 ns and hold 2.329 ns worst slack at ss, 23.818 and 0.882 ns at ff (no mode timed these paths before run H7) | `make scan-en-paths` on sign-off's extraction |
+| port registers | within 300 ps of their mean at ss and ff | 0.182 ns at ss and 0.145 ns at ff about their mean, 295 registers (run H6: 0.231 ns at ss) | `scripts/clock_report.tcl` on the flow's SPEF |
+| | | passes at every corner | sign-off `clocks` |
+| clock `clk` tree | mean insertion <= 6 ns, skew <= 0.6 ns at ss (closure targets) | 6.262 ns mean (5.851 to 7.559 ns), skew 1.708 ns at ss, the five delayed SRAM write clocks among the sinks; 2.486 ns and 0.802 ns at ff (run H6: 6.161 ns and 1.776 ns at ss) | `scripts/clock_report.tcl` |
+| clock slew | sign-off's 150 ps | 45 of 20,665 pins over at tt (201.15 ps at `u_coarse/g_p1[10]/CLK`); run H6: 56 | sign-off `clocks` |
+| maximum transition | 0.75 ns (constraints) | 102 pins over at ss (worst 1.4 ns, `u_coarse/u_bank/_7603_/A` and its diode), 2 at tt, none at ff; no capacitance miss; run H6: 183, 29 and 13 | sign-off `electrical` |
+| routing | no overflow, no router violation, no open | global route 0 overflows, 11,964,496 um; detailed route 0 violations, 9,342,375 um and 1,174,010 vias; sign-off: no routing or drc marker, lvs passes; 9,347,836 um and 1,178,453 vias | flow logs; sign-off `routing`, `drc`, `lvs` |
+| antennas | none over the rule | 0 nets (diode rounds in the post-route stage: 179, 10 and 1 nets) | sign-off `antenna` |
+| static IR drop | <= 3% per rail | passes, fed where the chip's straps enter the block; 1.62% (29.2 mV), an estimate (SRAMs at 4 mW, typical views) | sign-off `ir` |
+| power | none given | 219.7 mW at tt on the workload (estimate) | sign-off `power` |
 | throughput (`bench_line_cycles`) | <= 528 cycles per 1024-sample line | 528 | sign-off `goals`, `bench` |
 | latency (`bench_latency_lines`) | <= 253 line times | 252.6 | as above |
 | bench | every run ends in BENCH PASS | 16 of 16 items | sign-off `bench` |
+| reset crossings | no flop on another reset takes a core-reset flop through logic | none (925 flop cells on the core reset, 42 registers on the others) | `make reset-crossings` |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.2% of branches | sign-off `coverage` |
-| netlist simulations | scan shift and four-state on the final netlist | both pass (scan shift: 8 chains, 1,024 bits through in 4,028 shifts; four-state: 2,048 of 2,048 output beats equal to the model) | `make base-signoff` |
+| netlist simulations | scan shift and four-state on the final netlist | four-state passes (2,048 of 2,048 output beats equal to the model); scan shift had not ended when this was written (run H6: passes) | `make base-signoff` |
 | floorplan on the final database | the floorplan check's items | all pass | `make check-final` |
 | RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 | sign-off `equiv`, `rtl` |
-| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 109,589 (114,835 synthesized cells in all, 20,891 registers); 141,167 placed cells, 46.7% utilization | sign-off `size` |
+| synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 109,749 (114,975 synthesized cells in all, 20,897 registers); 141,251 placed cells, 46.8% utilization | sign-off `size` |
 | outline | 4.5:1, fixed at RTL freeze | 6646.54 x 1476.96 um (4.50:1); the locked goal on `die_area_um2` passes | sign-off `goals` |
 
 `SEGMENTS` is 8, the smallest setting that the specification allows,
@@ -85,60 +95,60 @@ because every setting gives far more than the planned 37,000 cells
 
 ## Closed and open
 
-Closed on runs H1 to H6, against run F (the RTL of RTL freeze):
+Closed on runs H1 to H7, against run F (the RTL of RTL freeze):
 
 - global route with no overflow, after the south row's read-port edge
   moved (review row C10);
 - routing and lvs with no marker, with the trunk at the default routing
   rule (C11);
-- hold at every corner, antennas (0 nets on run H6, after three diode
-  rounds, C13), the port registers at sign-off's bar, and the SRAM
+- hold at every corner, antennas (0 nets on runs H6 and H7, after three
+  diode rounds, C13), the port registers at sign-off's bar, and the SRAM
   read-data loads;
 - equivalence of RTL and final netlist (`rtl` 7 of 7, `equiv` 6 of 6);
 - clean clones built to GDS by `make` with no step by hand (runs H4 to
-  H6).
+  H7);
+- `STATUS` across a core reset: the frame counter and the flags take the
+  core reset's signals through one flop without a reset, and `make
+  reset-crossings` holds every such crossing (C20, run H7);
+- `scan_en` timed for setup and hold in the shift mode (C21, run H7).
 
-Improved but open: setup from -2.07 ns (run F) and -1.046 ns (run H4) to
--0.806 ns on 5 endpoints; clock slew at tt from 89 and 83 pins to 56.
+Improved but open: setup from -2.07 ns (run F) and -0.806 ns (run H6) to
+-0.534 ns on 21 endpoints; slew at ss from 183 pins to 102; clock slew at
+tt from 89 and 56 pins to 45.
 
-Open (the sign-off misses stand in `signoff/pending` with their
-figures):
+Open (the sign-off misses stand in `signoff/pending`, one row for each
+failing item, with the figure of the run that failed it):
 
-- Setup at ss misses by 0.806 ns on 5 endpoints: `u_coarse/map_select[0]`
-  into the coarse band map's segment select, through a `nand2_2` that
-  drives 137.5 fF. The flow's post-route repair had left -0.090 ns; the
-  antenna session's diode routes, which follow that repair, undid it. A
-  second post-route round to repair after them stopped with EST-0104 in
-  run H6b and was taken out again (`runs/run-h6.rst`).
-- Slew at ss on 183 pins, most of them in the coarse curve bank beside
-  nets that the diode rounds routed again, and the same cause as above.
-- Clock slew at tt on 56 pins. The clock-gate taps drive their gates
-  without a tree (656.6 fF on one tap at ss).
+- Setup at ss misses by 0.534 ns on 21 endpoints of the coarse engine
+  (`u_coarse/r_p2` into `r_band`). After global route the same group read
+  -2.10 ns; the post-route repair took the routed database from -1.074 to
+  -0.657 ns with sign-off's extraction rules.
+- Slew at ss on 102 pins and at tt on 2, worst on one net of the coarse
+  curve bank with a diode of the first antenna round on it.
+- Clock slew at tt on 45 pins. The clock-gate taps drive their gates
+  without a tree.
 - Clock tree: the closure targets of 6 ns mean insertion and 0.6 ns skew
-  at ss are missed (run H6's `make clock-report`: 6.161 ns and 1.776 ns,
-  the delayed SRAM write clocks among the sinks; run H4: 6.785 ns and
-  1.244 ns). The port registers now spread 0.231 ns at ss, within 300 ps.
+  at ss are missed (run H7's `make clock-report`: 6.262 ns and 1.708 ns,
+  the delayed SRAM write clocks among the sinks).
 - Relays: the take notice's third hop spans 1,651 um on run H1's
   placement (`make advance-reach`), over the plan's 1.5 mm; not run on
   later placements.
 - The SRAM inputs are still driven through logic (review rows C4 and Q2).
-  Run H6 delays the write clocks of five macros instead (C18), which the
-  clock report's per-macro offsets then show as intended skew.
-- ECOs: ECO 2 is built and signed off on run H6's base: SIGNOFF FAIL
-  with the base's three open checks, a stale antenna row, the missing
-  clocks row and no record row, the last three mended since, not run
-  again (`runs/run-h6.rst`). ECO 1 needs 808 cells against 400
-  and misses setup by 6 ns in its trial on run H1's base (see ECOs
-  below); it was not built on run H6.
+  Runs H6 and H7 delay the write clocks of five macros instead (C18).
+- ECOs: ECO 2 was built and signed off on run H6's base (SIGNOFF FAIL
+  with the base's open misses and three failures of the project's own
+  files, mended since; `runs/run-h6.rst`) and was not built on run H7.
+  ECO 1 needs 808 cells against 400 and misses setup by 6 ns in its trial
+  on run H1's base (see ECOs below).
 - Hand-off views: built from run H6's final database and read back (`make
-  -j3 handoff`); the port paths meet the hand-off budgets at every corner
-  (`doc/integration.rst`). No ECO views were built.
+  -j3 handoff`); not built on run H7, so the integration notes' hand-off
+  figures are run H6's. No ECO views were built.
 - Release 1.0 is not made. No `signoff run --release` ran, no `v1.0` tag
   was set, and no `make signoff` ran whole, because the design is not
-  signed off and ECO 1 is over its cell limit. On this machine the base's
-  sign-off and an ECO stage did not fit side by side in 47 GB (run H4), so
-  a whole `make signoff` runs them in turn: about 5 hours after the
-  flow's 4, from the stage times of runs H4 and H6.
+  signed off and ECO 1 is over its cell limit. A whole `make signoff` runs
+  the base's and the ECOs' sign-offs in turn, since they do not fit side by
+  side in 47 GB: about 5 hours after the flow's 4 h 15 min (run H7 at 12
+  threads).
 - Mutants: five survivors are argued unreachable from the interface
   specification (specification, Mutants), not proved.
 - The IR check feeds each met5 strap at its two ends only, where the
@@ -202,7 +212,8 @@ The project needs these programs, all installed on the build machine:
 
 | command | does |
 |---|---|
-| `make test` | model self-check, then `signoff run signoff/mce.toml --only lock,design,bench` |
+| `make test` | model self-check, `make reset-crossings`, then `signoff run signoff/mce.toml --only lock,design,bench` |
+| `make reset-crossings` | fails on any flop on the configuration or APB reset that takes a flop on the core reset through logic (`scripts/reset_crossings.py` on the RTL read by Yosys) |
 | `make mutants` | `signoff run signoff/mce.toml --only mutants,coverage` (about 7 minutes) |
 | `make place` | synthesis, floorplan and placement in `build/mce` |
 | `make cts`, `make grt`, `make route`, `make post-route`, `make final` | clock tree, global route, detailed route, post-route stage (extraction, slew, capacitance, setup and hold repair, a route of the changed nets, antenna rounds, fill), final report and GDS in `build/mce`, each from the stage before |
@@ -213,12 +224,13 @@ The project needs these programs, all installed on the build machine:
 | `make picture` | `doc/placed.png` from the placed database |
 | `make four-state`, `make scan-shift` | the netlist simulations on the final database |
 | `make clock-report`, `make check-final` | clock insertion, skew and port-register spread at ss and ff, and the floorplan check, on the final database |
+| `make scan-en-paths` | worst setup and hold of the paths from `scan_en` in the shift mode at ss and ff, on the final database with sign-off's SPEF; fails when `scan_en` starts no timed path |
 | `make -j3 handoff` | hand-off views of the final database in `build/handoff/base` (GDS, abstract LEF, netlists, and Liberty, SPEF and a standalone SDC at ss, tt and ff), each read back; `HANDOFF_ODB`, `HANDOFF_SDC`, `HANDOFF_PARASITICS` and `HANDOFF_OUT` name another database, as the integration notes show for an ECO |
 | `make eco2-tree`, `make eco1-tree` | a copy of the project in `build/eco2/tree` or `build/eco1/tree` with the ECO's patches applied and its test cases generated again |
 | `make eco2-test`, `make eco1-test` | the copy's model self-check and its bench (`--only lock,design,bench` of the ECO's configuration) |
 | `make eco2`, `make eco1` | from the built base: synthesis of the copy, the ECO on the routed base database (`flow/eco_functional.tcl`), final report and GDS in `build/eco2` or `build/eco1` |
 | `make eco2-signoff`, `make eco1-signoff` | the whole `signoff run signoff/mce_eco2.toml` or `mce_eco1.toml`, with `--record`, which writes the ECO's rows of `runs/signoff.csv` |
-| `make -j3 signoff` | the flow through GDS, then side by side: the whole `signoff run signoff/mce.toml --record` (which rewrites `runs/signoff.csv`) with the four checks above (`make base-signoff`), and each ECO with its sign-off |
-| `.ci/run` | what CI runs: lock, tests, mutants, flow through placement, early sign-off, floorplan check |
+| `make signoff` | the flow through GDS, then one after another: the whole `signoff run signoff/mce.toml --record` (which rewrites `runs/signoff.csv`) with the five own checks above (`make base-signoff`), and each ECO with its sign-off |
+| `.ci/run` | what CI runs: lock, tests (the reset-crossing check among them), mutants, flow through placement, early sign-off, floorplan check |
 
 `build/` holds every generated file and is not committed.
