@@ -235,5 +235,6 @@ Own checks of ``make base-signoff``
 - ``scripts/four_state_sim.sh``: PASS, no unknown control output in
   18,383 ``clk`` cycles after reset, 2,048 of 2,048 output beats known and
   equal to the model.
-- ``scripts/scan_shift_sim.sh``: had not ended when this record was
-  written.
+- ``scripts/scan_shift_sim.sh``: PASS, 8 chains shifted 1,024 bits
+  through in 4,029 shifts (lengths 2,940 and 2,941 on ``clk``, 82 on
+  ``pclk``).

@@ -83,7 +83,7 @@ run; sign-off's figures are from its final database.
 | reset crossings | no flop on another reset takes a core-reset flop through logic | none (925 flop cells on the core reset, 42 registers on the others) | `make reset-crossings` |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 17 of 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches over all runs | 99.8% of lines, 99.2% of branches | sign-off `coverage` |
-| netlist simulations | scan shift and four-state on the final netlist | four-state passes (2,048 of 2,048 output beats equal to the model); scan shift had not ended when this was written (run H6: passes) | `make base-signoff` |
+| netlist simulations | scan shift and four-state on the final netlist | both pass (scan shift: 8 chains, 1,024 bits through in 4,029 shifts; four-state: 2,048 of 2,048 output beats equal to the model) | `make base-signoff` |
 | floorplan on the final database | the floorplan check's items | all pass | `make check-final` |
 | RTL against the final netlist | equal | equiv 6 of 6; rtl 7 of 7 | sign-off `equiv`, `rtl` |
 | synthesized cells | about 37,000 (size check: at most 111,000, buffers and ties aside) | 109,749 (114,975 synthesized cells in all, 20,897 registers); 141,251 placed cells, 46.8% utilization | sign-off `size` |
