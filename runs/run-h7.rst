@@ -213,11 +213,15 @@ from a clone with ``build/mce`` linked to H7's build folder::
     OPEN  slack        44 of 45 items passed, 3260 s
             fail setup/func/ss_100C_1v60: -0.53397 ns (at least 0), u_coarse/r_p2[23]$_DFFE_PN0P_/Q to u_coarse/r_band[2]$_DFFE_PP_/D; 21 of 57455 endpoints miss, by 4.973 ns in all [open: setup WNS -0.534 ns at ss in func, 21 of 57,455 endpoints, 4.973 ns in all: u_coarse/r_p2[23] to u_coarse/r_band[2] in the coarse engine; on the final database of run H7 (runs/run-h7.rst)]
 
-Every failing item of ``slack`` and ``electrical`` is OPEN under the row
-that names it, and no row of theirs is left without a failing item.
-``clocks`` had not ended when this record was written (its audit stage
-took 18 minutes after ``slack`` in the whole run), so its two rows are not
-read back here. The whole run above showed
+and, at 4,638 s::
+
+    OPEN  clocks       14 of 16 items passed, 4638 s
+            fail slew/func/tt_025C_1v80: 201.15 ps (at most 150), u_coarse/g_p1[10]$_DFFE_PN0P_/CLK; 45 of 20665 pins over [open: clock slew over 150 ps at tt on 45 of 20,665 pins, worst 201.15 ps at u_coarse/g_p1[10]/CLK; on the final database of run H7]
+            fail slew/shift/tt_025C_1v80: 201.15 ps (at most 150), u_coarse/g_p1[10]$_DFFE_PN0P_/CLK; 45 of 20665 pins over [open: the same 45 clock pins in the shift mode, worst 201.15 ps at u_coarse/g_p1[10]/CLK; on the final database of run H7]
+
+Verdict of this partial run: SIGNOFF PARTIAL, open: slack, clocks,
+electrical. Every failing item of the three checks is OPEN under the row
+that names it, and no row is left without a failing item. The whole run above showed
 the other half: with no row naming them, the same items failed their
 checks and the verdict was SIGNOFF FAIL.
 

@@ -36,9 +36,9 @@ verdict was SIGNOFF FAIL with 26 checks passing.
   pending rows of that run did not name, since they gave the corners as
   `ss`, `tt` and `ff` where sign-off's items carry the full names. The
   rows now name the items with run H7's figures, and a run of those three
-  checks on the same database read them back: `slack` and `electrical`
-  OPEN, every failing item under the row that names it; `clocks` had not
-  ended when this was written, so its two rows are not read back.
+  checks on the same database read them back: `slack`, `clocks` and
+  `electrical` OPEN, every failing item under the row that names it
+  (SIGNOFF PARTIAL, as a run of some checks ends).
 - every other check passed, among them drc, lvs and routing with no
   marker, antenna with no net, `rtl` 7 of 7, `equiv` 6 of 6, `crossings`
   13 of 13 and `lock`; `frozen`, `rebuilt`, `levels`, `faults` and
