@@ -267,10 +267,10 @@ clock-report:
 SIGNOFF_OUT ?= build/signoff/mce
 
 scan-en-paths:
-	ODB=$(SIGNOFF_OUT)/layout/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef VIEWS_DIR=$(VIEWS_DIR) CORNER=slow \
-		openroad -no_init -exit -threads $(NUM_CORES) scripts/scan_en_paths.tcl
-	ODB=$(SIGNOFF_OUT)/layout/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef VIEWS_DIR=$(VIEWS_DIR) CORNER=fast \
-		openroad -no_init -exit -threads $(NUM_CORES) scripts/scan_en_paths.tcl
+	for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+		ODB=$(SIGNOFF_OUT)/layout/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef VIEWS_DIR=$(VIEWS_DIR) CORNER=$${corner%%:*} \
+			openroad -no_init -exit -threads $(NUM_CORES) scripts/scan_en_paths.tcl || exit 1; \
+	done
 
 check-final:
 	mkdir -p $(LOGS)
